@@ -1,0 +1,183 @@
+// Beat dispatcher
+
+module dispatcher #(
+    parameter BEAT_BITS = 12
+) (
+    input        clk,
+    input        reset_n,
+    input        write_valid,
+    output [7:0] write_beat,
+    output       read_enable,
+    output [7:0] read_beat,
+    output       send_valid,
+    output [3:0] send_tile,
+    output       send_first,
+    output       send_zero,
+    output       overflow
+);
+
+    localparam BLOCK_BITS = BEAT_BITS - 4;
+    localparam [4:0] BEATS_AFTER_LEAD = 5'd18;
+
+    // Count written beats
+    reg [BEAT_BITS-1:0] beat_count_q;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            beat_count_q <= {BEAT_BITS{1'b0}};
+        else if (write_valid)
+            beat_count_q <= beat_count_q + 1'b1;
+    end
+
+    assign write_beat = beat_count_q[7:0];
+
+    // Run the 16-cycle frame
+    reg [3:0] frame_q;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            frame_q <= 4'd0;
+        else
+            frame_q <= frame_q + 4'd1;
+    end
+
+    // Tile state, one entry per tile
+    reg [15:0]          active_q;
+    reg [BEAT_BITS-1:0] next_beat_q [0:15];
+    reg [4:0]           remaining_q [0:15];
+
+    // Select the state of the tile that owns this frame cycle
+    reg                 slot_active_q;
+    reg [3:0]           slot_q;
+    reg [BEAT_BITS-1:0] slot_next_q;
+    reg [4:0]           slot_remaining_q;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            slot_active_q <= 1'b0;
+        else
+            slot_active_q <= active_q[frame_q];
+    end
+
+    always @(posedge clk) begin
+        slot_q <= frame_q;
+        slot_next_q <= next_beat_q[frame_q];
+        slot_remaining_q <= remaining_q[frame_q];
+    end
+
+    // Decide whether the slot starts a block, sends a beat or idles
+    reg [BLOCK_BITS-1:0] next_block_q;
+    reg                  first_block_q;
+
+    wire [BEAT_BITS-1:0] block_base = {next_block_q, 4'd0};
+    wire [BEAT_BITS-1:0] lead_beat = block_base - 1'b1;
+    wire [BEAT_BITS-1:0] start_need = first_block_q ? {BEAT_BITS{1'b0}} : lead_beat;
+    wire [BEAT_BITS-1:0] start_age = beat_count_q - start_need;
+    wire [BEAT_BITS-1:0] slot_age = beat_count_q - slot_next_q;
+
+    wire start_written = (start_age != {BEAT_BITS{1'b0}}) & ~start_age[BEAT_BITS-1];
+    wire slot_written = (slot_age != {BEAT_BITS{1'b0}}) & ~slot_age[BEAT_BITS-1];
+    wire start = ~slot_active_q & (next_block_q[3:0] == slot_q) & start_written;
+    wire send = slot_active_q & slot_written;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            next_block_q <= {BLOCK_BITS{1'b0}};
+            first_block_q <= 1'b1;
+        end else if (start) begin
+            next_block_q <= next_block_q + 1'b1;
+            first_block_q <= 1'b0;
+        end
+    end
+
+    // Update the slot's tile state
+    integer tile;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            active_q <= 16'd0;
+            for (tile = 0; tile < 16; tile = tile + 1) begin
+                next_beat_q[tile] <= {BEAT_BITS{1'b0}};
+                remaining_q[tile] <= 5'd0;
+            end
+        end else if (start) begin
+            active_q[slot_q] <= 1'b1;
+            next_beat_q[slot_q] <= block_base;
+            remaining_q[slot_q] <= BEATS_AFTER_LEAD;
+        end else if (send) begin
+            active_q[slot_q] <= (slot_remaining_q != 5'd1);
+            next_beat_q[slot_q] <= slot_next_q + 1'b1;
+            remaining_q[slot_q] <= slot_remaining_q - 5'd1;
+        end
+    end
+
+    // Issue the ring read
+    // The first block has no lead beat in the ring, so a zero beat is sent instead.
+    reg                 read_enable_q;
+    reg [BEAT_BITS-1:0] read_beat_q;
+    reg                 send_valid_q;
+    reg [3:0]           send_tile_q;
+    reg                 send_first_q;
+    reg                 send_zero_q;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            read_enable_q <= 1'b0;
+            send_valid_q <= 1'b0;
+        end else begin
+            read_enable_q <= send | (start & ~first_block_q);
+            send_valid_q <= send | start;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_beat_q <= start ? lead_beat : slot_next_q;
+        send_tile_q <= slot_q;
+        send_first_q <= start;
+        send_zero_q <= start & first_block_q;
+    end
+
+    assign read_enable = read_enable_q;
+    assign read_beat = read_beat_q[7:0];
+    assign send_valid = send_valid_q;
+    assign send_tile = send_tile_q;
+    assign send_first = send_first_q;
+    assign send_zero = send_zero_q;
+
+    // Detect a ring overflow
+    // A beat is lost once the beat 256 later is written. A read in flight is also
+    // flagged when the overwrite lands on its read edge, to avoid relying on the
+    // macro's read-before-write order.
+    localparam [BEAT_BITS-1:0] RING_BEATS = 256;
+
+    wire [BEAT_BITS-1:0] read_age = beat_count_q - read_beat_q;
+    reg  [15:0]          tile_lost;
+    integer              index;
+
+    always @(*) begin
+        for (index = 0; index < 16; index = index + 1)
+            tile_lost[index] = active_q[index] & beat_lost(beat_count_q - next_beat_q[index]);
+    end
+
+    wire start_lost = beat_lost(start_age);
+    wire read_lost = read_enable_q & (beat_lost(read_age) | (write_valid & (read_age == RING_BEATS)));
+
+    reg overflow_q;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            overflow_q <= 1'b0;
+        else if ((|tile_lost) | start_lost | read_lost)
+            overflow_q <= 1'b1;
+    end
+
+    assign overflow = overflow_q;
+
+    function beat_lost;
+        input [BEAT_BITS-1:0] age;
+        begin
+            beat_lost = ~age[BEAT_BITS-1] & (age > RING_BEATS);
+        end
+    endfunction
+
+endmodule
