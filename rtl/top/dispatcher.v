@@ -1,7 +1,7 @@
 // Beat dispatcher
 
 module dispatcher #(
-    parameter BEAT_BITS = 12
+    parameter BEAT_BITS = 10
 ) (
     input        clk,
     input        reset_n,
@@ -46,39 +46,50 @@ module dispatcher #(
     reg [BEAT_BITS-1:0] next_beat_q [0:15];
     reg [4:0]           remaining_q [0:15];
 
-    // Select the state of the tile that owns this frame cycle
-    reg                 slot_active_q;
-    reg [3:0]           slot_q;
-    reg [BEAT_BITS-1:0] slot_next_q;
-    reg [4:0]           slot_remaining_q;
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            slot_active_q <= 1'b0;
-        else
-            slot_active_q <= active_q[frame_q];
-    end
-
-    always @(posedge clk) begin
-        slot_q <= frame_q;
-        slot_next_q <= next_beat_q[frame_q];
-        slot_remaining_q <= remaining_q[frame_q];
-    end
-
-    // Decide whether the slot starts a block, sends a beat or idles
+    // Select the state of the tile that owns the next frame cycle
+    // The written checks use the beat count of this cycle, which delays every read by
+    // one cycle but takes the subtractions out of the decision cycle.
     reg [BLOCK_BITS-1:0] next_block_q;
     reg                  first_block_q;
+    reg                  slot_active_q;
+    reg                  slot_written_q;
+    reg                  start_match_q;
+    reg                  start_written_q;
+    reg [3:0]            slot_q;
+    reg [BEAT_BITS-1:0]  slot_next_q;
+    reg [4:0]            slot_remaining_q;
 
     wire [BEAT_BITS-1:0] block_base = {next_block_q, 4'd0};
     wire [BEAT_BITS-1:0] lead_beat = block_base - 1'b1;
     wire [BEAT_BITS-1:0] start_need = first_block_q ? {BEAT_BITS{1'b0}} : lead_beat;
-    wire [BEAT_BITS-1:0] start_age = beat_count_q - start_need;
-    wire [BEAT_BITS-1:0] slot_age = beat_count_q - slot_next_q;
+    wire [BEAT_BITS-1:0] following_need = {next_block_q, 4'hf};
+    wire [BEAT_BITS-1:0] frame_next = next_beat_q[frame_q];
+    wire                 start;
 
-    wire start_written = (start_age != {BEAT_BITS{1'b0}}) & ~start_age[BEAT_BITS-1];
-    wire slot_written = (slot_age != {BEAT_BITS{1'b0}}) & ~slot_age[BEAT_BITS-1];
-    wire start = ~slot_active_q & (next_block_q[3:0] == slot_q) & start_written;
-    wire send = slot_active_q & slot_written;
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            slot_active_q <= 1'b0;
+            slot_written_q <= 1'b0;
+            start_match_q <= 1'b0;
+            start_written_q <= 1'b0;
+        end else begin
+            slot_active_q <= active_q[frame_q];
+            slot_written_q <= written(beat_count_q - frame_next);
+            start_match_q <= start | (next_block_q[3:0] == frame_q);
+            start_written_q <= start ? written(beat_count_q - following_need) : written(beat_count_q - start_need);
+        end
+    end
+
+    always @(posedge clk) begin
+        slot_q <= frame_q;
+        slot_next_q <= frame_next;
+        slot_remaining_q <= remaining_q[frame_q];
+    end
+
+    // Decide whether the slot starts a block, sends a beat or idles
+    wire send = slot_active_q & slot_written_q;
+
+    assign start = ~slot_active_q & start_match_q & start_written_q;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -156,27 +167,39 @@ module dispatcher #(
 
     always @(*) begin
         for (index = 0; index < 16; index = index + 1)
-            tile_lost[index] = active_q[index] & beat_lost(beat_count_q - next_beat_q[index]);
+            tile_lost[index] = active_q[index] & lost(beat_count_q - next_beat_q[index]);
     end
 
-    wire start_lost = beat_lost(start_age);
-    wire read_lost = read_enable_q & (beat_lost(read_age) | (write_valid & (read_age == RING_BEATS)));
-
-    reg overflow_q;
+    reg [17:0] lost_q;
+    reg        overflow_q;
 
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
+            lost_q <= 18'd0;
             overflow_q <= 1'b0;
-        else if ((|tile_lost) | start_lost | read_lost)
-            overflow_q <= 1'b1;
+        end else begin
+            lost_q[15:0] <= tile_lost;
+            lost_q[16] <= lost(beat_count_q - start_need);
+            lost_q[17] <= read_enable_q & (lost(read_age) | (write_valid & (read_age == RING_BEATS)));
+            if (|lost_q)
+                overflow_q <= 1'b1;
+        end
     end
 
     assign overflow = overflow_q;
 
-    function beat_lost;
+    // A beat counts as written when the count has passed it by 1 to half the count range
+    function written;
         input [BEAT_BITS-1:0] age;
         begin
-            beat_lost = ~age[BEAT_BITS-1] & (age > RING_BEATS);
+            written = (age != {BEAT_BITS{1'b0}}) & ~age[BEAT_BITS-1];
+        end
+    endfunction
+
+    function lost;
+        input [BEAT_BITS-1:0] age;
+        begin
+            lost = ~age[BEAT_BITS-1] & (age > RING_BEATS);
         end
     endfunction
 
