@@ -2,7 +2,7 @@
 
 module rxdsp_top #(
     parameter FFE_TAPS = 9,
-    parameter TILE_APPLY_LATENCY = 24
+    parameter TILE_APPLY_LATENCY = 18
 ) (
     input          clk,
     input          rst_n,
@@ -45,7 +45,9 @@ module rxdsp_top #(
     localparam TILES = 16;
 
     // The hold-off after the sixteenth flagged block start covers the broadcast to the
-    // last column, the tile's marker latency and two cycles of margin.
+    // last column, the tile's marker latency and two cycles of margin. The marker latency
+    // counts from beat_first at the tile's pins to the first cycle in which the tile's
+    // last coefficient stage holds the new set.
     localparam DRAIN_CYCLES = COLUMNS + TILE_APPLY_LATENCY + 2;
 
     function [8*COEF_COUNT-1:0] default_set;
