@@ -1,0 +1,549 @@
+============================
+toadflax-rxdsp specification
+============================
+
+toadflax-rxdsp is the receive equalizer and detector for one wavelength of a 200G
+short-reach optical link. The ADC delivers Stokes-vector samples of two PAM4 tributaries
+at 13.28 GBd. The block cuts this stream into blocks of 256 symbols and hands each block,
+with 16 symbols before it and 32 after it, to one of sixteen identical tiles
+(``rxdsp_tile``). A tile rotates the samples into the two tributaries, equalizes each one
+and decides it with a 4-state Viterbi detector. The top (``rxdsp_top``) puts the decisions
+back in block order and sends them to the FEC decoder as 64-bit words. Firmware loads the
+coefficients over AXI4-Lite, and a new set takes effect at a block boundary.
+
+Everything runs on the 1.0 GHz core clock ``clk``, except the AXI4-Lite slave, which runs on
+``axi_clk`` at 500 MHz, divided from ``clk`` in step with the SoC. The block is built in the
+ASAP7 PDK with sixteen tile instances and twelve 128 x 64 two-port SRAMs at the top.
+
+The ports and registers are listed in the interface description. This document gives the
+function, the number formats, the schedule, the resets, the clocks and the floorplan.
+
+Function
+========
+
+Data flow
+---------
+
+The ADC delivers one beat per cycle in which ``adc_valid`` is high. A beat holds 16
+symbol-spaced samples, and each sample holds the three Stokes components S1, S2 and S3 as
+signed 6-bit numbers. There is no back-pressure.
+
+The top writes every beat into a ring of 256 beats and counts them from the end of the core
+reset (beat 0 is the first beat taken after the reset). Block n is beats 16n to 16n+15. Its
+window adds the lead beat 16n-1 before it and the trail beats 16n+16 and 16n+17 after it, so
+a tile reads 19 beats (304 symbols) for 256 decisions. Block 0 has a zero beat as its lead.
+Tile k decodes the blocks with n mod 16 = k.
+
+A tile processes one symbol per cycle through these stages:
+
+1. a rotation that forms the two tributaries from S1, S2 and S3,
+2. a ``FFE_TAPS``-tap FFE for each tributary,
+3. a tentative PAM4 slicer on each FFE output,
+4. crosstalk cancellation, which subtracts a multiple of the other tributary's tentative
+   decision,
+5. a 1 + aD post-filter,
+6. per tributary, a 4-state memory-one Viterbi detector with absolute-difference branch
+   metrics, 8-bit modulo path metrics and 24-deep register-exchange survivors.
+
+The tile packs 16 decisions of both tributaries into one 64-bit word. The top collects the
+words in a decision buffer and sends each block to the FEC decoder as a burst of 16 words.
+
+A block's decisions depend only on its own 304 symbols and on its coefficient set. The FFE
+delay line, the post-filter memory, the path metrics and the survivors all start afresh at
+every block.
+
+Number formats
+--------------
+
+============================  =============================================================
+Quantity                      Format
+============================  =============================================================
+Stokes sample                 signed 6-bit, -32 to 31
+Coefficient                   signed 8-bit with six fraction bits (Q1.6), value c/64
+Stage outputs r, y, z, w      signed 8-bit, -128 to 127
+Expected level e              signed 8-bit
+Branch metric                 unsigned 6-bit, 0 to 63
+Path metric                   unsigned 8-bit, modulo 256
+Decision                      2-bit symbol code, 0 to 3
+============================  =============================================================
+
+Every stage forms a sum of integer terms and coefficient products in units of 1/64. The sum
+is then rounded to an integer, with halves rounded away from zero, and saturated to
+-128..127. In the formulas below, rnd(v) is v/64 rounded that way and sat8 is the
+saturation. For example, a sum of 96 gives 2, -96 gives -2, 95 gives 1 and 8224 gives 127.
+
+The PAM4 levels are L = (-48, -16, 16, 48) for the codes 0 to 3.
+
+Tile arithmetic
+---------------
+
+The window positions are p = 0 to 303. Positions 0 to 15 hold the lead beat, 16 to 271 the
+block and 272 to 303 the trail beats. Block symbol s sits at p = s + 16. The index t is the
+tributary (0 or 1), N is ``FFE_TAPS`` and M = (N - 1)/2.
+
+1. Rotation. r_t[p] = sat8(rnd(R_t[0] S1[p] + R_t[1] S2[p] + R_t[2] S3[p])).
+2. FFE. y_t[p] = sat8(rnd(sum over k of F_t[k] r_t[p + M - k])), with r_t[q] = 0 for q < 0.
+   Tap 0 takes the newest sample and tap M the main cursor.
+3. Tentative slicer on the FFE output. D(v) is 48 for v >= 32, 16 for 0 <= v < 32, -16 for
+   -32 <= v < 0 and -48 for v < -32. Note that -32 gives -16 and 0 gives 16.
+4. Crosstalk. z_t[p] = sat8(rnd(64 y_t[p] - X_t D(y_(1-t)[p]))).
+5. Post-filter. w_t[p] = sat8(rnd(64 z_t[p] + A_t z_t[p-1])), with z_t[-1] = 0.
+6. Expected levels and branch metrics. For the previous code a and the current code b,
+   e_t(a, b) = sat8(rnd(64 L[b] + A_t L[a])) and m_t[p](a, b) = min(abs(w_t[p] - e_t(a, b)), 63).
+7. Add-compare-select. The state is the current code. All path metrics start at 0 at every
+   block. For each state b the candidates are cand[a] = (P[p-1][a] + m[p](a, b)) mod 256.
+   A metric u is smaller than v when (u - v) mod 256 >= 128. The winner a* is the lowest a
+   with no other candidate smaller than its own. P[p][b] = cand[a*].
+8. Survivors. S[p][b] holds the 24 newest codes of the winning path into state b. It is
+   S[p-1][a*] with its oldest entry dropped and b appended. Survivors start as zeros at every
+   block.
+9. Decisions. The code for position p - 23 is the oldest entry of S[p][0]. Block symbol s is
+   therefore decided at step s + 39, and the block's decisions come from steps 39 to 294.
+
+The order of steps 3 to 5 matters. The tentative decisions come from the FFE outputs, the
+crosstalk is subtracted next, and the post-filter comes last. Slicing after the post-filter
+gives different decisions (see the design review, case S1).
+
+Step 9 needs FFE outputs up to p = 294 and therefore rotated samples up to p = 294 + M, which
+lie in the second trail beat. A block's last word can only be decided once that beat has
+arrived.
+
+Path metric width
+-----------------
+
+Eight bits are enough because the spread of the path metrics is bounded. After any step, every
+P[p][b] lies between the smallest P[p-1] and that value plus 63, since the best predecessor
+with a branch metric of at most 63 is always a candidate. The spread of the path metrics is
+therefore at most 63, and the spread of the candidates at most 63 + 63 = 126. Two numbers whose
+true difference is below 128 compare correctly modulo 256, so the modulo compare always picks
+the same winner as an unbounded one. The reference model checks this at every step.
+
+Decision word
+-------------
+
+Word i (0 to 15) of a block holds block symbols 16i to 16i+15.
+
+=================  =================================================
+Bits               Content
+=================  =================================================
+[2j+1:2j]          tributary 0 code of symbol 16i + j, j = 0 to 15
+[32+2j+1:32+2j]    tributary 1 code of symbol 16i + j, j = 0 to 15
+=================  =================================================
+
+Coefficients
+============
+
+Index map
+---------
+
+A set has C = 10 + 2N coefficients, 28 for ``FFE_TAPS`` = 9.
+
+==================  ================================  ==================================
+Index               Coefficient                       Default
+==================  ================================  ==================================
+0, 1, 2             R0 (rotation row of tributary 0)  64, 0, 0
+3, 4, 5             R1 (rotation row of tributary 1)  0, 64, 0
+6 to 6+N-1          F0[0] to F0[N-1]                  64 at F0[M], 0 elsewhere
+6+N to 6+2N-1       F1[0] to F1[N-1]                  64 at F1[M], 0 elsewhere
+6+2N, 6+2N+1        A0, A1 (post-filter)              0, 0
+6+2N+2, 6+2N+3      X0, X1 (crosstalk)                0, 0
+==================  ================================  ==================================
+
+The rotation rows act on S1, S2 and S3 in that order. The defaults pass S1 to tributary 0
+and S2 to tributary 1 without equalization. They hold after ``rst_n`` in the shadow
+registers and in every tile.
+
+Loading a set
+-------------
+
+You write the coefficients into the shadow registers (COEF) over AXI4-Lite, then write 1 to
+APPLY. The shadow registers can be read back at any time.
+
+An apply runs as follows:
+
+1. The APPLY write is answered OKAY at once and STATUS bit 0 (busy) is set.
+2. The core domain takes a snapshot of the shadow set and streams it to every tile over the
+   coefficient port, one coefficient per cycle (``coef_write`` with ``coef_index`` 0 to C-1),
+   then pulses ``coef_apply``. The tiles store the stream in their pending registers.
+3. ``coef_apply`` travels through the same broadcast stages as ``beat_first``. A block whose
+   ``beat_first`` leaves the dispatcher in the same cycle as ``coef_apply`` or later takes
+   the new set. Inside a tile, ``coef_apply`` arms the apply, and the next ``beat_first``
+   that reaches the tile's port register in the same cycle or later carries the apply bit
+   with that block's start marker.
+4. Every stage that uses a coefficient (rotation, FFE, crosstalk and post-filter, expected
+   levels) keeps its own active copy and loads it from the pending registers exactly when a
+   marker with the apply bit passes it. Every block therefore sees one set from its first
+   stage to its last.
+5. The top counts the sixteen block starts that take the new set, one in each tile, waits
+   until the last of these markers has passed the tile's last coefficient stage, and clears
+   busy.
+
+Because the blocks start in order, every block before the first one that takes the new set
+is decoded with the old set, and every block from it on with the new one. The tile ignores a
+``coef_write`` whose index is C or more.
+
+Rules during an apply
+---------------------
+
+* An APPLY write while busy is answered SLVERR and changes nothing.
+* COEF writes while busy are accepted and answered OKAY. They change the shadow registers
+  only and take effect with the next apply.
+* Busy clears only after sixteen blocks have started. If the ADC stops, busy stays set until
+  enough beats arrive or ``rst_n`` is asserted.
+* The snapshot, the loader, the block count and busy live in the core domain and are reset
+  only by ``rst_n``. An apply whose APPLY write was accepted completes even if ``axi_rst_n``
+  is asserted before it ends, although the reset may drop the OKAY response.
+* STATUS bit 0 is set in time for every STATUS read and every APPLY write accepted after the
+  OKAY response, so a second APPLY sent straight after the first gets SLVERR.
+* The pending registers in the tiles never change while a marker with the apply bit is on its
+  way through a tile, because the next stream can only start after busy has cleared.
+
+Beat schedule
+=============
+
+Throughput
+----------
+
+The ADC runs at 13.28 GBd, which is 13.28 symbols per tributary per cycle or 0.83 beats per
+cycle. The block must sustain 13.4 symbols per tributary per cycle (the block implementation
+specification, section Function).
+
+A tile spends exactly 304 cycles on a block, one per window symbol, and starts its next block
+in the slot right after its last beat. Sixteen tiles therefore decode
+
+  16 x 256 / 304 = 13.47 symbols per tributary per cycle,
+
+which is 0.5 % above the requirement. No cycle may be lost between blocks. A tile starts only
+in its own slot, so one lost cycle would cost a whole slot of 16 cycles, and
+16 x 256 / 320 = 12.8 is below both 13.4 and the ADC's 13.28. The delay-line clear, the path
+metric start and the coefficient switch all travel with the block-start marker for this
+reason.
+
+Broadcast frame
+---------------
+
+The broadcast runs a fixed frame of 16 cycles, and frame cycle k belongs to tile k. In its
+slot a tile receives the next beat of its block only if that beat has already been written
+into the ring. Otherwise it receives nothing, its symbol-valid flag stays low, and every
+stage that holds state (FFE delay line, post-filter memory, path metrics, survivors, word
+packer) keeps its contents until the beat arrives.
+
+A block starts, with its lead beat sent together with ``beat_first``, in its tile's slot once
+all of these hold:
+
+* its lead beat is in the ring (block 0 waits for beat 0),
+* block n-1 has started,
+* the tile has sent the last beat of its previous block.
+
+Blocks therefore start and finish in order. The top never sends a tile two beats less than
+16 cycles apart.
+
+Ring size and the burst bound
+-----------------------------
+
+Beat b is written to ring word b mod 256, which is word (b mod 256)/2 of bank b mod 2. Each
+bank is five SRAMs side by side (320 bits), of which a beat uses bits 0 to 287.
+
+The sustained rate of 13.4 symbols per cycle is 13.4 / 16 = 0.8375 beats per cycle. At that
+rate a tile's blocks arrive 256 / 0.8375 = 305.7 cycles apart, and the tile needs 304, so it is
+free when its next lead beat arrives. The beat that stays longest in the ring is a block's
+second trail beat, 16n+17, which arrives 18 / 0.8375 = 21.5 cycles after the lead beat. The
+block starts within 15 cycles plus the ring's write-to-read latency d of its lead beat, and it
+reads the trail beat 288 cycles after its start. The trail beat is therefore read for the last
+time at most 288 + 15 + d - 21.5 = 281.5 + d cycles after it is written, and the ring holds at
+most 0.8375 x (281.5 + d) + 1 beats, about 238.
+
+The ADC stream must meet this burst bound:
+
+  In every window of W consecutive cycles, ``adc_valid`` is high in at most
+  0.8375 W + 16 cycles.
+
+Under the bound, beats b-255 to b (256 beats) span at least (256 - 16) / 0.8375 = 286.6
+cycles. Beat b-256, whose word beat b reuses, has therefore had its last read at least
+286.6 - 281.5 - d = 5.1 - d cycles before beat b is written. The 16 words beyond the sustained
+fill take the burst, and the last few cycles cover the write and read latencies.
+
+A gap in ``adc_valid`` of any length only stalls the tiles. A tile that finds its next beat
+missing waits for its next slot with its pipeline held, and its decisions are the same as
+without the gap. A gap earns no credit, since the burst bound applies to every window. When
+the stream stops, the blocks whose second trail beat has not arrived stay unfinished, and
+their decisions wait.
+
+Ring overflow
+-------------
+
+If a beat arrives whose ring word still holds a beat that an unfinished block has yet to read,
+the top sets STATUS bit 1. The bit is sticky until ``rst_n``. The decisions are not valid from
+that point until ``rst_n``, and you must discard them. A stream within the burst bound never
+sets the bit.
+
+Decision buffer
+===============
+
+Each tile sends its 16 words per block in order, as one-cycle ``dec_valid`` pulses. A word
+leaves in the cycle in which the tile's phase counter has a fixed value, so every tile answers
+at its own phase of the 16-cycle frame and no two words collide. A word waits at most 15
+cycles for its phase.
+
+The top writes the merged stream into two decision SRAMs that hold 256 words, one region of
+16 words for each tile. Word i of a block from tile k goes to address 16k + i. Block n is read
+out as a burst of 16 ``fec_valid`` cycles, word 0 first, once all its words are written and
+the burst of block n-1 has been sent.
+
+Margin against overwrite
+------------------------
+
+Tile k writes block n+16 into the region of block n, so block n's burst must read each word
+before the tile writes the same word again. At full rate, word i of block n leaves the tile
+16 cycles after word i-1, because each word needs 16 more symbols. The last word of block n
+and the first word of block n+16 are therefore 304 - 240 = 64 cycles apart. Both wait the same
+time for the tile's phase, since 304 and 16 are multiples of 16.
+
+If the burst of block n starts r cycles after its last word is written, it ends 16 + r cycles
+after that word, and the first word of block n+16 arrives 64 - 16 - r = 48 - r cycles after
+the burst ends. For r of up to 8 cycles the margin is at least 40 cycles. The burst must in any
+case start within 63 cycles of the block's last word.
+
+A burst that waits behind the bursts of earlier blocks spends this margin. That happens when
+blocks finish less than 16 cycles apart, which needs a backlog of blocks waiting for their
+tiles. This document does not bound that wait. The testbench compares every word of the
+sustained workload with the model, which catches an overwrite.
+
+Resets
+======
+
+The block has two reset inputs, both active low and asynchronous to the block. Each domain
+synchronizes them with two flops and then resets synchronously, because no ASAP7 scan flop has
+an asynchronous reset. ``axi_clk`` keeps running through every reset. The tiles take a
+registered copy of the core reset from the spine.
+
+==================  ==============================================  ===========================================
+Reset               Clears                                          Keeps
+==================  ==============================================  ===========================================
+``rst_n``           Both domains: shadow registers (to defaults),   The pass-through registers, the axi_clk
+                    AXI slave, ring and dispatch state, apply       divider, the SRAM contents (which are never
+                    loader and busy, overflow bit, decision         read before they are written again)
+                    buffer and FEC output state, every tile
+                    (pending and active coefficients to defaults,
+                    pipeline valids, armed apply)
+``axi_rst_n``       The AXI domain only: shadow registers (to       The core domain: ring, tiles and their active
+                    defaults) and the AXI slave                     and pending coefficients, an apply in flight,
+                                                                    busy, the overflow bit
+==================  ==============================================  ===========================================
+
+While the AXI domain is in reset (from either input, after its synchronizer), every AXI ready
+and valid output is low. A transfer that was not complete when the reset took effect is lost,
+including any response still owed. A request that the master holds through the reset is taken
+after the reset ends. While the core is in reset, ``adc_valid`` is ignored, and the first beat
+taken after the reset is beat 0.
+
+Minimum length
+--------------
+
+Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``axi_rst_n`` low for at least 4
+``axi_clk`` cycles (8 ``clk`` cycles). Both resets are sampled by a two-flop synchronizer on
+``axi_clk``, whose period is 2 ns. A low that spans two of its edges is caught cleanly even if
+the first edge goes metastable, and the rest of the length keeps the synchronized reset active
+for at least one full cycle in every domain. One active edge clears every reset register,
+including the registered copy in the tiles, which only delays it. ``axi_clk_phase`` must keep
+toggling during the reset, because ``axi_clk`` is derived from it.
+
+Clocks and modes
+================
+
+``clk`` is the 1.0 GHz core clock at both levels. The SoC divides the same clock for its
+AXI4-Lite master and tells the block its phase on ``axi_clk_phase``, which is high in the
+``clk`` cycle before each rising edge of the SoC's 500 MHz clock. A register at the west end
+of the spine (``axi_div_q``, without reset) loads ``axi_clk_phase`` at every ``clk`` edge, so
+it rises together with the SoC's clock. A clock mux selects ``clk`` in test mode and
+``axi_div_q`` otherwise, and its output is ``axi_clk``. The AXI4-Lite ports are timed against
+``axi_clk``. Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths.
+
+Core skew is held to 100 ps across the hierarchy at both corners, and that includes the
+``axi_clk`` registers. The divider register takes its clock from an early point of the tree
+so that ``axi_clk`` meets the same limit.
+
+================  ==============  ==============  ============  ================================
+Mode              ``test_mode``   ``scan_en``     ``clk``       ``axi_clk``
+================  ==============  ==============  ============  ================================
+func              0               0               1.0 GHz       500 MHz, from ``axi_div_q``
+shift             1               1               100 MHz       ``clk``
+================  ==============  ==============  ============  ================================
+
+Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells with their
+scan enable on ``scan_en``, behind a wrapper. Each tile has four scan chains. Top chain c runs
+from ``scan_in[c]`` through the four chains of tile c in order and then through a share of the
+top's own flops to ``scan_out[c]``.
+
+Memories
+========
+
+All twelve SRAMs are the PDK's ``fakeregfile_128x64`` (one read and one write port,
+128 words of 64 bits, 8.36 x 33.6 um) behind the wrapper ``sram_2p_128x64``, with both clocks
+tied to ``clk``. Read data appears after the ``rclk`` edge at which ``ren_in`` was high and
+holds until the next read. A write stores the bits whose mask bit is 1. A read and a write of
+the same word at the same edge return the old word, and the design never relies on that case.
+
+The macro has only a typical Liberty view and no GDS. Its timing is derated by 10 %, and
+every figure that rests on it (read access 218 ps, power about 5.4 mW) is an estimate.
+
+Floorplan
+=========
+
+The top is a long rectangle. Two rows of eight tiles flank a spine that runs west to east. The
+north row (``u_tile_0`` to ``u_tile_7``, west to east) is placed in R0 with its spine edge
+facing south, and the south row (``u_tile_8`` to ``u_tile_15``) is mirrored (MX). The spine
+holds, from the west, the ADC and AXI4-Lite pins and registers, the clock divider and reset
+synchronizers, the ten ring SRAMs in five back-to-back pairs, the dispatcher, the broadcast
+pipeline with a register bank every one or two tile pitches, the decision merge, the two
+decision SRAMs and the FEC output registers and pins. The pass-through pins sit on the west and
+east die edges level with each row.
+
+Sizes
+-----
+
+============================  =================================================================
+Item                          Value and derivation
+============================  =================================================================
+Tile cells                    about 29,000 placed, set by ``FFE_TAPS``
+Tile area                     29,000 x 0.11 um2 / 0.58 = 5,500 um2
+Tile outline                  105 x 52 um (about 2:1, 58 % utilization)
+Channels                      10 um planned, 12 um at most
+Die width                     8 x 105 + 7 x 10 = 910 um of tiles, about 930 um with the ends
+Die height                    2 x 52 um of tiles and a spine of about 56 um, about 160 um
+Top cells                     about 16,000 placed, with the 12 SRAMs
+============================  =================================================================
+
+The 0.11 um2 per placed cell is an estimate. The tile is routed on M1 to M6, with its power
+grid and pins up to M6. The top routes signals on M1 to M7 and carries power on M8 and M9,
+with M7 straps over the tiles to reach their M6 grid.
+
+Inside a tile, the beat and decision registers run along the spine edge under their pins, and
+the clock pin sits at the middle of that edge. The FFE slices of the two tributaries lie side by
+side away from the spine, with the rotation before them and the post-filter, ACS and survivors
+after them. The pass-through flops form a column beside the west pins, and their wires use a
+reserved band of horizontal tracks on the far side beside the FFE. The slice script places the
+FFE delay line and coefficients, the path metrics, the survivors and the pass-through flops at
+computed sites in bit order, and each of them must stay within 2 um of its site in the routed
+tile.
+
+Port budgets
+------------
+
+The top's port delays are the specification's (the block implementation specification,
+section Targets). Every port is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+The budgets count from the mean clock arrival at the registers, and every path also carries the
+30 ps setup uncertainty.
+
+==================================  ============  ===========
+Top interface                       Input         Output
+==================================  ============  ===========
+ADC (``adc_*``)                     500 ps
+FEC (``fec_*``)                                   400 ps
+Pass-through (``dac_in_*``,         550 ps        450 ps
+``dac_out_*``)
+AXI4-Lite (``s_axi_*``, on          800 ps        800 ps
+``axi_clk``)
+==================================  ============  ===========
+
+The tile's budgets are the project's own. Every tile input is registered at the tile's edge
+before any logic, and every output comes straight from a register.
+
+=====================================  ===============  ================
+Tile interface                         Inside the tile  Outside the tile
+=====================================  ===============  ================
+Beat, coefficient load, decisions      400 ps           600 ps
+``dac_in_*``                           250 ps           750 ps
+``dac_out_*``                          300 ps           700 ps
+=====================================  ===============  ================
+
+The pass-through has its own split because the first and last tiles share the period with the
+top's pass-through ports. A tile-to-tile hop takes 300 + 250 + 30 ps and a short wire, about
+600 ps in all. The top's ``dac_in`` path takes 550 + 250 + 30 ps plus the port buffer and the
+wire to the first tile, about 860 ps. The ``dac_out`` path takes 300 + 450 + 30 ps plus the
+wire to the pin, about 820 ps. With the common 600/400 split, ``dac_in`` would have left only
+1000 - 550 - 400 = 50 ps for the buffer and the wire (see the design review, case R6).
+
+Power
+-----
+
+The static IR drop must stay within 3 % per rail (the block implementation specification,
+section Targets). Because the drops of the two levels add, the limit is shared as 0.8 % in the
+tile and 2.2 % at the top. Each SRAM must count at least 3.5 mW. Its Liberty gives about
+5.4 mW with both clocks running at 1 GHz, so nothing is added unless clock gating brings the
+Liberty figure below 3.5 mW.
+
+Latencies fixed by the RTL
+==========================
+
+These numbers depend on the pipeline and are filled in from the RTL. The testbench and the
+hold-off rely on them.
+
+======================================================  ===========================
+Item                                                    Value
+======================================================  ===========================
+Tile phase counter zero (cycles after ``beat_valid``    to be filled from the RTL
+at the port register)
+Tile decision phase (phase counter value of             to be filled from the RTL
+``dec_valid``)
+Tile marker latency, ``beat_first`` at the port         to be filled from the RTL
+register to the last coefficient stage
+Tile latency, lead ``beat_valid`` to word 0             to be filled from the RTL
+``dec_valid`` without stalls
+Top, ``adc_valid`` to ring write, and ring write to     to be filled from the RTL
+the earliest dispatch read (d)
+Top broadcast depth to each tile                        to be filled from the RTL
+Top, last decision word written to burst start (r)      to be filled from the RTL
+Top, APPLY accepted to ``coef_apply`` dispatched        to be filled from the RTL
+Top, write and read response latency on AXI4-Lite       to be filled from the RTL
+Reset, ``rst_n`` rising to the first beat taken         to be filled from the RTL
+Reset, ``rst_n`` or ``axi_rst_n`` rising to the first   to be filled from the RTL
+AXI4-Lite handshake
+Scan chain lengths, tile and top                        to be filled from the RTL
+======================================================  ===========================
+
+Reference model and test vectors
+================================
+
+``model/rxdsp_model.py`` is a bit-exact Python model of the tile arithmetic above. It decodes
+one block from its 304 symbols and a coefficient set and returns the 16 decision words.
+``model/selftest.py`` checks it against hand-worked values of the rounding, saturation, slicer
+thresholds, modulo compare and tie rules. ``model/make_cases.py`` writes the vectors in
+``tests/cases`` from a fixed seed::
+
+  python3 model/make_cases.py --out tests/cases --taps 9
+  python3 model/selftest.py
+  python3 model/sensitivity.py tests/cases/short
+
+The channel has random PAM4 symbols on both tributaries, a Stokes rotation that spreads them
+over S1, S2 and S3, band-limited ISI, crosstalk, noise and short overload stretches that drive
+the ADC into clipping. ``model/sensitivity.py`` reads a case back, checks that the model still
+gives the expected words, and shows that each of twelve misreadings of the arithmetic (rounding,
+saturation, slicer threshold, stage order, tap order, branch metric limit, tie rule, decision
+depth) changes at least one block.
+
+Each case folder holds these files, written in hex for ``$readmemh``, one item per line, most
+significant digit first. The first line of each is a comment that names the generator.
+
+==========================  =================================================================
+File                        Content
+==========================  =================================================================
+``beats.hex``               one 288-bit beat per line (72 digits), beat 0 first
+``count.hex``               number of beats, number of complete blocks B, number of sets K,
+                            ``FFE_TAPS``
+``coef_set<k>.hex``         C coefficients of set k (2 digits each), index 0 first
+``expect_set<k>.hex``       16 words (16 digits each) for each block 0 to B-1, decoded with
+                            set k
+``summary.txt``             symbol error rates and counts of saturations, halves and ties
+==========================  =================================================================
+
+Block n is complete when beat 16n+17 is in the file. Set 0 is the reset defaults, set 1 is
+fitted to the channel by least squares, and set 2 swaps the tributaries and has post-filter and
+crosstalk values chosen so that sums saturate and products round on halves.
+
+=========  =======  ======  =====================================
+Case       Beats    B       Use
+=========  =======  ======  =====================================
+stream     4096     255     sustained workload, applies
+short      642      40      quick runs (the first 642 beats of stream)
+=========  =======  ======  =====================================
