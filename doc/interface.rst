@@ -135,7 +135,7 @@ Decision word
 
 Word i of a block holds block symbols 16i to 16i+15. Bits [2j+1:2j] are the tributary 0 code
 of symbol 16i+j and bits [32+2j+1:32+2j] its tributary 1 code. Codes 0 to 3 stand for the
-levels -48, -16, 16 and 48. The FEC decoder receives block n as 16 consecutive ``fec_valid``
+levels -48, -16, 16 and 48. The FEC decoder receives block n as a burst of 16 ``fec_valid``
 cycles, word 0 first, in block order.
 
 Pass-through

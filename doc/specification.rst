@@ -15,8 +15,8 @@ Everything runs on the 1.0 GHz core clock ``clk``, except the AXI4-Lite slave, w
 ``axi_clk`` at 500 MHz, divided from ``clk`` in step with the SoC. The block is built in the
 ASAP7 PDK with sixteen tile instances and twelve 128 x 64 two-port SRAMs at the top.
 
-The ports and registers are listed in the interface description. This document gives the
-function, the number formats, the schedule, the resets, the clocks and the floorplan.
+The ports, the beat and word formats and the registers are listed in the interface
+description.
 
 Function
 ========
@@ -111,9 +111,9 @@ arrived.
 Path metric width
 -----------------
 
-Eight bits are enough because the spread of the path metrics is bounded. After any step, every
-P[p][b] lies between the smallest P[p-1] and that value plus 63, since the best predecessor
-with a branch metric of at most 63 is always a candidate. The spread of the path metrics is
+Eight bits are enough because the spread of the path metrics is bounded. No candidate is below
+the smallest P[p-1], and for every state b the candidate from that smallest state is at most 63
+above it. Every P[p][b] therefore lies within 63 of the smallest P[p-1]. The spread of the path metrics is
 therefore at most 63, and the spread of the candidates at most 63 + 63 = 126. Two numbers whose
 true difference is below 128 compare correctly modulo 256, so the modulo compare always picks
 the same winner as an unbounded one. The reference model checks this at every step.
@@ -121,14 +121,8 @@ the same winner as an unbounded one. The reference model checks this at every st
 Decision word
 -------------
 
-Word i (0 to 15) of a block holds block symbols 16i to 16i+15.
-
-=================  =================================================
-Bits               Content
-=================  =================================================
-[2j+1:2j]          tributary 0 code of symbol 16i + j, j = 0 to 15
-[32+2j+1:32+2j]    tributary 1 code of symbol 16i + j, j = 0 to 15
-=================  =================================================
+Word i (0 to 15) of a block holds block symbols 16i to 16i+15, with the codes of both
+tributaries. The bit layout is given in the interface description.
 
 Coefficients
 ============
@@ -188,8 +182,9 @@ Rules during an apply
 * An APPLY write while busy is answered SLVERR and changes nothing.
 * COEF writes while busy are accepted and answered OKAY. They change the shadow registers
   only and take effect with the next apply.
-* Busy clears only after sixteen blocks have started. If the ADC stops, busy stays set until
-  enough beats arrive or ``rst_n`` is asserted.
+* Busy clears only after sixteen blocks have started. At the sustained rate that takes about
+  304 cycles after the C cycles of the stream, plus the latencies that the RTL fixes. If the
+  ADC stops, busy stays set until enough beats arrive or ``rst_n`` is asserted.
 * The snapshot, the loader, the block count and busy live in the core domain and are reset
   only by ``rst_n``. An apply whose APPLY write was accepted completes even if ``axi_rst_n``
   is asserted before it ends, although the reset may drop the OKAY response.
@@ -332,17 +327,16 @@ Reset               Clears                                          Keeps
 ==================  ==============================================  ===========================================
 
 While the AXI domain is in reset (from either input, after its synchronizer), every AXI ready
-and valid output is low. A transfer that was not complete when the reset took effect is lost,
-including any response still owed. A request that the master holds through the reset is taken
-after the reset ends. While the core is in reset, ``adc_valid`` is ignored, and the first beat
-taken after the reset is beat 0.
+and valid output is low. The interface description gives the fate of a transfer that meets a
+reset. While the core is in reset, ``adc_valid`` is ignored, and the first beat taken after
+the reset is beat 0.
 
 Minimum length
 --------------
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``axi_rst_n`` low for at least 4
-``axi_clk`` cycles (8 ``clk`` cycles). Both resets are sampled by a two-flop synchronizer on
-``axi_clk``, whose period is 2 ns. A low that spans two of its edges is caught cleanly even if
+``axi_clk`` cycles (8 ``clk`` cycles). The slowest synchronizer that samples either reset runs
+on ``axi_clk``, whose period is 2 ns. A low that spans two of its edges is caught cleanly even if
 the first edge goes metastable, and the rest of the length keeps the synchronized reset active
 for at least one full cycle in every domain. One active edge clears every reset register,
 including the registered copy in the tiles, which only delays it. ``axi_clk_phase`` must keep
