@@ -11,7 +11,7 @@ module decision_packer (
   output        dec_valid
 );
 
-  localparam [3:0] DEC_PHASE = 4'd8;
+  localparam [3:0] DEC_PHASE = 4'd11;
   localparam [3:0] LOAD_PHASE = DEC_PHASE - 4'd1;
 
   reg  [3:0]  count_q;

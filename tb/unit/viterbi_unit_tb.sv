@@ -9,7 +9,7 @@ module viterbi_unit_tb;
   localparam integer LAST_STEP = 294;
   localparam integer DEPTH = 24;
   localparam integer LATENCY = 4;
-  localparam integer DEC_PHASE = 8;
+  localparam integer DEC_PHASE = 11;
 
   reg clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -90,6 +90,8 @@ module viterbi_unit_tb;
   integer long_gaps = 0;
   integer resets = 0;
   integer clean_blocks = 0;
+  integer shortest_waits = 0;
+  integer longest_waits = 0;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -264,6 +266,10 @@ module viterbi_unit_tb;
           pulse_wait = cycle - done_cycle.pop_front();
           if (pulse_wait < 1 || pulse_wait > 16)
             fail($sformatf("decision word pulsed %0d cycles after it completed", pulse_wait));
+          if (pulse_wait == 1)
+            shortest_waits = shortest_waits + 1;
+          if (pulse_wait == 16)
+            longest_waits = longest_waits + 1;
         end
         words_sent = words_sent + 1;
       end
@@ -526,12 +532,14 @@ module viterbi_unit_tb;
 
     if (expect_code0.size() != 0 || expect_word.size() != 0)
       fail($sformatf("%0d decisions and %0d words never came out", expect_code0.size(), expect_word.size()));
-    if (ties == 0 || saturated_levels == 0 || clean_blocks == 0 || long_gaps == 0 || applies == 0 || resets == 0)
+    if (ties == 0 || saturated_levels == 0 || clean_blocks == 0 || long_gaps == 0 || applies == 0 || resets == 0 ||
+        shortest_waits == 0 || longest_waits == 0)
       fail("a planned case was not reached");
     if (words_checked < 16 * (blocks + 18))
       fail($sformatf("only %0d words checked", words_checked));
 
     $display("decisions %0d, words %0d, latency checks %0d", codes_checked, words_checked, latency_checked);
+    $display("words sent one cycle after completion %0d, sixteen cycles after %0d", shortest_waits, longest_waits);
     $display("ties %0d, saturated levels %0d, clean blocks %0d, applies %0d, back-to-back %0d, long gaps %0d",
              ties, saturated_levels, clean_blocks, applies, back_to_back, long_gaps);
     if (errors == 0)
