@@ -1,0 +1,235 @@
+# Project checks and continuous integration
+
+ifndef CHECKS_MK_READ
+CHECKS_MK_READ := 1
+
+ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
+include tools/tools.mk
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+TILE ?= $(BUILD)/tile
+TOP ?= $(BUILD)/top
+CHECKS := $(BUILD)/checks
+PYTHON ?= python3
+
+# Sub-makes read the same files, whether the Makefile includes this one or not
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f checks.mk
+
+# Commands expected from tools/tools.mk. Until it defines them, each of these
+# stands in and fails with its name, so that a check never passes unrun.
+ifndef SIMULATE_RTL
+SIMULATE_RTL = echo "SIMULATE_RTL (the simulator command for RTL, with FILE_LIST and TOP_MODULE in place of the file list and the top) is not defined in tools/tools.mk"; false
+endif
+ifndef SIMULATE_NETLIST
+SIMULATE_NETLIST = echo "SIMULATE_NETLIST (the simulator command for a netlist with the kit's cell models, with FILE_LIST and TOP_MODULE) is not defined in tools/tools.mk"; false
+endif
+ifndef run_equivalence
+run_equivalence = echo "run_equivalence (netlist, top module, log: the equivalence check of a netlist against the RTL) is not defined in tools/tools.mk"; false
+endif
+ifndef run_layout
+run_layout = echo "run_layout (script, log) is not defined in tools/tools.mk"; false
+endif
+
+# Kit views
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+kit_libs = $(foreach flavor,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+             AO_$(flavor)VT_$(1)_nldm_211120.lib.gz INVBUF_$(flavor)VT_$(1)_nldm_220122.lib.gz \
+             OA_$(flavor)VT_$(1)_nldm_211120.lib.gz SEQ_$(flavor)VT_$(1)_nldm_220123.lib \
+             SIMPLE_$(flavor)VT_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS := $(call kit_libs,SS) $(SRAM_LIB)
+FAST_LIBS := $(call kit_libs,FF) $(SRAM_LIB)
+
+# Flow outputs that the checks read
+TILE_PLACED_DEF ?= $(TILE)/3_place.def
+TILE_PLACED_NETLIST ?= $(TILE)/3_place.v
+TILE_FINAL_DEF ?= $(TILE)/6_final.def
+TILE_FINAL_NETLIST ?= $(TILE)/6_final.v
+TILE_SYNTH_NETLIST ?= $(TILE)/synth.v
+TILE_SLICES ?= $(TILE)/slices.tsv
+TILE_LEF ?= $(TILE)/rxdsp_tile.lef
+TILE_SPEF_SLOW ?= $(TILE)/6_final_slow.spef
+TILE_SPEF_FAST ?= $(TILE)/6_final_fast.spef
+TOP_FINAL_DEF ?= $(TOP)/6_final.def
+TOP_FINAL_NETLIST ?= $(TOP)/6_final.v
+TOP_SYNTH_NETLIST ?= $(TOP)/synth.v
+TOP_SPEF_SLOW ?= $(TOP)/6_final_slow.spef
+TOP_SPEF_FAST ?= $(TOP)/6_final_fast.spef
+FLOORPLAN_TILE_DEF ?= $(TILE_FINAL_DEF)
+FLOORPLAN_TOP_DEF ?= $(TOP_FINAL_DEF)
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+FLAT_SDC_DIR ?= constraints
+SKEW_SDC ?= constraints/rxdsp_top_func.sdc
+
+.PHONY: own-checks check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt \
+        check-flat-timing check-skew check-scan check-scan-tile check-scan-top check-four-state \
+        check-four-state-rtl check-four-state-netlist check-sdc-clock-slew check-placed check-faults \
+        ci ci-steps
+
+OWN_CHECKS := check-floorplan-tile check-floorplan-top check-slices check-vt check-flat-timing check-skew \
+              check-scan-tile check-scan-top check-four-state-rtl check-four-state-netlist check-sdc-clock-slew
+
+# Run every check, go on past a failure, and count
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(CHECKS_MAKE) $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Floorplan, pins, layers, macros, keep-outs, supply and scan chains
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile:
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) --settings flow/tile.cfg \
+	    --lef $(KIT_LEFS) --chains-out $(CHECKS)/tile_chains.txt
+
+check-floorplan-top:
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) --settings flow/top.cfg \
+	    --lef $(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF) --chains-out $(CHECKS)/top_chains.txt
+
+# Slice registers near their sites in the routed tile
+check-slices:
+	$(PYTHON) scripts/slice_check.py --sites $(TILE_SLICES) --def $(TILE_FINAL_DEF)
+
+# SLVT share at each level
+check-vt:
+	$(PYTHON) scripts/vt_share.py --tile $(TILE_FINAL_DEF) --top $(TOP_FINAL_DEF)
+
+# Flat timing and skew across the hierarchy, in the router's shell
+flat_environment = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TILE_FINAL_NETLIST) \
+    FLAT_SLOW_LIBS="$(SLOW_LIBS)" FLAT_FAST_LIBS="$(FAST_LIBS)" \
+    FLAT_SPEF_TOP_SLOW=$(TOP_SPEF_SLOW) FLAT_SPEF_TOP_FAST=$(TOP_SPEF_FAST) \
+    FLAT_SPEF_TILE_SLOW=$(TILE_SPEF_SLOW) FLAT_SPEF_TILE_FAST=$(TILE_SPEF_FAST)
+
+check-flat-timing: THREADS := 4
+check-flat-timing:
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	    $(flat_environment) FLAT_MODE=$$mode FLAT_SDC=$(FLAT_SDC_DIR)/rxdsp_top_$$mode.sdc \
+	    $(call run_layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$$mode.log) || exit 1; \
+	done
+
+check-skew: THREADS := 4
+check-skew:
+	mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    $(flat_environment) FLAT_CORNERS=$$corner FLAT_SDC=$(SKEW_SDC) \
+	    $(call run_layout,scripts/core_skew.tcl,$(CHECKS)/core_skew_$$corner.log) || exit 1; \
+	done
+
+# Scan shift through every chain of the final netlists
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_NETLIST)' --out $(CHECKS)/scan_tile --top rxdsp_tile \
+	    --cell-models $(CELL_MODELS) scan --netlist $(TILE_FINAL_NETLIST) --lef $(KIT_LEFS)
+
+check-scan-top:
+	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_NETLIST)' --out $(CHECKS)/scan_top --top rxdsp_top \
+	    --cell-models $(CELL_MODELS) --model tb/models/fakeregfile_128x64.v \
+	    scan --netlist $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) --lef $(KIT_LEFS) $(SRAM_LEF)
+
+# Control outputs known after reset, on RTL and on the synthesized netlists
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_RTL)' --out $(CHECKS)/four_state_tile_rtl --top rxdsp_tile \
+	    --model tb/models/asap7_cells.v four-state --rtl rtl/common/clock_gate.v $(sort $(wildcard rtl/tile/*.v))
+	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_RTL)' --out $(CHECKS)/four_state_top_rtl --top rxdsp_top \
+	    --model tb/models/asap7_cells.v --model tb/models/fakeregfile_128x64.v \
+	    four-state --rtl $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
+
+check-four-state-netlist:
+	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_NETLIST)' --out $(CHECKS)/four_state_tile_netlist \
+	    --top rxdsp_tile --cell-models $(CELL_MODELS) four-state --netlist $(TILE_SYNTH_NETLIST)
+	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_NETLIST)' --out $(CHECKS)/four_state_top_netlist \
+	    --top rxdsp_top --cell-models $(CELL_MODELS) --model tb/models/fakeregfile_128x64.v \
+	    four-state --netlist $(TOP_SYNTH_NETLIST) $(TILE_SYNTH_NETLIST)
+
+# A slew limit on clock paths would need its own measurement on the final
+# layout, which the project does not have, so none may be set.
+check-sdc-clock-slew:
+	@if [ -z "$(SDC_FILES)" ]; then echo "check-sdc-clock-slew: no constraints to read"; exit 1; fi
+	@if grep -n 'set_max_transition.*-clock_path' $(SDC_FILES); then \
+	    echo "check-sdc-clock-slew: FAIL, a clock-path slew limit is set"; exit 1; fi
+	@echo "check-sdc-clock-slew: no clock-path slew limit in $(words $(SDC_FILES)) files"
+
+# Placed tile: constraints that match, endpoints, legality and supply
+PLACED_DEF ?= $(TILE_PLACED_DEF)
+PLACED_LEVEL ?= rxdsp_tile
+PLACED_SDC_DIR ?= constraints
+
+check-placed: THREADS := 4
+check-placed:
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	    PLACED_DEF=$(PLACED_DEF) PLACED_SDC=$(PLACED_SDC_DIR)/$(PLACED_LEVEL)_$$mode.sdc \
+	    PLACED_LEFS="$(KIT_LEFS)" PLACED_LIBS="$(call kit_libs,SS)" \
+	    $(call run_layout,scripts/check_placed.tcl,$(CHECKS)/placed_$$mode.log) || exit 1; \
+	done
+
+include tests/faults/faults.mk
+
+# Continuous integration: each step records its result, and make goes on past a failure
+CI_OUT := $(BUILD)/ci
+# Add mutants here once the bench passes on the RTL: lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench
+CI_PLACE_TARGET ?= place-tile
+CI_TOP_SYNTH_TARGET ?= synth-top
+CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
+            ci-synth-top ci-early-top ci-floorplan-tile
+
+ci_step = mkdir -p $(CI_OUT)/steps; \
+    if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/steps/$(1); echo "$(1): pass"; \
+    else echo fail > $(CI_OUT)/steps/$(1); tail -n 40 $(CI_OUT)/$(1).log; echo "$(1): FAIL (log $(CI_OUT)/$(1).log)"; exit 1; fi
+
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)/steps
+	-@$(CHECKS_MAKE) -k $(CI_STEPS)
+	@passed=$$(grep -l pass $(CI_OUT)/steps/* 2>/dev/null | wc -l); \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-bench-tile:
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_tile)
+
+ci-bench-top:
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
+
+ci-place-tile:
+	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_PLACE_TARGET))
+
+ci-placed-tile: ci-place-tile
+	@$(call ci_step,$@,$(CHECKS_MAKE) check-placed PLACED_DEF=$(TILE_PLACED_DEF))
+
+ci-equivalence-tile: ci-place-tile
+	@$(call ci_step,$@,$(call run_equivalence,$(TILE_PLACED_NETLIST),rxdsp_tile,$(CI_OUT)/equivalence_tile.log))
+
+ci-early-tile: ci-place-tile
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/early_tile)
+
+ci-synth-top:
+	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_TOP_SYNTH_TARGET))
+
+ci-early-top: ci-synth-top
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/early_top)
+
+ci-floorplan-tile: ci-place-tile
+	@$(call ci_step,$@,$(CHECKS_MAKE) check-floorplan-tile FLOORPLAN_TILE_DEF=$(TILE_PLACED_DEF))
+
+endif

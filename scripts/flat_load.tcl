@@ -1,0 +1,124 @@
+# Flat hierarchy for timing
+
+foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_SDC FLAT_SLOW_LIBS FLAT_FAST_LIBS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set top_module [expr {[info exists ::env(FLAT_TOP_MODULE)] ? $::env(FLAT_TOP_MODULE) : "rxdsp_top"}]
+set tile_module [expr {[info exists ::env(FLAT_TILE_MODULE)] ? $::env(FLAT_TILE_MODULE) : "rxdsp_tile"}]
+set tile_count [expr {[info exists ::env(FLAT_TILE_COUNT)] ? $::env(FLAT_TILE_COUNT) : 16}]
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "slow fast"}]
+
+proc require_file {path what} {
+  if {![file readable $path] || [file size $path] == 0} {
+    puts "FAIL: $what $path is missing or empty"
+    exit 1
+  }
+}
+
+# Libraries by corner
+define_corners {*}$corners
+foreach corner $corners {
+  set variable FLAT_[string toupper $corner]_LIBS
+  if {![info exists ::env($variable)]} {
+    puts "FAIL: $variable is not set"
+    exit 1
+  }
+  foreach lib $::env($variable) {
+    require_file $lib "$corner library"
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Netlists of both levels
+require_file $::env(FLAT_TILE_NETLIST) "tile netlist"
+require_file $::env(FLAT_TOP_NETLIST) "top netlist"
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $top_module
+
+set tiles {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $tile_module} {
+    lappend tiles [get_full_name $cell]
+  }
+}
+set tiles [lsort -dictionary $tiles]
+puts "linked $top_module with [llength $tiles] instances of $tile_module: [join $tiles {, }]"
+if {[llength $tiles] != $tile_count} {
+  puts "FAIL: expected $tile_count instances of $tile_module, found [llength $tiles]"
+  exit 1
+}
+
+# Parasitics of the top and of each tile copy
+foreach corner $corners {
+  set corner_name [string toupper $corner]
+  foreach level {TOP TILE} {
+    set variable FLAT_SPEF_${level}_$corner_name
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+      puts "FAIL: $variable is not set"
+      exit 1
+    }
+    require_file $::env($variable) "[string tolower $level] parasitics at $corner"
+  }
+  read_spef -corner $corner $::env(FLAT_SPEF_TOP_$corner_name)
+  foreach tile $tiles {
+    read_spef -corner $corner -path $tile $::env(FLAT_SPEF_TILE_$corner_name)
+  }
+  puts "read parasitics at $corner for the top and [llength $tiles] tiles"
+}
+
+# Constraints and derates
+require_file $::env(FLAT_SDC) "constraints"
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+puts "constraints $::env(FLAT_SDC), derates 0.95 early and 1.05 late"
+
+set time_unit_ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+
+# Every loaded net must carry parasitics
+sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+        $report -> unannotated unannotated_pins partial partial_pins]} {
+  puts "FAIL: cannot read the parasitic annotation report:\n$report"
+  exit 1
+}
+if {[llength $unannotated_pins] != $unannotated || [llength $partial_pins] != $partial} {
+  puts "FAIL: the parasitic annotation report lists a different number of pins than it counts"
+  exit 1
+}
+
+# Drivers of nets without loads need no parasitics
+set missing {}
+foreach name [concat $unannotated_pins $partial_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "FAIL: cannot find $name from the parasitic annotation report"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    foreach other [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      incr loads
+    }
+    foreach other [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    lappend missing $name
+  }
+}
+puts "parasitics: [llength $missing] loaded drivers without them ($unannotated unannotated, $partial in part)"
+if {[llength $missing] > 0} {
+  puts "FAIL: parasitics are missing at [join [lrange $missing 0 19] {, }]"
+  exit 1
+}

@@ -1,0 +1,100 @@
+# Each check on a bad input, which it must fail with the expected message
+
+FAULTS := $(CHECKS)/faults
+DAMAGE := $(PYTHON) tests/faults/damage.py
+
+FAULT_TARGETS := fault-floorplan-pin fault-floorplan-layer fault-floorplan-chain fault-floorplan-flop \
+                 fault-floorplan-utilization fault-placed-overlap fault-placed-supply fault-placed-query \
+                 fault-placed-output fault-slices fault-vt fault-four-state fault-scan-broken fault-scan-gated \
+                 fault-sdc-slew fault-flat-spef fault-flat-setup fault-skew
+
+.PHONY: $(FAULT_TARGETS)
+
+# Run a command that must fail, and find the expected text in its output
+expect_failure = mkdir -p $(FAULTS); \
+    if ( $(2) ) > $(FAULTS)/$(1).log 2>&1; then echo "$(1): the check passed on a bad input"; exit 1; \
+    elif grep -q -- '$(3)' $(FAULTS)/$(1).log; then echo "$(1): failed as expected"; grep -m 2 -- '$(3)' $(FAULTS)/$(1).log; \
+    else echo "$(1): failed without '$(3)'"; tail -n 5 $(FAULTS)/$(1).log; exit 1; fi
+
+check-faults:
+	@passed=0; failed=0; \
+	for fault in $(FAULT_TARGETS); do \
+	    if $(CHECKS_MAKE) $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+fault_floorplan = $(DAMAGE) $(1) $(TILE_PLACED_DEF) $(FAULTS)/$(1).def && \
+    $(CHECKS_MAKE) check-floorplan-tile FLOORPLAN_TILE_DEF=$(FAULTS)/$(1).def
+
+fault-floorplan-pin:
+	@$(call expect_failure,$@,$(call fault_floorplan,pin_north),pin clk is on the N edge)
+
+fault-floorplan-layer:
+	@$(call expect_failure,$@,$(call fault_floorplan,pin_layer),pin dac_in_valid is on M7)
+
+fault-floorplan-chain:
+	@$(call expect_failure,$@,$(call fault_floorplan,broken_chain),broken after)
+
+fault-floorplan-flop:
+	@$(call expect_failure,$@,$(call fault_floorplan,plain_flop),is not a scan flop)
+
+fault-floorplan-utilization:
+	@$(call expect_failure,$@,$(DAMAGE) dense_setting flow/tile.cfg $(FAULTS)/dense.cfg && \
+	    $(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED_DEF) --settings $(FAULTS)/dense.cfg \
+	    --lef $(KIT_LEFS),the flow sets utilization 70)
+
+fault-placed-overlap:
+	@$(call expect_failure,$@,$(DAMAGE) overlap $(TILE_PLACED_DEF) $(FAULTS)/overlap.def && \
+	    $(CHECKS_MAKE) check-placed PLACED_DEF=$(FAULTS)/overlap.def,placement is not legal)
+
+fault-placed-supply:
+	@$(call expect_failure,$@,$(DAMAGE) supply $(TILE_PLACED_DEF) $(FAULTS)/supply.def && \
+	    $(CHECKS_MAKE) check-placed PLACED_DEF=$(FAULTS)/supply.def,FAIL  supply VDD)
+
+fault-placed-query:
+	@$(call expect_failure,$@,$(DAMAGE) bad_query constraints/rxdsp_tile_func.sdc $(FAULTS)/query/rxdsp_tile_func.sdc && \
+	    $(CHECKS_MAKE) check-placed PLACED_SDC_DIR=$(FAULTS)/query,queries match nothing)
+
+fault-placed-output:
+	@$(call expect_failure,$@,$(DAMAGE) open_output constraints/rxdsp_tile_func.sdc $(FAULTS)/output/rxdsp_tile_func.sdc && \
+	    $(CHECKS_MAKE) check-placed PLACED_SDC_DIR=$(FAULTS)/output,unconstrained endpoints)
+
+fault-slices:
+	@$(call expect_failure,$@,$(DAMAGE) moved_site $(TILE_SLICES) $(FAULTS)/moved_site.tsv && \
+	    $(PYTHON) scripts/slice_check.py --sites $(FAULTS)/moved_site.tsv --def $(TILE_PLACED_DEF),3.00 um from its site)
+
+fault-vt:
+	@$(call expect_failure,$@,$(DAMAGE) fast_cells $(TILE_PLACED_DEF) $(FAULTS)/fast_cells.def && \
+	    $(PYTHON) scripts/vt_share.py --tile $(FAULTS)/fast_cells.def,SLVT 100.0 %)
+
+fault-four-state:
+	@$(call expect_failure,$@,$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_RTL)' --out $(FAULTS)/four_state \
+	    --top rxdsp_tile four-state --rtl tests/faults/unreset_valid.v,dec_valid is x)
+
+fault_scan = $(PYTHON) tests/faults/scan_netlist.py --out $(FAULTS)/scan && \
+    $(PYTHON) scripts/sim_check.py --command '$(SIMULATE_NETLIST)' --out $(FAULTS)/scan_$(1) --top rxdsp_tile \
+    --cell-models $(CELL_MODELS) scan --netlist $(FAULTS)/scan/$(1).v --lef $(KIT_LEFS)
+
+fault-scan-broken:
+	@$(call expect_failure,$@,$(call fault_scan,tile_broken),broken after)
+
+fault-scan-gated:
+	@$(call expect_failure,$@,$(call fault_scan,tile_gated),64 of 64 bits wrong)
+
+fault-sdc-slew:
+	@$(call expect_failure,$@,$(CHECKS_MAKE) check-sdc-clock-slew \
+	    SDC_FILES=tests/faults/clock_slew_limit.sdc,a clock-path slew limit is set)
+
+fault-flat-spef:
+	@$(call expect_failure,$@,$(CHECKS_MAKE) check-flat-timing \
+	    TILE_SPEF_FAST=$(FAULTS)/no_such_file.spef,tile parasitics at fast)
+
+fault-flat-setup:
+	@$(call expect_failure,$@,$(DAMAGE) setup_margin constraints/rxdsp_top_func.sdc $(FAULTS)/setup/rxdsp_top_func.sdc && \
+	    $(CHECKS_MAKE) check-flat-timing FLAT_SDC_DIR=$(FAULTS)/setup,FAIL  func slow worst setup slack)
+
+fault-skew:
+	@$(call expect_failure,$@,DAMAGE_TILE_NETLIST=$(TILE_FINAL_NETLIST) $(DAMAGE) slow_clock_tree \
+	    constraints/rxdsp_top_func.sdc $(FAULTS)/skew.sdc && \
+	    $(CHECKS_MAKE) check-skew SKEW_SDC=$(FAULTS)/skew.sdc,FAIL  slow skew)
