@@ -212,7 +212,7 @@ ci-bench-top:
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
 
 ci-place-tile:
-	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_PLACE_TARGET))
+	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_PLACE_TARGET) && { test -s $(TILE_PLACED_DEF) || { echo "no $(TILE_PLACED_DEF)"; false; }; })
 
 ci-placed-tile: ci-place-tile
 	@$(call ci_step,$@,$(CHECKS_MAKE) check-placed PLACED_DEF=$(TILE_PLACED_DEF))
@@ -224,7 +224,7 @@ ci-early-tile: ci-place-tile
 	@$(call ci_step,$@,signoff run signoff/rxdsp_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/early_tile)
 
 ci-synth-top:
-	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_TOP_SYNTH_TARGET))
+	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_TOP_SYNTH_TARGET) && { test -s $(TOP_SYNTH_NETLIST) || { echo "no $(TOP_SYNTH_NETLIST)"; false; }; })
 
 ci-early-top: ci-synth-top
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/early_top)

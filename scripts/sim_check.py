@@ -36,7 +36,8 @@ def prepare_cell_models(source_dir, out_dir):
             if count == 0:
                 fail(f"{path}: no register output found to delay")
         for flavor in FLAVORS:
-            name = os.path.basename(path).replace("_RVT_", f"_{flavor}VT_")
+            name = os.path.basename(path)
+            name = name.replace("_RVT_", f"_{flavor}VT_") if "_RVT_" in name else f"{flavor}_{name}"
             target = os.path.join(models, name)
             with open(target, "w") as handle:
                 handle.write(text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavor} ")
