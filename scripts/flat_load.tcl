@@ -32,11 +32,12 @@ foreach corner $corners {
   }
 }
 
-# Netlists of both levels
+# Netlists of both levels, the tile's last so that it replaces any empty
+# module of the same name in the top's netlist
 require_file $::env(FLAT_TILE_NETLIST) "tile netlist"
 require_file $::env(FLAT_TOP_NETLIST) "top netlist"
-read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_TILE_NETLIST)
 link_design $top_module
 
 set tiles {}

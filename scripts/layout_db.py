@@ -897,7 +897,9 @@ def scan_enable_problems(graph, library, modules=None, port="scan_en"):
 
     for instance, cell in graph.cells.items():
         kind = role(cell, library, modules)
-        pins = ["SE"] if kind in ("scan_flop", "clock_gate") else (["scan_en"] if kind == "block" else [])
+        pins = ["SE"] if kind in ("scan_flop", "clock_gate") else []
+        if kind == "block" and "scan_en" in cell_pins(cell, library, modules):
+            pins = ["scan_en"]
         for pin in pins:
             net = graph.pin_net.get((instance, pin))
             result = from_port(net) if net is not None else "unconnected"

@@ -94,6 +94,31 @@ def rtl_ports(paths, top):
     fail(f"module {top} is in none of the sources given")
 
 
+def without_stubs(paths, out_dir):
+    # Drop an empty module from one netlist where another netlist gives its body.
+    bodies = {}
+    for path in paths:
+        for name, module in read_verilog([path]).items():
+            if module.instances or module.assigns:
+                bodies[name] = path
+    kept = []
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        changed = text
+        for name, module in read_verilog([path]).items():
+            if not (module.instances or module.assigns) and bodies.get(name, path) != path:
+                changed = re.sub(rf"^\s*module\s+\\?{re.escape(name)}\b.*?^\s*endmodule\b", "", changed,
+                                 count=1, flags=re.M | re.S)
+                print(f"sim_check: {path}: empty module {name} left out for the one in {bodies[name]}", flush=True)
+        if changed != text:
+            path = os.path.join(out_dir, "without_stubs_" + os.path.basename(path))
+            with open(path, "w") as handle:
+                handle.write(changed)
+        kept.append(os.path.abspath(path))
+    return kept
+
+
 def netlist_ports(module):
     ports = []
     for name in module.ports:
@@ -205,7 +230,7 @@ def scan(args):
         handle.write(f"localparam bit INVERTED [CHAINS] = "
                      f"'{{{', '.join(str(int(chain.inverted)) for chain in chains)}}};\n")
     files = prepare_cell_models(args.cell_models, args.out) + [os.path.abspath(path) for path in args.models]
-    files += [os.path.abspath(path) for path in args.netlist]
+    files += without_stubs(args.netlist, args.out)
     files.append(os.path.join(SCRIPTS, "scan_shift_tb.sv"))
     run(args.command, files, args.out, "scan_shift_tb", "scan_shift_tb:")
     return 0
@@ -218,7 +243,7 @@ def four_state(args):
         if args.top not in modules:
             fail(f"no module {args.top} in {', '.join(args.netlist)}")
         ports = netlist_ports(modules[args.top])
-        files = prepare_cell_models(args.cell_models, args.out) + [os.path.abspath(path) for path in args.netlist]
+        files = prepare_cell_models(args.cell_models, args.out) + without_stubs(args.netlist, args.out)
     else:
         ports = rtl_ports(args.rtl, args.top)
         files = [os.path.abspath(path) for path in args.rtl]
