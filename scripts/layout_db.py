@@ -636,7 +636,7 @@ def run_main(main):
 # Connectivity and scan chains
 
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PORT = "PORT"
 
 
