@@ -1,0 +1,81 @@
+# rxdsp_top build, included by the Makefile
+
+.PHONY: ir-top
+
+TOP_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) rtl/tile/rxdsp_tile.v
+TOP_SDC := $(sort $(wildcard constraints/rxdsp_top*.sdc))
+TOP_FLOW_SDC ?= constraints/rxdsp_top_flow.sdc
+TOP_FLOW_SETUP := $(FLOW_SETUP) flow/top.cfg flow/top_setup.tcl
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The top reads the tile's own views. TILE_VIEWS=$(TOP)/provisional takes an
+# abstract of an earlier tile checkpoint instead, while the tile is not done.
+TILE_VIEWS ?= $(TILE)
+TILE_ABSTRACT_FROM ?= 2_pdn
+TOP_TILE_VIEWS := $(TILE_VIEWS)/rxdsp_tile.lef $(TILE_VIEWS)/rxdsp_tile_slow.lib $(TILE_VIEWS)/rxdsp_tile_fast.lib
+
+$(TOP)/%: export TILE_LEF := $(TILE_VIEWS)/rxdsp_tile.lef
+$(TOP)/%: export TILE_LIB_SLOW := $(TILE_VIEWS)/rxdsp_tile_slow.lib
+$(TOP)/%: export TILE_LIB_FAST := $(TILE_VIEWS)/rxdsp_tile_fast.lib
+
+# Top synthesis. The tile is a black box without timing: synthesis then
+# takes its outputs at 0.4 and its inputs due at 0.6 of the period, close to
+# the 600/400 ps split of the tile's port budgets, and the top needs no tile
+# views before layout.
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.v: $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk)
+	mkdir -p $(TOP)/logs
+	SYNTH_TOP=rxdsp_top SYNTH_OUT=$(TOP) SYNTH_SDC=$(TOP_FLOW_SDC) \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=rxdsp_tile SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
+	$(call run_synthesis,$(TOP)/logs/synth.log)
+
+# Provisional tile abstract, one session a corner
+$(TOP)/provisional/rxdsp_tile.lef $(TOP)/provisional/rxdsp_tile_slow.lib $(TOP)/provisional/rxdsp_tile_fast.lib &: \
+        $(TILE)/$(TILE_ABSTRACT_FROM).odb flow/top_tile_abstract.tcl
+	mkdir -p $(TOP)/provisional $(TOP)/logs
+	for corner in slow fast; do \
+	    FLOW_LEVEL=tile RESULTS_DIR=$(TILE) ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) ABSTRACT_DIR=$(TOP)/provisional \
+	    VIEW_CORNER=$$corner $(call run_layout,flow/top_tile_abstract.tcl,$(TOP)/logs/tile_abstract_$$corner.log) || exit 1; \
+	done
+
+# Top layout, one checkpoint per stage
+$(TOP)/%.odb: export FLOW_LEVEL := top
+$(TOP)/%.odb: export RESULTS_DIR := $(TOP)
+$(TOP)/%.odb: export NETLIST := $(TOP)/synth.v
+$(TOP)/%.odb: export TOP_FLOW_SDC := $(TOP_FLOW_SDC)
+
+floorplan-top: $(TOP)/2_pdn.odb $(TOP)/2_pdn.png
+place-top: $(TOP)/3_place.odb $(TOP)/3_place.png
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+gds-top: $(TOP)/rxdsp_top.gds
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_TILE_VIEWS) $(call stamp,$(TOP)/stamps/floorplan,$(TOP_FLOW_SETUP) \
+        flow/top_floorplan.tcl flow/top_scan_swap.tcl flow/top_pins.tcl $(TOP_SDC))
+	mkdir -p $(TOP)/logs
+	$(call run_layout,flow/top_floorplan.tcl,$(TOP)/logs/1_floorplan.log)
+
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(call stamp,$(TOP)/stamps/pdn,flow/top_pdn.tcl)
+	$(call run_layout,flow/top_pdn.tcl,$(TOP)/logs/2_pdn.log)
+
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb $(call stamp,$(TOP)/stamps/place,flow/top_place.tcl flow/top_scan_stitch.tcl)
+	$(call run_layout,flow/top_place.tcl,$(TOP)/logs/3_place.log)
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl)
+	$(call run_layout,flow/top_cts.tcl,$(TOP)/logs/4_cts.log)
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl)
+	$(call run_layout,flow/top_route.tcl,$(TOP)/logs/5_route.log)
+
+# Static drop of a placed stage, with the bumps of flow/top.cfg
+IR_STAGE ?= 3_place
+
+ir-top: $(TOP)/$(IR_STAGE).odb flow/top_ir.tcl
+	FLOW_LEVEL=top RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) IR_STAGE=$(IR_STAGE) \
+	TILE_LEF=$(TILE_VIEWS)/rxdsp_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/rxdsp_tile_slow.lib \
+	TILE_LIB_FAST=$(TILE_VIEWS)/rxdsp_tile_fast.lib $(call run_layout,flow/top_ir.tcl,$(TOP)/logs/ir_$(IR_STAGE).log)
+
+# Top pictures
+$(TOP)/%.png: $(TOP)/%.odb flow/top_image.tcl
+	IMAGE_DEF=$(TOP)/$*.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_image.tcl
