@@ -459,7 +459,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--settings", help="the flow's settings file for this level")
-    parser.add_argument("--halo", type=float, default=0.0, help="keep-out around macros where the DEF gives no halo")
+    parser.add_argument("--halo", type=float, help="keep-out around macros where the DEF gives none "
+                        "(default: the flow's macro halo setting)")
     parser.add_argument("--tile-chains", type=int, default=4)
     parser.add_argument("--chains-out", help="write the traced chains here (instance per line)")
     args = parser.parse_args()

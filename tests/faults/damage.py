@@ -136,6 +136,26 @@ def setup_margin(sdc, out):
     return f"source {os.path.abspath(sdc)}\nset_clock_uncertainty -setup 5000 [all_clocks]\n"
 
 
+def move_component(text, name, change):
+    pattern = re.compile(rf"(- {name} \S+ (?:\+ \S+ )*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)")
+    damaged, count = pattern.subn(change, text, count=1)
+    if count != 1:
+        sys.exit(f"damage: no placed {name}")
+    return damaged
+
+
+def wide_channel(text):
+    # Move u_tile_1 3 um east, which widens the channel after u_tile_0 past 12 um.
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    return move_component(text, "u_tile_1", lambda m: f"{m.group(1)}{int(m.group(2)) + 3 * units} {m.group(3)}"
+                          f"{m.group(4)}{m.group(5)}")
+
+
+def tile_orientation(text):
+    # Turn u_tile_9 of the south row to R0.
+    return move_component(text, "u_tile_9", lambda m: f"{m.group(1)}{m.group(2)} {m.group(3)}{m.group(4)}N")
+
+
 def dense_setting(text):
     # Ask the floorplan for 70 % utilization.
     damaged, count = re.subn(r"^set utilization \S+", "set utilization 0.70", text, flags=re.M)
@@ -163,7 +183,7 @@ def moved_site(text):
     return "\n".join(lines) + "\n"
 
 
-DEF_FAULTS = {"dense_setting": dense_setting, "fast_cells": fast_cells, "moved_site": moved_site, "pin_north": pin_to_north, "pin_layer": pin_layer, "broken_chain": broken_chain,
+DEF_FAULTS = {"dense_setting": dense_setting, "wide_channel": wide_channel, "tile_orientation": tile_orientation, "fast_cells": fast_cells, "moved_site": moved_site, "pin_north": pin_to_north, "pin_layer": pin_layer, "broken_chain": broken_chain,
               "plain_flop": plain_flop, "overlap": overlap, "supply": supply}
 SDC_FAULTS = {"bad_query": bad_query, "open_output": open_output, "slow_clock_tree": slow_clock_tree,
               "setup_margin": setup_margin}

@@ -4,7 +4,7 @@ FAULTS := $(CHECKS)/faults
 DAMAGE := $(PYTHON) tests/faults/damage.py
 
 FAULT_TARGETS := fault-floorplan-pin fault-floorplan-layer fault-floorplan-chain fault-floorplan-flop \
-                 fault-floorplan-utilization fault-placed-overlap fault-placed-supply fault-placed-query \
+                 fault-floorplan-utilization fault-floorplan-channel fault-floorplan-orientation fault-placed-overlap fault-placed-supply fault-placed-query \
                  fault-placed-output fault-slices fault-vt fault-four-state fault-scan-broken fault-scan-gated \
                  fault-sdc-slew fault-flat-spef fault-flat-setup fault-skew
 
@@ -43,6 +43,15 @@ fault-floorplan-utilization:
 	@$(call expect_failure,$@,$(DAMAGE) dense_setting flow/tile.cfg $(FAULTS)/dense.cfg && \
 	    $(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED_DEF) --settings $(FAULTS)/dense.cfg \
 	    --lef $(KIT_LEFS),the flow sets utilization 70)
+
+fault_top_floorplan = $(DAMAGE) $(1) $(TOP_FINAL_DEF) $(FAULTS)/$(1).def && \
+    $(CHECKS_MAKE) check-floorplan-top FLOORPLAN_TOP_DEF=$(FAULTS)/$(1).def
+
+fault-floorplan-channel:
+	@$(call expect_failure,$@,$(call fault_top_floorplan,wide_channel),channel between u_tile_0 and u_tile_1)
+
+fault-floorplan-orientation:
+	@$(call expect_failure,$@,$(call fault_top_floorplan,tile_orientation),u_tile_9 in the south row has orientation N)
 
 fault-placed-overlap:
 	@$(call expect_failure,$@,$(DAMAGE) overlap $(TILE_PLACED_DEF) $(FAULTS)/overlap.def && \
