@@ -1,0 +1,75 @@
+# rxdsp_tile constraints
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+if {$sdc_mode eq "func"} {
+    # Mission mode: the test controller holds scan_en low, so the scan inputs
+    # of the flops carry no path.
+    set_case_analysis 0 [get_ports scan_en]
+    # Mission mode: test_mode is low, so the clock gates follow their own
+    # enables.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    # Shift mode: scan_en is held high, so every flop loads its scan input and
+    # every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: test_mode is high throughout scan, as at the top.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port drive and load
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port groups
+set core_inputs [get_ports {rst_n beat_data[*] beat_valid beat_first coef_write coef_index[*] coef_value[*] coef_apply}]
+set core_outputs [get_ports {dec_data[*] dec_valid}]
+set pass_inputs [get_ports {dac_in_data[*] dac_in_valid}]
+set pass_outputs [get_ports {dac_out_data[*] dac_out_valid}]
+set test_inputs [get_ports {scan_en test_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Budgets from the spine: 600 ps outside for beat, coefficient and decision
+# ports, 750 ps before dac_in and 700 ps after dac_out. Minimum delays are 0,
+# which leaves the whole hold margin inside the tile.
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 600 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 600 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+set_input_delay {*}$outside -max 750 $pass_inputs
+set_input_delay {*}$outside -min 0 $pass_inputs
+set_output_delay {*}$outside -max 700 $pass_outputs
+set_output_delay {*}$outside -min 0 $pass_outputs
+
+# Scan ports: half of the 10 ns shift period on each side in shift mode, the
+# spine budget otherwise. scan_en and test_mode get the spine budget wherever
+# no case analysis holds them.
+if {$sdc_mode eq "shift"} {
+    set scan_budget 5000
+} else {
+    set scan_budget 600
+    set_input_delay {*}$outside -max 600 $test_inputs
+    set_input_delay {*}$outside -min 0 $test_inputs
+}
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,7 @@
+# rxdsp_tile layout constraints
+
+# The layout runs at the functional clock with scan_en and test_mode free, so
+# that the scan shift paths get their hold repair too.
+set sdc_mode flow
+set clock_period 1000
+source [file join [file dirname [info script]] rxdsp_tile.sdc]

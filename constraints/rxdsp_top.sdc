@@ -1,0 +1,122 @@
+# rxdsp_top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# AXI4-Lite clock, outside shift mode. The divider register loads
+# axi_clk_phase on every clk edge and the clock mux passes it on, so the clock
+# is declared on the mux output, after the register.
+if {$sdc_mode ne "shift"} {
+    create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+        [get_pins u_clock_reset.u_axi_clock_mux.u_mux/Y]
+    set_clock_uncertainty -setup 30 [get_clocks axi_clk]
+    set_clock_uncertainty -hold 10 [get_clocks axi_clk]
+}
+
+# On-chip variation, with 10 % on the SRAMs, which have a typical view only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set sram_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# Test controls
+if {$sdc_mode eq "func"} {
+    # Mission mode: the test controller holds scan_en low, so the scan inputs
+    # of the flops carry no path.
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$sdc_mode in {func flow views}} {
+    # Mission mode: test_mode is low, so the clock mux passes the divided
+    # clock and clk does not reach the AXI4-Lite registers as well.
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "shift"} {
+    # Shift mode: scan_en is held high, so every flop loads its scan input and
+    # every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: test_mode is high, so the clock mux passes clk and every
+    # flop shifts on it.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port drive and load
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port groups
+set adc_inputs [get_ports {adc_data[*] adc_valid}]
+set fec_outputs [get_ports {fec_data[*] fec_valid}]
+set pass_inputs [get_ports {dac_in_data[*] dac_in_valid}]
+set pass_outputs [get_ports {dac_out_data[*] dac_out_valid}]
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+                           s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+                            s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set phase_input [get_ports axi_clk_phase]
+set reset_inputs [get_ports {rst_n axi_rst_n}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# Core interfaces: the specification's ADC, FEC and pass-through budgets, and
+# the SoC's phase signal, which leaves a register on the SoC's copy of clk.
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 500 $adc_inputs
+set_input_delay {*}$outside -min 0 $adc_inputs
+set_output_delay {*}$outside -max 400 $fec_outputs
+set_output_delay {*}$outside -min 0 $fec_outputs
+
+set_input_delay {*}$outside -max 550 $pass_inputs
+set_input_delay {*}$outside -min 0 $pass_inputs
+set_output_delay {*}$outside -max 450 $pass_outputs
+set_output_delay {*}$outside -min 0 $pass_outputs
+
+set_input_delay {*}$outside -max 500 $phase_input
+set_input_delay {*}$outside -min 0 $phase_input
+
+# AXI4-Lite: 800 ps outside each way, on axi_clk, or on clk in shift mode
+if {$sdc_mode eq "shift"} {
+    set axi_outside $outside
+} else {
+    set axi_outside [at_mean_arrival axi_clk]
+}
+set_input_delay {*}$axi_outside -max 800 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 800 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Resets: rst_n and axi_rst_n are asynchronous and enter only the first stages
+# of their synchronizers. One clk period bounds their spread over the spine,
+# so that both domains leave reset within a cycle of each other, and no hold
+# check applies.
+set_input_delay -clock clk 0 $reset_inputs
+set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Scan ports: half of the 10 ns shift period on each side in shift mode, the
+# ADC budget otherwise. scan_en gets the same wherever no case analysis holds
+# it.
+if {$sdc_mode eq "shift"} {
+    set scan_budget 5000
+} else {
+    set scan_budget 500
+}
+if {$sdc_mode in {flow views}} {
+    set_input_delay {*}$outside -max 500 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,5 @@
+# rxdsp_top functional mode
+
+set sdc_mode func
+set clock_period 1000
+source [file join [file dirname [info script]] rxdsp_top.sdc]
