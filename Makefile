@@ -1,0 +1,94 @@
+# rxdsp build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+TILE := $(BUILD)/tile
+TOP := $(BUILD)/top
+export PLATFORM_DIR THREADS
+
+# Write a stamp that changes only with the content of its input files, so that
+# a stage runs again after an edit and not after a checkout or a touch.
+stamp = $(shell mkdir -p $(dir $(1)) && sum="$$(sha256sum $(2) | sha256sum)" && \
+          { [ "$$(cat $(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(1); } && echo $(1))
+
+FLOW_SETUP := flow/setup.tcl flow/report_stage.tcl
+
+.PHONY: all test clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile \
+        synth-top floorplan-top place-top cts-top route-top gds-top
+
+all: views-tile
+
+test:
+	@if [ -x tb/run_all.sh ]; then tb/run_all.sh; else echo "test: tb/run_all.sh is missing"; exit 1; fi
+
+clean:
+	rm -rf $(TILE) $(TOP)
+
+# Tile synthesis
+TILE_RTL := rtl/common/clock_gate.v $(sort $(wildcard rtl/tile/*.v))
+TILE_SDC := $(sort $(wildcard constraints/rxdsp_tile*.sdc))
+
+synth-tile: $(TILE)/synth.v
+
+$(TILE)/synth.v: $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
+	mkdir -p $(TILE)/logs
+	SYNTH_TOP=rxdsp_tile SYNTH_OUT=$(TILE) SYNTH_SDC=constraints/rxdsp_tile_flow.sdc \
+	SYNTH_RTL="$(TILE_RTL)" $(call run_synthesis,$(TILE)/logs/synth.log)
+
+# Tile layout, one checkpoint per stage
+$(TILE)/%.odb: export FLOW_LEVEL := tile
+$(TILE)/%.odb: export RESULTS_DIR := $(TILE)
+$(TILE)/%.odb: export NETLIST := $(TILE)/synth.v
+$(TILE)/%.odb: export ROUTE_HOOK := $(ROUTE_HOOK_TILE)
+
+floorplan-tile: $(TILE)/3_slices.odb
+place-tile: $(TILE)/3_place.odb $(TILE)/3_place.png
+cts-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/5_route.odb
+gds-tile: $(TILE)/rxdsp_tile.gds
+views-tile: $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_fast.lib
+
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_SETUP) flow/tile.cfg \
+        flow/floorplan.tcl flow/scan_swap.tcl flow/pins_tile.tcl $(TILE_SDC))
+	$(call run_layout,flow/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
+
+$(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb $(call stamp,$(TILE)/stamps/pdn,flow/pdn_tile.tcl)
+	$(call run_layout,flow/pdn_tile.tcl,$(TILE)/logs/2_pdn.log)
+
+$(TILE)/3_slices.odb: $(TILE)/2_pdn.odb $(call stamp,$(TILE)/stamps/slices,flow/slices.tcl)
+	$(call run_layout,flow/slices.tcl,$(TILE)/logs/3_slices.log)
+
+$(TILE)/3_place.odb: $(TILE)/3_slices.odb $(call stamp,$(TILE)/stamps/place,flow/place.tcl flow/scan_stitch.tcl)
+	$(call run_layout,flow/place.tcl,$(TILE)/logs/3_place.log)
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(call stamp,$(TILE)/stamps/cts,flow/cts.tcl)
+	$(call run_layout,flow/cts.tcl,$(TILE)/logs/4_cts.log)
+
+$(TILE)/5_route.odb: $(TILE)/4_cts.odb $(call stamp,$(TILE)/stamps/route,flow/route.tcl $(ROUTE_HOOK_TILE))
+	$(call run_layout,flow/route.tcl,$(TILE)/logs/5_route.log)
+
+$(TILE)/6_final.odb: $(TILE)/5_route.odb $(call stamp,$(TILE)/stamps/final,flow/final.tcl)
+	$(call run_layout,flow/final.tcl,$(TILE)/logs/6_final.log)
+
+# Tile pictures, GDS and views
+$(TILE)/%.png: $(TILE)/%.odb flow/picture.tcl
+	DEF=$(TILE)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+$(TILE)/rxdsp_tile.gds: $(TILE)/6_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(TILE)/6_final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR)
+
+$(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_fast.lib &: $(TILE)/6_final.odb flow/views.tcl
+	for corner in slow fast; do \
+	    FLOW_LEVEL=tile RESULTS_DIR=$(TILE) VIEW_CORNER=$$corner \
+	    $(call run_layout,flow/views.tcl,$(TILE)/logs/7_views_$$corner.log) || exit 1; \
+	done
+
+# The top's flow and the project's own checks
+include top.mk
+include checks.mk
