@@ -16,3 +16,10 @@ EQUIVALENCE := eqcheck
 
 # Router settings beyond OpenROAD's own commands
 ROUTE_HOOK_TILE := tools/hooks/pass_through_routing.tcl
+
+# Simulation: the checks put their file list and top in place of the words
+SIMULATE_RTL = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE
+SIMULATE_NETLIST = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE -nospecify
+
+# Equivalence of a netlist with the RTL: netlist, top module, log
+run_equivalence = tools/equivalence.sh $(1) $(2) $(3)
