@@ -4,6 +4,7 @@ module add_compare_select (
   input         rst_n,
   input         in_valid,
   input         in_first,
+  input         in_first_next,
   input  [95:0] in_metric,
   output        out_valid,
   output        out_first,
@@ -14,16 +15,13 @@ module add_compare_select (
   reg         decision_valid_q;
   reg         decision_first_q;
 
-  // Start every path from zero at the block marker
-  wire [31:0] path_start = path & {32{~in_first}};
-
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_state
-      wire [7:0] cand0 = path_start[7:0]   + {2'b00, in_metric[6*(0+b) +: 6]};
-      wire [7:0] cand1 = path_start[15:8]  + {2'b00, in_metric[6*(4+b) +: 6]};
-      wire [7:0] cand2 = path_start[23:16] + {2'b00, in_metric[6*(8+b) +: 6]};
-      wire [7:0] cand3 = path_start[31:24] + {2'b00, in_metric[6*(12+b) +: 6]};
+      wire [7:0] cand0 = path[7:0]   + {2'b00, in_metric[6*(0+b) +: 6]};
+      wire [7:0] cand1 = path[15:8]  + {2'b00, in_metric[6*(4+b) +: 6]};
+      wire [7:0] cand2 = path[23:16] + {2'b00, in_metric[6*(8+b) +: 6]};
+      wire [7:0] cand3 = path[31:24] + {2'b00, in_metric[6*(12+b) +: 6]};
 
       // Compare every pair by the sign of the modulo difference
       // A bit is set only when the higher index is strictly smaller, so the lower index wins a tie.
@@ -54,11 +52,19 @@ module add_compare_select (
       reg [7:0] path_q;
       reg [1:0] decision_q;
 
+      // Clear the path metrics one cycle ahead of a block marker
+      // The clear replaces the result of the last step of the block before, which nothing reads, and keeps the
+      // marker out of the add-compare-select loop.
       always @(posedge clk) begin
-        if (in_valid) begin
+        if (in_first_next)
+          path_q <= 8'd0;
+        else if (in_valid)
           path_q <= winner;
+      end
+
+      always @(posedge clk) begin
+        if (in_valid)
           decision_q <= {sel2 | sel3, sel1 | sel3};
-        end
       end
 
       assign path[8*b +: 8] = path_q;

@@ -9,6 +9,7 @@ module branch_metric (
   input  [7:0]  alpha_pending,
   output        out_valid,
   output        out_first,
+  output        out_first_next,
   output [95:0] out_metric
 );
 
@@ -94,5 +95,6 @@ module branch_metric (
 
   assign out_valid = metric_valid_q;
   assign out_first = metric_first_q;
+  assign out_first_next = sample_first_q;
 
 endmodule

@@ -18,33 +18,36 @@ module viterbi_detector (
 
   wire        metric_valid;
   wire        metric_first;
+  wire        metric_first_next;
   wire [95:0] metric;
   wire        decision_valid;
   wire        decision_first;
   wire [7:0]  decision;
 
   branch_metric u_branch_metric (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .in_valid      (in_valid),
-    .in_first      (in_first),
-    .in_apply      (in_apply),
-    .in_sample     (in_sample),
-    .alpha_pending (alpha_pending),
-    .out_valid     (metric_valid),
-    .out_first     (metric_first),
-    .out_metric    (metric)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_first       (in_first),
+    .in_apply       (in_apply),
+    .in_sample      (in_sample),
+    .alpha_pending  (alpha_pending),
+    .out_valid      (metric_valid),
+    .out_first      (metric_first),
+    .out_first_next (metric_first_next),
+    .out_metric     (metric)
   );
 
   add_compare_select u_add_compare_select (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .in_valid     (metric_valid),
-    .in_first     (metric_first),
-    .in_metric    (metric),
-    .out_valid    (decision_valid),
-    .out_first    (decision_first),
-    .out_decision (decision)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (metric_valid),
+    .in_first      (metric_first),
+    .in_first_next (metric_first_next),
+    .in_metric     (metric),
+    .out_valid     (decision_valid),
+    .out_first     (decision_first),
+    .out_decision  (decision)
   );
 
   survivor_exchange u_survivor_exchange (

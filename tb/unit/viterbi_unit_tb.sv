@@ -334,7 +334,8 @@ module viterbi_unit_tb;
 
   // Build a window of samples
   // Modes are 0 noise-free channel, 1 noisy channel, 2 uniform, 3 values that make ties, and
-  // 4 a flat trellis for A = -64 with one saturated sample, which shows any metric left from the last block.
+  // 4 a flat trellis for A = -64, which carries the metrics of step 0 unchanged to a saturated sample at step 60
+  // and so shows any metric left from the block before or lost at the marker.
   task automatic make_window(input integer mode, input integer alpha_a, input integer alpha_b);
     integer alpha;
     integer previous;
@@ -354,7 +355,7 @@ module viterbi_unit_tb;
             value = value > 127 ? 127 : (value < -128 ? -128 : value);
           end
           2: value = to_signed8($urandom);
-          4: value = p == 60 ? 127 : 0;
+          4: value = p == 60 ? 127 : (p == 0 ? 48 : 0);
           default: value = tie_values[$urandom % 11];
         endcase
         window[t][p] = value;
