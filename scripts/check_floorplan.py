@@ -4,9 +4,8 @@
 import argparse
 import fnmatch
 import re
-import sys
 
-from layout_db import (CheckError, connectivity_from_def, fail, is_spacer, overlap, placed_box, read_def,
+from layout_db import (connectivity_from_def, fail, is_spacer, overlap, placed_box, read_def,
                        read_lef, role, run_main, scan_enable_problems, trace_chains)
 
 # Targets of the block specification, sections Targets and Floorplan

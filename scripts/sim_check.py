@@ -6,7 +6,6 @@ import glob
 import os
 import re
 import subprocess
-import sys
 
 from layout_db import (connectivity_from_verilog, fail, port_bits, read_lef, read_verilog, run_main,
                        trace_chains)
