@@ -169,13 +169,15 @@ check-sdc-clock-slew:
 PLACED_DEF ?= $(TILE_PLACED_DEF)
 PLACED_LEVEL ?= rxdsp_tile
 PLACED_SDC_DIR ?= constraints
+PLACED_MACRO_LEFS ?=
+PLACED_MACRO_LIBS ?=
 
 check-placed: THREADS := 4
 check-placed:
 	mkdir -p $(CHECKS)
 	for mode in func shift; do \
 	    PLACED_DEF=$(PLACED_DEF) PLACED_SDC=$(PLACED_SDC_DIR)/$(PLACED_LEVEL)_$$mode.sdc \
-	    PLACED_LEFS="$(KIT_LEFS)" PLACED_LIBS="$(call kit_libs,SS)" \
+	    PLACED_LEFS="$(KIT_LEFS) $(PLACED_MACRO_LEFS)" PLACED_LIBS="$(call kit_libs,SS) $(PLACED_MACRO_LIBS)" \
 	    $(call run_layout,scripts/check_placed.tcl,$(CHECKS)/placed_$$mode.log) || exit 1; \
 	done
 

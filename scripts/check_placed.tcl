@@ -59,7 +59,9 @@ foreach line [split $report "\n"] {
   if {[string trim $line] eq ""} {
     continue
   }
-  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
+  if {[regexp {^\[(WARNING|INFO) [A-Z]+-\d+\]} $line]} {
+    puts "note  $line"
+  } elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
     set unconstrained $count
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
     lappend names $name
