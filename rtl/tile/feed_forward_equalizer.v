@@ -78,6 +78,8 @@ module feed_forward_equalizer #(
 
   // Delay the marker to the main cursor
   // The output for position p is complete when sample p + CURSOR enters, so the marker waits CURSOR valid symbols.
+  // The last CURSOR positions of a block come out after the next block has cleared the line, so they are not
+  // the specification's values. No decision depends on them.
   reg [CURSOR:0] marker_line;
   reg [CURSOR:0] apply_line;
   reg            line_valid;
