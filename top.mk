@@ -11,7 +11,7 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # The top reads the tile's own views. TILE_VIEWS=$(TOP)/provisional takes an
 # abstract of an earlier tile checkpoint instead, while the tile is not done.
 TILE_VIEWS ?= $(TILE)
-TILE_ABSTRACT_FROM ?= 2_pdn
+TILE_ABSTRACT_FROM ?= 4_cts
 TOP_TILE_VIEWS := $(TILE_VIEWS)/rxdsp_tile.lef $(TILE_VIEWS)/rxdsp_tile_slow.lib $(TILE_VIEWS)/rxdsp_tile_fast.lib
 
 $(TOP)/%: export TILE_LEF := $(TILE_VIEWS)/rxdsp_tile.lef

@@ -74,23 +74,36 @@ if {$sram_count != 12} {
     error "floorplan: the netlist has $sram_count SRAMs, not 12"
 }
 
+# Move an SRAM east to the first place where an M5 track (offset 0.012,
+# pitch 0.048) runs 0.012 um outside its pin edge. The router then takes
+# each pin out on M4 and drops its via beside the SRAM. With a track over
+# the pins, the vias' M4 ends reach the SRAM's own M4 rails 0.024 um
+# behind the pins and break their spacing.
+proc on_pin_track {x orientation} {
+    set edge [expr {$orientation eq "MY" ? $x + $::sram_width + 0.012 : $x - 0.012}]
+    set step [expr {ceil(($edge - 0.012) / 0.048 - 1e-6) * 0.048 + 0.012 - $edge}]
+    return [expr {round(($x + $step) * 1000) / 1000.0}]
+}
+
 # Place the ring as five back-to-back pairs, even beat west and odd beat
-# east. Each pair turns its pins outward, to the logic in the gaps.
-set sram_y [expr {$spine_south + ($spine_height - $sram_height) / 2}]
+# east. Each pair turns its pins outward, to the logic in the gaps. The
+# SRAMs sit in the middle of the spine, on the M4 pitch like their pins.
+set sram_y [expr {round(($spine_south + ($spine_height - $sram_height) / 2) / 0.048) * 0.048}]
 set slice 0
 foreach {even odd} $ring_srams {
-    set x [expr {round(($end_column + $ring_gap + $slice * (2 * $sram_width + $ring_gap)) / $site_width) * $site_width}]
-    place_macro -macro_name [find_sram $even] -location [list $x $sram_y] -orientation R0
-    place_macro -macro_name [find_sram $odd] -location [list [expr {$x + $sram_width}] $sram_y] -orientation MY
+    set x [on_pin_track [expr {$end_column + $ring_gap + $slice * (2 * $sram_width + $ring_gap)}] R0]
+    place_macro -macro_name [find_sram $even] -location [list $x $sram_y] -orientation R0 -exact
+    set x [on_pin_track [expr {$x + $sram_width}] MY]
+    place_macro -macro_name [find_sram $odd] -location [list $x $sram_y] -orientation MY -exact
     incr slice
 }
 
 # Place the decision SRAMs face to face at the east end, with the write
 # merge and the read registers in the gap between them
-set x [expr {round(($die_width - $end_column - 2 * $sram_width - $decision_gap) / $site_width) * $site_width}]
-place_macro -macro_name [find_sram [lindex $decision_srams 0]] -location [list $x $sram_y] -orientation MY
-place_macro -macro_name [find_sram [lindex $decision_srams 1]] \
-    -location [list [expr {$x + $sram_width + $decision_gap}] $sram_y] -orientation R0
+set x [on_pin_track [expr {$die_width - $end_column - 2 * $sram_width - $decision_gap}] MY]
+place_macro -macro_name [find_sram [lindex $decision_srams 0]] -location [list $x $sram_y] -orientation MY -exact
+set x [on_pin_track [expr {$x + $sram_width + $decision_gap}] R0]
+place_macro -macro_name [find_sram [lindex $decision_srams 1]] -location [list $x $sram_y] -orientation R0 -exact
 
 # Fix the macros with their halos and check that each lies in the core
 set core [$block getCoreArea]

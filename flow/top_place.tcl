@@ -28,6 +28,7 @@ estimate_parasitics -placement
 
 report_macros
 source $flow_dir/report_stage.tcl
+source $flow_dir/top_report.tcl
 
 # Route a copy globally to see whether the placement will route
 set routable [check_routability -report_file $results_dir/3_place_congestion.rpt]

@@ -21,6 +21,34 @@ if {[llength $flops] < $chain_count * $columns_per_chain} {
     error "scan stitch: only [llength $flops] scan flops"
 }
 
+# Name the source of a flop's clock: the port, or the first cell on the way
+# back that is neither a buffer nor a clock gate (the AXI clock mux)
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "scan stitch: the clock of [$inst getName] has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [$driver getName]
+        }
+    }
+}
+
 # Cut a list, sorted by the given index, into parts of nearly equal size
 proc cut_into {items count index} {
     set sorted [lsort -integer -index $index $items]
@@ -49,16 +77,32 @@ foreach strip [cut_into $flops $chain_count 1] {
     set chain [expr {$strip_index / 2 + ($strip_index % 2) * 8}]
     incr strip_index
 
-    # Order the strip as a serpentine over its columns
-    set order {}
-    set column_index 0
-    foreach column [cut_into $strip $columns_per_chain 1] {
-        set column [lsort -integer -index 2 $column]
-        if {$column_index % 2} {
-            set column [lreverse $column]
+    # Order the strip as a serpentine over its columns, the flops on the
+    # AXI clock first. That clock comes later than the core clock, so that
+    # shifting from it into core flops cannot break hold.
+    set late {}
+    set early {}
+    foreach flop $strip {
+        if {[clock_source [lindex $flop 0]] eq "port"} {
+            lappend early $flop
+        } else {
+            lappend late $flop
         }
-        lappend order {*}$column
-        incr column_index
+    }
+    set order {}
+    foreach group [list $late $early] {
+        if {$group eq ""} {
+            continue
+        }
+        set column_index 0
+        foreach column [cut_into $group [expr {min($columns_per_chain, [llength $group])}] 1] {
+            set column [lsort -integer -index 2 $column]
+            if {$column_index % 2} {
+                set column [lreverse $column]
+            }
+            lappend order {*}$column
+            incr column_index
+        }
     }
     set last [expr {[llength $order] - 1}]
     set end $last
@@ -97,7 +141,7 @@ foreach strip [cut_into $flops $chain_count 1] {
         set previous [$output getNet]
     }
     $scan_out connect $previous
-    puts [format "scan stitch: chain %d takes %d top flops from x %.1f to %.1f um, ends on %s" $chain [llength $order] \
-        [ord::dbu_to_microns [lindex $strip 0 1]] [ord::dbu_to_microns [lindex $strip end 1]] \
-        [[lindex $order end 0] getName]]
+    puts [format "scan stitch: chain %d takes %d top flops (%d on the AXI clock) from x %.1f to %.1f um, ends on %s" \
+        $chain [llength $order] [llength $late] [ord::dbu_to_microns [lindex $strip 0 1]] \
+        [ord::dbu_to_microns [lindex $strip end 1]] [[lindex $order end 0] getName]]
 }

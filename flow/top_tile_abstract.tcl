@@ -20,9 +20,17 @@ foreach flavor {L R SL} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}VT_${tag}_nldm_211120.lib.gz
 }
-read_db $results_dir/$env(ABSTRACT_FROM).odb
+# Behind the clock tree (stage 4 on) the clock is propagated, so that the
+# view carries the tile's insertion delay and the small load of its root
+set stage $env(ABSTRACT_FROM)
+set tree_built [expr {[scan $stage %d] >= 4}]
+set ::clock_tree_built $tree_built
+read_db $results_dir/$stage.odb
 read_sdc $views_sdc_file
 source $platform_dir/setRC.tcl
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # Time the placed cells on estimated wires, unplaced ones without wires
 set placed 0
@@ -46,4 +54,4 @@ if {$corner eq "slow"} {
     puts -nonewline $channel [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $text]
     close $channel
 }
-puts "abstract: $out/rxdsp_tile_$corner.lib from $env(ABSTRACT_FROM), $placed placed cells"
+puts "abstract: $out/rxdsp_tile_$corner.lib from $stage, $placed placed cells, clock tree [expr {$tree_built ? "built" : "ideal"}]"

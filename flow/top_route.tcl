@@ -1,0 +1,29 @@
+# Top routing
+
+source [file join [file dirname [info script]] top_setup.tcl]
+load_checkpoint 4_cts 1
+
+# Global routing with a quarter of every signal layer kept back for the
+# detailed router
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $results_dir/congestion.rpt
+
+# Repair on global routes, then route the changes again
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $results_dir/congestion_repaired.rpt
+
+# Detailed routing
+detailed_route -output_drc $results_dir/route_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+
+estimate_parasitics -global_routing
+report_macros
+source $flow_dir/report_stage.tcl
+source $flow_dir/top_report.tcl
+save_checkpoint 5_route
+write_def $results_dir/5_route.def
