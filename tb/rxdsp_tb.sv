@@ -4,6 +4,12 @@
 
 module rxdsp_tb;
 
+    // Burst bound of the ADC stream (section Ring size and the burst bound): in every window of W
+    // cycles at most 67/80 W + 16 beats
+    localparam int SUSTAINED_NUMERATOR = 67;
+    localparam int SUSTAINED_DENOMINATOR = 80;
+    localparam int BURST_BEATS = 16;
+
     // Timing figures, in clk cycles unless the name says otherwise.
     // The minimum reset lengths are the specification's (section Resets). The specification leaves
     // the latencies to the RTL: the first three are the values this bench measured on it and holds
@@ -174,6 +180,10 @@ module rxdsp_tb;
     int gap_length [MAX_GAPS];
     int gap_total = 0;
     bit adc_noise_in_reset = 1'b0;
+    longint burst_level = 0;
+    longint burst_floor = 0;
+    longint burst_peak = 0;
+    bit beyond_burst_bound = 1'b0;
     longint beat_edge [MAX_SENT];
 
     // Reset bookkeeping
@@ -256,6 +266,8 @@ module rxdsp_tb;
     logic [31:0] read_value_old = '0;
     longint read_accept_edge = 0;
     bit status_idle_certain = 1'b0;
+    int status_state_at_read = 0;
+    int status_entry_at_read = 0;
     bit status_busy_certain = 1'b0;
     bit status_overflow_possible = 1'b0;
     bit status_overflow_sticky = 1'b0;
@@ -426,6 +438,9 @@ module rxdsp_tb;
 
     task automatic start_epoch();
         adc = '{default: 0};
+        burst_level = 0;
+        burst_floor = 0;
+        burst_peak = 0;
         stream_on = 1'b0;
         gap_total = 0;
         block_count = 0;
@@ -473,6 +488,20 @@ module rxdsp_tb;
         return next;
     endfunction
 
+    // Track the largest excess of any window over the sustained rate, in units of 1/80 beat
+    task automatic track_burst(input bit sent);
+        burst_level += (sent ? SUSTAINED_DENOMINATOR : 0) - SUSTAINED_NUMERATOR;
+        if (burst_level < burst_floor)
+            burst_floor = burst_level;
+        if (burst_level - burst_floor > burst_peak)
+            burst_peak = burst_level - burst_floor;
+        if (burst_level - burst_floor > BURST_BEATS * SUSTAINED_DENOMINATOR && !beyond_burst_bound) begin
+            fail($sformatf("bench fault: ADC stream exceeds the burst bound by %0.2f beats",
+                           real'(burst_level - burst_floor) / SUSTAINED_DENOMINATOR - BURST_BEATS));
+            beyond_burst_bound = 1'b1;
+        end
+    endtask
+
     task automatic drive_adc();
         adc_data = random_beat();
         adc_valid = 1'b0;
@@ -483,6 +512,7 @@ module rxdsp_tb;
         if (next_edge() < core_ready_edge)
             return;
         adc = adc_advance(adc);
+        track_burst(adc.sent);
         if (adc.sent) begin
             adc_data = beats[(adc.index - 1) % beat_count];
             adc_valid = 1'b1;
@@ -802,6 +832,8 @@ module rxdsp_tb;
                 read_value_old = {24'd0, recent_write_old};
         end else if (read_word == STATUS_WORD) begin
             status_idle_certain = (apply_state == APPLY_IDLE) && !(write_open && write_is_apply);
+            status_state_at_read = apply_state;
+            status_entry_at_read = apply_entry;
             status_busy_certain = busy_certain();
             status_overflow_possible = over_rate_driven;
             status_overflow_sticky = overflow_seen;
@@ -837,7 +869,8 @@ module rxdsp_tb;
             sequence_clear_checked[apply_entry] = 1'b0;
             apply_state = APPLY_BUSY;
         end
-        if (data[0] === 1'b0 && apply_state != APPLY_IDLE) begin
+        if (data[0] === 1'b0 && apply_state != APPLY_IDLE && status_state_at_read != APPLY_IDLE
+                && status_entry_at_read == apply_entry) begin
             if (apply_state == APPLY_BUSY) begin
                 sequence_clear_edge[apply_entry] = edge_index;
                 check_busy_window(apply_entry);
@@ -1398,6 +1431,10 @@ module rxdsp_tb;
         real rate;
         reset_all();
         $display("[%0d] workload: %0d beats at %0d/%0d beats per cycle", cycle, beat_count, 85, 101);
+
+        // The tiles reach their full rate only with the ADC above 13.4 symbols per cycle, which
+        // over long windows is more than the burst bound allows
+        beyond_burst_bound = 1'b1;
         start_stream(85, 101, beat_count);
 
         // Bring every tile to its full rate with a short burst once all sixteen have started
@@ -1423,6 +1460,8 @@ module rxdsp_tb;
             end
         join
         drain("workload");
+        $display("[%0d] workload: largest excess over 67/80 beats per cycle in any window %0.1f beats (the burst bound allows %0d)",
+                 cycle, real'(burst_peak) / SUSTAINED_DENOMINATOR, BURST_BEATS);
         read_status();
         if (last_status[1:0] !== 2'b00)
             fail($sformatf("STATUS %h at the end of the workload, overflow and busy must be clear", last_status));
@@ -1468,7 +1507,7 @@ module rxdsp_tb;
         reset_all();
         $display("[%0d] late_start: ADC starts 200 cycles after reset", cycle);
         step(200 - ADC_FIRST_EDGE - 4);
-        start_stream(85, 101, beat_count);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
         wait_sent(beat_count);
         drain("late_start, first stream");
 
@@ -1480,7 +1519,9 @@ module rxdsp_tb;
         step(RST_N_MIN_CYCLES + 5);
         release_resets(1'b1, 1'b0);
         adc_noise_in_reset = 1'b0;
-        start_stream(1, 1, 200);
+        start_stream(1, 1, 90);
+        wait_sent(90);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 200);
         wait_sent(200);
         drain("late_start, immediate stream");
     endtask
@@ -1495,7 +1536,7 @@ module rxdsp_tb;
         add_gap(16 * 25 - 1, 40);
         add_gap(16 * 26 - 1, 15);
         $display("[%0d] gaps: %0d gaps of 15 to 40 cycles at every beat position", cycle, gap_total);
-        start_stream(85, 101, beat_count);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
 
         // Stop mid-block, then after a lead beat, then resume each time
         stop_beat = 16 * 28 + 7;
@@ -1594,7 +1635,7 @@ module rxdsp_tb;
             $display("[%0d] apply: pass %0d, %0d offsets to go", cycle, pass, pending);
             next_set = 1;
             write_set(next_set);
-            start_stream(85, 101, beat_count);
+            start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
 
             // Back-to-back applies, each as soon as busy reads clear
             if (pass == 1) begin
@@ -1681,7 +1722,7 @@ module rxdsp_tb;
         end
         $display("[%0d] apply_busy: still busy after 2000 silent cycles, bus answering; stream starts", cycle);
 
-        start_stream(85, 101, beat_count);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
         wait_busy_clear(4000);
         $display("[%0d] apply_busy: busy clear after %0d beats", cycle, adc.index);
 
@@ -1715,7 +1756,7 @@ module rxdsp_tb;
             reset_all();
             pass++;
             next_set = 1;
-            start_stream(85, 101, beat_count);
+            start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
             while (index < delay_count && adc.index + 16 * 30 < beat_count) begin
                 int delay;
                 delay = delays[index];
@@ -1789,7 +1830,7 @@ module rxdsp_tb;
                 end
 
         // The core still decodes on the bus clock's new phase
-        start_stream(85, 101, 16 * 6 + 2);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 6 + 2);
         wait_sent(16 * 6 + 2);
         drain("axi_phase");
     endtask
@@ -1806,7 +1847,7 @@ module rxdsp_tb;
                 if (is_write)
                     axi_write(4 * register_index, $urandom, 4'hf, offset % 3 - 1, 2, response, outcome);
                 else
-                    axi_read(4 * register_index, 2, data, response, outcome);
+                    axi_read((offset % 2 == 1) ? STATUS_ADDRESS : 4 * register_index, 2, data, response, outcome);
             end
             begin
                 bus_step();
@@ -1865,7 +1906,7 @@ module rxdsp_tb;
 
         // Each reset alone in mid-traffic
         reset_all();
-        start_stream(85, 101, beat_count);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
         fork
             begin
                 wait_sent(16 * 8 + 5);
@@ -1881,11 +1922,11 @@ module rxdsp_tb;
             end
         join
         drain("resets, axi_rst_n mid-stream");
-        start_stream(85, 101, beat_count);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
         wait_sent(16 * 3 + 9);
         pulse_resets(1'b1, 1'b0, RST_N_MIN_CYCLES);
         $display("[%0d] resets: rst_n alone mid-stream, stream restarts at the first edge", cycle);
-        start_stream(85, 101, 16 * 4 + 2);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 4 + 2);
         wait_sent(16 * 4 + 2);
         drain("resets, after rst_n mid-stream");
 
@@ -1922,7 +1963,7 @@ module rxdsp_tb;
                 reset_all();
                 write_set(1);
                 apply_with_reset(core, bus, offset);
-                start_stream(85, 101, 16 * 2 + 2);
+                start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 2 + 2);
                 read_status();
                 wait_sent(16 * 2 + 2);
                 drain($sformatf("resets, %s %0d cycles after the APPLY",
@@ -1933,7 +1974,7 @@ module rxdsp_tb;
 
     task automatic run_overflow();
         reset_all();
-        start_stream(85, 101, 16 * 12 + 2);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 12 + 2);
         wait_sent(16 * 12 + 2);
         drain("overflow, before");
         read_status();
@@ -1942,6 +1983,7 @@ module rxdsp_tb;
         $display("[%0d] overflow: one beat every cycle for 1200 cycles", cycle);
         judge_blocks = 1'b0;
         over_rate_driven = 1'b1;
+        beyond_burst_bound = 1'b1;
         start_stream(1, 1, adc.index + 1200);
         wait_sent(stream_limit);
         read_status();
@@ -1955,11 +1997,12 @@ module rxdsp_tb;
             fail("overflow bit lost through axi_rst_n");
         $display("[%0d] overflow: bit held through 2000 cycles and axi_rst_n; rst_n now", cycle);
         pulse_resets(1'b1, 1'b0, RST_N_MIN_CYCLES);
+        beyond_burst_bound = 1'b0;
         step(ADC_FIRST_EDGE + 4);
         read_status();
         if (last_status[1] !== 1'b0)
             fail("overflow bit still set after rst_n");
-        start_stream(85, 101, 16 * 12 + 2);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 12 + 2);
         wait_sent(16 * 12 + 2);
         drain("overflow, after rst_n");
         read_status();
@@ -2045,8 +2088,12 @@ module rxdsp_tb;
         read_status();
         if (last_status[0] !== 1'b0)
             fail("APPLY with wstrb[0] clear set busy");
+        // A STATUS read taken with the APPLY write reads busy from before it
         write_set(1);
-        request_apply(response);
+        fork
+            request_apply(response);
+            read_status();
+        join
         if (response !== OKAY)
             fail("APPLY refused while not busy");
         read_status();
@@ -2058,7 +2105,7 @@ module rxdsp_tb;
     task automatic run_passthrough();
         logic [31:0] data;
         reset_all();
-        start_stream(85, 101, beat_count);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
 
         // Patterns that show a swapped or stuck bit
         dac_mode = 1;
@@ -2091,7 +2138,7 @@ module rxdsp_tb;
         step(50);
         $display("[%0d] passthrough: through rst_n, axi_rst_n and both, short and long", cycle);
         reset_all();
-        start_stream(85, 101, 16 * 6 + 2);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 6 + 2);
         wait_sent(16 * 6 + 2);
         drain("passthrough");
     endtask
