@@ -1,0 +1,188 @@
+=============
+Top floorplan
+=============
+
+The top (``rxdsp_top``) is a long rectangle. Two rows of eight tiles flank a spine that runs
+west to east and holds the top's own logic and its twelve SRAMs in the order of the data flow.
+The outline is the specification's (section Floorplan). This document gives the physical plan
+that the top's flow scripts build, with the sizes and margins derived, so that you can rebuild
+it, check it, or change it when the tile's outline changes.
+
+Every size that depends on the tile is taken from the tile's LEF when the floorplan runs. The
+figures below name both the planned tile of 105 x 52 um and the tile of the current run
+(92.718 x 47.520 um, from the tile flow's own views, see the top's placement record).
+
+Sizes and margins
+=================
+
+==========================  =====================================  ===================  ================
+Item                        Derivation                             Planned tile         Current run
+==========================  =====================================  ===================  ================
+Tile                        the tile's LEF                         105 x 52 um          92.718 x 47.520
+Channel between tiles       pass-through only, see below           10 um                9.99 to 10.03
+End column, west and east   port buffers, see below                10 um                10 um
+Spine height                SRAM and routing cut, see below        54 um                54 um
+Core margin                 four rows                              1.08 um              1.08 um
+Die width                   2 x 10 + 8 W + 7 x 10                  930.0 um             831.762 um
+Die height                  2 x 1.08 + 2 H + 54                    160.38 um            151.200 um
+Macro halo                  four rows, on every side               1.08 um              1.08 um
+==========================  =====================================  ===================  ================
+
+The die width and height are rounded up to whole sites (0.054 um) and rows (0.27 um).
+
+Spine height. The ten ring SRAMs (33.6 um tall) stand in the spine, and the widest cut across
+it lies in the ring, where about 550 signals run east and west: the ADC data to the pairs
+further east, the read data of the pairs further west on its way to the dispatcher, and the
+addresses and enables. The SRAMs block M1 to M4 over their own outline. With 54 um, 10.2 um
+are left above and below each SRAM, which gives 425 M4 tracks, and M6 runs over the whole
+spine with about 690 tracks after the grid's straps. The cut then uses about half of its
+horizontal tracks. A 40 um spine would leave about 645 tracks for the same 550 signals. The
+broadcast section needs less (288 beat bits, 64 decision bits and about 40 controls).
+
+Channels. The channel between two tiles carries nothing but the 129 pass-through wires of its
+row, which cross straight on M4 at the tile pins' 0.192 um pitch, so the specification's limit
+of 12 um is not needed. 10 um leaves each tile its 1.08 um halo and 7.8 um of rows for hold
+buffers on the pass-through. A soft placement blockage keeps other logic out of the channels.
+
+End columns. The west column holds the input buffers of the pass-through (129 in each row band)
+in 7.8 um of rows, the east column the output buffers. The end caps of these short rows are
+tap cells, so every cell there lies within a few microns of a tap.
+
+Tiles
+=====
+
+The north row (``u_tile_0`` to ``u_tile_7``) is placed in R0 with its spine edge facing south.
+The south row (``u_tile_8`` to ``u_tile_15``) is mirrored (MX) so that its spine edge faces
+north. Column k of both rows starts at x = 10 + k (W + 10). The south row sits on the core's
+south edge, and the north row is taken down to the M4 pitch from the core's north edge, because
+``place_macro`` moves a tile onto the tracks of its pins and must not push it past the core.
+Each tile's clock pin lies at the middle of its spine edge.
+
+The tile's LEF must allow the mirrored row (``SYMMETRY X Y``).
+
+Spine
+=====
+
+The spine holds, from the west:
+
+1. the ADC, AXI4-Lite and control pins, their input registers, the clock divider and the reset
+   synchronizers (x from 0 to 30 um),
+2. the ring: five back-to-back pairs of SRAMs, slice s at x = 30 + 36.72 s, each pair with the
+   even-beat SRAM in R0 (pins west) and the odd-beat SRAM mirrored (MY, pins east), and a
+   20 um gap of logic between pairs,
+3. the dispatcher, east of the last pair,
+4. the broadcast pipeline, one register bank for each tile column, and the decision merge,
+   one stage for each column, along the rest of the spine,
+5. the two decision SRAMs face to face near the east end, the low one (tiles 0 to 7) mirrored
+   with pins east and the high one in R0 with pins west, with the write registers and the read
+   registers in the 20 um gap between them,
+6. the FEC output registers and pins at the east end.
+
+The SRAMs sit in the middle of the spine on the M4 pitch, like their pins. Each SRAM is moved
+east, by less than 0.048 um, to the first place where an M5 track runs 0.012 um outside its
+pin edge. The router then takes each pin out on M4 and drops its via beside the SRAM. With a
+track over the pins, the vias' M4 ends reach the SRAM's own M4 rails 0.024 um behind the pins
+and break their spacing (see the top's routing record).
+
+Each ring gap faces two SRAM pin edges. It holds the hold buffers of about 80 timed inputs per
+SRAM (data, addresses and enables, the write mask being tied), about five buffers each, and the
+escape of 2 x 144 pins on M3 and M5.
+
+Pins
+====
+
+==================  ===========================================  ======================================
+Edge                Ports                                        Place
+==================  ===========================================  ======================================
+West, north band    ``dac_in_data[127:0]``, ``dac_in_valid``     level with the pins of ``u_tile_0``
+West, spine         ``scan_in[7:0]``                             top 4 % of the spine
+West, spine         ``adc_data``, ``adc_valid``                  56 to 96 % of the spine height
+West, spine         ``clk``                                      middle of the spine
+West, spine         ``rst_n``, ``axi_rst_n``,                    44 to 56 %
+                    ``axi_clk_phase``, ``scan_en``,
+                    ``test_mode``
+West, spine         ``s_axi_*``                                  4 to 44 %
+West, spine         ``scan_in[15:8]``                            bottom 4 %
+West, south band    ``dac_in_data[255:128]``                     level with the pins of ``u_tile_8``
+East, north band    ``dac_out_data[127:0]``, ``dac_out_valid``   level with the pins of ``u_tile_7``
+East, spine         ``scan_out[7:0]``                            top 10 %
+East, spine         ``fec_data``, ``fec_valid``                  30 to 70 %
+East, spine         ``scan_out[15:8]``                           bottom 10 %
+East, south band    ``dac_out_data[255:128]``                    level with the pins of ``u_tile_15``
+==================  ===========================================  ======================================
+
+The pass-through pins are placed on M4 at the height of the tile pin that each meets, so that
+the wire from the die edge runs straight. The spine pins go on M4 and M6, at least two tracks
+apart. The scan outputs sit at the east end, so that each chain runs west to east along the
+spine like the data. Note that ``dac_in_valid`` also feeds ``u_tile_8`` in the south row, which
+makes it the longest pass-through input.
+
+Power grid
+==========
+
+==========  ==========================  ===========================================================
+Layer       Straps                      Purpose
+==========  ==========================  ===========================================================
+M1, M2      rails along every row       cells in the spine and the end columns
+M5          0.12 um, pitch 2.16 um      cell grid, and over each SRAM a macro grid on its M4 rails
+M6          0.288 um, pitch 4.32 um     cell grid, also over the SRAMs
+M7          0.544 um, pitch 5.4 um      over the whole die, joined to the tiles' M6 grid
+M8          2.0 um, pitch 6.0 um        horizontal mesh
+M9          2.0 um, pitch 6.0 um        vertical mesh, fed at the bumps
+==========  ==========================  ===========================================================
+
+The pitch is that of one VDD and one VSS strap. The vias between M6 and M7 use a cut pitch of
+0.078 um and those between M8 and M9 one of 0.114 um, because pdngen's own pitches break the
+kit's cut spacing there. M8 and M9 straps of 1 um or more need 1 um of spacing, so 2.0 um
+straps at 6.0 um give each net a third of both layers.
+
+The top's share of the static drop is 2.2 % of the supply (15.4 mV at the typical 0.70 V). The
+supplies are fed at bumps on M9 in a checkerboard of VDD and VSS at a 30 um pitch, so that each
+net has a bump every 42 um on the diagonals. Under each 16 um pad, every strap of the pad's net
+is a feed point, which gives 204 points for each net on the current die. ``make ir-top`` writes
+these points for sign-off's power sources and reads the drop.
+
+The drop rests on two assumptions that must be replaced: each tile draws 40 mW
+(``tile_power_mw`` in the flow settings) until the tile's own power run gives its figure, and
+M8 and M9 take the extraction rules' resistance of 8.4 and 8.9 mohm per um, because the
+platform gives them none. The current estimate is 1.01 % on each rail (see the top's power grid
+record). The drop grows about in proportion to the tiles' power.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the spine's west end. The tree builder balances the top's
+registers and the tiles' clock pins, allowing for each tile's own insertion delay as its
+Liberty view gives it, so that the registers of both levels are clocked together. The SRAM
+clock pins are taken off the clock net before the tree is built and hung afterwards on the leaf
+net of the register nearest to each SRAM, so that an SRAM is clocked with the registers that
+write and read it. The generated ``axi_clk`` starts at the clock mux's output
+(``u_clock_reset.u_axi_clock_mux.u_mux/Y``) and has its own branch behind it. Clock wires are
+estimated on M5.
+
+Scan chains
+===========
+
+The netlist joins ``scan_in[c]`` to the four chains of ``u_tile_c`` and those to
+``scan_out[c]``. The flow swaps every flop of the top for its scan twin after the floorplan and,
+after a first global placement, cuts the top's scan flops into sixteen strips of equal count
+from west to east. Strips go to the chains in the order of their tiles along the spine
+(``u_tile_0``, ``u_tile_8``, ``u_tile_1`` and so on), and each strip follows
+``u_tile_c.scan_out[3]`` as a serpentine of four columns to ``scan_out[c]``. Within a strip the
+flops on ``axi_clk`` come first, because that clock arrives later than ``clk``, so that shifting
+from them into core flops cannot break hold. No chain ends on a synchronizer's first stage.
+
+Running the flow
+================
+
+The targets are ``synth-top``, ``floorplan-top`` (floorplan and power grid), ``place-top``,
+``cts-top`` and ``route-top``, with one checkpoint per stage in ``build/top``
+(``1_floorplan`` to ``5_route``, each as ``.odb`` and ``.def``), and ``ir-top`` for the drop.
+The settings are in ``flow/top.cfg``, by stage. Synthesis takes the tile as a black box without
+timing, so the top needs no tile views before its floorplan.
+
+The layout reads the tile's own views from ``build/tile``. While the tile is not done you can
+set ``TILE_VIEWS=build/top/provisional`` to read an abstract of an earlier tile checkpoint
+(``TILE_ABSTRACT_FROM``, the tile's clock tree stage by default), which
+``flow/top_tile_abstract.tcl`` writes. Every top figure that rests on such an abstract is
+provisional.
