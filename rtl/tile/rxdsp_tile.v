@@ -1,7 +1,7 @@
 // Receive tile
 
 module rxdsp_tile #(
-  parameter FFE_TAPS = 9
+  parameter FFE_TAPS = 11
 ) (
   input              clk,
   input              rst_n,

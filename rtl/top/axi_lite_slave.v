@@ -1,7 +1,7 @@
 // AXI4-Lite register slave
 
 module axi_lite_slave #(
-    parameter FFE_TAPS = 9,
+    parameter FFE_TAPS = 11,
     parameter COEF_COUNT = 10 + 2 * FFE_TAPS,
     parameter TILES = 16,
     parameter [8*COEF_COUNT-1:0] COEF_DEFAULTS = {8*COEF_COUNT{1'b0}}

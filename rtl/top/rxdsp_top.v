@@ -1,8 +1,7 @@
 // Receive DSP top
 
 module rxdsp_top #(
-    parameter FFE_TAPS = 9,
-    parameter TILE_APPLY_LATENCY = 18
+    parameter FFE_TAPS = 11
 ) (
     input          clk,
     input          rst_n,
@@ -48,6 +47,7 @@ module rxdsp_top #(
     // last column, the tile's marker latency and two cycles of margin. The marker latency
     // counts from beat_first at the tile's pins to the first cycle in which the tile's
     // last coefficient stage holds the new set.
+    localparam TILE_APPLY_LATENCY = 14 + (FFE_TAPS - 1) / 2;
     localparam DRAIN_CYCLES = COLUMNS + TILE_APPLY_LATENCY + 2;
 
     function [8*COEF_COUNT-1:0] default_set;
