@@ -2035,8 +2035,9 @@ module rxdsp_tb;
         $display("[%0d] regmap: coefficients written with every strobe and low address bits", cycle);
 
         // Unmapped addresses and read-only registers
-        unmapped[0] = 4 * coefficient_count;
-        unmapped[1] = 'h07c;
+        // With 32 coefficients the first address past the set is APPLY itself
+        unmapped[0] = (coefficient_count < 32) ? 4 * coefficient_count : 'h0f8;
+        unmapped[1] = (coefficient_count < 32) ? 'h07c : 'h0f4;
         unmapped[2] = 'h08c;
         unmapped[3] = 'h090;
         unmapped[4] = 'h0fc;
