@@ -1,23 +1,60 @@
 {
   "top": "rxdsp_tile",
-  "files": ["rtl/common/clock_gate.v", "rtl/tile/*.v"],
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/tile/*.v"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rxdsp_tb",
-    "files": ["rtl/common/clock_mux.v", "rtl/common/sync_2ff.v", "rtl/common/sram_2p_128x64.v", "rtl/top/*.v",
-              "tb/models/fakeregfile_128x64.v", "tb/rxdsp_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "rtl/common/clock_mux.v",
+      "rtl/common/sync_2ff.v",
+      "rtl/common/sram_2p_128x64.v",
+      "rtl/top/*.v",
+      "tb/models/fakeregfile_128x64.v",
+      "tb/rxdsp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rxdsp_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile.cfg", "sdc": ["constraints/rxdsp_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile.cfg",
+    "sdc": [
+      "constraints/rxdsp_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
