@@ -19,7 +19,7 @@ stamp = $(shell mkdir -p $(dir $(1)) && sum="$$(sha256sum $(2) | sha256sum)" && 
 
 FLOW_SETUP := flow/setup.tcl flow/report_stage.tcl
 
-.PHONY: all test clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile \
+.PHONY: all test clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile ir-tile \
         synth-top floorplan-top place-top cts-top route-top gds-top
 
 all: views-tile
@@ -46,6 +46,7 @@ $(TILE)/%.odb: export FLOW_LEVEL := tile
 $(TILE)/%.odb: export RESULTS_DIR := $(TILE)
 $(TILE)/%.odb: export NETLIST := $(TILE)/synth.v
 $(TILE)/%.odb: export ROUTE_HOOK := $(ROUTE_HOOK_TILE)
+$(TILE)/%.odb: export ROUTED_HOOK := $(ROUTED_HOOK_TILE)
 
 floorplan-tile: $(TILE)/3_slices.odb
 place-tile: $(TILE)/3_place.odb $(TILE)/3_place.png
@@ -70,11 +71,15 @@ $(TILE)/3_place.odb: $(TILE)/3_slices.odb $(call stamp,$(TILE)/stamps/place,flow
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(call stamp,$(TILE)/stamps/cts,flow/cts.tcl)
 	$(call run_layout,flow/cts.tcl,$(TILE)/logs/4_cts.log)
 
-$(TILE)/5_route.odb: $(TILE)/4_cts.odb $(call stamp,$(TILE)/stamps/route,flow/route.tcl $(ROUTE_HOOK_TILE))
+$(TILE)/5_route.odb: $(TILE)/4_cts.odb $(call stamp,$(TILE)/stamps/route,flow/route.tcl $(ROUTE_HOOK_TILE) $(ROUTED_HOOK_TILE))
 	$(call run_layout,flow/route.tcl,$(TILE)/logs/5_route.log)
 
 $(TILE)/6_final.odb: $(TILE)/5_route.odb $(call stamp,$(TILE)/stamps/final,flow/final.tcl)
 	$(call run_layout,flow/final.tcl,$(TILE)/logs/6_final.log)
+
+# Static drop estimate of the routed tile
+ir-tile: $(TILE)/6_final.odb flow/ir_tile.tcl
+	FLOW_LEVEL=tile RESULTS_DIR=$(TILE) $(call run_layout,flow/ir_tile.tcl,$(TILE)/logs/ir.log)
 
 # Tile pictures, GDS and views
 $(TILE)/%.png: $(TILE)/%.odb flow/picture.tcl

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 
 # Read the constraints again against the built tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 

@@ -1,7 +1,7 @@
 # Fill, extraction and hand-off files
 
 source [file join [file dirname [info script]] setup.tcl]
-load_checkpoint 5_route 1
+load_checkpoint 5_route 1 0
 
 # Fill the gaps with plain fillers of each threshold, which a gap's neighbours
 # decide. Decaps are left out, because after routing they can break spacing
@@ -18,6 +18,8 @@ write_verilog -include_pwr_gnd $results_dir/6_final_power.v
 
 # Extract and time the routed tile
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
+set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so both corners get the same file
 foreach corner {slow fast} {
     write_spef $results_dir/6_final_$corner.spef

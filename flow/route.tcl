@@ -21,6 +21,9 @@ global_route -congestion_report_file $results_dir/congestion_repaired.rpt
 # Detailed routing
 detailed_route -output_drc $results_dir/route_drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+if {[info exists env(ROUTED_HOOK)]} {
+    source $env(ROUTED_HOOK)
+}
 
 estimate_parasitics -global_routing
 source $flow_dir/report_stage.tcl

@@ -47,17 +47,27 @@ proc read_constraints {} {
 }
 
 # Load and save stage checkpoints. Behind the clock tree the port budgets
-# count from the mean clock arrival, which the constraints find once
-# clock_tree_built is set.
-proc load_checkpoint {name {tree_built 0}} {
+# count from a register near the mean clock arrival, which the constraints
+# pick as they are read: wires are estimated first, so that the pick does not
+# rest on a timing without wires. A stage that extracts reads the constraints
+# itself, afterwards.
+proc load_checkpoint {name {tree_built 0} {constraints 1}} {
     set ::clock_tree_built $tree_built
     read_timing_libraries
     read_db $::results_dir/$name.odb
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    if {!$constraints} {
+        return
+    }
+    if {$tree_built} {
+        source $::platform_dir/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
     read_constraints
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 proc save_checkpoint {name} {

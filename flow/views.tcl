@@ -20,10 +20,10 @@ foreach flavor {L R SL} {
 }
 read_db $results_dir/6_final.odb
 
+read_spef $results_dir/6_final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $views_sdc_file
 set_propagated_clock [all_clocks]
-read_spef $results_dir/6_final_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
