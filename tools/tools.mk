@@ -16,6 +16,7 @@ EQUIVALENCE := eqcheck
 
 # Router settings beyond OpenROAD's own commands
 ROUTE_HOOK_TILE := tools/hooks/pass_through_routing.tcl
+ROUTED_HOOK_TILE := tools/hooks/routed_repair.tcl
 
 # Simulation: the checks put their file list and top in place of the words
 SIMULATE_RTL = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE
