@@ -1,0 +1,174 @@
+Tile physical design
+====================
+
+The tile ``rxdsp_tile`` is a rectangle of about 2:1, routed on M1 to M6, with
+its long south edge facing the spine. The north row of the top uses it in R0
+and the south row mirrored (MX), so in both rows the spine edge carries the
+beat, coefficient, decision, clock, reset and scan pins, and the pass-through
+crosses the tile on the side away from the spine. Every size below is worked
+out by the flow from the synthesized netlist, so the figures follow the RTL.
+The figures quoted here come from run T9 in ``runs/runs.rst``.
+
+Size
+----
+
+The floorplan stage sums the cell area of the synthesized netlist, counting
+each flop at the size of its scan twin, and sizes the core for 58 %
+utilization at a height of half the width, in whole rows and sites.
+
+=====================================  ==============================
+Quantity                               Value
+=====================================  ==============================
+Synthesized cells (``FFE_TAPS`` = 11)  15,987, of them 3,255 flops
+Synthesized cell area                  2,280.6 um2
+Scan twins (SDFH for DFFHQN)           +237.3 um2 (0.0729 um2 a flop)
+Cell area after the swap               2,517.9 um2
+Core at 58 %                           4,341 um2
+Core, snapped                          93.204 x 46.710 um (173 rows)
+Die, with 1.08 um on each side         95.364 x 48.870 um
+=====================================  ==============================
+
+The plan's 105 x 52 um assumed 29,000 cells. The RTL synthesizes to about
+16,000 cells even at the longest FFE that the specification accepts, so the
+tile is smaller. Placement adds port and repair buffers (17,061 cells, 61 %
+of the core), and the clock tree and hold repair bring the routed tile to
+18,391 cells.
+
+Pins
+----
+
+Signal pins are placed by script from the port names. The spine edge uses M3
+and the side edges M4, so that no pin meets a supply strap.
+
+=============  ======  =====================================================
+Ports          Layer   Place
+=============  ======  =====================================================
+``clk``        M3      south edge, at the middle
+controls       M3      south edge, on a 0.288 um pitch beside ``clk``:
+                       ``rst_n``, beat and coefficient controls to the west,
+                       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+                       to the east
+``beat_data``  M3      south edge, bits 0 to 143 west of the controls and
+                       144 to 287 east of them
+``dec_*``      M3      south edge, east end after the beat bits
+``dac_in_*``   M4      west edge, from 1.5 um below the north corner down,
+                       valid first and then bits 127 to 0, on a 0.096 um
+                       pitch (12.4 um in all)
+``dac_out_*``  M4      east edge, at the same heights as ``dac_in_*``
+=============  ======  =====================================================
+
+Because the west and east pins of one bit lie at the same height, the top
+joins neighbouring tiles with straight wires across the channel, in both rows.
+
+Power grid
+----------
+
+=======  ===========  ===========  =======  =================================
+Layer    Width (um)   Pitch (um)   Dir.     Role
+=======  ===========  ===========  =======  =================================
+M1, M2   0.018        0.54         H        rails under every row
+M5       0.12         2.7          V        straps, VDD and VSS 0.192 apart
+M6       0.288        5.4          H        straps and the tile's supply pins
+=======  ===========  ===========  =======  =================================
+
+The top reaches the M6 pins from its M7 straps. The specification gives the
+tile 0.8 % of static drop. At 34 mW (typical corner, all inputs toggling at
+0.2 of the clock, an estimate and not the workload's activity) the grid drops
+0.40 % on each rail at its worst point, fed from the M6 straps (``make
+ir-tile``). Pitches of 5.4 um on M5 and 10.8 um on M6 dropped 1.30 % at
+32 mW (run T4).
+
+Taps and end caps are placed every 25 um of row, which keeps every cell well
+inside the kit's 30 um rule, also across rows.
+
+Slices
+------
+
+The slice script places the datapath registers at computed sites in bit order
+before global placement and fixes them. It finds them by name, writes every
+site to ``slices.tsv``, and each later stage checks that every one of them is
+still within 2 um of its site.
+
+=============================  =====  =======================================
+Registers                      Count  Sites
+=============================  =====  =======================================
+Pass-through flops             129    a column of three flops' width at the
+                                      west edge, each level with its
+                                      ``dac_in`` pin
+FFE delay line                 176    per tributary, one column per tap from
+                                      20 % to 66 % of the width, newest tap
+                                      west, bit 0 lowest; tributary 0 above
+                                      tributary 1, under the pass-through band
+FFE active coefficients        176    a second column in each tap
+FFE pending coefficients       176    one row above the active bit
+Path metrics                   64     four state columns of eight bits at the
+                                      west side of each detector's area
+Survivors                      372    one column of four states per bit
+                                      position, folded back and forth in bit
+                                      order over the east 30 % of the tile;
+                                      tributary 0 in the north half
+=============================  =====  =======================================
+
+The pass-through wires run east from their flops in the band that the pins
+span. The router keeps them on M4 there (``tools/hooks``), which leaves the
+FFE below the band its own tracks.
+
+Scan chains
+-----------
+
+Every flop becomes its scan twin (SDFH, with QN only) after the floorplan,
+with SE on ``scan_en``. After a first global placement the scan flops are cut
+into four strips of equal count from west to east. Each chain runs up and down
+eight columns of its strip, from ``scan_in[c]`` to ``scan_out[c]``, so that it
+starts and ends at the spine edge. Every stage inverts. A chain never ends on
+a synchronizer's first stage or on a flop that already drives a port.
+
+=======  ======
+Chain    Flops
+=======  ======
+0        813
+1        814
+2        814
+3        814
+=======  ======
+
+Clock tree and routing
+----------------------
+
+The tree is built from LVT buffers (BUFx4, BUFx8, BUFx12, with a BUFx12 root)
+with a skew bound of 25 ps, so that the port registers stay within 30 ps of
+the mean arrival that the port budgets count from. Clock wires are estimated
+with M5's resistance rather than the platform's clock value, which is three
+times higher. Run T9 gave a latency of 147 to 167 ps and 19.9 ps of skew.
+
+Signals route on M2 to M6 and clocks on M4 to M6. The global router keeps a
+quarter of every layer back for the detailed router. Hold is repaired to
+10 ps at the clock tree and at global routing, and again on extracted
+parasitics after detailed routing, because extraction took up to 17 ps of
+hold slack from the estimate (``runs/tile_hold.rst``).
+
+Running the flow
+----------------
+
+You build the tile with make from the repository's root. Each stage saves a
+checkpoint under ``build/tile/`` and runs again only when the content of one
+of its inputs changes.
+
+====================  ========================================================
+Target                Result in ``build/tile/``
+====================  ========================================================
+``synth-tile``        ``synth.v``, the synthesis reports and stages
+``floorplan-tile``    ``1_floorplan.odb``, ``2_pdn.odb``, ``3_slices.odb``,
+                      ``slices.tsv``
+``place-tile``        ``3_place.odb``, ``.def``, ``.v`` and ``.png``
+``cts-tile``          ``4_cts.odb``
+``route-tile``        ``5_route.odb``
+``gds-tile``          ``6_final.odb``, ``.def``, ``.v``, the SPEF of each
+                      corner and ``rxdsp_tile.gds``
+``views-tile``        ``rxdsp_tile.lef``, ``rxdsp_tile_slow.lib``,
+                      ``rxdsp_tile_fast.lib``
+====================  ========================================================
+
+The views are written one corner per session from
+``constraints/rxdsp_tile_views.sdc``, which has no driving cells. The tools
+that run each step are listed in ``tools/README.rst``.

@@ -1,0 +1,49 @@
+Runs
+====
+
+The tile's runs, in order. Each ran the whole tile flow on the RTL of its
+day; a record in this folder explains the runs that decided something.
+Setup slack is the worst at the slow corner and hold the worst at the fast
+corner, both from the flow's final report on extracted parasitics unless a
+sign-off figure is named. Overflow is the placer's density overflow at the
+end of global placement. DRC counts the detailed router's violations. Area is
+the cell area without taps and fill.
+
+====  ======================  ========  ==========  ===========  ===========  =========  =====  ===================
+Run   Change                  Reached   Setup (ps)  TNS (ps)     Hold (ps)    Overflow   DRC    Area (um2), cells
+====  ======================  ========  ==========  ===========  ===========  =========  =====  ===================
+T1    first tile RTL,         place     +30.0       0            not timed    0.099      --     2479.4, 16,280
+      ``FFE_TAPS`` 9                    (placed)
+T2    first route, hold       views     +58.5       0            -0.3         0.099      0      2591.7, 17,466
+      margin 5 ps
+T3    hold margin 15 ps,      views     +56.7       0            +2.3         0.099      0      2636.4, 18,070
+      pass-through on M4
+T4    RTL update              views     +35.1       0            +0.3         0.099      0      2643.8, 18,171
+T5    M6 straps every 5.4 um  views     +33.0       0            +0.8         0.099      0      2636.7, 18,087
+T6    M5 straps every 2.7 um  views     +49.7       0            -1.6         0.099      0      2625.8, 17,931
+T7    hold margin 25 ps       views     +40.6       0            +8.7         0.099      0      2795.6, 20,097
+                                        (+20.0                   (+18.6
+                                        sign-off)                sign-off)
+T8    hold margin 10 ps and   views     +64.6       0            -1.6         0.099      0      2594.8, 17,440
+      repair after routing              (+39.1                   (+7.5
+                                        sign-off)                sign-off)
+T9    ``FFE_TAPS`` 11,        views     +53.2       0            -2.4         0.099      0      2749.4, 18,391
+      constraints read on               (+36.8      (0)          (+6.9
+      estimated wires                   sign-off)                sign-off)
+====  ======================  ========  ==========  ===========  ===========  =========  =====  ===================
+
+The sign-off figures come from the slack check of ``signoff run`` with a
+configuration that added the tile's port budgets (see ``tile_hold.rst``).
+T9 at placement: worst setup slack +30.7 ps, 17,061 cells, 61 % of the core.
+
+Records
+-------
+
+- ``tile_first_place.rst``: runs T1 and T9 at placement, the tile's size and
+  the FFE length.
+- ``tile_power_grid.rst``: runs T4 to T6, the strap pitches.
+- ``tile_hold.rst``: runs T2, T3 and T6 to T9, the hold margin and the repair
+  after routing.
+
+``rxdsp_tile_place.png`` is the placed tile of run T9, drawn by
+``flow/picture.tcl`` from ``build/tile/3_place.def`` (``make place-tile``).
