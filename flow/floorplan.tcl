@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Size the core for the utilization and aspect ratio, in whole rows and sites
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$cell_area / $utilization}]
+set core_area [expr {$cell_area * $area_growth / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
