@@ -7,14 +7,17 @@ and the south row mirrored (MX), so in both rows the spine edge carries the
 beat, coefficient, decision, clock, reset and scan pins, and the pass-through
 crosses the tile on the side away from the spine. Every size below is worked
 out by the flow from the synthesized netlist, so the figures follow the RTL.
-The figures quoted here come from run T9 in ``runs/runs.rst``.
+The figures quoted here come from run T10 in ``runs/runs.rst``.
 
 Size
 ----
 
 The floorplan stage sums the cell area of the synthesized netlist, counting
-each flop at the size of its scan twin, and sizes the core for 58 %
-utilization at a height of half the width, in whole rows and sites.
+each flop at the size of its scan twin, and sizes the core so that the
+finished tile fills 58 % of it, at a height of half the width, in whole rows
+and sites. Port buffers, repair, the clock tree and hold buffers add about a
+tenth to the synthesized area (run T9), so the core is sized for 1.10 times
+the cell area.
 
 =====================================  ==============================
 Quantity                               Value
@@ -23,16 +26,16 @@ Synthesized cells (``FFE_TAPS`` = 11)  15,987, of them 3,255 flops
 Synthesized cell area                  2,280.6 um2
 Scan twins (SDFH for DFFHQN)           +237.3 um2 (0.0729 um2 a flop)
 Cell area after the swap               2,517.9 um2
-Core at 58 %                           4,341 um2
-Core, snapped                          93.204 x 46.710 um (173 rows)
-Die, with 1.08 um on each side         95.364 x 48.870 um
+Expected finished area (x 1.10)        2,769.7 um2
+Core at 58 %                           4,775 um2
+Core, snapped                          97.740 x 48.870 um (181 rows)
+Die, with 1.08 um on each side         99.900 x 51.030 um
+Finished tile                          18,882 cells, 58.5 % of the core
 =====================================  ==============================
 
 The plan's 105 x 52 um assumed 29,000 cells. The RTL synthesizes to about
 16,000 cells even at the longest FFE that the specification accepts, so the
-tile is smaller. Placement adds port and repair buffers (17,061 cells, 61 %
-of the core), and the clock tree and hold repair bring the routed tile to
-18,391 cells.
+tile is smaller than planned.
 
 Pins
 ----
@@ -74,7 +77,7 @@ M6       0.288        5.4          H        straps and the tile's supply pins
 The top reaches the M6 pins from its M7 straps. The specification gives the
 tile 0.8 % of static drop. At 34 mW (typical corner, all inputs toggling at
 0.2 of the clock, an estimate and not the workload's activity) the grid drops
-0.40 % on each rail at its worst point, fed from the M6 straps (``make
+0.42 % at its worst point, fed from the M6 straps (``make
 ir-tile``). Pitches of 5.4 um on M5 and 10.8 um on M6 dropped 1.30 % at
 32 mW (run T4).
 
@@ -139,7 +142,7 @@ The tree is built from LVT buffers (BUFx4, BUFx8, BUFx12, with a BUFx12 root)
 with a skew bound of 25 ps, so that the port registers stay within 30 ps of
 the mean arrival that the port budgets count from. Clock wires are estimated
 with M5's resistance rather than the platform's clock value, which is three
-times higher. Run T9 gave a latency of 147 to 167 ps and 19.9 ps of skew.
+times higher. Run T10 gave a latency of 151 to 171 ps and 19.9 ps of skew.
 
 Signals route on M2 to M6 and clocks on M4 to M6. The global router keeps a
 quarter of every layer back for the detailed router. Hold is repaired to

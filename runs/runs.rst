@@ -30,20 +30,24 @@ T8    hold margin 10 ps and   views     +64.6       0            -1.6         0.
 T9    ``FFE_TAPS`` 11,        views     +53.2       0            -2.4         0.099      0      2749.4, 18,391
       constraints read on               (+36.8      (0)          (+6.9
       estimated wires                   sign-off)                sign-off)
+T10   core sized for the      views     +43.0       0            +1.5         0.100      0      2775.1, 18,882
+      finished tile at 58 %             (+23.8                   (+9.6
+                                        sign-off)                sign-off)
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===================
 
 The sign-off figures come from the slack check of ``signoff run`` with a
 configuration that added the tile's port budgets (see ``tile_hold.rst``).
-T9 at placement: worst setup slack +30.7 ps, 17,061 cells, 61 % of the core.
+T10 at placement: worst setup slack +28.6 ps, 17,083 cells, 55 % of the core;
+finished, 58.5 % of the core.
 
 Records
 -------
 
-- ``tile_first_place.rst``: runs T1 and T9 at placement, the tile's size and
-  the FFE length.
+- ``tile_first_place.rst``: runs T1, T9 and T10 at placement, the tile's
+  size and the FFE length.
 - ``tile_power_grid.rst``: runs T4 to T6, the strap pitches.
 - ``tile_hold.rst``: runs T2, T3 and T6 to T9, the hold margin and the repair
   after routing.
 
-``rxdsp_tile_place.png`` is the placed tile of run T9, drawn by
+``rxdsp_tile_place.png`` is the placed tile of run T10, drawn by
 ``flow/picture.tcl`` from ``build/tile/3_place.def`` (``make place-tile``).

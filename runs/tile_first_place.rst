@@ -1,9 +1,9 @@
 First tile placement
 ====================
 
-Run T1 placed the first complete tile RTL, with ``FFE_TAPS`` at 9, and run
-T9 placed the RTL with ``FFE_TAPS`` at 11. Both ran ``make place-tile`` from
-a clean build folder.
+Run T1 placed the first complete tile RTL, with ``FFE_TAPS`` at 9, and runs
+T9 and T10 placed the RTL with ``FFE_TAPS`` at 11. Each ran ``make
+place-tile`` from a clean build folder.
 
 Size
 ----
@@ -45,29 +45,37 @@ the kept hierarchy with 1 ps, so the flow synthesizes flat.
 Placement
 ---------
 
-==============================  ===============================  ===============================
-Figure                          T1 (9 taps)                      T9 (11 taps)
-==============================  ===============================  ===============================
-Die                             92.718 x 47.520 um               95.364 x 48.870 um
-Cells placed                    16,280                           17,061
-Utilization of the core         61 %                             61 %
-Worst setup slack, slow corner  +30.0 ps                         +30.7 ps
-TNS                             0                                0
-Density overflow                0.099                            0.099
-Slice registers off their site  0 of 997                         0 of 1,093
-==============================  ===============================  ===============================
+==============================  ==================  ==================  ==================
+Figure                          T1 (9 taps)         T9 (11 taps)        T10 (11 taps)
+==============================  ==================  ==================  ==================
+Die                             92.718 x 47.520 um  95.364 x 48.870 um  99.900 x 51.030 um
+Cells placed                    16,280              17,061              17,083
+Utilization of the core         61 %                61 %                55 %
+Worst setup slack, slow corner  +30.0 ps            +30.7 ps            +28.6 ps
+TNS                             0                   0                   0
+Density overflow                0.099               0.099               0.100
+Slice registers off their site  0 of 997            0 of 1,093          0 of 1,093
+==============================  ==================  ==================  ==================
+
+T1 and T9 sized the core for 58 % of the synthesized area. The finished T9
+tile then filled 63.6 % of it, outside the project's band of 55 to 61 %
+(``make check-floorplan-tile``), because placement, the clock tree and hold
+repair add about a tenth. T10 sizes the core for that growth, and its
+finished tile fills 58.5 %.
 
 The timing is that of placement: ideal clock, scan flops, clock gates, 5 %
-derates and 30 ps of uncertainty. The worst path of T9 runs through the FFE's
-final adder and rounding, 28 cells::
+derates and 30 ps of uncertainty. The worst path of T9 ran through the FFE's
+final adder and rounding, 28 cells; that of T10 (+28.6 ps) ends in the FFE's
+group sums, 27 cells::
 
-   Startpoint: u_ffe_0.group_sum[2][0]$_DFF_P_
-   Endpoint: u_ffe_0.out_sample[5]$_DFF_P_
-     7   66.6  869.1 ^ _25016_/Y (AO21x1_ASAP7_75t_L)
-     1   32.9  902.0 v _25033_/Y (OAI21x1_ASAP7_75t_R)
-                 902.0   data arrival time
-                 932.7   data required time
-                  30.7   slack (MET)
+   Startpoint: u_ffe_0.product[7][2]$_DFF_P_
+   Endpoint: u_ffe_0.group_sum[1][16]$_DFF_P_
+     1   39.2  853.8 v _25271_/Y (MAJx2_ASAP7_75t_L)
+     1   40.3  894.1 ^ _25272_/SN (FAx1_ASAP7_75t_L)
+          0.0  894.2 ^ u_ffe_0.group_sum[1][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                 894.2   data arrival time
+                 922.8   data required time
+                  28.6   slack (MET)
 
 The scan stitch made four chains of 813 to 814 flops, none ending on a
 synchronizer or on a flop that drives a port. The slice check in the flow was

@@ -55,11 +55,12 @@ Run   Setup, slow (sign-off)      Hold, fast (sign-off)       Cells
 T7    +20.0 ps                    +18.6 ps                    20,097
 T8    +39.1 ps                    +7.5 ps                     17,440
 T9    +36.8 ps                    +6.9 ps                     18,391
+T10   +23.8 ps                    +9.6 ps                     18,882
 ====  ==========================  ==========================  =======
 
 On T9 the flow's final report reads -2.4 ps of hold where sign-off reads
 +6.9 ps. The cause of that gap was not found, so the flow's hold figure is
-pessimistic and no sign-off figure. On T9 sign-off's groups timing and
-layout passed in full (slack, clocks, electrical, constraints, placement,
+pessimistic and no sign-off figure. On T9 and T10 sign-off's groups timing
+and layout passed in full (slack, clocks, electrical, constraints, placement,
 grid, routing, power and drop); design, bench, equivalence, DRC and LVS were
 not run.

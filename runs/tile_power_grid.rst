@@ -23,6 +23,7 @@ T4    5.4 um      10.8 um     32 mW       1.30 %        +35.1 ps
 T5    5.4 um      5.4 um      32 mW       0.70 %        +33.0 ps
 T6    2.7 um      5.4 um      32 mW       0.50 %        +49.7 ps
 T9    2.7 um      5.4 um      34 mW       0.40 %        +53.2 ps
+T10   2.7 um      5.4 um      34 mW       0.42 %        +43.0 ps
 ====  ==========  ==========  ==========  ============  ==================
 
 From the T4 and T6 reports::
@@ -33,6 +34,6 @@ From the T4 and T6 reports::
    Worstcase IR drop: 3.49e-03 V
    Percentage drop  : 0.50 %
 
-Sign-off's own drop check on T9, with the testbench's workload (8.5 mW),
-read 0.16 %. The estimate here stays the figure to design by, since the
+Sign-off's own drop check with the testbench's workload read 0.16 % on T9
+and 0.20 % on T10 (8.6 mW). The estimate here stays the figure to design by, since the
 workload may not show the tile's busiest traffic.
