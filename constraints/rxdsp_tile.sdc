@@ -44,32 +44,40 @@ set test_inputs [get_ports {scan_en test_mode}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# Budgets from the spine: 600 ps outside for beat, coefficient and decision
-# ports, 750 ps before dac_in and 700 ps after dac_out. Minimum delays are 0,
-# which leaves the whole hold margin inside the tile.
+# Budgets outside the tile. In the functional modes they come from the
+# spine: 600 ps for beat, coefficient, decision and scan ports, 750 ps before
+# dac_in and 700 ps after dac_out. In shift mode every port has half of the
+# 10 ns period outside. Minimum delays are 0, which leaves the whole hold
+# margin inside the tile.
+if {$sdc_mode eq "shift"} {
+    set core_budget 5000
+    set pass_in_budget 5000
+    set pass_out_budget 5000
+} else {
+    set core_budget 600
+    set pass_in_budget 750
+    set pass_out_budget 700
+}
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max 600 $core_inputs
+set_input_delay {*}$outside -max $core_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 600 $core_outputs
+set_output_delay {*}$outside -max $core_budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-set_input_delay {*}$outside -max 750 $pass_inputs
+set_input_delay {*}$outside -max $pass_in_budget $pass_inputs
 set_input_delay {*}$outside -min 0 $pass_inputs
-set_output_delay {*}$outside -max 700 $pass_outputs
+set_output_delay {*}$outside -max $pass_out_budget $pass_outputs
 set_output_delay {*}$outside -min 0 $pass_outputs
 
-# Scan ports: half of the 10 ns shift period on each side in shift mode, the
-# spine budget otherwise. scan_en and test_mode get the spine budget wherever
-# no case analysis holds them.
-if {$sdc_mode eq "shift"} {
-    set scan_budget 5000
-} else {
-    set scan_budget 600
-    set_input_delay {*}$outside -max 600 $test_inputs
+set_input_delay {*}$outside -max $core_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $core_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# scan_en and test_mode get the spine budget wherever no case analysis holds
+# them
+if {$sdc_mode in {flow views}} {
+    set_input_delay {*}$outside -max $core_budget $test_inputs
     set_input_delay {*}$outside -min 0 $test_inputs
 }
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs

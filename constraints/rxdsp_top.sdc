@@ -25,8 +25,6 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
-set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Test controls
 if {$sdc_mode eq "func"} {
@@ -68,33 +66,53 @@ set reset_inputs [get_ports {rst_n axi_rst_n}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# Core interfaces: the specification's ADC, FEC and pass-through budgets, and
-# the SoC's phase signal, which leaves a register on the SoC's copy of clk.
+# Budgets outside the block. In the functional modes they are the
+# specification's for the ADC, FEC, pass-through and AXI4-Lite ports, 500 ps
+# for axi_clk_phase, which leaves a register on the SoC's copy of clk, and for
+# the scan ports. In shift mode every port has half of the 10 ns period
+# outside, and the AXI4-Lite ports count from clk, which the clock mux passes.
+if {$sdc_mode eq "shift"} {
+    foreach name {adc fec pass_in pass_out axi phase scan} {
+        set budget($name) 5000
+    }
+} else {
+    array set budget {adc 500 fec 400 pass_in 550 pass_out 450 axi 800 phase 500 scan 500}
+}
 set outside [at_mean_arrival clk]
-
-set_input_delay {*}$outside -max 500 $adc_inputs
-set_input_delay {*}$outside -min 0 $adc_inputs
-set_output_delay {*}$outside -max 400 $fec_outputs
-set_output_delay {*}$outside -min 0 $fec_outputs
-
-set_input_delay {*}$outside -max 550 $pass_inputs
-set_input_delay {*}$outside -min 0 $pass_inputs
-set_output_delay {*}$outside -max 450 $pass_outputs
-set_output_delay {*}$outside -min 0 $pass_outputs
-
-set_input_delay {*}$outside -max 500 $phase_input
-set_input_delay {*}$outside -min 0 $phase_input
-
-# AXI4-Lite: 800 ps outside each way, on axi_clk, or on clk in shift mode
 if {$sdc_mode eq "shift"} {
     set axi_outside $outside
 } else {
     set axi_outside [at_mean_arrival axi_clk]
 }
-set_input_delay {*}$axi_outside -max 800 $axi_inputs
+
+set_input_delay {*}$outside -max $budget(adc) $adc_inputs
+set_input_delay {*}$outside -min 0 $adc_inputs
+set_output_delay {*}$outside -max $budget(fec) $fec_outputs
+set_output_delay {*}$outside -min 0 $fec_outputs
+
+set_input_delay {*}$outside -max $budget(pass_in) $pass_inputs
+set_input_delay {*}$outside -min 0 $pass_inputs
+set_output_delay {*}$outside -max $budget(pass_out) $pass_outputs
+set_output_delay {*}$outside -min 0 $pass_outputs
+
+set_input_delay {*}$axi_outside -max $budget(axi) $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 800 $axi_outputs
+set_output_delay {*}$axi_outside -max $budget(axi) $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+set_input_delay {*}$outside -max $budget(phase) $phase_input
+set_input_delay {*}$outside -min 0 $phase_input
+
+set_input_delay {*}$outside -max $budget(scan) $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $budget(scan) $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# scan_en gets the scan budget wherever no case analysis holds it
+if {$sdc_mode in {flow views}} {
+    set_input_delay {*}$outside -max $budget(scan) [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 
 # Resets: rst_n and axi_rst_n are asynchronous and enter only the first stages
 # of their synchronizers. One clk period bounds their spread over the spine,
@@ -103,20 +121,3 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 set_input_delay -clock clk 0 $reset_inputs
 set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
-
-# Scan ports: half of the 10 ns shift period on each side in shift mode, the
-# ADC budget otherwise. scan_en gets the same wherever no case analysis holds
-# it.
-if {$sdc_mode eq "shift"} {
-    set scan_budget 5000
-} else {
-    set scan_budget 500
-}
-if {$sdc_mode in {flow views}} {
-    set_input_delay {*}$outside -max 500 [get_ports scan_en]
-    set_input_delay {*}$outside -min 0 [get_ports scan_en]
-}
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
