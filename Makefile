@@ -53,7 +53,7 @@ place-tile: $(TILE)/3_place.odb $(TILE)/3_place.png
 cts-tile: $(TILE)/4_cts.odb
 route-tile: $(TILE)/5_route.odb
 gds-tile: $(TILE)/rxdsp_tile.gds
-views-tile: $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_fast.lib
+views-tile: $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.lib $(TILE)/rxdsp_tile_fast.lib
 
 $(TILE)/1_floorplan.odb: $(TILE)/synth.v $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_SETUP) flow/tile.cfg \
         flow/floorplan.tcl flow/scan_swap.tcl flow/pins_tile.tcl $(TILE_SDC))
@@ -88,8 +88,9 @@ $(TILE)/%.png: $(TILE)/%.odb flow/picture.tcl
 $(TILE)/rxdsp_tile.gds: $(TILE)/6_final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$(TILE)/6_final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR)
 
-$(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_fast.lib &: $(TILE)/6_final.odb flow/views.tcl
-	for corner in slow fast; do \
+$(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.lib $(TILE)/rxdsp_tile_fast.lib &: \
+        $(TILE)/6_final.odb flow/views.tcl
+	for corner in slow typical fast; do \
 	    FLOW_LEVEL=tile RESULTS_DIR=$(TILE) VIEW_CORNER=$$corner \
 	    $(call run_layout,flow/views.tcl,$(TILE)/logs/7_views_$$corner.log) || exit 1; \
 	done

@@ -21,7 +21,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_constraints
 set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so both corners get the same file
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     write_spef $results_dir/6_final_$corner.spef
 }
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1

@@ -9,7 +9,7 @@ set results_dir $env(RESULTS_DIR)
 set corner $env(VIEW_CORNER)
 source $flow_dir/$env(FLOW_LEVEL).cfg
 
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM
 foreach flavor {L R SL} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}VT_${tag}_nldm_211120.lib.gz
