@@ -168,8 +168,9 @@ Target                Result in ``build/tile/``
 ``route-tile``        ``5_route.odb``
 ``gds-tile``          ``6_final.odb``, ``.def``, ``.v``, the SPEF of each
                       corner and ``rxdsp_tile.gds``
-``views-tile``        ``rxdsp_tile.lef``, ``rxdsp_tile_slow.lib``,
-                      ``rxdsp_tile_fast.lib``
+``views-tile``        ``rxdsp_tile.lef`` and ``rxdsp_tile_slow.lib``,
+                      ``_typical.lib``, ``_fast.lib``
+``ir-tile``           the static drop estimate, in ``logs/ir.log``
 ====================  ========================================================
 
 The views are written one corner per session from
