@@ -68,6 +68,14 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl)
 	$(call run_layout,flow/top_route.tcl,$(TOP)/logs/5_route.log)
 
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,$(TOP)/stamps/final,flow/top_final.tcl)
+	$(call run_layout,flow/top_final.tcl,$(TOP)/logs/6_final.log)
+
+# GDS: the kit's cells, the tile's own GDS and the empty SRAM cell
+$(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TILE)/rxdsp_tile.gds $(TILE_VIEWS)/rxdsp_tile.lef flow/top_gds.py
+	klayout -zz -r flow/top_gds.py -rd def_file=$(TOP)/6_final.def -rd gds_file=$@ \
+	    -rd platform_dir=$(PLATFORM_DIR) -rd tile_lef=$(TILE_VIEWS)/rxdsp_tile.lef -rd tile_gds=$(TILE)/rxdsp_tile.gds
+
 # Static drop of a placed stage, with the bumps of flow/top.cfg
 IR_STAGE ?= 3_place
 

@@ -68,8 +68,8 @@ The spine holds, from the west:
 1. the ADC, AXI4-Lite and control pins, their input registers, the clock divider and the reset
    synchronizers (x from 0 to 30 um),
 2. the ring: five back-to-back pairs of SRAMs, slice s at x = 30 + 36.72 s, each pair with the
-   even-beat SRAM in R0 (pins west) and the odd-beat SRAM mirrored (MY, pins east), and a
-   20 um gap of logic between pairs,
+   even-beat SRAM in R0 (pins west) and the odd-beat SRAM mirrored (MY, pins east) 0.056 um
+   behind it, and a 20 um gap of logic between pairs,
 3. the dispatcher, east of the last pair,
 4. the broadcast pipeline, one register bank for each tile column, and the decision merge,
    one stage for each column, along the rest of the spine,
@@ -82,7 +82,9 @@ The SRAMs sit in the middle of the spine on the M4 pitch, like their pins. Each 
 east, by less than 0.048 um, to the first place where an M5 track runs 0.012 um outside its
 pin edge. The router then takes each pin out on M4 and drops its via beside the SRAM. With a
 track over the pins, the vias' M4 ends reach the SRAM's own M4 rails 0.024 um behind the pins
-and break their spacing (see the top's routing record).
+and break their spacing (see the top's routing record). The two SRAMs of a pair stand at
+least 0.05 um apart (0.056 um once on the tracks), because the 0.008 um that the track rule
+would leave between their M1 to M3 obstructions breaks those layers' spacing.
 
 Each ring gap faces two SRAM pin edges. It holds the hold buffers of about 80 timed inputs per
 SRAM (data, addresses and enables, the write mask being tied), about five buffers each, and the
@@ -124,7 +126,8 @@ Power grid
 Layer       Straps                      Purpose
 ==========  ==========================  ===========================================================
 M1, M2      rails along every row       cells in the spine and the end columns
-M5          0.12 um, pitch 2.16 um      cell grid, and over each SRAM a macro grid on its M4 rails
+M5          0.12 um, pitch 2.16 um      cell grid, kept 1.08 um off the SRAMs, and over each SRAM
+                                        a macro grid on its M4 rails
 M6          0.288 um, pitch 4.32 um     cell grid, also over the SRAMs
 M7          0.544 um, pitch 5.4 um      over the whole die, joined to the tiles' M6 grid
 M8          2.0 um, pitch 6.0 um        horizontal mesh

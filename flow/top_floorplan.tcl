@@ -88,12 +88,15 @@ proc on_pin_track {x orientation} {
 # Place the ring as five back-to-back pairs, even beat west and odd beat
 # east. Each pair turns its pins outward, to the logic in the gaps. The
 # SRAMs sit in the middle of the spine, on the M4 pitch like their pins.
+# The two SRAMs of a pair stand at least pair_gap apart: the track rule
+# would otherwise leave 0.008 um between their M1 to M3 obstructions, which
+# breaks the spacing of those layers.
 set sram_y [expr {round(($spine_south + ($spine_height - $sram_height) / 2) / 0.048) * 0.048}]
 set slice 0
 foreach {even odd} $ring_srams {
     set x [on_pin_track [expr {$end_column + $ring_gap + $slice * (2 * $sram_width + $ring_gap)}] R0]
     place_macro -macro_name [find_sram $even] -location [list $x $sram_y] -orientation R0 -exact
-    set x [on_pin_track [expr {$x + $sram_width}] MY]
+    set x [on_pin_track [expr {$x + $sram_width + $pair_gap}] MY]
     place_macro -macro_name [find_sram $odd] -location [list $x $sram_y] -orientation MY -exact
     incr slice
 }

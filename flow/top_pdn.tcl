@@ -32,8 +32,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells rxdsp_tile -name tile -voltage_domains CORE -halo 0
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
-# Cross the SRAMs' M4 rails with M5 straps and join them to M6
-define_pdn_grid -macro -cells fakeregfile_128x64 -name sram -voltage_domains CORE -halo 0
+# Cross the SRAMs' M4 rails with M5 straps and join them to M6. The halo
+# keeps the cell grid's M5 straps off the pin edge, where the router needs
+# every M5 track to take the pins out.
+define_pdn_grid -macro -cells fakeregfile_128x64 -name sram -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

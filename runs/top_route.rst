@@ -24,15 +24,28 @@ track runs 0.012 um outside its pin edge, so that every pin leaves on M4 and get
 beside the SRAM. ``flow/top_floorplan.tcl`` does this for every SRAM by query.
 
 =====  ======================================  ===============================
-Run    SRAM place against the M5 tracks        Violations after detailed route
+Run    SRAM place and grid                     Violations after detailed route
 =====  ======================================  ===============================
 1      x on the site grid, as it fell          1,407
 2      track through the middle of the pins    4,444
 3      track 0.012 um outside the pin edge     62
+4      as 3, cell grid's M5 kept 1.08 um off   41
+5      as 4, pair members 0.056 um apart       17
 =====  ======================================  ===============================
 
-The 62 that are left are still at the SRAM pin edges, where the router finds more nets than
-tracks or pins hemmed in by the supply wires. They are open: sign-off allows none.
+Run 3 still had shorts at the pin edges where a strap of the cell grid's M5 stood beside the
+pins and took the tracks that the pins need. Run 4 gives the SRAMs' own grid a 1.08 um halo,
+which keeps the cell grid's M5 straps off the SRAMs, and took 564 s of detailed routing instead
+of 156 s. Its report showed 15 spacing faults on M1 to M3 along the middle of every ring pair:
+the track rule had left the two SRAMs 0.008 um apart, and the router counts their obstructions
+as metal. Run 5 keeps them at least 0.05 um apart and routed in 139 s.
+
+The 17 that are left are at the pin edges of the unmirrored ring SRAMs and the decision SRAMs,
+4 of them shorts: the router takes a pin in the same row as one of the SRAM's M4 rails east
+along its row, into the SRAM, onto the rail. They are open: sign-off allows none, and
+extraction in ``flow/top_final.tcl`` stops on the shorts, so the top has no final database,
+SPEF or GDS yet. ``flow/top_gds.py`` was tried on the routed DEF of run 5 and merged the kit's
+cells, the tile's GDS and the empty SRAM cell into one file.
 
 Clock tree and hold
 ===================
@@ -77,13 +90,13 @@ first in each strip it added 2,056 and met all of them.
 Routing
 =======
 
-Lines from the stage report after routing (run 3):
+Lines from the stage report after routing (run 5):
 
 ::
 
-    report: top cells 32647 without macros, taps and fill, 19751 of them buffers
-    report: worst setup slack (slow) outside the scan ports -4.5 ps, from adc_data[112] to u_adc_capture.data_q[112]$_DFF_P_/D
-    report: worst hold slack (fast) 9.4 ps
+    report: top cells 32435 without macros, taps and fill, 19365 of them buffers
+    report: worst setup slack (slow) outside the scan ports -30.1 ps, from u_dispatcher.read_beat_q[4]$_DFF_P_/QN to u_beat_ring.bank[0].u_even.u_macro/raddr_in[3]
+    report: worst hold slack (fast) 11.5 ps
 
 Global routing left 827 cell edges over the capacity after the 25 % reserve, all with free
 tracks, and detailed routing took under three minutes on four threads.
@@ -91,9 +104,11 @@ tracks, and detailed routing took under three minutes on four threads.
 Open
 ====
 
-- 62 router violations at the SRAM pin edges.
-- The functional setup slack after routing is -4.5 ps on global-route estimates, on an ADC
-  input path; the paths from the scan ports miss by up to 446 ps, as in placement.
-- 6,552 hold buffers after placement, a fifth of the top's cells. A shorter tree, with the
-  port registers nearer the mean arrival, would need far fewer.
-- No extraction, no fill, no GDS and no sign-off run yet.
+- 17 router violations at the SRAM pin edges, 4 of them shorts.
+- The functional setup slack after routing is -30.1 ps on global-route estimates (-4.5 ps in
+  run 3), on a read address into the first ring SRAM; the paths from the scan ports miss by up
+  to 441 ps, as in placement.
+- 6,552 hold buffers after placement in run 3 (5,528 in run 5: 4,325 after the tree and 1,203
+  on the global routes), about a fifth of the top's cells. A shorter tree, with the port
+  registers nearer the mean arrival, would need far fewer.
+- No extraction, no final database, no GDS of the final layout and no sign-off run yet.
