@@ -86,7 +86,9 @@ module axi_lite_slave #(
     end
 
     always @(posedge axi_clk) begin
-        if (write_fire)
+        if (!reset_n)
+            bresp_q <= OKAY;
+        else if (write_fire)
             bresp_q <= write_error ? SLVERR : OKAY;
     end
 
@@ -163,10 +165,15 @@ module axi_lite_slave #(
     end
 
     always @(posedge axi_clk) begin
-        if (read_fire) begin
+        if (read_fire)
             rdata_q <= read_value;
+    end
+
+    always @(posedge axi_clk) begin
+        if (!reset_n)
+            rresp_q <= OKAY;
+        else if (read_fire)
             rresp_q <= read_error ? SLVERR : OKAY;
-        end
     end
 
     assign s_axi_awready = write_ready_q;
