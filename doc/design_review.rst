@@ -7,10 +7,12 @@ before any design work started. Every finding came with a concrete failing case,
 architecture was changed for each one except R7. Cases S1 to S5 turned up later and changed
 the architecture too. They are listed in the same form.
 
-The last column names the test of the top-level testbench (run with ``+test=NAME``) or the
-flow run that covers each case. "Planned" means that the test or run does not exist yet or has
-not been run. The only check that has run is the reference model's sensitivity run for S1
-(``python3 model/sensitivity.py tests/cases/short``).
+The last column names the test of the top-level testbench (run with ``+test=NAME``, all
+eleven by ``tb/run_all.sh``) or the flow run that covers each case, and what it checks. Every
+testbench run named here passes on the RTL with ``FFE_TAPS`` = 11, and every run with ADC
+traffic compares each complete block with the reference model. "Planned" means that the test or run does not exist
+yet or has not been run. The tile's runs are those of the tile physical design (run T10), and
+the top's are its first placement and routing runs, made on provisional views of the tile.
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +31,19 @@ not been run. The only check that has run is the reference model's sensitivity r
      - high
      - The SoC sends its clock phase on ``axi_clk_phase``, and the divider register loads it
        at every ``clk`` edge without reset.
-     - ``axi_phase``, with ``rst_n`` released on each ``clk`` parity (planned). Timing of
-       ``s_axi_*`` against ``axi_clk`` in both modes (planned).
+     - ``axi_phase``, passes: each reset released on and between ``axi_clk`` edges, with the
+       SoC's clock unmoved and moved by one cycle, then a write and a read. Timing of
+       ``s_axi_*`` at the top's placement, +70.2 ps worst functional setup. Routed top
+       (planned).
    * - R2
      - ``rst_n`` stopped the divider, so no AXI flop saw an edge during the reset. A pending
        ``rvalid`` stayed high, and the master took the same response again and completed
        writes that the block never recorded.
      - high
      - ``axi_clk`` runs through every reset, each domain has its own synchronizer, and the
-       AXI ready and valid outputs are low from the first cycle of a reset.
-     - ``resets``, with each reset asserted in every phase of a read and a write handshake
-       and an access in the first cycle after it ends (planned).
+       AXI ready and valid outputs are low from the third ``axi_clk`` edge of a reset.
+     - ``resets``, passes: each reset in every phase of a read and a write handshake,
+       requests held through a reset, and each reset alone mid-stream.
    * - R3
      - A block started once its lead beat was in the ring and then read one beat per slot.
        With the first ADC beat 200 cycles after reset, tile 0 read beats 0 to about 12 from
@@ -48,8 +52,9 @@ not been run. The only check that has run is the reference model's sensitivity r
      - high
      - A tile reads a beat only once it has been written. Otherwise it waits for its next
        slot with its pipeline held, and block 0 waits for beat 0.
-     - ``late_start`` and ``gaps``, with gaps of 15 to 40 cycles mid-block and a stream that
-       stops mid-block and resumes (planned).
+     - ``late_start``, passes: first ADC beat 200 cycles after reset, and ``adc_valid``
+       toggling through ``rst_n``. ``gaps``, passes: 26 gaps of 15 to 40 cycles at every
+       beat position, and a stream that stops mid-block and after a lead beat.
    * - R4
      - Each stage copied the pending coefficients at the next block-start marker it saw. An
        apply that reached a tile between the marker's passage through the rotation and the
@@ -61,9 +66,8 @@ not been run. The only check that has run is the reference model's sensitivity r
        and carries an apply bit with the marker, and every stage copies only for a marker
        with that bit. The hold-off ends after the sixteenth such marker has passed the last
        stage that uses a coefficient.
-     - ``apply``, with applies at every offset from 0 to 20 cycles after a block start,
-       back-to-back applies and a shadow write during the stream, each block checked against
-       the model (planned).
+     - ``apply``, passes: APPLY writes 0 to 20 cycles after a lead beat, three back to back,
+       APPLY refused while busy and shadow writes during an apply.
    * - R5
      - One bubble cycle per block moves a tile's next start by a whole slot of 16 cycles,
        giving 16 x 256 / 320 = 12.8 symbols per cycle, below the ADC's 13.28 and the
@@ -71,9 +75,9 @@ not been run. The only check that has run is the reference model's sensitivity r
      - medium
      - No cycle is spent between blocks. The delay-line clear, the path-metric start and the
        coefficient switch all travel with the block-start marker.
-     - ``workload``, with ``adc_valid`` between 13.4/16 and 13.47/16, an assertion that a busy
-       tile starts its next block 304 cycles after the previous one, and a run longer than the
-       ring's fill time with the overflow bit clear (planned).
+     - ``workload``, passes: 85 beats in 101 cycles with one 48-beat burst over 4096 beats.
+       A busy tile's blocks start 304 cycles apart, 13.474 symbols per cycle, overflow bit
+       clear.
    * - R6
      - With the common 600/400 ps tile split, the first tile's ``dac_in`` left
        1000 - 550 - 400 = 50 ps for the port driver, the port buffer and the wire to the tile,
@@ -81,8 +85,8 @@ not been run. The only check that has run is the reference model's sensitivity r
      - medium
      - The pass-through has its own tile budgets, 250 ps inside for ``dac_in`` and 300 ps for
        ``dac_out``, with its flops beside the west pins.
-     - Tile placement and top placement timing at the slow corner, on the top's ``dac_in``
-       and ``dac_out`` paths and every tile-to-tile hop (planned).
+     - Tile run T10 at the slow corner with the tile's port budgets: +28.6 ps placed, +23.8 ps
+       routed. Top placement, +70.2 ps worst functional setup. Routed top (planned).
    * - R7
      - The locked cell limits are twice the planned sizes, and the size check allows 1.5
        times that, so a tile of 87,000 cells would pass.
@@ -90,8 +94,9 @@ not been run. The only check that has run is the reference model's sensitivity r
      - No change. The planned sizes are estimates, synthesis settings alone move a count by
        half, and a locked ceiling cannot be mended later. The tile is held to its 29,000
        cells by ``FFE_TAPS`` instead.
-     - Cell count at first synthesis and placement, reported against 29,000 and 16,000
-       (planned).
+     - Tile: 15,987 cells synthesized and 18,882 routed (run T10) at 11 taps, the longest FFE
+       allowed, against 29,000. Top's own cells: 12,082 synthesized, 32,435 after routing and
+       repair, against 16,000.
    * - R8
      - The sign-off's added macro power comes on top of the figure that the SRAM's Liberty
        gives, which is already about 5.4 mW at 1 GHz. Adding 3.5 mW would have counted about
@@ -108,9 +113,9 @@ not been run. The only check that has run is the reference model's sensitivity r
      - high
      - Fixed. The FFE outputs are sliced, crosstalk times the other tributary's decision is
        subtracted, and the 1 + aD filter comes last.
-     - Model sensitivity run, done: slicing after the post-filter changes 8 of 40 blocks with
-       set 1 and 40 of 40 with set 2 of the short case. ``workload`` and ``apply`` with sets
-       1 and 2 (planned).
+     - Model sensitivity run at 11 taps: slicing after the post-filter changes 9 of 40 blocks
+       with set 1 and 40 of 40 with set 2 of the short case. ``apply`` decodes with sets 1
+       and 2, passes.
    * - S2
      - The ``axi_clk`` registers were not held to the core skew limit, so the ordinary
        synchronous paths between ``clk`` and ``axi_clk`` could see more than 100 ps of skew
@@ -118,14 +123,15 @@ not been run. The only check that has run is the reference model's sensitivity r
      - high
      - The ``axi_clk`` registers are included in the 100 ps core skew check at both corners,
        and the divider takes its clock from an early point of the tree.
-     - Top skew script (planned).
+     - ``scripts/core_skew.tcl``, not yet run on a routed top (planned).
    * - S3
      - An APPLY write during the hold-off was held until busy cleared. Busy waits for sixteen
        block starts, so with the ADC idle the write response never came and the bus hung.
      - high
      - Fixed. An APPLY write while busy is answered SLVERR at once, and the bus never waits
        for ADC traffic.
-     - ``apply_busy`` (planned).
+     - ``apply_busy``, passes: APPLY with the ADC silent answered OKAY, bus answering while
+       busy stays set for 2000 cycles, busy clearing once the stream starts.
    * - S4
      - The top and a tile could count a different block as the first to take an apply, when
        ``coef_apply`` and a ``beat_first`` met near the same cycle. Busy then cleared before
@@ -134,11 +140,14 @@ not been run. The only check that has run is the reference model's sensitivity r
      - Fixed. ``coef_apply`` travels through the same broadcast stages as ``beat_first``, and
        a block whose ``beat_first`` coincides with ``coef_apply`` takes the new set at the top
        and in the tile alike.
-     - ``apply``, with the coinciding offset among the apply offsets (planned).
+     - ``apply``, passes, with write offsets of 0 to 20 cycles. The run does not report
+       whether an offset put ``coef_apply`` exactly beside a ``beat_first`` at the dispatcher,
+       so the coinciding case is not confirmed.
    * - S5
      - ``axi_rst_n`` during an apply could clear busy while the set was still on its way, so a
        second apply could start and a block could see a mixed set.
      - medium
      - Fixed. The snapshot, the loader, the marker count and busy live in the core domain and
        are reset only by ``rst_n``.
-     - ``axi_reset_apply`` (planned).
+     - ``axi_reset_apply``, passes: ``axi_rst_n`` at each cycle from the one in which the
+       APPLY can be taken, the apply completing with its snapshot.

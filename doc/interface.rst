@@ -83,7 +83,7 @@ Port                Width  Dir    Clock       Meaning
 Tile ports
 ==========
 
-Every tile port is on ``clk``. ``FFE_TAPS`` (odd, 7 to 11, default 9) is the tile's only
+Every tile port is on ``clk``. ``FFE_TAPS`` (odd, 7 to 11, default 11) is the tile's only
 parameter, and the top does not override it.
 
 ====================  =====  =====  ==========================================================
@@ -110,9 +110,16 @@ Port                  Width  Dir    Meaning
 ``scan_out``          4      out    scan outputs of the tile's four chains
 ====================  =====  =====  ==========================================================
 
-The top never sends a tile two beats less than 16 cycles apart. After each beat the tile feeds
-one symbol per cycle for 16 cycles. The tile sends the 16 words of a block in order, each in a
-cycle whose phase counter has the tile's fixed decision phase.
+Beats must reach a tile in its own slot of a fixed 16-cycle frame, so any two ``beat_valid``
+pulses of one tile are a multiple of 16 cycles apart. The top guarantees this. The word packer
+relies on it. It holds one finished word until the decision phase, and with any other spacing
+a second word can be finished and replace the first before that phase comes.
+
+After each beat the tile feeds one symbol per cycle for 16 cycles. The tile's phase counter is
+0 in the cycle in which the registered ``beat_valid`` is high and counts every cycle modulo 16.
+The tile sends the 16 words of a block in order, each as a ``dec_valid`` pulse in a cycle whose
+phase count is 11. The specification lists the tile's latencies (section Latencies fixed by the
+RTL).
 
 Formats
 =======
@@ -152,7 +159,8 @@ Registers
 =========
 
 The registers are on ``axi_clk`` at byte addresses, with bits [1:0] of the address ignored.
-C = 10 + 2 ``FFE_TAPS`` (28 for 9 taps).
+C = 10 + 2 ``FFE_TAPS``, which is 32 for the 11 taps of the RTL, so COEF[0] to COEF[31] fill
+0x000 to 0x07C.
 
 ===============  =======  ======  ============  ============================================
 Address          Name     Access  Reset value   Meaning
@@ -167,13 +175,14 @@ COEF[i]
   Bits [7:0] hold coefficient i as signed Q1.6, and bits [31:8] read 0. A write changes bits
   [7:0] when ``wstrb[0]`` is 1 and leaves them unchanged otherwise, and is answered OKAY in both
   cases. The reset value is the default set: 0x40 at indexes 0, 4, 6 + M and 6 + N + M (M =
-  (N - 1)/2, N = ``FFE_TAPS``) and 0 elsewhere. Both ``rst_n`` and ``axi_rst_n`` restore it.
+  (N - 1)/2, N = ``FFE_TAPS``, so 0, 4, 11 and 22 for 11 taps) and 0 elsewhere. Both
+  ``rst_n`` and ``axi_rst_n`` restore it.
 
 APPLY
   A write with bit 0 set and ``wstrb[0]`` set requests an apply. When the block is not busy,
   the write is answered OKAY and the apply starts. While busy, every write to APPLY is answered
   SLVERR and changes nothing. A write with bit 0 clear, or with ``wstrb[0]`` clear, is answered
-  OKAY and does nothing when not busy. Reads return 0 with OKAY.
+  OKAY and does nothing when not busy, so a write of 0 is harmless. Reads return 0 with OKAY.
 
 STATUS
   ==== ==========  =====================================================================
@@ -184,11 +193,14 @@ STATUS
   1    overflow    the ring overflowed, sticky until ``rst_n``, decisions not valid
   ==== ==========  =====================================================================
 
-  Other bits read 0. A write is answered SLVERR. ``axi_rst_n`` clears neither bit.
+  Other bits read 0. A write is answered SLVERR. ``axi_rst_n`` clears neither bit. Both bits
+  follow the core 1 to 2 ``clk`` cycles later. The core sets the overflow bit 2 cycles after the
+  overwriting beat is written into the ring, and also when a ring read in flight meets the
+  overwrite of its word at the read edge.
 
 INFO
   Bits [7:0] hold ``FFE_TAPS``, bits [15:8] hold C and bits [23:16] the number of tiles (16).
-  Bits [31:24] read 0, so the value is 0x00101C09 for 9 taps. A write is answered SLVERR.
+  Bits [31:24] read 0, so the value is 0x0010200B for 11 taps. A write is answered SLVERR.
 
 Any other address is answered SLVERR, a write to it changes nothing and a read returns 0.
 
@@ -200,7 +212,19 @@ write until the master has accepted the response, and likewise for reads. A read
 can be in flight together. The response latency is fixed and does not depend on ADC traffic
 or on an apply, since the bus never waits for the core.
 
-While the AXI domain is in reset, every ready and valid output is low. A transfer whose
+==============================  ================================================================
+Step                            Timing
+==============================  ================================================================
+Write address and data          ``awready`` and ``wready`` are high in the ``axi_clk`` cycle
+                                after the one in which the slave first sees both valids
+Read address                    ``arready`` is high in the ``axi_clk`` cycle after the one in
+                                which the slave first sees ``arvalid``
+Write or read response          ``bvalid`` or ``rvalid`` is high from the ``axi_clk`` cycle
+                                after the handshake, 2 ``clk`` cycles after it
+==============================  ================================================================
+
+While the AXI domain is in reset, every ready and valid output is low, from the third
+``axi_clk`` edge that sees the reset input low. A transfer whose
 handshake has not completed when the reset takes effect is not performed, and a response still
 owed is dropped. A write whose handshake completed before that is performed, and an APPLY write
 among them completes its apply. A master that keeps its valid high through the reset has the

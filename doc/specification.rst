@@ -130,18 +130,21 @@ Coefficients
 Index map
 ---------
 
-A set has C = 10 + 2N coefficients, 28 for ``FFE_TAPS`` = 9.
+A set has C = 10 + 2N coefficients. The RTL is built with ``FFE_TAPS`` = 11, which gives
+M = 5 and C = 32.
 
-==================  ================================  ==================================
-Index               Coefficient                       Default
-==================  ================================  ==================================
-0, 1, 2             R0 (rotation row of tributary 0)  64, 0, 0
-3, 4, 5             R1 (rotation row of tributary 1)  0, 64, 0
-6 to 6+N-1          F0[0] to F0[N-1]                  64 at F0[M], 0 elsewhere
-6+N to 6+2N-1       F1[0] to F1[N-1]                  64 at F1[M], 0 elsewhere
-6+2N, 6+2N+1        A0, A1 (post-filter)              0, 0
-6+2N+2, 6+2N+3      X0, X1 (crosstalk)                0, 0
-==================  ================================  ==================================
+==================  ==========  ================================  ==========================
+Index               N = 11      Coefficient                       Default
+==================  ==========  ================================  ==========================
+0, 1, 2             0 to 2      R0 (rotation row of tributary 0)  64, 0, 0
+3, 4, 5             3 to 5      R1 (rotation row of tributary 1)  0, 64, 0
+6 to 6+N-1          6 to 16     F0[0] to F0[N-1]                  64 at F0[M] (index 11)
+6+N to 6+2N-1       17 to 27    F1[0] to F1[N-1]                  64 at F1[M] (index 22)
+6+2N, 6+2N+1        28, 29      A0, A1 (post-filter)              0, 0
+6+2N+2, 6+2N+3      30, 31      X0, X1 (crosstalk)                0, 0
+==================  ==========  ================================  ==========================
+
+The FFE taps that the table does not name default to 0.
 
 The rotation rows act on S1, S2 and S3 in that order. The defaults pass S1 to tributary 0
 and S2 to tributary 1 without equalization. They hold after ``rst_n`` in the shadow
@@ -183,8 +186,9 @@ Rules during an apply
 * COEF writes while busy are accepted and answered OKAY. They change the shadow registers
   only and take effect with the next apply.
 * Busy clears only after sixteen blocks have started. At the sustained rate that takes about
-  304 cycles after the C cycles of the stream, plus the latencies that the RTL fixes. If the
-  ADC stops, busy stays set until enough beats arrive or ``rst_n`` is asserted.
+  304 cycles after the C cycles of the stream, plus the latencies in the section Latencies
+  fixed by the RTL. If the ADC stops, busy stays set until enough beats arrive or ``rst_n`` is
+  asserted.
 * The snapshot, the loader, the block count and busy live in the core domain and are reset
   only by ``rst_n``. An apply whose APPLY write was accepted completes even if ``axi_rst_n``
   is asserted before it ends, although the reset may drop the OKAY response.
@@ -230,8 +234,9 @@ all of these hold:
 * block n-1 has started,
 * the tile has sent the last beat of its previous block.
 
-Blocks therefore start and finish in order. The top never sends a tile two beats less than
-16 cycles apart.
+Blocks therefore start and finish in order. A tile receives beats only in its own frame cycle,
+so the beats of one tile are always a whole number of frames apart. The tile's word packer
+relies on this, as the interface description states for the tile's ports.
 
 Ring size and the burst bound
 -----------------------------
@@ -244,9 +249,11 @@ rate a tile's blocks arrive 256 / 0.8375 = 305.7 cycles apart, and the tile need
 free when its next lead beat arrives. The beat that stays longest in the ring is a block's
 second trail beat, 16n+17, which arrives 18 / 0.8375 = 21.5 cycles after the lead beat. The
 block starts within 15 cycles plus the ring's write-to-read latency d of its lead beat, and it
-reads the trail beat 288 cycles after its start. The trail beat is therefore read for the last
-time at most 288 + 15 + d - 21.5 = 281.5 + d cycles after it is written, and the ring holds at
-most 0.8375 x (281.5 + d) + 1 beats, about 238.
+reads the trail beat 288 cycles after its start. In the RTL d is 3 cycles: a beat written into
+the ring at one edge is read at the third edge after it at the earliest. The trail beat is
+therefore read for the last time at most 288 + 15 + 3 - 21.5 = 284.5 cycles after it is
+written, and the ring holds at most 0.8375 x 284.5 + 1 = 239 beats. The other 17 words are
+left for bursts.
 
 The ADC stream must meet this burst bound:
 
@@ -255,8 +262,17 @@ The ADC stream must meet this burst bound:
 
 Under the bound, beats b-255 to b (256 beats) span at least (256 - 16) / 0.8375 = 286.6
 cycles. Beat b-256, whose word beat b reuses, has therefore had its last read at least
-286.6 - 281.5 - d = 5.1 - d cycles before beat b is written. The 16 words beyond the sustained
-fill take the burst, and the last few cycles cover the write and read latencies.
+286.6 - 284.5 = 2.1 cycles before beat b is written.
+
+The sixteen tiles take at most 16 x 16 / 304 = 0.8421 beats per cycle (13.47 symbols per
+tributary per cycle), and a stream at any long-term rate up to that figure is decoded as fast
+as it arrives. The burst bound above is the only guarantee against overflow, however. A stream
+between 0.8375 and 0.8421 beats per cycle exceeds it in long windows, and no burst limit is
+derived here for such a stream. The testbench's ``workload`` run uses one on purpose, so that
+every tile is kept busy. It sends 85 beats in every 101 cycles and, once all sixteen tiles have
+started, one burst of 48 beats on consecutive cycles. In that run the stream exceeded the
+67/80 W bound by up to 27.6 beats, the overflow bit stayed clear, and blocks 64 to 240 left at
+13.474 symbols per tributary per cycle.
 
 A gap in ``adc_valid`` of any length only stalls the tiles. A tile that finds its next beat
 missing waits for its next slot with its pipeline held, and its decisions are the same as
@@ -283,7 +299,9 @@ cycles for its phase.
 The top writes the merged stream into two decision SRAMs that hold 256 words, one region of
 16 words for each tile. Word i of a block from tile k goes to address 16k + i. Block n is read
 out as a burst of 16 ``fec_valid`` cycles, word 0 first, once all its words are written and
-the burst of block n-1 has been sent.
+the burst of block n-1 has been sent. For every tile column the broadcast and the merge
+together take 9 cycles, so tile k's words reach the buffer when the frame count is k + 9
+(mod 16), and two tiles never write in the same cycle.
 
 Margin against overwrite
 ------------------------
@@ -294,15 +312,17 @@ before the tile writes the same word again. At full rate, word i of block n leav
 and the first word of block n+16 are therefore 304 - 240 = 64 cycles apart. Both wait the same
 time for the tile's phase, since 304 and 16 are multiples of 16.
 
-If the burst of block n starts r cycles after its last word is written, it ends 16 + r cycles
-after that word, and the first word of block n+16 arrives 64 - 16 - r = 48 - r cycles after
-the burst ends. For r of up to 8 cycles the margin is at least 40 cycles. The burst must in any
-case start within 63 cycles of the block's last word.
+Let the last word of block n reach the end of the merge in cycle y. With no other burst
+running, the buffer reads word 0 in cycle y + 3 and word 15 in cycle y + 18, and ``fec_valid``
+is high from cycle y + 5 to y + 20. Word 0 of block n+16 reaches the end of the merge in cycle
+y + 64 and is written into its SRAM at the end of cycle y + 65. That is 62 cycles after word 0
+was read and 47 cycles after the burst's last read.
 
 A burst that waits behind the bursts of earlier blocks spends this margin. That happens when
 blocks finish less than 16 cycles apart, which needs a backlog of blocks waiting for their
-tiles. This document does not bound that wait. The testbench compares every word of the
-sustained workload with the model, which catches an overwrite.
+tiles. A burst that waits w cycles keeps 47 - w cycles. This document does not bound that wait.
+The testbench compares every word of the sustained workload with the model, which catches an
+overwrite.
 
 Resets
 ======
@@ -327,9 +347,15 @@ Reset               Clears                                          Keeps
 ==================  ==============================================  ===========================================
 
 While the AXI domain is in reset (from either input, after its synchronizer), every AXI ready
-and valid output is low. The interface description gives the fate of a transfer that meets a
-reset. While the core is in reset, ``adc_valid`` is ignored, and the first beat taken after
-the reset is beat 0.
+and valid output is low, from the third ``axi_clk`` edge that sees the reset input low. The
+interface description gives the fate of a transfer that meets a reset. While the core is in
+reset, ``adc_valid`` is ignored. If R is the first ``clk`` edge that sees ``rst_n`` high again,
+beat 0 is the first beat taken at edge R + 2 or later.
+
+``fec_valid`` is held low from the tenth ``clk`` edge after the first edge that sees ``rst_n``
+low, because the decision buffer takes the last column's copy of the reset. With a reset of
+the minimum length, a FEC burst under way can therefore continue for 2 cycles after
+``rst_n`` is released.
 
 Minimum length
 --------------
@@ -367,7 +393,9 @@ shift             1               1               100 MHz       ``clk``
 Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells with their
 scan enable on ``scan_en``, behind a wrapper. Each tile has four scan chains. Top chain c runs
 from ``scan_in[c]`` through the four chains of tile c in order and then through a share of the
-top's own flops to ``scan_out[c]``.
+top's own flops to ``scan_out[c]``. The chain lengths are listed with the latencies below.
+Every stage of a chain inverts, because the kit's scan flop (SDFH) has only a QN output, so a
+bit shifted through a chain is inverted once per flop.
 
 Memories
 ========
@@ -408,9 +436,11 @@ Die height                    2 x 52 um of tiles and a spine of about 56 um, abo
 Top cells                     about 16,000 placed, with the 12 SRAMs
 ============================  =================================================================
 
-The 0.11 um2 per placed cell is an estimate. The tile is routed on M1 to M6, with its power
-grid and pins up to M6. The top routes signals on M1 to M7 and carries power on M8 and M9,
-with M7 straps over the tiles to reach their M6 grid.
+These are the sizes of the plan, and the 0.11 um2 per placed cell is an estimate. The tile
+synthesizes to 15,987 cells at ``FFE_TAPS`` = 11 and finishes at 18,882 cells (run T10), so the
+outline is derived from the netlist instead (the tile physical design, section Size). The tile
+is routed on M1 to M6, with its power grid and pins up to M6. The top routes signals on M1 to
+M7 and carries power on M8 and M9, with M7 straps over the tiles to reach their M6 grid.
 
 Inside a tile, the beat and decision registers run along the spine edge under their pins, and
 the clock pin sits at the middle of that edge. The FFE slices of the two tributaries lie side by
@@ -470,31 +500,97 @@ Liberty figure below 3.5 mW.
 Latencies fixed by the RTL
 ==========================
 
-These numbers depend on the pipeline and are filled in from the RTL. The testbench and the
-hold-off rely on them.
+The testbench and the apply hold-off rely on these figures. In the tile they count from E0,
+the ``clk`` edge at which the tile's port register takes ``beat_first`` with a block's lead
+beat. An active copy "loads at E0 + n" when the edge E0 + n writes the new set into it, and M is
+(``FFE_TAPS`` - 1)/2 = 5.
 
-======================================================  ===========================
+Tile
+----
+
+======================================================  ======================================
 Item                                                    Value
-======================================================  ===========================
-Tile phase counter zero (cycles after ``beat_valid``    to be filled from the RTL
-at the port register)
-Tile decision phase (phase counter value of             to be filled from the RTL
-``dec_valid``)
-Tile marker latency, ``beat_first`` at the port         to be filled from the RTL
-register to the last coefficient stage
-Tile latency, lead ``beat_valid`` to word 0             to be filled from the RTL
-``dec_valid`` without stalls
-Top, ``adc_valid`` to ring write, and ring write to     to be filled from the RTL
-the earliest dispatch read (d)
-Top broadcast depth to each tile                        to be filled from the RTL
-Top, last decision word written to burst start (r)      to be filled from the RTL
-Top, APPLY accepted to ``coef_apply`` dispatched        to be filled from the RTL
-Top, write and read response latency on AXI4-Lite       to be filled from the RTL
-Reset, ``rst_n`` rising to the first beat taken         to be filled from the RTL
-Reset, ``rst_n`` or ``axi_rst_n`` rising to the first   to be filled from the RTL
-AXI4-Lite handshake
-Scan chain lengths, tile and top                        to be filled from the RTL
-======================================================  ===========================
+======================================================  ======================================
+Phase counter                                           0 in the cycle in which the registered
+                                                        ``beat_valid`` is high, then counts
+                                                        every cycle modulo 16
+Rotation active copy loads                              E0 + 2
+FFE active copy loads                                   E0 + 5
+Crosstalk active copy loads                             E0 + 8 + M (E0 + 13)
+Post-filter A active copy loads                         E0 + 11 + M (E0 + 16)
+Block-start marker at the detector input                the cycle after E0 + 12 + M (E0 + 17)
+Expected-level table loads (last coefficient stage)     E0 + 13 + M (E0 + 18)
+Marker latency, ``beat_first`` at the tile pins to the  14 + M = 19 cycles
+first cycle in which the last stage holds the new set
+Decision out of the detector                            4 cycles after its trellis step
+Decision phase (phase counter of ``dec_valid``)         11 (the word is loaded at phase 10)
+Lead beat to word 0, without stalls                     ``dec_valid`` in the cycle after
+                                                        E0 + 91, then one word every 16
+                                                        cycles
+Scan chains                                             four, of 813, 814, 814 and 814 flops
+======================================================  ======================================
+
+Top
+---
+
+A beat is taken from the ADC at edge A, the edge at which the capture register sees
+``adc_valid`` high. "Stage 0" is the output of the ring, where a beat leaves the dispatcher
+with its ``beat_first`` and where ``coef_apply`` enters the broadcast. The frame count is the
+dispatcher's 16-cycle count, 0 after the core reset. Tile column c holds tiles c and c + 8.
+
+======================================================  ======================================
+Item                                                    Value
+======================================================  ======================================
+Ring write, and earliest read (d)                       written at A + 1, read at A + 4 at the
+                                                        earliest (d = 3)
+ADC to stage 0                                          the cycle after A + 5 at the earliest
+Tile k's slot                                           its beats are at stage 0 when the
+                                                        frame count is k + 4 (mod 16)
+Broadcast depth to column c                             c + 1 cycles from stage 0 to the tile
+                                                        pins
+Merge depth from column c                               a word at the tile pins in cycle y is
+                                                        at the merge end in cycle y + 8 - c
+Merge end to burst                                      word 0 read 3 cycles after the block's
+                                                        last word is at the merge end,
+                                                        ``fec_valid`` 2 cycles after the read
+APPLY accepted to ``coef_apply`` at stage 0             34 ``clk`` edges after the ``axi_clk``
+                                                        edge that completes the APPLY write
+Apply drain after the sixteenth flagged block start     8 + (14 + M) + 2 = 29 cycles
+AXI4-Lite address and data handshake                    one ``axi_clk`` cycle after the slave
+                                                        sees the valid
+AXI4-Lite response                                      ``bvalid`` or ``rvalid`` 2 ``clk``
+                                                        cycles after the handshake
+STATUS bits                                             follow the core's busy and overflow 1
+                                                        to 2 ``clk`` cycles later
+Overflow bit                                            set 2 cycles after the overwriting
+                                                        beat is written into the ring
+Reset, ``rst_n`` rising to the first beat taken         edge R + 2, R the first edge that sees
+                                                        ``rst_n`` high
+Reset entry, ``rst_n`` low to ``fec_valid`` low         10 ``clk`` edges
+Reset entry, AXI ready and valid outputs low            3 ``axi_clk`` edges
+Scan chains                                             sixteen, each the four chains of its
+                                                        tile and about 300 of the top's 4,760
+                                                        flops
+======================================================  ======================================
+
+The overflow bit is also set when a ring read in flight meets the overwrite of its word at the
+read edge, so the design never relies on the SRAM's order of read and write.
+
+If H is the ``axi_clk`` edge that completes the APPLY write, a block whose lead beat is taken
+from the ADC at edge H + 29 or later takes the new set, because ``coef_apply`` is at stage 0
+after H + 34 and a beat reaches stage 0 no sooner than 5 edges after it is taken. A lead beat
+taken earlier can still take the new set if it waits for its slot. The testbench requires the
+new set for every block whose lead beat arrives more than 32 cycles after the APPLY write, and
+requires busy to read clear within 64 cycles of the arrival of the lead beat of the sixteenth
+block with the new set.
+
+All figures follow from the RTL source. The tile's figures, the top's ADC, slot, broadcast,
+merge and burst figures and the AXI4-Lite handshake and response figures were also seen in
+simulation traces of the RTL. The testbench holds the RTL to the reset figures, the apply
+bounds and the AXI4-Lite response latency on every run. The APPLY-to-``coef_apply`` count, the
+ring's write and read edges, the drain and the STATUS and overflow delays were read from the
+RTL and not traced. The chain lengths come from the flow's scan stitch (run T10) and the
+top's flop count from the top's first placement.
 
 Reference model and test vectors
 ================================
@@ -505,7 +601,7 @@ one block from its 304 symbols and a coefficient set and returns the 16 decision
 thresholds, modulo compare and tie rules. ``model/make_cases.py`` writes the vectors in
 ``tests/cases`` from a fixed seed::
 
-  python3 model/make_cases.py --out tests/cases --taps 9
+  python3 model/make_cases.py --out tests/cases --taps 11
   python3 model/selftest.py
   python3 model/sensitivity.py tests/cases/short
 
