@@ -35,7 +35,17 @@
     ],
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=late_start",
+      "+test=gaps",
+      "+test=apply",
+      "+test=apply_busy",
+      "+test=axi_reset_apply",
+      "+test=axi_phase",
+      "+test=resets",
+      "+test=overflow",
+      "+test=regmap",
+      "+test=passthrough"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,9 +18,10 @@ detailed_placement
 check_placement
 global_route -congestion_report_file $results_dir/congestion_repaired.rpt
 
-# Detailed routing
+# Detailed routing from M2, so that no router patch on M1 widens a cell pin
+# next to its V0 cut (V0.M1.AUX.3)
 detailed_route -output_drc $results_dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
 if {[info exists env(ROUTED_HOOK)]} {
     source $env(ROUTED_HOOK)
 }
