@@ -16,6 +16,8 @@ SHORT_BEATS = 642
 TRAINING_SYMBOLS = 8192
 STRESS_POST = (-42, 110)
 STRESS_GAIN = 3.0
+WIDE_SEED = SEED + 3
+WIDE_FLOOR = 48
 
 
 def nudge(value):
@@ -32,6 +34,27 @@ def stress_set(base):
     values[8 + 2 * taps] = nudge(values[8 + 2 * taps])
     values[9 + 2 * taps] = nudge(values[9 + 2 * taps])
     return rx.CoefficientSet(values, taps)
+
+
+def wide_sets(taps):
+    """Random coefficients of at least WIDE_FLOOR in size on every index, and their bitwise complement."""
+    rng = np.random.default_rng(WIDE_SEED)
+    choices = [v for v in range(-128, 128) if abs(v) >= WIDE_FLOOR]
+    values = [int(v) for v in rng.choice(choices, size=rx.coefficient_count(taps))]
+    return rx.CoefficientSet(values, taps), rx.CoefficientSet([~v for v in values], taps)
+
+
+def check_bit_coverage(sets):
+    # Stop if some register bit holds the same value in every set
+    for index in range(len(sets[0].values)):
+        seen = {value & 0xFF for value in (s.values[index] for s in sets)}
+        ones = 0xFF
+        zeros = 0xFF
+        for value in seen:
+            ones &= value
+            zeros &= ~value & 0xFF
+        if ones or zeros:
+            sys.exit(f"coefficient {index}: bits {ones | zeros:08b} take only one value across the sets")
 
 
 def write_hex(path, lines, command):
@@ -101,10 +124,14 @@ def main():
     matched = channel.design(samples[training], codes[:, training], overload[training], taps)
     swapped = channel.design(samples[training], codes[:, training], overload[training], taps,
                              gain=STRESS_GAIN, swap=True)
-    sets = [rx.CoefficientSet.defaults(taps), matched, stress_set(swapped)]
-    orders = [(0, 1), (0, 1), (1, 0)]
+    wide, complement = wide_sets(taps)
+    sets = [rx.CoefficientSet.defaults(taps), matched, stress_set(swapped), wide, complement]
+    orders = [(0, 1), (0, 1), (1, 0), (0, 1), (0, 1)]
     names = ["reset defaults", "matched to the channel",
-             "tributaries swapped, post-filter and crosstalk chosen to saturate and round on halves"]
+             "tributaries swapped, post-filter and crosstalk chosen to saturate and round on halves",
+             f"random, at least {WIDE_FLOOR} in size and of both signs on every index",
+             "bitwise complement of set 3"]
+    check_bit_coverage(sets)
     for k, coefficients in enumerate(sets):
         print(f"set {k} ({names[k]}): {coefficients.values}")
 
