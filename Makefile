@@ -19,7 +19,7 @@ stamp = $(shell mkdir -p $(dir $(1)) && sum="$$(sha256sum $(2) | sha256sum)" && 
 
 FLOW_SETUP := flow/setup.tcl flow/report_stage.tcl
 
-.PHONY: all test clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile ir-tile \
+.PHONY: all test signoff clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile ir-tile \
         synth-top floorplan-top place-top cts-top route-top gds-top
 
 all: views-tile
@@ -98,3 +98,18 @@ $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.li
 # The top's flow and the project's own checks
 include top.mk
 include checks.mk
+
+# Sign-off of both levels from a clean build, then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff:
+	@failed=""; \
+	$(MAKE) views-tile gds-tile || failed="$$failed tile-build"; \
+	signoff run signoff/rxdsp_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_tile || failed="$$failed tile-signoff"; \
+	$(MAKE) gds-top || failed="$$failed top-build"; \
+	signoff run signoff/rxdsp_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_top || failed="$$failed top-signoff"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
