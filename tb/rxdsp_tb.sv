@@ -28,7 +28,7 @@ module rxdsp_tb;
     localparam int MAX_BEATS = 4096;
     localparam int MAX_SENT = 8192;
     localparam int MAX_BLOCKS = 256;
-    localparam int MAX_SETS = 4;
+    localparam int MAX_SETS = 5;
     localparam int MAX_COEFFICIENTS = 32;
     localparam int MAX_APPLIES = 64;
     localparam int MAX_GAPS = 64;
@@ -217,6 +217,9 @@ module rxdsp_tb;
     int apply_entry = 0;
     bit over_rate_driven = 1'b0;
     bit overflow_seen = 1'b0;
+
+    // Sets that some applied block decoded with, over the whole run
+    bit [MAX_SETS-1:0] sets_taken = '0;
 
     // Port trace, cycles chosen with +trace_from and +trace_to
     longint trace_from = -1;
@@ -689,6 +692,7 @@ module rxdsp_tb;
                                sequence_set[sequence_position], sequence_blocks[sequence_position]));
             sequence_position = chosen;
             sequence_first_block[chosen] = block;
+            sets_taken[sequence_set[chosen]] = 1'b1;
             $display("[%0d] block %0d is the first with set %0d (apply accepted at edge %0d, lead beat at edge %0d, %0d cycles later)",
                      cycle, block, sequence_set[chosen], sequence_accept_edge[chosen], lead_edge,
                      lead_edge - sequence_accept_edge[chosen]);
@@ -1644,7 +1648,7 @@ module rxdsp_tb;
                     request_apply(response);
                     if (response !== OKAY)
                         fail("APPLY refused right after busy cleared");
-                    next_set = (next_set == 1) ? 2 : 1;
+                    next_set = (next_set + 1) % set_count;
                     write_set(next_set);
                     wait_busy_clear(4000);
                 end
@@ -1654,7 +1658,7 @@ module rxdsp_tb;
                 for (int i = 0; i < 2; i++) begin
                     int refused;
                     request_apply(response);
-                    next_set = (next_set == 1) ? 2 : 1;
+                    next_set = (next_set + 1) % set_count;
                     write_set(next_set);
                     refused = 0;
                     do begin
@@ -1662,7 +1666,7 @@ module rxdsp_tb;
                         refused += (response === SLVERR);
                     end while (response !== OKAY && refused < 1000);
                     $display("[%0d] apply: APPLY refused %0d times while busy, then taken", cycle, refused);
-                    next_set = (next_set == 1) ? 2 : 1;
+                    next_set = (next_set + 1) % set_count;
                     write_set(next_set);
                     wait_busy_clear(4000);
                 end
@@ -1682,7 +1686,7 @@ module rxdsp_tb;
                 end
 
                 // Shadow writes while the apply is in flight
-                next_set = (next_set == 1) ? 2 : 1;
+                next_set = (next_set + 1) % set_count;
                 write_set(next_set);
                 wait_busy_clear(4000);
             end
@@ -1694,6 +1698,15 @@ module rxdsp_tb;
             fail($sformatf("%0d apply offsets of 0 to 20 could not be placed", pending));
         else
             $display("[%0d] apply: every offset from 0 to 20 cycles placed", cycle);
+        check_sets_taken("apply");
+    endtask
+
+    // Every set of the case must have been taken by some block after an apply
+    task automatic check_sets_taken(input string label);
+        for (int k = 0; k < set_count; k++)
+            if (!sets_taken[k])
+                fail($sformatf("%s: no block took set %0d after an apply", label, k));
+        $display("[%0d] %s: sets taken after an apply %b", cycle, label, sets_taken);
     endtask
 
     task automatic run_apply_busy();
@@ -1784,7 +1797,7 @@ module rxdsp_tb;
                 read_register(0, data);
                 read_register(4 * (coefficient_count - 1), data);
                 wait_busy_clear(4000);
-                next_set = (next_set == 1) ? 2 : 1;
+                next_set = (next_set + 1) % set_count;
                 index++;
             end
             wait_sent(beat_count);
@@ -1792,6 +1805,7 @@ module rxdsp_tb;
         end
         if (index < delay_count)
             fail("not every reset delay was run");
+        check_sets_taken("axi_reset_apply");
     endtask
 
     task automatic run_axi_phase();
