@@ -121,6 +121,11 @@ The tile sends the 16 words of a block in order, each as a ``dec_valid`` pulse i
 phase count is 11. The specification lists the tile's latencies (section Latencies fixed by the
 RTL).
 
+``dec_data`` holds each word from at most 15 cycles before its ``dec_valid`` pulse until the
+packer finishes the next word, so it changes at most once between two pulses, and then to the
+word of the next pulse. You can therefore sample it in the pulse cycle or later, up to the next
+word. After ``rst_n``, ``dec_data`` is not specified until the first pulse.
+
 Formats
 =======
 
