@@ -629,7 +629,10 @@ File                        Content
 
 Block n is complete when beat 16n+17 is in the file. Set 0 is the reset defaults, set 1 is
 fitted to the channel by least squares, and set 2 swaps the tributaries and has post-filter and
-crosstalk values chosen so that sums saturate and products round on halves.
+crosstalk values chosen so that sums saturate and products round on halves. Set 3 draws every
+coefficient at random with a magnitude of at least 48 and either sign, and set 4 is its bitwise
+complement, so that every bit of every coefficient takes both values across the sets and the
+decisions depend on every product bit.
 
 =========  =======  ======  =====================================
 Case       Beats    B       Use
