@@ -25,7 +25,8 @@ FLOW_SETUP := flow/setup.tcl flow/report_stage.tcl
 all: views-tile
 
 test:
-	@if [ -x tb/run_all.sh ]; then tb/run_all.sh; else echo "test: tb/run_all.sh is missing"; exit 1; fi
+	tb/run_all.sh
+	tb/run_tile.sh
 
 clean:
 	rm -rf $(TILE) $(TOP)
