@@ -1,0 +1,14 @@
+name,figure,value
+rxdsp_tile,bench_symbols_per_cycle,13.474
+rxdsp_tile,cell_area_um2,2761.5
+rxdsp_tile,core_area_um2,4776.55
+rxdsp_tile,die_area_um2,5097.9
+rxdsp_tile,excepted_endpoints,0
+rxdsp_tile,exceptions,4
+rxdsp_tile,hold_slack_ns,0.008029
+rxdsp_tile,period_ns,1
+rxdsp_tile,power_mw,8.57029
+rxdsp_tile,setup_slack_ns,0.027254
+rxdsp_tile,synth_cells,15987
+rxdsp_tile,timed_endpoints,13496
+rxdsp_tile,wire_length_um,83541.2
