@@ -28,4 +28,16 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+
+    # Allow the mirrored placements of the top's south row
+    set lef_file $results_dir/$design.lef
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    if {![regsub {\n  CLASS BLOCK ;\n} $text "\n  CLASS BLOCK ;\n  SYMMETRY X Y ;\n" text]} {
+        error "views: no CLASS BLOCK line in $lef_file"
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel $text
+    close $channel
 }
