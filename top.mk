@@ -1,6 +1,6 @@
 # rxdsp_top build, included by the Makefile
 
-.PHONY: ir-top
+.PHONY: ir-top views-top
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) rtl/tile/rxdsp_tile.v
 TOP_SDC := $(sort $(wildcard constraints/rxdsp_top*.sdc))
@@ -12,11 +12,24 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # abstract of an earlier tile checkpoint instead, while the tile is not done.
 TILE_VIEWS ?= $(TILE)
 TILE_ABSTRACT_FROM ?= 4_cts
-TOP_TILE_VIEWS := $(TILE_VIEWS)/rxdsp_tile.lef $(TILE_VIEWS)/rxdsp_tile_slow.lib $(TILE_VIEWS)/rxdsp_tile_fast.lib
+TILE_COPY := $(TOP)/tile_views
+TOP_TILE_VIEWS := $(TILE_COPY)/rxdsp_tile.lef $(TILE_COPY)/rxdsp_tile_slow.lib $(TILE_COPY)/rxdsp_tile_fast.lib
 
-$(TOP)/%: export TILE_LEF := $(TILE_VIEWS)/rxdsp_tile.lef
-$(TOP)/%: export TILE_LIB_SLOW := $(TILE_VIEWS)/rxdsp_tile_slow.lib
-$(TOP)/%: export TILE_LIB_FAST := $(TILE_VIEWS)/rxdsp_tile_fast.lib
+$(TOP)/%: export TILE_LEF := $(TILE_COPY)/rxdsp_tile.lef
+$(TOP)/%: export TILE_LIB_SLOW := $(TILE_COPY)/rxdsp_tile_slow.lib
+$(TOP)/%: export TILE_LIB_FAST := $(TILE_COPY)/rxdsp_tile_fast.lib
+
+# Copy the tile's views for the top's run. A tile LEF written without
+# SYMMETRY X Y gets the line in the copy, because the south row is mirrored.
+$(TOP_TILE_VIEWS) &: $(TILE_VIEWS)/rxdsp_tile.lef $(TILE_VIEWS)/rxdsp_tile_slow.lib $(TILE_VIEWS)/rxdsp_tile_fast.lib
+	mkdir -p $(TILE_COPY)
+	cp $(TILE_VIEWS)/rxdsp_tile_slow.lib $(TILE_VIEWS)/rxdsp_tile_fast.lib $(TILE_COPY)/
+	if grep -q '^  SYMMETRY' $(TILE_VIEWS)/rxdsp_tile.lef; then \
+	    cp $(TILE_VIEWS)/rxdsp_tile.lef $(TILE_COPY)/rxdsp_tile.lef; \
+	else \
+	    sed '/^  CLASS BLOCK ;$$/a\  SYMMETRY X Y ;' $(TILE_VIEWS)/rxdsp_tile.lef > $(TILE_COPY)/rxdsp_tile.lef; \
+	fi
+	grep -q '^  SYMMETRY X Y ;' $(TILE_COPY)/rxdsp_tile.lef
 
 # Top synthesis. The tile is a black box without timing: synthesis then
 # takes its outputs at 0.4 and its inputs due at 0.6 of the period, close to
@@ -39,11 +52,15 @@ $(TOP)/provisional/rxdsp_tile.lef $(TOP)/provisional/rxdsp_tile_slow.lib $(TOP)/
 	    VIEW_CORNER=$$corner $(call run_layout,flow/top_tile_abstract.tcl,$(TOP)/logs/tile_abstract_$$corner.log) || exit 1; \
 	done
 
-# Top layout, one checkpoint per stage
+# Top layout, one checkpoint per stage, with the repair hooks of tools/
+HOLD_HOOK_TOP := tools/hooks/top_hold_repair.tcl
+ROUTED_HOOK_TOP := tools/hooks/top_routed_repair.tcl
 $(TOP)/%.odb: export FLOW_LEVEL := top
 $(TOP)/%.odb: export RESULTS_DIR := $(TOP)
 $(TOP)/%.odb: export NETLIST := $(TOP)/synth.v
 $(TOP)/%.odb: export TOP_FLOW_SDC := $(TOP_FLOW_SDC)
+$(TOP)/%.odb: export HOLD_HOOK := $(HOLD_HOOK_TOP)
+$(TOP)/%.odb: export ROUTED_HOOK := $(ROUTED_HOOK_TOP)
 
 floorplan-top: $(TOP)/2_pdn.odb $(TOP)/2_pdn.png
 place-top: $(TOP)/3_place.odb $(TOP)/3_place.png
@@ -62,27 +79,39 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(call stamp,$(TOP)/stamps/pdn,flow/top
 $(TOP)/3_place.odb: $(TOP)/2_pdn.odb $(call stamp,$(TOP)/stamps/place,flow/top_place.tcl flow/top_scan_stitch.tcl)
 	$(call run_layout,flow/top_place.tcl,$(TOP)/logs/3_place.log)
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl $(HOLD_HOOK_TOP))
 	$(call run_layout,flow/top_cts.tcl,$(TOP)/logs/4_cts.log)
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl)
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl $(HOLD_HOOK_TOP) $(ROUTED_HOOK_TOP))
 	$(call run_layout,flow/top_route.tcl,$(TOP)/logs/5_route.log)
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,$(TOP)/stamps/final,flow/top_final.tcl)
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,$(TOP)/stamps/final,flow/top_final.tcl flow/top_timing.tcl)
 	$(call run_layout,flow/top_final.tcl,$(TOP)/logs/6_final.log)
+	TIMING_SDC=constraints/rxdsp_top_func.sdc $(call run_layout,flow/top_timing.tcl,$(TOP)/logs/6_timing_func.log)
+
+# The top's own views, one session a corner, from constraints without
+# driving cells
+views-top: $(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib
+
+$(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib &: \
+        $(TOP)/6_final.odb flow/top_views.tcl constraints/rxdsp_top_views.sdc constraints/rxdsp_top.sdc
+	for corner in slow fast; do \
+	    FLOW_LEVEL=top RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) VIEW_CORNER=$$corner VIEWS_SDC=constraints/rxdsp_top_views.sdc \
+	    $(call run_layout,flow/top_views.tcl,$(TOP)/logs/7_views_$$corner.log) || exit 1; \
+	done
 
 # GDS: the kit's cells, the tile's own GDS and the empty SRAM cell
-$(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TILE)/rxdsp_tile.gds $(TILE_VIEWS)/rxdsp_tile.lef flow/top_gds.py
+$(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TILE)/rxdsp_tile.gds $(TILE_COPY)/rxdsp_tile.lef flow/top_gds.py
 	klayout -zz -r flow/top_gds.py -rd def_file=$(TOP)/6_final.def -rd gds_file=$@ \
-	    -rd platform_dir=$(PLATFORM_DIR) -rd tile_lef=$(TILE_VIEWS)/rxdsp_tile.lef -rd tile_gds=$(TILE)/rxdsp_tile.gds
+	    -rd platform_dir=$(PLATFORM_DIR) -rd tile_lef=$(TILE_COPY)/rxdsp_tile.lef -rd tile_gds=$(TILE)/rxdsp_tile.gds
 
 # Static drop of a placed stage, with the bumps of flow/top.cfg
 IR_STAGE ?= 3_place
 
 ir-top: $(TOP)/$(IR_STAGE).odb flow/top_ir.tcl
 	FLOW_LEVEL=top RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) IR_STAGE=$(IR_STAGE) \
-	TILE_LEF=$(TILE_VIEWS)/rxdsp_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/rxdsp_tile_slow.lib \
-	TILE_LIB_FAST=$(TILE_VIEWS)/rxdsp_tile_fast.lib $(call run_layout,flow/top_ir.tcl,$(TOP)/logs/ir_$(IR_STAGE).log)
+	TILE_LEF=$(TILE_COPY)/rxdsp_tile.lef TILE_LIB_SLOW=$(TILE_COPY)/rxdsp_tile_slow.lib \
+	TILE_LIB_FAST=$(TILE_COPY)/rxdsp_tile_fast.lib $(call run_layout,flow/top_ir.tcl,$(TOP)/logs/ir_$(IR_STAGE).log)
 
 # Top pictures
 $(TOP)/%.png: $(TOP)/%.odb flow/top_image.tcl

@@ -108,6 +108,26 @@ place_macro -macro_name [find_sram [lindex $decision_srams 0]] -location [list $
 set x [on_pin_track [expr {$x + $sram_width + $decision_gap}] R0]
 place_macro -macro_name [find_sram [lindex $decision_srams 1]] -location [list $x $sram_y] -orientation R0 -exact
 
+# Bar V4 over each SRAM just inside its pin column. The supply rails there
+# start 0.048 um behind the pin edge, and a via that the router drops on the
+# M5 track 0.036 um inside reaches a rail with its M4 end. The blockage keeps
+# the cut spacing (0.034 um) to the vias on the track outside the pins.
+set v4 [[$db getTech] findLayer V4]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set west [expr {[$box xMax] - [ord::microns_to_dbu 0.1]}]
+        set east [expr {[$box xMax] - [ord::microns_to_dbu 0.04]}]
+    } else {
+        set west [expr {[$box xMin] + [ord::microns_to_dbu 0.04]}]
+        set east [expr {[$box xMin] + [ord::microns_to_dbu 0.1]}]
+    }
+    odb::dbObstruction_create $block $v4 $west [$box yMin] $east [$box yMax]
+}
+
 # Fix the macros with their halos and check that each lies in the core
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]

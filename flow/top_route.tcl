@@ -12,14 +12,19 @@ global_route -congestion_report_file $results_dir/congestion.rpt
 # Repair on global routes, then route the changes again
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $routed_hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file $results_dir/congestion_repaired.rpt
 
-# Detailed routing
+# Detailed routing from M2, so that no router patch on M1 widens a cell pin
+# next to its V0 cut, as in the tile. Then repair on extracted wires, where
+# the flow has a hook for it.
 detailed_route -output_drc $results_dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 0
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0
+if {[info exists env(ROUTED_HOOK)]} {
+    source $env(ROUTED_HOOK)
+}
 
 estimate_parasitics -global_routing
 report_macros
