@@ -9,8 +9,8 @@ that the top's flow scripts build, with the sizes and margins derived, so that y
 it, check it, or change it when the tile's outline changes.
 
 Every size that depends on the tile is taken from the tile's LEF when the floorplan runs. The
-figures below name both the planned tile of 105 x 52 um and the tile of the current run
-(92.718 x 47.520 um, from the tile flow's own views, see the top's placement record).
+figures below name both the planned tile of 105 x 52 um and the final tile of the current run
+(99.900 x 51.030 um, see the record of the top on the final tile).
 
 Sizes and margins
 =================
@@ -18,13 +18,13 @@ Sizes and margins
 ==========================  =====================================  ===================  ================
 Item                        Derivation                             Planned tile         Current run
 ==========================  =====================================  ===================  ================
-Tile                        the tile's LEF                         105 x 52 um          92.718 x 47.520
-Channel between tiles       pass-through only, see below           10 um                9.99 to 10.03
+Tile                        the tile's LEF                         105 x 52 um          99.900 x 51.030
+Channel between tiles       pass-through only, see below           10 um                9.97 to 10.01
 End column, west and east   port buffers, see below                10 um                10 um
 Spine height                SRAM and routing cut, see below        54 um                54 um
 Core margin                 four rows                              1.08 um              1.08 um
-Die width                   2 x 10 + 8 W + 7 x 10                  930.0 um             831.762 um
-Die height                  2 x 1.08 + 2 H + 54                    160.38 um            151.200 um
+Die width                   2 x 10 + 8 W + 7 x 10                  930.0 um             889.218 um
+Die height                  2 x 1.08 + 2 H + 54                    160.38 um            158.220 um
 Macro halo                  four rows, on every side               1.08 um              1.08 um
 ==========================  =====================================  ===================  ================
 
@@ -58,7 +58,9 @@ south edge, and the north row is taken down to the M4 pitch from the core's nort
 ``place_macro`` moves a tile onto the tracks of its pins and must not push it past the core.
 Each tile's clock pin lies at the middle of its spine edge.
 
-The tile's LEF must allow the mirrored row (``SYMMETRY X Y``).
+The tile's LEF must allow the mirrored row (``SYMMETRY X Y``). The tile's views script writes
+that line, and the top's run-time copy of the tile's views in ``build/top/tile_views`` adds it to
+a LEF written before.
 
 Spine
 =====
@@ -82,9 +84,14 @@ The SRAMs sit in the middle of the spine on the M4 pitch, like their pins. Each 
 east, by less than 0.048 um, to the first place where an M5 track runs 0.012 um outside its
 pin edge. The router then takes each pin out on M4 and drops its via beside the SRAM. With a
 track over the pins, the vias' M4 ends reach the SRAM's own M4 rails 0.024 um behind the pins
-and break their spacing (see the top's routing record). The two SRAMs of a pair stand at
-least 0.05 um apart (0.056 um once on the tracks), because the 0.008 um that the track rule
-would leave between their M1 to M3 obstructions breaks those layers' spacing.
+and break their spacing (see the top's routing record). The track 0.036 um inside the pin edge
+is still open to the router, and a via there reaches a rail with its M4 end, so the floorplan
+bars V4 over each SRAM from 0.04 to 0.1 um inside its pin edge. The blockage keeps 0.04 um from
+the vias on the outer track, more than the V4 cut spacing of 0.034 um. An M4 blockage in the
+same place does not serve: a pin's wire that ends 0.024 um from it breaks the M4 end-of-line
+rule (0.04 um), at every pin. The two SRAMs of a pair stand at least 0.05 um apart (0.056 um
+once on the tracks), because the 0.008 um that the track rule would leave between their M1 to
+M3 obstructions breaks those layers' spacing.
 
 Each ring gap faces two SRAM pin edges. It holds the hold buffers of about 80 timed inputs per
 SRAM (data, addresses and enables, the write mask being tied), about five buffers each, and the
@@ -156,12 +163,54 @@ Clock tree
 
 ``clk`` enters at the middle of the spine's west end. The tree builder balances the top's
 registers and the tiles' clock pins, allowing for each tile's own insertion delay as its
-Liberty view gives it, so that the registers of both levels are clocked together. The SRAM
-clock pins are taken off the clock net before the tree is built and hung afterwards on the leaf
-net of the register nearest to each SRAM, so that an SRAM is clocked with the registers that
-write and read it. The generated ``axi_clk`` starts at the clock mux's output
-(``u_clock_reset.u_axi_clock_mux.u_mux/Y``) and has its own branch behind it. Clock wires are
-estimated on M5.
+Liberty view gives it (about 150 ps at the slow corner and 89 ps at the fast one), so that the
+registers of both levels are clocked together. The tree is built of ``BUFx12``, ``BUFx16f`` and
+``BUFx24`` (LVT), with a ``BUFx24`` at the root, and its nets are routed on M5 to M7. The tile
+pins farthest from the clock pin (``u_tile_7`` and ``u_tile_15``, about 880 um away) set the
+latency: the top's registers wait the tiles' insertion delay behind them, so they are clocked
+about 390 + 150 ps after the clock pin at the slow corner.
+
+Three parts of the tree are built by the flow itself after the tree builder:
+
+- The SRAM clock pins are taken off the clock net before the tree is built, because the tree
+  builder would clock the macros ahead of the registers that write and read them. Afterwards
+  each SRAM gets a ``BUFx12`` of its own, 2 um outside its clock pins, on the parent net of the
+  leaf that clocks the nearest register. Each SRAM clock pin loads 25 fF, so that the four pins
+  of a pair hung on one register leaf slowed it past 160 ps of slew and clocked the SRAMs up to
+  100 ps late.
+- The generated ``axi_clk`` starts at the clock mux's output
+  (``u_clock_reset.u_axi_clock_mux.u_mux/Y``) and has its own branch behind it. Its registers
+  are clocked through the divider register, the mux and that branch, about 140 ps (fast) after
+  the divider's clock pin. The flow moves the divider's clock pin up the tree, one level at a
+  time, while that brings the mean arrival of the ``axi_clk`` registers closer to that of the
+  ``clk`` registers. Nets near the root run far from the divider, and a tap on them slows the
+  whole tree, so the walk stops at the first level that gains nothing.
+- The divider also drives a scan input, which the early divider clock would launch too soon.
+  That load is split off behind a buffer, because hold repair does not touch the clock network.
+
+Clock wires are estimated on M5.
+
+Hold repair
+===========
+
+Hold is repaired three times, each time only at the ends that miss the margin, with the hook
+``tools/hooks/top_hold_repair.tcl``:
+
+==================================  ==========  =====================================================
+Stage                               Margin      Reason
+==================================  ==========  =====================================================
+after the clock tree                15 ps       global and detailed routing lower hold by up to 10 ps
+on global routes                    5 ps        only ends that routing took below the margin
+on extracted wires after routing    15 ps       the final extraction picks the port budgets'
+                                                reference register again, which moved the ADC
+                                                inputs' hold by up to 10 ps
+==================================  ==========  =====================================================
+
+The last repair runs in ``tools/hooks/top_routed_repair.tcl``, which also repairs setup and the
+electrical limits on extracted wires and routes the changes. The HB delay cells (``HB1xp67`` to
+``HB3xp67``) are freed for hold repair, although the barred ``*xp*`` pattern covers them: each
+does the work of two or three small buffers. ``HB4xp67`` stays barred, because its input pin
+left M1 corner spacing faults after routing.
 
 Scan chains
 ===========
@@ -179,13 +228,26 @@ Running the flow
 ================
 
 The targets are ``synth-top``, ``floorplan-top`` (floorplan and power grid), ``place-top``,
-``cts-top`` and ``route-top``, with one checkpoint per stage in ``build/top``
-(``1_floorplan`` to ``5_route``, each as ``.odb`` and ``.def``), and ``ir-top`` for the drop.
-The settings are in ``flow/top.cfg``, by stage. Synthesis takes the tile as a black box without
-timing, so the top needs no tile views before its floorplan.
+``cts-top``, ``route-top`` and ``gds-top``, with one checkpoint per stage in ``build/top``
+(``1_floorplan`` to ``6_final``, each as ``.odb`` and ``.def``), ``views-top`` for the top's
+own LEF and Liberty, and ``ir-top`` for the drop. The settings are in ``flow/top.cfg``, by
+stage. Synthesis takes the tile as a black box without timing, so the top needs no tile views
+before its floorplan. The tools that run each step, and the hooks, are described in
+``tools/README.rst``.
 
-The layout reads the tile's own views from ``build/tile``. While the tile is not done you can
-set ``TILE_VIEWS=build/top/provisional`` to read an abstract of an earlier tile checkpoint
-(``TILE_ABSTRACT_FROM``, the tile's clock tree stage by default), which
+The final stage fills the rows, writes ``6_final.def`` and the netlists, and extracts one SPEF
+for each corner (``6_final_slow.spef``, ``6_final_typical.spef`` and ``6_final_fast.spef``, all
+the same, because the kit has one set of extraction rules). Note that the timer takes extracted
+values only from a SPEF file, so every report on extracted wires reads the SPEF back first.
+``flow/top_timing.tcl`` then times the final layout in functional mode
+(``logs/6_timing_func.log``); set ``TIMING_SDC`` to time it in another mode. ``gds-top`` merges
+the kit's cells and the tile's own GDS into ``rxdsp_top.gds``. The SRAM has no drawing in the
+kit, so its cell stays empty and its LEF stands for it. ``views-top`` writes ``rxdsp_top.lef``
+and ``rxdsp_top_slow.lib`` and ``rxdsp_top_fast.lib``, each corner in a session of its own from
+the view constraints, which have no driving cells.
+
+The layout reads a run-time copy of the tile's own views from ``build/tile``. While the tile is
+not done you can set ``TILE_VIEWS=build/top/provisional`` to read an abstract of an earlier tile
+checkpoint (``TILE_ABSTRACT_FROM``, the tile's clock tree stage by default), which
 ``flow/top_tile_abstract.tcl`` writes. Every top figure that rests on such an abstract is
 provisional.

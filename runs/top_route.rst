@@ -112,3 +112,5 @@ Open
   on the global routes), about a fifth of the top's cells. A shorter tree, with the port
   registers nearer the mean arrival, would need far fewer.
 - No extraction, no final database, no GDS of the final layout and no sign-off run yet.
+
+The record of the top on the final tile follows these items up.
