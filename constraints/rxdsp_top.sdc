@@ -108,6 +108,15 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $budget(scan) $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# Mission mode: scan_en is held low, so a scan input reaches no register's
+# data. The top's own scan flops show this through the case analysis, but the
+# tile's timing model carries scan_in straight to a setup check, so the paths
+# into the tiles' scan_in pins are cut here. Every scan flop's SE pin is
+# scan_en (the project's chain check), which makes these paths false.
+if {$sdc_mode eq "func"} {
+    set_false_path -from $scan_inputs
+}
+
 # scan_en gets the scan budget wherever no case analysis holds it
 if {$sdc_mode in {flow views}} {
     set_input_delay {*}$outside -max $budget(scan) [get_ports scan_en]
