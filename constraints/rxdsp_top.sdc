@@ -117,6 +117,13 @@ if {$sdc_mode eq "func"} {
     set_false_path -from $scan_inputs
 }
 
+# Mission mode: a scan output only shows the last flop of its chain, and the
+# test controller reads it only while shifting, which the shift mode times at
+# 10 ns. Its paths in mission mode carry nothing that anyone reads.
+if {$sdc_mode eq "func"} {
+    set_false_path -to $scan_outputs
+}
+
 # scan_en gets the scan budget wherever no case analysis holds it
 if {$sdc_mode in {flow views}} {
     set_input_delay {*}$outside -max $budget(scan) [get_ports scan_en]
