@@ -185,8 +185,8 @@ include tests/faults/faults.mk
 
 # Continuous integration: each step records its result, and make goes on past a failure
 CI_OUT := $(BUILD)/ci
-# Add mutants here once the bench passes on the RTL: lock,design,bench,mutants
-CI_BENCH_CHECKS ?= lock,design,bench
+# The bench passes on the RTL and the RTL is frozen, so mutants and coverage run too
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
 CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
