@@ -130,6 +130,10 @@ foreach strip [cut_into $flops $chain_count 1] {
     }
     $scan_out disconnect
 
+    # Rename the tile's chain end, whose net still carries the port's name, so
+    # that a netlist written from the layout does not drive scan_out[c] twice
+    $previous rename "u_tile_${chain}_scan_end"
+
     # Join the flops and drive scan_out[c] from the last QN
     foreach flop $order {
         set inst [lindex $flop 0]
