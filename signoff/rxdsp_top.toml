@@ -44,6 +44,58 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "outside resets, each taken into its own domain by a two-flop synchronizer"
 
+# The register map has only byte-wide registers on word addresses.
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_awaddr[0]",
+    "s_axi_awaddr[1]",
+    "s_axi_araddr[0]",
+    "s_axi_araddr[1]",
+    "s_axi_wdata[8]",
+    "s_axi_wdata[9]",
+    "s_axi_wdata[10]",
+    "s_axi_wdata[11]",
+    "s_axi_wdata[12]",
+    "s_axi_wdata[13]",
+    "s_axi_wdata[14]",
+    "s_axi_wdata[15]",
+    "s_axi_wdata[16]",
+    "s_axi_wdata[17]",
+    "s_axi_wdata[18]",
+    "s_axi_wdata[19]",
+    "s_axi_wdata[20]",
+    "s_axi_wdata[21]",
+    "s_axi_wdata[22]",
+    "s_axi_wdata[23]",
+    "s_axi_wdata[24]",
+    "s_axi_wdata[25]",
+    "s_axi_wdata[26]",
+    "s_axi_wdata[27]",
+    "s_axi_wdata[28]",
+    "s_axi_wdata[29]",
+    "s_axi_wdata[30]",
+    "s_axi_wdata[31]",
+    "s_axi_wstrb[1]",
+    "s_axi_wstrb[2]",
+    "s_axi_wstrb[3]",
+]
+reason = "the AXI4-Lite register map decodes word addresses and holds 8-bit registers, so address bits 1:0, write data bits 31:8 and write strobes 3:1 are ignored (the interface description's register map)"
+
+# In mission mode the scan inputs feed only the scan flops' SI pins, which
+# scan_en holds off; the mode's constraints cut them (see the SDC).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in only matters while shifting; in mission mode scan_en holds every scan flop on its functional input"
+
+# The axi_clk divider takes its clock early on purpose, so that the axi_clk
+# registers behind it line up with the clk registers.
+[[timing.offset]]
+name = ["u_clock_reset.axi_divider_q*"]
+reason = "the divider that makes axi_clk is clocked from an early point of the tree to make up for its own clock-to-output and the clock mux, which keeps the axi_clk registers within the core skew; axi_clk_phase meets its budget against that earlier edge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
