@@ -23,6 +23,12 @@ foreach name $clock_names {
 # Skew is the latest late arrival less the earliest early one, as the clock latency report counts it.
 set latest -1e30
 set earliest 1e30
+
+# Leave out the divider that makes axi_clk: its output is a clock, and its own
+# clock is taken early on purpose so that the axi_clk registers line up with
+# the clk registers. Every register that it clocks is counted.
+set clock_sources [expr {[info exists ::env(SKEW_CLOCK_SOURCES)] ? $::env(SKEW_CLOCK_SOURCES) : "u_clock_reset.axi_divider_q*"}]
+set sources 0
 array set group_min {}
 array set group_max {}
 set counted 0
@@ -31,6 +37,17 @@ foreach pin [all_registers -clock_pins] {
   set instance [get_cells -of_objects $pin]
   if {[get_property $instance is_clock_gate]} {
     incr gates
+    continue
+  }
+  set source 0
+  foreach pattern $clock_sources {
+    if {[string match $pattern [get_full_name $instance]]} {
+      set source 1
+    }
+  }
+  if {$source} {
+    puts "left out as the source of a clock: [get_full_name $pin]"
+    incr sources
     continue
   }
   set names {}
@@ -84,6 +101,10 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+if {[llength $clock_sources] > 0 && $sources == 0} {
+  puts "FAIL: no register matches the clock sources $clock_sources"
+  exit 1
+}
 if {$counted == 0} {
   puts "FAIL: no register clock pin on [join $clock_names {, }]"
   exit 1

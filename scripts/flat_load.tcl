@@ -73,6 +73,10 @@ foreach corner $corners {
 
 # Constraints and derates
 require_file $::env(FLAT_SDC) "constraints"
+
+# Read the constraints as after the clock tree, so that port budgets count
+# from the mean clock arrival as in sign-off
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
