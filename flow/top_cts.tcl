@@ -101,38 +101,110 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Bring the axi_clk registers level with those of clk. Their clock comes
-# through the divider register and the mux, about 100 ps after the
-# divider's own clock pin, so the divider's clock pin is moved up the tree,
-# one level at a time, while that brings the two means closer. The nets
-# near the root run far from the divider, and a tap on them slows the whole
-# tree, so the walk stops at the first level that gains nothing.
+# through the divider register and the mux, about 230 ps after the divider's
+# own clock pin, so the divider takes its clock from the root net, which the
+# root buffer drives from beside it, through a chain of its own. A tap part
+# way up the tree does not work here: the tree runs out across the core and
+# back before it reaches the divider, and the long stub back from any higher
+# level costs as much as the level gains.
 set divider [$block findInst {u_clock_reset.axi_divider_q$_DFF_P_}]
 if {$divider eq "NULL"} {
     error "cts: no divider register"
 }
 set divider_clock [$divider findITerm CLK]
-set gap [expr {[lindex [register_arrivals axi_clk] 1] - [lindex [register_arrivals clk] 1]}]
+
+proc axi_gap {} {
+    estimate_parasitics -placement
+    return [expr {[lindex [register_arrivals axi_clk] 1] - [lindex [register_arrivals clk] 1]}]
+}
+set gap [axi_gap]
 puts [format "cts: divider clock on %s, axi_clk %.1f ps from clk" [[$divider_clock getNet] getName] $gap]
+
+# Find the root net
+set root_net [$divider_clock getNet]
 while 1 {
-    set lower [$divider_clock getNet]
-    set driver [$lower getFirstOutput]
+    set driver [$root_net getFirstOutput]
     if {$driver eq "NULL"} {
-        break
+        error "cts: no clock buffer above [$root_net getName]"
     }
     set upper [[[$driver getInst] findITerm A] getNet]
-    $divider_clock disconnect
-    $divider_clock connect $upper
-    estimate_parasitics -placement
-    set new_gap [expr {[lindex [register_arrivals axi_clk] 1] - [lindex [register_arrivals clk] 1]}]
-    if {abs($new_gap) >= abs($gap)} {
-        $divider_clock disconnect
-        $divider_clock connect $lower
-        estimate_parasitics -placement
+    if {[$upper getFirstOutput] eq "NULL"} {
+        break
+    }
+    set root_net $upper
+}
+$divider_clock disconnect
+$divider_clock connect $root_net
+set gap [axi_gap]
+puts [format "cts: divider clock on %s, axi_clk %.1f ps from clk" [$root_net getName] $gap]
+
+# Add one buffer in front of the divider
+proc add_divider_buffer {master name x y} {
+    set lower [$::divider_clock getNet]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $lower
+    [$buffer findITerm Y] connect $net
+    $::divider_clock disconnect
+    $::divider_clock connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Take the last buffer in front of the divider out again
+proc remove_divider_buffer {buffer} {
+    set net [$::divider_clock getNet]
+    $::divider_clock disconnect
+    $::divider_clock connect [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Build the chain from tree buffers that drive long wires, out to a point
+# across the SRAM row and back, so that its delay follows the tree's from
+# corner to corner. A chain of small buffers alone, which has hardly any
+# wire, ran 66 ps early at the fast corner when it was level at the slow one.
+# Hops are added while the gap stays negative, and small buffers beside the
+# divider trim the rest.
+lassign [$divider getLocation] divider_x divider_y
+lassign $divider_hop_offset offset_x offset_y
+set hop_x [expr {$divider_x + [ord::microns_to_dbu $offset_x]}]
+set hop_y [expr {$divider_y + [ord::microns_to_dbu $offset_y]}]
+set hop_master [[ord::get_db] findMaster $divider_hop_buffer]
+set hops 0
+while {$gap < 0} {
+    set x [expr {$hops % 2 ? $hop_x : $divider_x}]
+    set y [expr {$hops % 2 ? $hop_y : $divider_y}]
+    set buffer [add_divider_buffer $hop_master clkbuf_divider_hop_$hops $x $y]
+    set new_gap [axi_gap]
+    puts [format "cts: divider clock through %d hops, axi_clk %.1f ps from clk" [expr {$hops + 1}] $new_gap]
+    if {$new_gap > 0} {
+        remove_divider_buffer $buffer
+        set gap [axi_gap]
         break
     }
     set gap $new_gap
-    puts [format "cts: divider clock on %s, axi_clk %.1f ps from clk" [$upper getName] $gap]
+    incr hops
 }
+set trim_master [[ord::get_db] findMaster $divider_trim_buffer]
+set trims 0
+while {$gap < 0} {
+    set buffer [add_divider_buffer $trim_master clkbuf_divider_trim_$trims $divider_x $divider_y]
+    set new_gap [axi_gap]
+    puts [format "cts: divider clock through %d hops and %d trim buffers, axi_clk %.1f ps from clk" \
+        $hops [expr {$trims + 1}] $new_gap]
+    if {abs($new_gap) >= abs($gap)} {
+        remove_divider_buffer $buffer
+        set gap [axi_gap]
+        break
+    }
+    set gap $new_gap
+    incr trims
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Split the scan path off the divider's output. That net is part of the
 # clock network, which hold repair leaves alone, and the early divider
