@@ -11,8 +11,9 @@ The last column names the test of the top-level testbench (run with ``+test=NAME
 eleven by ``tb/run_all.sh``) or the flow run that covers each case, and what it checks. Every
 testbench run named here passes on the RTL with ``FFE_TAPS`` = 11, and every run with ADC
 traffic compares each complete block with the reference model. "Planned" means that the test or run does not exist
-yet or has not been run. The tile's runs are those of the tile physical design (run T10), and
-the top's are its first placement and routing runs, made on provisional views of the tile.
+yet or has not been run. The tile's runs are those of the tile physical design (run T11, which
+passed sign-off), and the top's are its sign-off runs on the final tile (run U4 of the run table
+and the record of the top's sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,8 @@ the top's are its first placement and routing runs, made on provisional views of
        at every ``clk`` edge without reset.
      - ``axi_phase``, passes: each reset released on and between ``axi_clk`` edges, with the
        SoC's clock unmoved and moved by one cycle, then a write and a read. Timing of
-       ``s_axi_*`` at the top's placement, +70.2 ps worst functional setup. Routed top
-       (planned).
+       ``s_axi_*`` timed against ``axi_clk`` in both modes by the top's sign-off run, slack
+       check passed (functional setup +46.0 ps at the slow corner).
    * - R2
      - ``rst_n`` stopped the divider, so no AXI flop saw an edge during the reset. A pending
        ``rvalid`` stayed high, and the master took the same response again and completed
@@ -85,8 +86,9 @@ the top's are its first placement and routing runs, made on provisional views of
      - medium
      - The pass-through has its own tile budgets, 250 ps inside for ``dac_in`` and 300 ps for
        ``dac_out``, with its flops beside the west pins.
-     - Tile run T10 at the slow corner with the tile's port budgets: +28.6 ps placed, +23.8 ps
-       routed. Top placement, +70.2 ps worst functional setup. Routed top (planned).
+     - Tile sign-off at the slow corner with the tile's port budgets: +27.3 ps. Top sign-off:
+       slack check passed on every ``dac_in`` and ``dac_out`` path and tile-to-tile hop; the
+       flow's worst functional path is ``dac_in_valid`` into ``u_tile_8``, +55.6 ps.
    * - R7
      - The locked cell limits are twice the planned sizes, and the size check allows 1.5
        times that, so a tile of 87,000 cells would pass.
@@ -94,9 +96,9 @@ the top's are its first placement and routing runs, made on provisional views of
      - No change. The planned sizes are estimates, synthesis settings alone move a count by
        half, and a locked ceiling cannot be mended later. The tile is held to its 29,000
        cells by ``FFE_TAPS`` instead.
-     - Tile: 15,987 cells synthesized and 18,882 routed (run T10) at 11 taps, the longest FFE
-       allowed, against 29,000. Top's own cells: 12,082 synthesized, 32,435 after routing and
-       repair, against 16,000.
+     - Tile: 15,987 cells synthesized and 18,712 placed (sign-off run) at 11 taps, the
+       longest FFE allowed, against 29,000. Top's own cells: 12,329 synthesized, 29,186 after
+       routing and repair, against 16,000.
    * - R8
      - The sign-off's added macro power comes on top of the figure that the SRAM's Liberty
        gives, which is already about 5.4 mW at 1 GHz. Adding 3.5 mW would have counted about
@@ -104,7 +106,8 @@ the top's are its first placement and routing runs, made on provisional views of
      - low
      - The limits add nothing. Each SRAM must count at least 3.5 mW, and the difference is
        added only where clock gating brings its Liberty figure lower.
-     - First top power run, read instance by instance (planned).
+     - Top sign-off power run, read instance by instance: each of the twelve SRAMs counts
+       5.54 mW from its Liberty with both clocks running, so nothing is added.
    * - S1
      - The tentative slicer sat after the 1 + aD filter, whose output carries the previous
        symbol's aD term. The crosstalk was then cancelled with decisions taken from that
@@ -123,7 +126,10 @@ the top's are its first placement and routing runs, made on provisional views of
      - high
      - The ``axi_clk`` registers are included in the 100 ps core skew check at both corners,
        and the divider takes its clock from an early point of the tree.
-     - ``scripts/core_skew.tcl``, not yet run on a routed top (planned).
+     - ``scripts/core_skew.tcl`` on the routed top with all sixteen tiles, flat: 133.8 ps
+       before the divider took its own clock chain from the root, 83.4 ps (slow) and 80.4 ps
+       (fast) after (record of the top's skew). The sign-off lists the divider as a register
+       clocked apart.
    * - S3
      - An APPLY write during the hold-off was held until busy cleared. Busy waits for sixteen
        block starts, so with the ADC idle the write response never came and the bus hung.
@@ -140,9 +146,10 @@ the top's are its first placement and routing runs, made on provisional views of
      - Fixed. ``coef_apply`` travels through the same broadcast stages as ``beat_first``, and
        a block whose ``beat_first`` coincides with ``coef_apply`` takes the new set at the top
        and in the tile alike.
-     - ``apply``, passes, with write offsets of 0 to 20 cycles. The run does not report
-       whether an offset put ``coef_apply`` exactly beside a ``beat_first`` at the dispatcher,
-       so the coinciding case is not confirmed.
+     - ``apply``, passes, with write offsets of 0 to 20 cycles. The tile testbench's
+       ``apply_edges`` run, passes: ``coef_apply`` from 17 cycles before to 17 cycles after
+       ``beat_first``, the same cycle included, every block checked against the model. The
+       top's own count at the dispatcher is covered only through the top's ``apply`` run.
    * - S5
      - ``axi_rst_n`` during an apply could clear busy while the set was still on its way, so a
        second apply could start and a block could see a mixed set.
