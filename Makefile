@@ -19,7 +19,7 @@ stamp = $(shell mkdir -p $(dir $(1)) && sum="$$(sha256sum $(2) | sha256sum)" && 
 
 FLOW_SETUP := flow/setup.tcl flow/report_stage.tcl
 
-.PHONY: all test signoff clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile ir-tile \
+.PHONY: all test signoff readme-picture clean synth-tile floorplan-tile place-tile cts-tile route-tile gds-tile views-tile ir-tile \
         synth-top floorplan-top place-top cts-top route-top gds-top
 
 all: views-tile
@@ -114,3 +114,8 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The README's small picture of the routed top, from the final stage's drawing
+readme-picture: $(TOP)/6_final.png
+	cp $(TOP)/6_final.png runs/top_route.png
+	convert runs/top_route.png -resize 1000x runs/rxdsp_top_small.png
