@@ -40,6 +40,42 @@ configuration that added the tile's port budgets (see ``tile_hold.rst``).
 T10 at placement: worst setup slack +28.6 ps, 17,083 cells, 55 % of the core;
 finished, 58.5 % of the core.
 
+T11 is T10 routed from M2 (commit 344a5c7), the layout that the sign-off
+command passed (``tile_signoff.rst``): setup +27.3 ps, hold +8.0 ps, 0
+router violations, 0 judged DRC markers, 2,761.5 um2 of cells in 18,712.
+
+The top's runs follow. Setup is the worst of the functional paths at the slow
+corner, hold the worst at the fast corner; scan-port paths are listed apart
+where they differ. Cells are the top's own, without the tiles, SRAMs, taps and
+fill.
+
+====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
+Run   Change                  Reached   Setup (ps)  TNS (ps)     Hold (ps)    Overflow   DRC    Cells
+====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
+U1    first top, provisional  place     +70.2       0            -0.3         0.099      --     26,072
+      tile views                        (scan
+                                        ports
+                                        -375.6)
+U2    SRAM pin tracks, pair   route     -30.1       not read     +11.5        0.099      17     32,435
+      gap (provisional tile)            (global
+                                        routes)
+U3    final tile views,       final     +51.8       0            +15.0        0.099      0      29,186
+      shorter clock tree,               (scan
+      V4 blockages at SRAM              inputs
+      pins                              -248.1)
+U4    scan ports cut in       final     +46.0       0            +5.0         0.099      0      29,186
+      mission mode, chain               (sign-off)               (sign-off)
+      ends renamed
+U5    divider clocked from    final     +52.9       0            +8.4         0.099      0      29,501
+      the root by its own               (sign-off)               (sign-off)
+      chain, larger SRAM
+      clock buffers
+====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
+
+Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
+``top_route.rst`` (U2), ``top_final.rst`` (U3), ``top_skew.rst`` (U5) and
+``top_signoff.rst`` (U4, U5).
+
 Records
 -------
 
