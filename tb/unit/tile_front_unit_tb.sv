@@ -76,7 +76,7 @@ module tile_front_unit_tb;
   string mode_name [4] = '{"at a random cycle", "one cycle before a lead beat", "with a lead beat", "one cycle after a lead beat"};
   int applies_taken = 0;
 
-  // Contract arithmetic
+  // Reference arithmetic
   function automatic int rnd(int v);
     if (v >= 0)
       return (v + 32) / 64;
