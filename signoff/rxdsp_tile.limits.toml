@@ -26,3 +26,9 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: the finished tile's cells at 58 % of the core, about 2:1,
+# with the four-row margin round the core (about 99.9 x 51.0 um); 1 % allowed.
+[[goal]]
+figure = "die_area_um2"
+max = 5150

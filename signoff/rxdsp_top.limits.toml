@@ -68,3 +68,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 13.4
+
+# Outline at RTL freeze: two rows of eight tiles, channels of at most 12 um and
+# the spine (about 889 x 158 um); 1 % allowed.
+[[goal]]
+figure = "die_area_um2"
+max = 142000
