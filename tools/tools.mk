@@ -24,3 +24,6 @@ SIMULATE_NETLIST = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE -nospecify
 
 # Equivalence of a netlist with the RTL: netlist, top module, log
 run_equivalence = tools/equivalence.sh $(1) $(2) $(3)
+
+# Equivalence of a module with its RTL at a commit: commit, module, log
+run_rtl_equivalence = tools/rtl_equivalence.sh $(1) $(2) $(3)
