@@ -181,6 +181,19 @@ check-placed:
 	    $(call run_layout,scripts/check_placed.tcl,$(CHECKS)/placed_$$mode.log) || exit 1; \
 	done
 
+# Power sources of the top, from the routed M9 straps and the bumps of flow/top.cfg
+power_sources = $(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --settings flow/top.cfg \
+    --config signoff/rxdsp_top.toml
+
+.PHONY: power-sources-top check-power-sources
+OWN_CHECKS += check-power-sources
+
+power-sources-top:
+	$(power_sources) write
+
+check-power-sources:
+	$(power_sources) check
+
 include tests/faults/faults.mk
 
 # Continuous integration: each step records its result, and make goes on past a failure
