@@ -391,9 +391,11 @@ shift             1               1               100 MHz       ``clk``
 ================  ==============  ==============  ============  ================================
 
 Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells with their
-scan enable on ``scan_en``, behind a wrapper. Each tile has four scan chains. Top chain c runs
-from ``scan_in[c]`` through the four chains of tile c in order and then through a share of the
-top's own flops to ``scan_out[c]``. The chain lengths are listed with the latencies below.
+scan enable on ``scan_en``, behind a wrapper. While ``scan_en`` is high every clock gate is open,
+so a register behind a gate loads at every ``clk`` edge even when its gate enable is low. Each
+tile has four scan chains. Top chain c runs from ``scan_in[c]`` through the four chains of tile c
+in order and then through a share of the top's own flops to ``scan_out[c]``. The chain lengths
+are listed with the latencies below.
 Every stage of a chain inverts, because the kit's scan flop (SDFH) has only a QN output, so a
 bit shifted through a chain is inverted once per flop.
 

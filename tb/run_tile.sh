@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench/tile
+build=${BENCH_BUILD:-build/bench}/tile
 tests="blocks apply_edges reset"
 if [ $# -gt 0 ]; then
     tests="$*"

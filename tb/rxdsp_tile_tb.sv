@@ -221,6 +221,7 @@ module rxdsp_tile_tb;
     int sets_taken [MAX_SETS];
     int taken_before_last [2];
     longint checks_from = 64'h7fff_ffff_ffff;
+    logic [7:0] coef_value_seen = '0;
 
     function automatic int pending_set();
         for (int k = 0; k < set_count; k++) begin
@@ -250,6 +251,17 @@ module rxdsp_tile_tb;
                 pending_model[i] = default_value(i);
         end else begin
             in_reset = 1'b0;
+
+            // scan_en opens every clock gate, so the whole pending bank takes the registered coef_value.
+            // The active copies load too, which leaves the active set unknown until the next apply.
+            if (scan_en === 1'b1) begin
+                if (armed || cycle - 1 < apply_start + MARKER_CYCLES)
+                    fail("bench fault: scan_en raised while an apply is on its way through the tile");
+                for (int i = 0; i < coefficient_count; i++)
+                    pending_model[i] = coef_value_seen;
+                active_set = -1;
+            end
+
             if (coef_write === 1'b1) begin
                 if (armed || cycle - 1 < apply_start + MARKER_CYCLES)
                     fail("bench fault: coefficient written while an apply is on its way through the tile");
@@ -267,6 +279,10 @@ module rxdsp_tile_tb;
                     apply_start = cycle - 1;
                     sets_taken[active_set]++;
                 end
+                if (active_set < 0) begin
+                    fail("bench fault: a block starts with no apply after scan_en");
+                    active_set = 0;
+                end
                 armed = 1'b0;
                 entry.block = driven_block;
                 entry.set = active_set;
@@ -281,6 +297,7 @@ module rxdsp_tile_tb;
                 armed = 1'b1;
             end
         end
+        coef_value_seen = coef_value;
     end
 
     // Output checks, each cycle at the falling edge
@@ -599,6 +616,53 @@ module rxdsp_tile_tb;
         for (int k = 0; k < set_count; k++)
             if (sets_taken[k] == 0)
                 fail($sformatf("no block took set %0d", k));
+        run_scan_load();
+    endtask
+
+    // Fill the pending bank from set `wrong_set`, raise scan_en for one cycle with coef_write low and
+    // coef_value at `value`, then write set 0 where it differs from `value`. Only a register whose gate
+    // opened under scan_en holds set 0 at the apply, and any one left with its old value changes every block.
+    task automatic scan_round(input logic [7:0] value, input int wrong_set, inout longint c);
+        longint load_end;
+        int scan_loaded;
+        load_set(wrong_set, write_from(), load_end);
+        scan_loaded = 0;
+        for (int i = 0; i < coefficient_count; i++)
+            if (coefficient_sets[i][7:0] === value) begin
+                scan_loaded++;
+                if (coefficient_sets[wrong_set * MAX_COEFFICIENTS + i][7:0] === value)
+                    fail($sformatf("bench fault: set %0d already holds %h at index %0d", wrong_set, value, i));
+            end
+
+        // Hold coef_value for the port register, then open the gates for one edge
+        coef_write = 1'b0;
+        coef_value = value;
+        @(negedge clk);
+        scan_en = 1'b1;
+        @(negedge clk);
+        scan_en = 1'b0;
+        coef_idle();
+
+        // Write the rest of set 0 and apply it
+        for (int i = 0; i < coefficient_count; i++)
+            if (coefficient_sets[i][7:0] !== value) begin
+                coef_write = 1'b1;
+                coef_index = 5'(i);
+                coef_value = coefficient_sets[i][7:0];
+                @(negedge clk);
+            end
+        coef_idle();
+        apply_at(cycle + 1 + $urandom_range(20, 0));
+        c = cycle + 1;
+        send_blocks(2, 0, 0, c);
+        drain($sformatf("scan_load: %0d registers loaded with %h by scan_en alone", scan_loaded, value));
+    endtask
+
+    task automatic run_scan_load();
+        longint c;
+        c = cycle + 1;
+        scan_round(8'd0, 3, c);
+        scan_round(8'd64, 4, c);
     endtask
 
     // First cycle in which the pending registers may be written again
@@ -739,6 +803,10 @@ module rxdsp_tile_tb;
                 "blocks": run_blocks();
                 "apply_edges": run_apply_edges();
                 "reset": run_resets();
+                "scan_load": begin
+                    start(RESET_MIN_CYCLES);
+                    run_scan_load();
+                end
                 default: fail({"unknown test ", test_name});
             endcase
         end
