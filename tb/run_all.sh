@@ -5,11 +5,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # RANDOM_START=N starts every register and memory from random values (seed N)
-build=build/bench/verilator
+build=${BENCH_BUILD:-build/bench}/verilator
 build_options=""
 run_options=""
 if [ -n "${RANDOM_START:-}" ]; then
-    build=build/bench/verilator_random
+    build=${BENCH_BUILD:-build/bench}/verilator_random
     build_options="--x-assign unique --x-initial unique"
     run_options="+verilator+rand+reset+2 +verilator+seed+$RANDOM_START"
 fi

@@ -21,6 +21,7 @@ module rxdsp_tb;
     localparam int AXI_RST_N_MIN_CYCLES = 8;
     localparam int APPLY_TAKEN_CYCLES = 32;       // a block whose lead beat arrives later than this after the APPLY write is taken uses the new set
     localparam int BUSY_CLEAR_CYCLES = 64;        // busy reads clear this long after the lead beat of the sixteenth block with the new set
+    localparam int BUSY_HOLD_CYCLES = 26;         // busy still reads set this long after that lead beat
     localparam int BLOCK_LATENCY_CYCLES = 900;    // trail beat in to the block's first FEC word, at most
     localparam int WRITE_EFFECT_EDGES = 2;        // axi_clk edges after a write in which a read of that register may give either value
 
@@ -701,7 +702,11 @@ module rxdsp_tb;
         sequence_blocks[sequence_position]++;
     endtask
 
-    // Busy clears after the sixteenth block of the new set has had its lead beat, and soon after it
+    // Busy clears after the sixteenth block of the new set has passed its tile's last coefficient stage,
+    // and soon after. The marker needs at least BUSY_HOLD_CYCLES from the lead beat for that: 6 cycles to
+    // stage 0, 1 to the nearest tile column and 19 through the tile. The clear edge is the response edge
+    // of the STATUS read that saw busy low, or the accept edge of an APPLY answered OKAY, and neither is
+    // earlier than the STATUS sample.
     task automatic check_busy_window(input int entry);
         int last_block;
         int lead;
@@ -713,10 +718,18 @@ module rxdsp_tb;
         if (lead >= adc.index || beat_edge[lead] >= sequence_clear_edge[entry])
             fail($sformatf("busy of the apply to set %0d was clear at edge %0d, before block %0d (the sixteenth with the set) had its lead beat",
                            sequence_set[entry], sequence_clear_edge[entry], last_block));
+        else if (sequence_clear_edge[entry] <= beat_edge[lead] + BUSY_HOLD_CYCLES)
+            fail($sformatf("busy of the apply to set %0d was clear at edge %0d, %0d cycles after the lead beat of block %0d, before its marker can have passed the tile",
+                           sequence_set[entry], sequence_clear_edge[entry], sequence_clear_edge[entry] - beat_edge[lead],
+                           last_block));
         else if (sequence_busy_edge[entry] > beat_edge[lead] + BUSY_CLEAR_CYCLES)
             fail($sformatf("busy of the apply to set %0d still read set at edge %0d, %0d cycles after the lead beat of block %0d",
                            sequence_set[entry], sequence_busy_edge[entry], sequence_busy_edge[entry] - beat_edge[lead],
                            last_block));
+        else
+            $display("[%0d] busy of the apply to set %0d read set %0d and clear %0d cycles after the lead beat of block %0d",
+                     cycle, sequence_set[entry], sequence_busy_edge[entry] - beat_edge[lead],
+                     sequence_clear_edge[entry] - beat_edge[lead], last_block);
     endtask
 
     // AXI monitor
