@@ -14,20 +14,25 @@ module decision_buffer (
 );
 
     // Count the words of each tile's block
-    reg [3:0] word_index_q [0:15];
+    wire [16*4-1:0] word_count;
+    wire [3:0]      word_index = word_count[4*word_tile +: 4];
 
-    wire [3:0] word_index = word_index_q[word_tile];
+    genvar tile;
 
-    integer tile;
+    generate
+        for (tile = 0; tile < 16; tile = tile + 1) begin : tile_words
+            reg [3:0] word_index_q;
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            for (tile = 0; tile < 16; tile = tile + 1)
-                word_index_q[tile] <= 4'd0;
-        end else if (word_valid) begin
-            word_index_q[word_tile] <= word_index + 4'd1;
+            always @(posedge clk) begin
+                if (!reset_n)
+                    word_index_q <= 4'd0;
+                else if (word_valid & (word_tile == tile))
+                    word_index_q <= word_index_q + 4'd1;
+            end
+
+            assign word_count[4*tile +: 4] = word_index_q;
         end
-    end
+    endgenerate
 
     // Register the write, word i of tile k at address 16k + i
     reg        write_low_q;

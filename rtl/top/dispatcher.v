@@ -41,10 +41,10 @@ module dispatcher #(
             frame_q <= frame_q + 4'd1;
     end
 
-    // Tile state, one entry per tile
-    reg [15:0]          active_q;
-    reg [BEAT_BITS-1:0] next_beat_q [0:15];
-    reg [4:0]           remaining_q [0:15];
+    // Tile state, one register set per tile
+    reg  [15:0]             active_q;
+    wire [16*BEAT_BITS-1:0] next_beat;
+    wire [16*5-1:0]         remaining;
 
     // Select the state of the tile that owns the next frame cycle
     // The written checks use the beat count of this cycle, which delays every read by
@@ -63,7 +63,7 @@ module dispatcher #(
     wire [BEAT_BITS-1:0] lead_beat = block_base - 1'b1;
     wire [BEAT_BITS-1:0] start_need = first_block_q ? {BEAT_BITS{1'b0}} : lead_beat;
     wire [BEAT_BITS-1:0] following_need = {next_block_q, 4'hf};
-    wire [BEAT_BITS-1:0] frame_next = next_beat_q[frame_q];
+    wire [BEAT_BITS-1:0] frame_next = next_beat[BEAT_BITS*frame_q +: BEAT_BITS];
     wire                 start;
 
     always @(posedge clk) begin
@@ -83,7 +83,7 @@ module dispatcher #(
     always @(posedge clk) begin
         slot_q <= frame_q;
         slot_next_q <= frame_next;
-        slot_remaining_q <= remaining_q[frame_q];
+        slot_remaining_q <= remaining[5*frame_q +: 5];
     end
 
     // Decide whether the slot starts a block, sends a beat or idles
@@ -102,25 +102,40 @@ module dispatcher #(
     end
 
     // Update the slot's tile state
-    integer tile;
-
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n)
             active_q <= 16'd0;
-            for (tile = 0; tile < 16; tile = tile + 1) begin
-                next_beat_q[tile] <= {BEAT_BITS{1'b0}};
-                remaining_q[tile] <= 5'd0;
-            end
-        end else if (start) begin
+        else if (start)
             active_q[slot_q] <= 1'b1;
-            next_beat_q[slot_q] <= block_base;
-            remaining_q[slot_q] <= BEATS_AFTER_LEAD;
-        end else if (send) begin
+        else if (send)
             active_q[slot_q] <= (slot_remaining_q != 5'd1);
-            next_beat_q[slot_q] <= slot_next_q + 1'b1;
-            remaining_q[slot_q] <= slot_remaining_q - 5'd1;
-        end
     end
+
+    genvar tile;
+
+    generate
+        for (tile = 0; tile < 16; tile = tile + 1) begin : tile_state
+            wire                 owns_slot = (slot_q == tile);
+            reg [BEAT_BITS-1:0] next_beat_q;
+            reg [4:0]           remaining_q;
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    next_beat_q <= {BEAT_BITS{1'b0}};
+                    remaining_q <= 5'd0;
+                end else if (start & owns_slot) begin
+                    next_beat_q <= block_base;
+                    remaining_q <= BEATS_AFTER_LEAD;
+                end else if (send & owns_slot) begin
+                    next_beat_q <= slot_next_q + 1'b1;
+                    remaining_q <= slot_remaining_q - 5'd1;
+                end
+            end
+
+            assign next_beat[BEAT_BITS*tile +: BEAT_BITS] = next_beat_q;
+            assign remaining[5*tile +: 5] = remaining_q;
+        end
+    endgenerate
 
     // Issue the ring read
     // The first block has no lead beat in the ring, so a zero beat is sent instead.
@@ -167,7 +182,7 @@ module dispatcher #(
 
     always @(*) begin
         for (index = 0; index < 16; index = index + 1)
-            tile_lost[index] = active_q[index] & lost(beat_count_q - next_beat_q[index]);
+            tile_lost[index] = active_q[index] & lost(beat_count_q - next_beat[BEAT_BITS*index +: BEAT_BITS]);
     end
 
     reg [17:0] lost_q;
@@ -189,14 +204,17 @@ module dispatcher #(
     assign overflow = overflow_q;
 
     // A beat counts as written when the count has passed it by 1 to half the count range
-    function written;
+    // Both functions are automatic because lost() is called from a combinational and a
+    // clocked block. A static argument would be one variable written by both, which
+    // elaborates as a register and a gate driving the same net.
+    function automatic written;
         input [BEAT_BITS-1:0] age;
         begin
             written = (age != {BEAT_BITS{1'b0}}) & ~age[BEAT_BITS-1];
         end
     endfunction
 
-    function lost;
+    function automatic lost;
         input [BEAT_BITS-1:0] age;
         begin
             lost = ~age[BEAT_BITS-1] & (age > RING_BEATS);
