@@ -28,6 +28,9 @@ endif
 ifndef run_equivalence
 run_equivalence = echo "run_equivalence (netlist, top module, log: the equivalence check of a netlist against the RTL) is not defined in tools/tools.mk"; false
 endif
+ifndef run_rtl_equivalence
+run_rtl_equivalence = echo "run_rtl_equivalence (commit, module, log: the equivalence check of a module against its RTL at a commit) is not defined in tools/tools.mk"; false
+endif
 ifndef run_layout
 run_layout = echo "run_layout (script, log) is not defined in tools/tools.mk"; false
 endif
@@ -66,12 +69,12 @@ SDC_FILES ?= $(wildcard constraints/*.sdc)
 FLAT_SDC_DIR ?= constraints
 SKEW_SDC ?= constraints/rxdsp_top_func.sdc
 
-.PHONY: own-checks check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt \
+.PHONY: own-checks check-rtl-frozen check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt \
         check-flat-timing check-skew check-scan check-scan-tile check-scan-top check-four-state \
         check-four-state-rtl check-four-state-netlist check-sdc-clock-slew check-placed check-faults \
         ci ci-steps
 
-OWN_CHECKS := check-floorplan-tile check-floorplan-top check-slices check-vt check-flat-timing check-skew \
+OWN_CHECKS := check-rtl-frozen check-floorplan-tile check-floorplan-top check-slices check-vt check-flat-timing check-skew \
               check-scan-tile check-scan-top check-four-state-rtl check-four-state-netlist check-sdc-clock-slew
 
 # Run every check, go on past a failure, and count
@@ -84,6 +87,16 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Modules changed since the RTL freeze, each against its frozen RTL
+RTL_FREEZE := f17a1ab
+RTL_CHANGED := dispatcher decision_buffer
+
+check-rtl-frozen:
+	mkdir -p $(CHECKS)
+	for module in $(RTL_CHANGED); do \
+	    $(call run_rtl_equivalence,$(RTL_FREEZE),$$module,$(CHECKS)/rtl_frozen_$$module.log) || exit 1; \
+	done
 
 # Floorplan, pins, layers, macros, keep-outs, supply and scan chains
 check-floorplan: check-floorplan-tile check-floorplan-top
