@@ -1,0 +1,509 @@
+==========================
+toadflax-rxdsp integration
+==========================
+
+``rxdsp_top`` is delivered as one hard block for ASAP7 at 1.0 GHz. It holds sixteen hardened
+tiles (``rxdsp_tile``) in two rows of eight, and a spine between them with the top's own logic
+and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M9, clock it
+from the chip's ``clk`` tree and connect its ports at the west and east edges. The function, the ports and the registers are
+in the specification and the interface description.
+
+Unless a table says otherwise, the figures come from the routed top of run U5 (layout of
+commit 2ab1daf, the record of the top's sign-off, section Third run), which sign-off left
+SIGNOFF OPEN with the mutation check open, and from the tile of run T11 (commit 344a5c7, the
+tile sign-off record), which passed. The top's layout is redone when the RTL or the flow
+changes, so the figures that depend on it are kept in tables and name their run.
+
+Placement
+=========
+
+Outline and orientation
+-----------------------
+
+======================  ===================================================  =======================
+Item                    Value                                                Source
+======================  ===================================================  =======================
+Outline                 889.218 x 158.220 um, origin at the south-west       top LEF, run U5
+                        corner
+Area                    140,692 um2 (the goal at RTL freeze is at most       third sign-off run
+                        142,000 um2)
+Standard-cell rows      0.27 um high, 0.054 um sites, starting 1.08 um       top DEF, run U5
+                        inside the outline on every side
+Tiles                   99.900 x 51.030 um each, ``u_tile_0`` to             tile LEF, run T11
+                        ``u_tile_7`` in the north row, ``u_tile_8`` to
+                        ``u_tile_15`` in the south row
+SRAMs                   twelve ``fakeregfile_128x64`` (8.36 x 33.6 um)       the specification,
+                        in the spine                                         section Memories
+Routing layers          signals on M1 to M7, supplies up to M9               the top floorplan
+======================  ===================================================  =======================
+
+Place the top in R0 only. Its LEF declares no ``SYMMETRY``, so it allows no other orientation,
+and the pin positions and the bump plan below are given for R0.
+
+The tiles inside are placed by the top's flow and need nothing from you. The north row is in
+R0 and the south row in MX, so that both rows face the spine with their clock, beat, decision
+and scan pins, and the pass-through runs from west to east in both. The tile's LEF declares
+``SYMMETRY X Y``, which the mirrored row needs. MY and R180 would put a tile's ``dac_in`` pins
+on its east edge and are not used.
+
+Pins
+----
+
+Every signal pin sits on the west or the east edge, on M4 or M6. The spine pins are at least two
+tracks apart, and the pass-through pins are on a 0.096 um pitch. No signal pin sits on the north
+or south edge. Positions are pin centres, in um
+from the south edge. They were read from the top's LEF with
+``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``.
+
+=========================================  ======  ======  ==========================
+Ports                                      Edge    Layers  Position (um)
+=========================================  ======  ======  ==========================
+``dac_in_valid``                           west    M4      155.628
+``dac_in_data[127:0]``                     west    M4      143.340 to 155.532
+``scan_in[7:0]``                           west    M4, M6  105.680 to 106.064
+``adc_data``, ``adc_valid``                west    M4, M6  82.384 to 101.456
+``clk``                                    west    M4      79.116
+``rst_n``, ``axi_rst_n``,                  west    M4, M6  75.900 to 79.068
+``axi_clk_phase``, ``test_mode``,
+``scan_en``
+``s_axi_*``                                west    M4, M6  54.300 to 75.856
+``scan_in[15:8]``                          west    M4, M6  52.176 to 52.560
+``dac_in_data[255:128]``                   west    M4      2.700 to 14.892
+``dac_out_valid``                          east    M4      155.628
+``dac_out_data[127:0]``                    east    M4      143.340 to 155.532
+``scan_out[7:0]``                          east    M4, M6  105.680 to 106.064
+``fec_data``, ``fec_valid``                east    M4, M6  68.316 to 84.560
+``scan_out[15:8]``                         east    M4, M6  52.176 to 52.560
+``dac_out_data[255:128]``                  east    M4      2.700 to 14.892
+=========================================  ======  ======  ==========================
+
+The pass-through pins of each band lie level with the pins of the first or last tile of their
+row, so a wire from the die edge to the tile runs straight. The spine runs from 52.11 to
+106.11 um, and ``clk`` enters at its middle.
+
+Edges and keep-outs
+-------------------
+
+The LEF obstructs the whole outline on M1 to M9, so nothing of the chip can be routed over the
+block. The block's own cells lie at least 1.08 um (four rows) inside the outline. Inside the
+top, every tile and SRAM keeps the same four-row halo free of standard cells. The supply straps
+of M7, M8 and M9 run out to the outline, where their ends form the LEF's supply pins (M7 and
+M9 on the north and south edges, M8 on the west and east edges). The project has derived no
+keep-out outside the outline.
+
+Power mesh and bumps
+--------------------
+
+The block brings its own mesh over the whole die up to M9. The tiles' M6 grid is reached from
+the M7 straps over them. Each pitch holds one VDD and one VSS strap.
+
+=====  ==========  ==========  ============  ==========  ========================================
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Strap centres in the LEF (um)
+=====  ==========  ==========  ============  ==========  ========================================
+M7     vertical    0.544       0.544         5.4         VSS at x = 3.080 + 5.4 k, VDD at
+                                                         x = 4.168 + 5.4 k, 164 of each
+M8     horizontal  2.0         1.0           6.0         VSS at y = 3.08 + 6 k, VDD at
+                                                         y = 6.08 + 6 k, 26 of each
+M9     vertical    2.0         1.0           6.0         VSS at x = 3.08 + 6 k, VDD at
+                                                         x = 6.08 + 6 k, 148 of each
+=====  ==========  ==========  ============  ==========  ========================================
+
+The static drop figures below assume this bump plan. It follows from the bump settings in
+``flow/top.cfg``, which ``flow/top_ir.tcl`` lays out for the flow's estimate, and
+``make power-sources-top`` writes the same feed points from the routed DEF into the top's
+sign-off configuration.
+
+==========================  ===============================================================
+Item                        Value
+==========================  ===============================================================
+Pads                        16 um, landing on the block's M9 straps
+Pattern                     checkerboard of VDD and VSS, 30 um pitch, 29 columns by 5 rows
+Pad centres                 x = 24.609 + 30 c, y = 19.110 + 30 r, VDD where c + r is even
+Bumps                       73 VDD, 72 VSS
+Feed points                 every M9 strap of the pad's net within 8 um of its centre, 219
+                            for VDD (three a pad) and 144 for VSS (two a pad)
+==========================  ===============================================================
+
+If your bumps fall elsewhere on the block, the drop figure no longer applies and must be run
+again with your feed points.
+
+Clocks
+======
+
+``clk``
+-------
+
+``clk`` is the core clock, 1.0 GHz in mission mode and 100 MHz while shifting. The constraints
+take it, like every input, from a ``BUFx2_ASAP7_75t_R``, and every path carries 30 ps of setup
+and 10 ps of hold uncertainty, with derates of 5 % early and late (10 % on the SRAMs). The
+uncertainty is all that the block's timing allows for the jitter of your clock. The Liberty views of the
+top give these limits at the clock pin:
+
+=================================  ===============  ===============
+Figure, at the sharpest edge       Slow             Fast
+=================================  ===============  ===============
+Minimum period                     941.9 ps         482.6 ps
+Minimum high pulse                 166.2 ps         85.3 ps
+Minimum low pulse                  189.9 ps         112.7 ps
+Clock tree path, min to max        313.6 to 578.1   204.6 to 395.2
+                                   ps               ps
+=================================  ===============  ===============
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V and 0 C, as the
+kit's Liberty gives them.
+
+``axi_clk`` and ``axi_clk_phase``
+---------------------------------
+
+The AXI4-Lite slave runs on ``axi_clk``, which the block makes from ``clk`` at 500 MHz in step
+with your AXI4-Lite master. The contract is the specification's (section Clocks and modes):
+
+1. Divide the same ``clk`` for the master's 500 MHz clock.
+2. Drive ``axi_clk_phase`` high in the ``clk`` cycle before each rising edge of that clock,
+   from a register on ``clk``. Its budget is 500 ps outside the block.
+3. Keep ``axi_clk_phase`` toggling whenever ``clk`` runs, through every reset as well.
+
+The divider register ``u_clock_reset.axi_divider_q`` has no reset and loads ``axi_clk_phase``
+at every ``clk`` edge, so ``axi_clk`` rises at the same ``clk`` edge as your master's clock. A
+clock mux passes it on, and passes ``clk`` instead while ``test_mode`` is high. The AXI4-Lite
+budgets count from the mean arrival of ``axi_clk`` at the block's AXI registers, so balance
+your master's registers to the ``axi_clk`` insertion delay in the table below, as you balance
+the ``clk`` interface registers to theirs. The testbench's ``axi_phase`` run releases each
+reset on and between ``axi_clk`` edges, with your clock unmoved and moved by one cycle, and
+then writes and reads (the design review, case R1).
+
+In both Liberty views of the top, every arc is related to ``clk``, the AXI4-Lite ports
+included, because ``axi_clk`` is made inside. A chip timed with these views checks the
+AXI4-Lite ports within one ``clk`` period. They have the whole ``axi_clk`` period only if your
+constraints give those paths two ``clk`` cycles of setup and one of hold, which is true only
+while ``axi_clk_phase`` keeps the contract above. The hand-off SDC of the functional mode
+declares ``axi_clk`` as a clock divided from ``clk``.
+
+Insertion delay and skew
+------------------------
+
+The table gives the clock arrival from the ``clk`` pin at each group of register clock pins,
+with the derates taken off. It was measured on the flat routed design of run U5 (both levels'
+final netlists and SPEF, functional constraints) with ``scripts/integration_insertion.tcl``,
+run in the router's shell with the environment of the project's flat checks and
+``FLAT_CORNERS`` set to one corner.
+
+=============================  ======  =====================  =====================  =====================
+Clock pins                     Count   Slow, min/mean/max     Typical, min/mean/max  Fast, min/mean/max
+                                       (ps)                   (ps)                   (ps)
+=============================  ======  =====================  =====================  =====================
+Top ``clk`` registers          4,522   532.2 / 556.0 / 586.8  423.3 / 444.5 / 468.2  359.6 / 379.6 / 402.3
+Top ``axi_clk`` registers      301     537.0 / 551.5 / 566.6  400.2 / 410.4 / 421.1  322.0 / 329.8 / 338.1
+SRAM clock pins                12      554.7 / 575.8 / 593.7  444.6 / 458.7 / 471.2  380.8 / 390.9 / 401.6
+Tile registers                 52,080  510.3 / 544.5 / 577.2  402.3 / 432.9 / 457.3  339.1 / 367.5 / 388.0
+``axi_clk`` divider            1       326.1 / 331.8 / 337.5  253.2 / 257.4 / 261.6  210.5 / 213.8 / 217.1
+=============================  ======  =====================  =====================  =====================
+
+The divider is clocked early on purpose, to make up for its own clock-to-output and the mux, so
+that the ``axi_clk`` registers behind it line up with the ``clk`` registers. It is left out of
+the skew.
+
+===========================================  ========  ========  ========  ========  ==========================
+Figure                                       Limit     Slow      Typical   Fast      Source
+===========================================  ========  ========  ========  ========  ==========================
+Core skew across both levels, with the       100 ps    83.4 ps   71.0 ps   80.4 ps   record of the top's skew
+``axi_clk`` registers and the SRAMs, the                                             (slow, fast), the
+divider left out                                                                     measurement above
+                                                                                     (typical)
+Mean arrival at the ``clk`` port registers             556.4 ps  445.2 ps  380.4 ps  third sign-off run
+Mean arrival at the ``axi_clk`` port                   550.2 ps  410.3 ps  330.4 ps  third sign-off run
+registers
+``clk`` port registers from their mean       50 ps     10.6 ps   9.5 ps    9.7 ps    third sign-off run
+``axi_clk`` port registers from their mean   100 ps    2.6 ps    2.1 ps    1.9 ps    third sign-off run
+Clock pin slew                               60 ps               22.9 ps             third sign-off run
+===========================================  ========  ========  ========  ========  ==========================
+
+The mean arrivals are those from which the port budgets count. They include the derates and
+therefore differ slightly from the means above.
+
+Port budgets
+============
+
+The budgets are the time outside the block, counted from the mean clock arrival at the block's
+own registers (the register nearest the mean at each corner). Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 5 fF, and the minimum delay outside is 0 on every
+port. Your side of each path must fit in its budget, and no input may change before the
+reference clock arrival. The slack is what the block leaves inside against
+these budgets, measured with ``scripts/integration_ports.tcl`` on the final stage's SPEF of run
+U5, with the tiles timed by their Liberty views as sign-off times them. Sign-off's own
+extraction reads the worst path 2.7 ps lower (+52.9 ps on the same path).
+
+===============  ============================  ===========  ============  ============  ============
+Interface        Ports                         Clock        Budget        Setup slack,  Hold slack,
+                                                            outside       slow          fast
+===============  ============================  ===========  ============  ============  ============
+ADC              ``adc_data``, ``adc_valid``   ``clk``      500 ps in     +82.8 ps      +19.7 ps
+FEC              ``fec_data``, ``fec_valid``   ``clk``      400 ps out    +371.6 ps     +43.5 ps
+Pass-through in  ``dac_in_*``                  ``clk``      550 ps in     +55.6 ps      +19.7 ps
+Pass-through     ``dac_out_*``                 ``clk``      450 ps out    +229.1 ps     +50.3 ps
+out
+AXI4-Lite in     ``s_axi_*`` inputs            ``axi_clk``  800 ps in     +587.8 ps     +16.5 ps
+AXI4-Lite out    ``s_axi_*`` outputs           ``axi_clk``  800 ps out    +959.7 ps     +48.2 ps
+Clock phase      ``axi_clk_phase``             ``clk``      500 ps in     +116.6 ps     +27.3 ps
+Scan             ``scan_in``, ``scan_out``     ``clk``      cut in        not timed     not timed
+                                                            mission mode
+Resets           ``rst_n``, ``axi_rst_n``      none         1,000 ps to   +932.3 ps     not timed
+                                                            the first
+                                                            stage
+===============  ============================  ===========  ============  ============  ============
+
+The ADC, FEC, pass-through and AXI4-Lite budgets are the specification's (section Port
+budgets). The phase and scan budgets are the project's own. The scan ports carry nothing in
+mission mode, so the functional constraints cut their paths. The resets are asynchronous and
+enter only the first stages of their synchronizers, so they have a maximum delay of one
+``clk`` period and no hold check.
+
+In shift mode every port has 5,000 ps outside, half the 10 ns period, and the AXI4-Lite ports
+count from ``clk``, which the mux then passes.
+
+===============  ============  ============
+Interface        Setup slack,  Hold slack,
+(shift mode)     slow          fast
+===============  ============  ============
+ADC              +4,582.6 ps   +19.9 ps
+FEC              +4,771.7 ps   +43.2 ps
+Pass-through in  +4,605.4 ps   +19.9 ps
+Pass-through     +4,679.3 ps   +50.0 ps
+out
+AXI4-Lite in     +4,393.9 ps   +6.1 ps
+AXI4-Lite out    +4,713.3 ps   +22.9 ps
+Clock phase      +4,616.4 ps   +27.5 ps
+Scan in          +4,250.9 ps   +28.4 ps
+Scan out         +4,349.2 ps   +53.0 ps
+===============  ============  ============
+
+``scan_en`` and ``test_mode`` are held constant by case analysis in both modes and have no
+budget there (see Scan).
+
+Pass-through
+------------
+
+``dac_in_data[127:0]`` and ``dac_in_valid`` run through ``u_tile_0`` to ``u_tile_7`` to
+``dac_out_data[127:0]`` and ``dac_out_valid``. ``dac_in_data[255:128]`` and a copy of
+``dac_in_valid`` run through ``u_tile_8`` to ``u_tile_15`` to ``dac_out_data[255:128]``. Each
+tile adds one register without reset or enable and the top adds none, so ``dac_out`` is
+``dac_in`` delayed by 8 ``clk`` cycles in both rows. Neither reset disturbs it, and the output
+is unknown until 8 cycles of known input have passed. Note that ``dac_in_valid`` feeds both
+rows, which makes it the longest input path of the block and its worst functional setup path.
+
+Resets
+======
+
+Both resets are active low and asynchronous to the block. Each domain takes them through a
+two-flop synchronizer and then resets synchronously. The specification gives the full
+behaviour (section Resets).
+
+===============  ==============================  ==============================================
+Reset            Minimum low time                Alone, it clears
+===============  ==============================  ==============================================
+``rst_n``        8 ``clk`` cycles                both domains: the shadow registers (to their
+                                                 defaults), the AXI4-Lite slave, the ring and
+                                                 dispatch state, the apply loader and busy, the
+                                                 overflow bit, the decision buffer, the FEC
+                                                 output and every tile
+``axi_rst_n``    4 ``axi_clk`` cycles            the AXI domain only: the shadow registers (to
+                 (8 ``clk`` cycles)              their defaults) and the AXI4-Lite slave
+===============  ==============================  ==============================================
+
+Neither reset touches the pass-through registers, the ``axi_clk`` divider or the SRAM contents.
+``axi_rst_n`` leaves the core alone, so an apply in flight completes and busy and the overflow
+bit keep their values.
+
+1. Start ``clk`` and ``axi_clk_phase`` before you release either reset, because every reset
+   register needs clock edges, and keep both running through every reset.
+2. Assert ``rst_n`` at power-up. It covers both domains, so ``axi_rst_n`` need not be asserted
+   with it, and the two need no order between them.
+3. If R is the first ``clk`` edge that sees ``rst_n`` high, the first ADC beat taken at edge
+   R + 2 or later is beat 0.
+4. Use ``axi_rst_n`` alone to recover the bus without disturbing the data path.
+
+On entry, the AXI ready and valid outputs go low from the third ``axi_clk`` edge that sees the
+reset low, and ``fec_valid`` goes low from the tenth ``clk`` edge after ``rst_n`` falls, so a
+FEC burst under way can run on for 2 cycles after a reset of the minimum length. The
+constraints bound the spread of each reset over the spine to one ``clk`` period, so both
+domains leave reset within a cycle of each other.
+
+Scan
+====
+
+Every functional flop is a scan flop with its scan enable on ``scan_en``, and every clock gate
+opens while ``scan_en`` is high. Chain c runs from ``scan_in[c]`` through the four chains of
+``u_tile_c`` and then through a strip of the top's own flops to ``scan_out[c]``. Every stage
+inverts, because the kit's scan flop has only a QN output.
+
+=============  ====================  =============  ==========  =================================
+Chains         Tile flops            Top flops      Length      ``scan_out`` against ``scan_in``
+=============  ====================  =============  ==========  =================================
+0 to 7         813 + 814 + 814 +     301            3,556       same polarity
+               814 = 3,255
+8 to 15        3,255                 302            3,557       inverted
+=============  ====================  =============  ==========  =================================
+
+The lengths come from the floorplan check of run U5 (``make check-floorplan-top``), and the
+project's scan shift simulation on the final netlists of both levels shifted 64 random bits
+through each of the sixteen chains at 100 MHz with no error (``make check-scan-top``). A full
+load therefore takes 3,557 shift cycles, 35.57 us at 100 MHz.
+
+=======  ===============  =============  ===========  =============================
+Mode     ``test_mode``    ``scan_en``    ``clk``      ``axi_clk``
+=======  ===============  =============  ===========  =============================
+func     0                0              1.0 GHz      500 MHz, from the divider
+shift    1                1              100 MHz      ``clk``
+=======  ===============  =============  ===========  =============================
+
+Use this sequence:
+
+1. With ``rst_n`` asserted, set ``test_mode`` high and hold it for the whole test. Keep
+   ``rst_n`` low for its minimum length after the change. The clock mux is a plain AND-OR gate,
+   so ``axi_clk`` can carry a short pulse when ``test_mode`` changes, and the reset clears what
+   that pulse disturbs.
+2. Run ``clk`` at the shift period of 10 ns and release ``rst_n``. The scan shift simulation
+   held both resets high while shifting.
+3. Raise ``scan_en`` and shift. Change ``scan_en`` only within its 500 ps budget after a
+   ``clk`` edge. Its edge is timed only by the layout constraints, with ten ``clk`` periods (one
+   shift period) of setup and its hold at the launch edge, because both sign-off modes hold it
+   constant.
+4. After the test, lower ``scan_en``, assert ``rst_n`` and lower ``test_mode``. Start ``clk`` at
+   1.0 GHz with ``axi_clk_phase`` and keep ``rst_n`` low for its minimum length, because the
+   registers hold shifted data until the reset clears them.
+
+The constraints time only shifting. A capture cycle (``test_mode`` high, ``scan_en`` low) lies
+in neither mode and has not been timed, at any frequency.
+
+Power
+=====
+
+Supply and drop
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, without power domains or switches. The
+static drop must stay within 3 % per rail, shared as 0.8 % in the tile and 2.2 % at the top
+(the specification, section Power). The top's share is 15.4 mV at the typical 0.70 V.
+
+==================================  ===========  =================  ==================================
+Figure                              Share        Result             Source
+==================================  ===========  =================  ==================================
+Tile, sign-off, workload            0.8 %        0.20 %             tile sign-off record (run T11)
+Tile, estimate at 34 mW, every      0.8 %        0.42 %             tile power grid record (run T10)
+input toggling at 0.2 of the clock
+Top, sign-off, VDD                  2.2 %        0.72 % (5.04 mV)   third sign-off run
+Top, sign-off, VSS                  2.2 %        0.94 % (6.56 mV)   third sign-off run
+Both levels, worst rail             3 %          1.14 %             sum of the sign-off figures
+==================================  ===========  =================  ==================================
+
+Sign-off read the drop at the typical corner with ideal supplies at the feed points of the bump
+plan above, and each tile drawing the 8.57 mW of its own workload run. The worst points of both
+rails lie at ring SRAMs (``u_beat_ring.bank[2].u_even`` for VDD and ``u_beat_ring.bank[1].u_even``
+for VSS). The tile's estimate stays the figure to design by, since the workload may not show the
+tile's busiest traffic.
+
+Workload power
+--------------
+
+The power comes from the sign-off run of the testbench's ``workload`` run, in mission mode at the
+typical corner, which keeps every tile busy.
+
+===========================  ============  ==============================================
+Part                         Power         Source
+===========================  ============  ==============================================
+Sixteen tiles                137.1 mW      8.57 mW each, tile sign-off record (run T11)
+Twelve SRAMs                 66.4 mW       5.51 to 5.55 mW each, third sign-off run
+Top's own cells              26.3 mW       third sign-off run
+Block                        229.8 mW      third sign-off run
+===========================  ============  ==============================================
+
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+SRAM estimates
+--------------
+
+The SRAM macro has a typical Liberty view only, and no GDS. Every figure that rests on it is an
+estimate: its timing is derated by 10 % at both the slow and the fast corner (read access about
+218 ps), the 66.4 mW above is what its Liberty states with both clocks running at 1 GHz, and the
+static drop at the SRAMs, which are the worst points of both rails, rests on that power.
+
+Hand-off views
+==============
+
+``make handoff`` copies and writes the views into ``build/handoff/rxdsp_top`` and
+``build/handoff/rxdsp_tile``, with a manifest that records the commit and the state of the tree.
+The top's views come from its layout of run U5 until the next top layout replaces it.
+
+=====================================  ==============================================================
+File                                   Valid for
+=====================================  ==============================================================
+``rxdsp_top.gds``                      the whole block with the tiles' own GDS merged in. The SRAM
+                                       cells are empty, because the kit has no SRAM layout, and the
+                                       SRAM LEF stands for them. Sign-off's DRC ran on 285 of the
+                                       die's 1,424 windows (0 judged markers).
+``rxdsp_top.lef``                      placement and routing of the chip. Pins, supply strap ends and
+                                       an obstruction over the whole outline on M1 to M9, R0 only.
+``rxdsp_top_slow.lib``,                chip timing in mission mode at SS and FF (``test_mode`` held
+``rxdsp_top_fast.lib``                 low, no driving cells). Every arc is related to ``clk`` (see
+                                       Clocks). There is no typical view of the top.
+``rxdsp_top_lvs.v``                    LVS, with the supply connections, fill and taps
+``rxdsp_top_sim.v``                    gate-level simulation, without fill and tap cells, together
+                                       with ``rxdsp_tile_sim.v``, the kit's cell models and the
+                                       project's SRAM model (``tb/models/fakeregfile_128x64.v``)
+``rxdsp_top_slow.spef``,               the top's own nets, one file a corner. The kit has one set of
+``_typical.spef``, ``_fast.spef``      extraction rules, so the three are the same. Timing of the
+                                       whole hierarchy also needs the tile's SPEF for each of the
+                                       sixteen instances.
+``rxdsp_top_func_slow.sdc``,           stand-alone constraints of each mode (func, shift) and corner,
+``_func_fast.sdc``,                    with the mean-arrival reference of the budgets resolved for
+``_shift_slow.sdc``,                   that corner
+``_shift_fast.sdc``
+``rxdsp_tile.gds``, ``.lef``           the tile, as merged into the top's GDS. The LEF carries
+                                       ``SYMMETRY X Y``.
+``rxdsp_tile_slow.lib``,               the tile's timing model at SS, TT and FF, as the top's layout
+``_typical.lib``, ``_fast.lib``        and sign-off read it
+``rxdsp_tile_lvs.v``,                  the tile's LVS and simulation netlists
+``rxdsp_tile_sim.v``
+``rxdsp_tile_slow.spef``,              the tile's nets at each corner, the same three times
+``_typical.spef``, ``_fast.spef``
+``rxdsp_tile_func_*.sdc``,             stand-alone constraints of the tile for each mode and corner
+``rxdsp_tile_shift_*.sdc``
+``slices.tcl``, ``slices.tsv``         the tile's slice script and its site table (1,093 registers
+                                       and their sites). They hold only for the tile of run T11, and
+                                       a tile laid out again must keep every one of these registers
+                                       within 2 um of its site.
+=====================================  ==============================================================
+
+``make check-handoff-sdc`` reads each hand-off SDC back alone and compares its slack with the
+mode's own constraints read as the flow reads them, within 1.0 ps.
+
+Open points
+===========
+
+Two items are open in ``signoff/pending``:
+
+=====================  =============================================================================
+Row                    What it means for you
+=====================  =============================================================================
+``rxdsp_top:mutants``  The sign-off command cannot run the top's mutation check, because the mutated
+                       netlist that it writes does not build. The tile's mutants through the same
+                       top-level testbench (27 of 30 caught) and 15 of 16 hand-made mutants of the
+                       top's RTL stand in for it. This is a fault of the command and has no effect on
+                       the views.
+``flat-timing``        The project's flat timing of both levels misses one shift-mode hold path at
+                       the fast corner by 6.2 ps, from ``s_axi_bready`` to ``u_axi.bvalid_q``, with
+                       the budget counted from the mean over all 56,915 registers of the hierarchy.
+                       The top's own sign-off counts from the top's registers and passes it. If your
+                       shift-mode timing counts from the flat mean, give ``s_axi_bready`` at least
+                       that much more hold outside.
+=====================  =============================================================================
+
+These points are unchecked, or checked in part, and have no row:
+
+- A capture cycle in test mode has not been timed (see Scan).
+- Sign-off's DRC of the top read 285 of 1,424 windows, and the tile's 36 of 60. The other
+  windows are unchecked.
+- LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS deck, and
+  no device was extracted. The top's run took the SRAMs as their LEF pins and traced the tiles
+  to their pins, and the tile's own run checked the tile.
+- Every figure through the SRAMs is an estimate (see Power).
