@@ -5,8 +5,8 @@ toadflax-rxdsp integration
 ``rxdsp_top`` is delivered as one hard block for ASAP7 at 1.0 GHz. It holds sixteen hardened
 tiles (``rxdsp_tile``) in two rows of eight, and a spine between them with the top's own logic
 and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M9, clock it
-from the chip's ``clk`` tree and connect its ports at the west and east edges. The function, the ports and the registers are
-in the specification and the interface description.
+from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
+the ports and the registers are in the specification and the interface description.
 
 Unless a table says otherwise, the figures come from the routed top of run U5 (layout of
 commit 2ab1daf, the record of the top's sign-off, section Third run), which sign-off left
@@ -51,9 +51,8 @@ Pins
 
 Every signal pin sits on the west or the east edge, on M4 or M6. The spine pins are at least two
 tracks apart, and the pass-through pins are on a 0.096 um pitch. No signal pin sits on the north
-or south edge. Positions are pin centres, in um
-from the south edge. They were read from the top's LEF with
-``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``.
+or south edge. Positions are pin centres, in um from the south edge. They were read from the
+top's LEF with ``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``.
 
 =========================================  ======  ======  ==========================
 Ports                                      Edge    Layers  Position (um)
@@ -136,8 +135,8 @@ Clocks
 ``clk`` is the core clock, 1.0 GHz in mission mode and 100 MHz while shifting. The constraints
 take it, like every input, from a ``BUFx2_ASAP7_75t_R``, and every path carries 30 ps of setup
 and 10 ps of hold uncertainty, with derates of 5 % early and late (10 % on the SRAMs). The
-uncertainty is all that the block's timing allows for the jitter of your clock. The Liberty views of the
-top give these limits at the clock pin:
+uncertainty is all that the block's timing allows for the jitter of your clock. The Liberty
+views of the top give these limits at the clock pin:
 
 =================================  ===============  ===============
 Figure, at the sharpest edge       Slow             Fast
@@ -145,8 +144,7 @@ Figure, at the sharpest edge       Slow             Fast
 Minimum period                     941.9 ps         482.6 ps
 Minimum high pulse                 166.2 ps         85.3 ps
 Minimum low pulse                  189.9 ps         112.7 ps
-Clock tree path, min to max        313.6 to 578.1   204.6 to 395.2
-                                   ps               ps
+Clock tree path, min to max (ps)   313.6 to 578.1   204.6 to 395.2
 =================================  ===============  ===============
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V and 0 C, as the
@@ -185,8 +183,9 @@ Insertion delay and skew
 The table gives the clock arrival from the ``clk`` pin at each group of register clock pins,
 with the derates taken off. It was measured on the flat routed design of run U5 (both levels'
 final netlists and SPEF, functional constraints) with ``scripts/integration_insertion.tcl``,
-run in the router's shell with the environment of the project's flat checks and
-``FLAT_CORNERS`` set to one corner.
+run in the router's shell with the environment of the project's flat checks, ``FLAT_CORNERS``
+set to one corner, and for the typical corner the kit's TT Liberty in ``FLAT_TYPICAL_LIBS`` and
+the typical SPEF of both levels in ``FLAT_SPEF_TOP_TYPICAL`` and ``FLAT_SPEF_TILE_TYPICAL``.
 
 =============================  ======  =====================  =====================  =====================
 Clock pins                     Count   Slow, min/mean/max     Typical, min/mean/max  Fast, min/mean/max
@@ -229,8 +228,9 @@ own registers (the register nearest the mean at each corner). Every input is dri
 ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF, and the minimum delay outside is 0 on every
 port. Your side of each path must fit in its budget, and no input may change before the
 reference clock arrival. The slack is what the block leaves inside against
-these budgets, measured with ``scripts/integration_ports.tcl`` on the final stage's SPEF of run
-U5, with the tiles timed by their Liberty views as sign-off times them. Sign-off's own
+these budgets, measured with ``scripts/integration_ports.tcl`` in the router's shell on the
+final stage's SPEF of run U5, with the tiles timed by their Liberty views as sign-off times
+them (the script names the files it needs in ``PORTS_*`` variables). Sign-off's own
 extraction reads the worst path 2.7 ps lower (+52.9 ps on the same path).
 
 ===============  ============================  ===========  ============  ============  ============
@@ -323,8 +323,9 @@ bit keep their values.
 4. Use ``axi_rst_n`` alone to recover the bus without disturbing the data path.
 
 On entry, the AXI ready and valid outputs go low from the third ``axi_clk`` edge that sees the
-reset low, and ``fec_valid`` goes low from the tenth ``clk`` edge after ``rst_n`` falls, so a
-FEC burst under way can run on for 2 cycles after a reset of the minimum length. The
+reset low, and ``fec_valid`` goes low from the tenth ``clk`` edge after ``rst_n`` falls. With a
+reset of the minimum length, a FEC burst under way can therefore run on for 2 cycles after
+``rst_n`` is released. The
 constraints bound the spread of each reset over the spine to one ``clk`` period, so both
 domains leave reset within a cycle of each other.
 
@@ -445,7 +446,9 @@ File                                   Valid for
                                        an obstruction over the whole outline on M1 to M9, R0 only.
 ``rxdsp_top_slow.lib``,                chip timing in mission mode at SS and FF (``test_mode`` held
 ``rxdsp_top_fast.lib``                 low, no driving cells). Every arc is related to ``clk`` (see
-                                       Clocks). There is no typical view of the top.
+                                       Clocks). ``scan_en`` keeps its arcs, so hold it low by case
+                                       analysis in mission mode, as the block's functional
+                                       constraints do. There is no typical view of the top.
 ``rxdsp_top_lvs.v``                    LVS, with the supply connections, fill and taps
 ``rxdsp_top_sim.v``                    gate-level simulation, without fill and tap cells, together
                                        with ``rxdsp_tile_sim.v``, the kit's cell models and the
@@ -458,8 +461,9 @@ File                                   Valid for
 ``_func_fast.sdc``,                    with the mean-arrival reference of the budgets resolved for
 ``_shift_slow.sdc``,                   that corner
 ``_shift_fast.sdc``
-``rxdsp_tile.gds``, ``.lef``           the tile, as merged into the top's GDS. The LEF carries
-                                       ``SYMMETRY X Y``.
+``rxdsp_tile.gds``, ``.lef``           the tile. Its GDS has the same geometry as the tile in the
+                                       top's GDS (a KLayout XOR of all 49 layers was empty), though
+                                       not the same bytes. The LEF carries ``SYMMETRY X Y``.
 ``rxdsp_tile_slow.lib``,               the tile's timing model at SS, TT and FF, as the top's layout
 ``_typical.lib``, ``_fast.lib``        and sign-off read it
 ``rxdsp_tile_lvs.v``,                  the tile's LVS and simulation netlists
@@ -475,7 +479,8 @@ File                                   Valid for
 =====================================  ==============================================================
 
 ``make check-handoff-sdc`` reads each hand-off SDC back alone and compares its slack with the
-mode's own constraints read as the flow reads them, within 1.0 ps.
+mode's own constraints read as the flow reads them. On the hand-off of run U5, all ten sessions
+(both levels, both modes, every corner of each level's views) agreed within 1.0 ps.
 
 Open points
 ===========
@@ -488,8 +493,8 @@ Row                    What it means for you
 ``rxdsp_top:mutants``  The sign-off command cannot run the top's mutation check, because the mutated
                        netlist that it writes does not build. The tile's mutants through the same
                        top-level testbench (27 of 30 caught) and 15 of 16 hand-made mutants of the
-                       top's RTL stand in for it. This is a fault of the command and has no effect on
-                       the views.
+                       top's RTL stand in for it. The row concerns the testbench's strength, not the
+                       views.
 ``flat-timing``        The project's flat timing of both levels misses one shift-mode hold path at
                        the fast corner by 6.2 ps, from ``s_axi_bready`` to ``u_axi.bvalid_q``, with
                        the budget counted from the mean over all 56,915 registers of the hierarchy.

@@ -51,7 +51,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "sorted the clock pins at $corner, $gates clock gates left out"
 
-# Report each group: earliest early, mean of the midpoints, latest late
+# Report the earliest, mean and latest arrival of each group
 set expected {"top clk registers" "top axi_clk registers" "SRAM clock pins" "tile registers" "divider"}
 foreach group $expected {
   if {![dict exists $groups $group]} {
