@@ -149,8 +149,9 @@ straps at 6.0 um give each net a third of both layers.
 The top's share of the static drop is 2.2 % of the supply (15.4 mV at the typical 0.70 V). The
 supplies are fed at bumps on M9 in a checkerboard of VDD and VSS at a 30 um pitch, so that each
 net has a bump every 42 um on the diagonals. Under each 16 um pad, every strap of the pad's net
-is a feed point, which gives 204 points for each net on the current die. ``make ir-top`` writes
-these points for sign-off's power sources and reads the drop.
+is a feed point, which gives 219 VDD and 144 VSS points on the current die. ``make
+power-sources-top`` writes these points into sign-off's power sources from the routed DEF, and
+``make check-power-sources`` fails when the committed list no longer matches the layout.
 
 The drop rests on two assumptions that must be replaced: each tile draws 40 mW
 (``tile_power_mw`` in the flow settings) until the tile's own power run gives its figure, and

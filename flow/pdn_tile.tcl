@@ -9,8 +9,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2 under every row, vertical M5 straps every 5.4 um and
-# horizontal M6 straps every 10.8 um. The M6 straps are the tile's supply pins,
+# Rails on M1 and M2 under every row, vertical M5 straps every 2.7 um and
+# horizontal M6 straps every 5.4 um. The M6 straps are the tile's supply pins,
 # which the top reaches from its M7 straps.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
