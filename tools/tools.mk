@@ -22,6 +22,10 @@ ROUTED_HOOK_TILE := tools/hooks/routed_repair.tcl
 SIMULATE_RTL = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE
 SIMULATE_NETLIST = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE -nospecify
 
+# Random start: every register and memory word under DESIGN_MODULE drawn from SEED, two-state
+SIMULATE_RANDOM_START = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE --two-state=random:SEED \
+    --two-state-module DESIGN_MODULE
+
 # Equivalence of a netlist with the RTL: netlist, top module, log
 run_equivalence = tools/equivalence.sh $(1) $(2) $(3)
 
