@@ -99,6 +99,7 @@ $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.li
 # The top's flow and the project's own checks
 include top.mk
 include checks.mk
+include handoff.mk
 
 # Sign-off of both levels from a clean build, then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails at the
