@@ -1,6 +1,6 @@
 # Hand-off views of both levels, included by the Makefile
 
-.PHONY: handoff handoff-tile handoff-top handoff-sdc
+.PHONY: handoff handoff-tile handoff-top handoff-sdc check-handoff-sdc
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -106,3 +106,34 @@ $(HANDOFF_TOP)/rxdsp_top_%.sdc: $(TOP)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_SDC) 
 	HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$(call corner_of,$*).lib \
 	HANDOFF_SOURCE_SDC=constraints/rxdsp_top_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_top_$*.log)
+
+# Read each hand-off SDC back alone and compare its slack, and the constraints
+# as the timer holds them, with the mode's own constraints read as the flow
+# reads them, one corner a session.
+# CHECK_SDC_DIR points the check at another copy of the hand-off SDC.
+CHECK_SDC_DIR ?= $(HANDOFF)
+CHECK_SDC_LOGS ?= $(HANDOFF_WORK)/check_sdc
+
+handoff_timing = HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner RESULTS_DIR=$$results \
+    HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$$corner.lib HANDOFF_READ=$(1) HANDOFF_SDC=$(2) \
+    HANDOFF_WRITTEN_SDC=$(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).sdc \
+    $(call run_layout,flow/handoff_timing.tcl,$(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).log) > /dev/null || \
+    { tail -n 20 $(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).log; exit 1; }
+
+check-handoff-sdc: THREADS := 2
+check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILES))
+	rm -rf $(CHECK_SDC_LOGS)
+	mkdir -p $(CHECK_SDC_LOGS)
+	@for level in tile top; do \
+	    if [ $$level = tile ]; then corners="$(TILE_CORNERS)"; results=$(TILE); else corners="$(TOP_CORNERS)"; results=$(TOP); fi; \
+	    for mode in $(HANDOFF_MODES); do for corner in $$corners; do \
+	        echo "check-handoff-sdc: $$level $$mode $$corner, the mode's own constraints"; \
+	        $(call handoff_timing,flow,constraints/rxdsp_$${level}_$$mode.sdc); \
+	        echo "check-handoff-sdc: $$level $$mode $$corner, the hand-off SDC alone"; \
+	        $(call handoff_timing,handoff,$(CHECK_SDC_DIR)/rxdsp_$$level/rxdsp_$${level}_$${mode}_$$corner.sdc); \
+	    done; done; \
+	done
+	$(PYTHON) scripts/handoff_sdc_check.py --logs $(CHECK_SDC_LOGS) --tolerance 1.0 \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TILE_CORNERS),--session tile,$(mode),$(corner)) \
+	        $(foreach corner,$(TOP_CORNERS),--session top,$(mode),$(corner))) \
+	    --flow-report top,func,$(TOP)/logs/6_timing_func.log
