@@ -188,6 +188,8 @@ module rxdsp_tb;
     longint beat_edge [MAX_SENT];
 
     // Reset bookkeeping
+    string start_reset = "";
+    bit started = 1'b0;
     longint core_quiet_until = 0;
     longint core_ready_edge = 64'h7fff_ffff_ffff;
     bit fec_checks_on = 1'b0;
@@ -1104,10 +1106,51 @@ module rxdsp_tb;
     endtask
 
     task automatic reset_all();
+        if (!started && start_reset != "") begin
+            reset_from_start();
+            return;
+        end
+        started = 1'b1;
         pulse_resets(1'b1, 1'b1, 2 * RST_N_MIN_CYCLES + 8);
         step(ADC_FIRST_EDGE + 4);
         fec_checks_on = 1'b1;
         axi_checks_on = 1'b1;
+    endtask
+
+    // First reset from time zero at the minimum lengths (+start_reset=both, core or bus), with the
+    // AXI checks on from the start so that a state left over from time zero is caught.
+    // After axi_rst_n alone the core still holds its start state, so only the shadow registers and
+    // INFO are read before rst_n follows, since STATUS would show the core's start state.
+    task automatic reset_from_start();
+        bit core;
+        bit bus;
+        logic [1:0] response;
+        logic [31:0] data;
+        int outcome;
+        started = 1'b1;
+        core = (start_reset != "bus");
+        bus = (start_reset != "core");
+        if (start_reset != "both" && start_reset != "core" && start_reset != "bus") begin
+            fail({"unknown start_reset ", start_reset});
+            return;
+        end
+        axi_checks_on = 1'b1;
+        assert_resets(core, bus);
+        step(core ? RST_N_MIN_CYCLES : AXI_RST_N_MIN_CYCLES);
+        release_resets(core, bus);
+        $display("[%0d] start: %s low from time zero for its minimum length", cycle,
+                 core && bus ? "rst_n and axi_rst_n" : core ? "rst_n alone" : "axi_rst_n alone");
+        if (!core) begin
+            for (int i = 0; i < coefficient_count; i++)
+                read_register(4 * i, data);
+            axi_write(4 * 3, $urandom, 4'hf, 0, 0, response, outcome);
+            read_register(4 * 3, data);
+            read_register(INFO_ADDRESS, data);
+            $display("[%0d] start: shadow registers at their defaults after axi_rst_n alone, rst_n now", cycle);
+            pulse_resets(1'b1, 1'b0, RST_N_MIN_CYCLES);
+        end
+        step(ADC_FIRST_EDGE + 4);
+        fec_checks_on = 1'b1;
     endtask
 
     // AXI4-Lite master
@@ -2217,6 +2260,11 @@ module rxdsp_tb;
         void'($value$plusargs("cases=%s", cases_root));
         void'($value$plusargs("trace_from=%d", trace_from));
         void'($value$plusargs("trace_to=%d", trace_to));
+        void'($value$plusargs("start_reset=%s", start_reset));
+        if (start_reset == "core")
+            axi_rst_n = 1'b1;
+        if (start_reset == "bus")
+            rst_n = 1'b1;
         for (int i = 0; i < 8; i++)
             dac_in_data[32 * i +: 32] = $urandom;
         $display("[%0d] test %s, clk period %0.3f ns", cycle, test_name, period_ns);
