@@ -27,6 +27,7 @@ all: views-tile
 test:
 	tb/run_all.sh
 	tb/run_tile.sh
+	SIMULATE_RANDOM_START='$(SIMULATE_RANDOM_START)' tb/run_random_start.sh
 
 clean:
 	rm -rf $(TILE) $(TOP)

@@ -215,7 +215,7 @@ CI_OUT := $(BUILD)/ci
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
-CI_STEPS := ci-bench-tile ci-bench-top ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
+CI_STEPS := ci-bench-tile ci-bench-top ci-random-start ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
             ci-synth-top ci-early-top ci-floorplan-tile
 
 ci_step = mkdir -p $(CI_OUT)/steps; \
@@ -238,6 +238,10 @@ ci-bench-tile:
 
 ci-bench-top:
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
+
+# Resets at their minimum length from random starts, three seeds
+ci-random-start:
+	@$(call ci_step,$@,SIMULATE_RANDOM_START='$(SIMULATE_RANDOM_START)' BENCH_BUILD=$(CI_OUT)/bench tb/run_random_start.sh)
 
 ci-place-tile:
 	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_PLACE_TARGET) && { test -s $(TILE_PLACED_DEF) || { echo "no $(TILE_PLACED_DEF)"; false; }; })
