@@ -1,6 +1,6 @@
 # Hand-off views of both levels, included by the Makefile
 
-.PHONY: handoff handoff-tile handoff-top handoff-sdc check-handoff-sdc
+.PHONY: handoff handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -137,3 +137,23 @@ check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILE
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TILE_CORNERS),--session tile,$(mode),$(corner)) \
 	        $(foreach corner,$(TOP_CORNERS),--session top,$(mode),$(corner))) \
 	    --flow-report top,func,$(TOP)/logs/6_timing_func.log
+
+# Paths through each level's views against the same paths in its layout
+VIEWS_LOGS ?= $(HANDOFF_WORK)/views
+
+handoff-views: THREADS := 2
+handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+	rm -rf $(VIEWS_LOGS)
+	mkdir -p $(VIEWS_LOGS)
+	@for level in tile top; do \
+	    if [ $$level = tile ]; then results=$(TILE); design=rxdsp_tile; else results=$(TOP); design=rxdsp_top; fi; \
+	    for corner in slow fast; do for side in layout view; do \
+	        echo "handoff-views: $$level $$corner, the $$side"; \
+	        HANDOFF_SIDE=$$side HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner RESULTS_DIR=$$results \
+	        HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$$corner.lib HANDOFF_VIEW_DIR=$(HANDOFF)/$$design HANDOFF_WORK=$(VIEWS_LOGS) \
+	        $(call run_layout,flow/handoff_views.tcl,$(VIEWS_LOGS)/$${level}_$${corner}_$$side.log) > /dev/null || \
+	            { tail -n 20 $(VIEWS_LOGS)/$${level}_$${corner}_$$side.log; exit 1; }; \
+	    done; done; \
+	done
+	$(PYTHON) scripts/handoff_views_compare.py --logs $(VIEWS_LOGS) \
+	    --session tile,slow --session tile,fast --session top,slow --session top,fast
