@@ -3,8 +3,8 @@ Tile mutants
 
 The tile's mutation check draws 30 mutants over all modules and 20 in control
 logic, and runs the top's eleven testbench runs and the tile testbench's
-three (``blocks``, ``apply_edges``, ``reset``) against each. The sign-off run
-of the tile (``tile_signoff.rst``) caught 27 of the 30, and three survived:
+three (``blocks``, ``apply_edges``, ``reset``) against each. The tile's
+sign-off run (record Tile sign-off) caught 27 of the 30, and three survived:
 a rounding bias of e(0,0) (5), a clock gate's test enable (10) and the reset
 of the equalizer's line-valid flag (19). One of the 16 hand-made mutants of
 the top also survived the top's testbench.
