@@ -24,6 +24,12 @@ set_propagated_clock [all_clocks]
 foreach corner {slow typical fast} {
     write_spef $results_dir/6_final_$corner.spef
 }
+
+# Time on the written parasitics, since the extraction alone leaves the timer
+# without wires
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/6_final_$corner.spef
+}
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 puts [format "report: worst hold slack (fast) %.1f ps" [worst_slack -min]]
 source $flow_dir/report_stage.tcl

@@ -37,6 +37,10 @@ T10   core sized for the      views     +43.0       0            +1.5         0.
 
 The sign-off figures come from the slack check of ``signoff run`` with a
 configuration that added the tile's port budgets (see ``tile_hold.rst``).
+The tile's final report wrote the extracted SPEF but did not read it back
+until the hand-off check found it, so the flow's own setup and hold figures
+of T2 to T11 are timed without wire parasitics. Only the sign-off figures of
+those runs include the wires.
 T10 at placement: worst setup slack +28.6 ps, 17,083 cells, 55 % of the core;
 finished, 58.5 % of the core.
 
