@@ -120,7 +120,7 @@ Results
 -------
 
 =========================  =============  ==================================
-Mutant                     Sign-off run   Now
+Mutant                     Before         Now
 =========================  =============  ==================================
 5, bias of e(0,0)          survived       survived, equivalent
 10, SE of gate 17          survived       caught by ``blocks``
