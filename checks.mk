@@ -125,13 +125,14 @@ flat_environment = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TIL
     FLAT_SPEF_TOP_SLOW=$(TOP_SPEF_SLOW) FLAT_SPEF_TOP_FAST=$(TOP_SPEF_FAST) \
     FLAT_SPEF_TILE_SLOW=$(TILE_SPEF_SLOW) FLAT_SPEF_TILE_FAST=$(TILE_SPEF_FAST)
 
+# One corner a session, because a divided clock's latency mixes loaded corners
 check-flat-timing: THREADS := 4
 check-flat-timing:
 	mkdir -p $(CHECKS)
-	for mode in func shift; do \
-	    $(flat_environment) FLAT_MODE=$$mode FLAT_SDC=$(FLAT_SDC_DIR)/rxdsp_top_$$mode.sdc \
-	    $(call run_layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$$mode.log) || exit 1; \
-	done
+	for mode in func shift; do for corner in slow fast; do \
+	    $(flat_environment) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/rxdsp_top_$$mode.sdc \
+	    $(call run_layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$${mode}_$$corner.log) || exit 1; \
+	done; done
 
 check-skew: THREADS := 4
 check-skew:

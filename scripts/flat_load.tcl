@@ -83,6 +83,35 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 puts "constraints $::env(FLAT_SDC), derates 0.95 early and 1.05 late"
 
+# Drop the D and ENA checks of cells whose SE the case analysis holds high.
+# The Liberty gives each of these checks an unconditioned copy beside the ones
+# under !SE, and the timer keeps that copy, so shift mode would otherwise time
+# functional inputs into flops that load only SI, and into open clock gates.
+set scan_flops {}
+set clock_gates {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {[sta::pin_sim_logic_value $pin] ne "1"} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set ref [get_property $cell ref_name]
+  if {[string match SDFH* $ref]} {
+    lappend scan_flops $cell
+  } elseif {[string match ICG* $ref]} {
+    lappend clock_gates $cell
+  } else {
+    puts "FAIL: [get_full_name $pin] is held high on $ref, which is neither a scan flop nor a clock gate"
+    exit 1
+  }
+}
+if {[llength $scan_flops] > 0} {
+  set_disable_timing -from CLK -to D $scan_flops
+}
+if {[llength $clock_gates] > 0} {
+  set_disable_timing -from CLK -to ENA $clock_gates
+}
+puts "SE held high: D checks off on [llength $scan_flops] scan flops, ENA checks off on [llength $clock_gates] clock gates"
+
 set time_unit_ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
 
 # Every loaded net must carry parasitics
