@@ -117,7 +117,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The README's small picture of the routed top, from the final stage's drawing
-readme-picture: $(TOP)/6_final.png
+# Small pictures of both routed levels from their final stage's drawings, and
+# the README's picture with the tile beside the top at one scale of height
+readme-picture: $(TOP)/6_final.png $(TILE)/6_final.png
 	cp $(TOP)/6_final.png runs/top_route.png
 	convert runs/top_route.png -resize 1000x runs/rxdsp_top_small.png
+	convert $(TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
+	convert \( $(TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
+	    \( $(TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
