@@ -66,7 +66,8 @@ TOP_SPEF_FAST ?= $(TOP)/6_final_fast.spef
 FLOORPLAN_TILE_DEF ?= $(TILE_FINAL_DEF)
 FLOORPLAN_TOP_DEF ?= $(TOP_FINAL_DEF)
 SDC_FILES ?= $(wildcard constraints/*.sdc)
-FLAT_SDC_DIR ?= constraints
+FLAT_SDC_DIR ?= $(BUILD)/handoff/rxdsp_top
+FLAT_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/handoff/rxdsp_top/rxdsp_top_$(mode)_$(corner).sdc))
 SKEW_SDC ?= constraints/rxdsp_top_func.sdc
 
 .PHONY: own-checks check-rtl-frozen check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt \
@@ -125,12 +126,16 @@ flat_environment = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TIL
     FLAT_SPEF_TOP_SLOW=$(TOP_SPEF_SLOW) FLAT_SPEF_TOP_FAST=$(TOP_SPEF_FAST) \
     FLAT_SPEF_TILE_SLOW=$(TILE_SPEF_SLOW) FLAT_SPEF_TILE_FAST=$(TILE_SPEF_FAST)
 
-# One corner a session, because a divided clock's latency mixes loaded corners
+# One corner a session, because a divided clock's latency mixes loaded corners.
+# Each session reads the top's hand-off constraints of its mode and corner, so
+# that port budgets count from the reference register that the top's sign-off
+# and chip integration count from. The constraints' own mean over every
+# register of the hierarchy lies about 11 ps earlier, dominated by the tiles.
 check-flat-timing: THREADS := 4
-check-flat-timing:
+check-flat-timing: $(FLAT_HANDOFF_SDC)
 	mkdir -p $(CHECKS)
 	for mode in func shift; do for corner in slow fast; do \
-	    $(flat_environment) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/rxdsp_top_$$mode.sdc \
+	    $(flat_environment) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/rxdsp_top_$${mode}_$$corner.sdc \
 	    $(call run_layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$${mode}_$$corner.log) || exit 1; \
 	done; done
 

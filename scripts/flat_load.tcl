@@ -74,8 +74,8 @@ foreach corner $corners {
 # Constraints and derates
 require_file $::env(FLAT_SDC) "constraints"
 
-# Read the constraints as after the clock tree, so that port budgets count
-# from the mean clock arrival as in sign-off
+# Read the constraints as after the clock tree. Constraints that take their
+# port budgets from the mean clock arrival then count from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

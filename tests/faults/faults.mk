@@ -100,7 +100,8 @@ fault-flat-spef:
 	    TILE_SPEF_FAST=$(FAULTS)/no_such_file.spef,tile parasitics at fast)
 
 fault-flat-setup:
-	@$(call expect_failure,$@,$(DAMAGE) setup_margin constraints/rxdsp_top_func.sdc $(FAULTS)/setup/rxdsp_top_func.sdc && \
+	@$(call expect_failure,$@,$(DAMAGE) setup_margin $(BUILD)/handoff/rxdsp_top/rxdsp_top_func_slow.sdc \
+	    $(FAULTS)/setup/rxdsp_top_func_slow.sdc && \
 	    $(CHECKS_MAKE) check-flat-timing FLAT_SDC_DIR=$(FAULTS)/setup,FAIL  func slow worst setup slack)
 
 fault-skew:
