@@ -111,6 +111,50 @@ common to launch and capture inside the tile, and the views credit only the top'
 The top-only shift-mode setup differs by 27.9 ps because flat timing drops the D check of the
 reset synchronizer's first flop, whose SE is held high, and with it the 37.4 ps setup time.
 
+Fix: one reference for both
+===========================
+
+The budgets are a contract of the top with the chip, and the top's hand-off constraints name
+its reference register explicitly, the register nearest the mean arrival of the top's own
+registers at each corner, as sign-off counts it. ``make check-flat-timing`` now reads those
+hand-off constraints for each mode and corner instead of the constraints that take the mean
+over every loaded register (commit a8019ac). Both scripts were run again with them on the same
+layouts (U5 and T11), on the worst path of each boundary class:
+
+=================  ============  =========  ==========  ==========  ============================================
+Mode and check     Class         Flat (ps)  Views (ps)  Difference  Endpoint (through the views)
+                                                        (ps)
+=================  ============  =========  ==========  ==========  ============================================
+func, slow setup   tile to tile  +547.7     +547.6      -0.1        ``u_tile_4/dac_in_data[107]``
+                   tile to top   +230.4     +230.3      -0.1        ``dac_out_data[235]``
+                   top to tile   +38.7      +38.8       +0.1        ``u_tile_8/dac_in_valid``
+                   top only      +68.5      +68.5       0.0         ``u_adc_capture.data_q[52]``
+func, fast hold    tile to tile  +71.7      +71.7       0.0         ``u_tile_7/dac_in_data[123]``
+                   tile to top   +21.3      +21.3       0.0         ``u_merge.stage[5].u_stage.data_q[48]``
+                   top to tile   +23.0      +23.1       +0.1        ``u_tile_8/dac_in_data[57]``
+                   top only      +15.1      +15.1       0.0         ``u_axi.shadow_register[5].value_q[1]`` (SI)
+shift, slow setup  tile to tile  +9670.5    +9647.3     -23.2       ``u_tile_10/scan_in[3]``
+                   tile to top   +4680.4    +4680.3     -0.1        ``dac_out_data[235]``
+                   top to tile   +4219.8    +4219.9     +0.1        ``u_tile_14/scan_in[0]``
+                   top only      +966.0     +937.2      -28.8       ``u_clock_reset.u_core_reset_sync.first_q``
+shift, fast hold   tile to tile  +85.6      +73.0       -12.6       ``u_tile_15/scan_in[2]``
+                   tile to top   +30.3      +30.3       0.0         ``u_broadcast.stage[7].u_stage.beat_q[96]``
+                   top to tile   +23.3      +23.2       -0.1        ``u_tile_8/scan_in[0]``
+                   top only      +15.1      +15.1       0.0         ``u_axi.shadow_register[5].value_q[1]`` (SI)
+=================  ============  =========  ==========  ==========  ============================================
+
+No boundary path now reads the views more than 0.1 ps optimistic. The pessimistic rows are the
+common clock path inside a tile and the dropped setup check of the reset synchronizer, both
+explained above. The check's own figures on these layouts, one session a mode and corner::
+
+   ok    func slow worst setup slack 20.0 ps
+   ok    func fast worst hold slack 8.5 ps
+   ok    shift slow worst setup slack 966.0 ps
+   ok    shift fast worst hold slack 8.5 ps
+
+The flat-setup fault, now made from the hand-off file with a 5 ns setup uncertainty, still
+fails the check (``FAIL  func slow worst setup slack -4950.0 ps``).
+
 Not checked
 ===========
 
