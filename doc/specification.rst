@@ -390,6 +390,11 @@ func              0               0               1.0 GHz       500 MHz, from ``
 shift             1               1               100 MHz       ``clk``
 ================  ==============  ==============  ============  ================================
 
+The mux is switched by ``test_mode`` alone, so ``axi_clk`` is ``clk`` whenever ``test_mode`` is
+high, also with ``scan_en`` low. The AXI4-Lite slave then runs at the ``clk`` rate, and each
+handshake and response step that the interface description gives in ``axi_clk`` cycles takes
+one ``clk`` cycle.
+
 Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells with their
 scan enable on ``scan_en``, behind a wrapper. While ``scan_en`` is high every clock gate is open,
 so a register behind a gate loads at every ``clk`` edge even when its gate enable is low. Each
