@@ -288,6 +288,12 @@ module rxdsp_tb;
     logic [1:0] held_rresp = '0;
     logic [31:0] held_rdata = '0;
 
+    // Test mode, where axi_clk is clk and the master runs on every clk edge
+    bit bus_on_clk = 1'b0;
+    longint write_offer_edge = -1;
+    longint read_offer_edge = -1;
+    int test_mode_steps = 0;
+
     // Results handed to the tests
     longint last_accept_edge = 0;
     longint last_response_edge = 0;
@@ -763,6 +769,8 @@ module rxdsp_tb;
         read_open = 1'b0;
         hold_b = 1'b0;
         hold_r = 1'b0;
+        write_offer_edge = -1;
+        read_offer_edge = -1;
     endtask
 
     function automatic bit busy_certain();
@@ -941,10 +949,16 @@ module rxdsp_tb;
         hold_b = 1'b0;
         hold_r = 1'b0;
 
-        // Response latency is fixed
+        // Response latency is fixed, and in test mode it is the next clk cycle
         if (seen_bvalid && write_open && !write_response_seen) begin
             write_response_seen = 1'b1;
-            if (write_latency < 0) begin
+            if (bus_on_clk) begin
+                if (edge_index - write_accept_edge != 1)
+                    fail($sformatf("test mode: write response showed %0d clk cycles after the write was taken, expected 1",
+                                   edge_index - write_accept_edge));
+                else
+                    test_mode_steps++;
+            end else if (write_latency < 0) begin
                 write_latency = edge_index - write_accept_edge;
                 $display("[%0d] write response shows %0d cycles after the write is taken", cycle, write_latency);
             end else if (edge_index - write_accept_edge != write_latency)
@@ -953,7 +967,13 @@ module rxdsp_tb;
         end
         if (seen_rvalid && read_open && !read_response_seen) begin
             read_response_seen = 1'b1;
-            if (read_latency < 0) begin
+            if (bus_on_clk) begin
+                if (edge_index - read_accept_edge != 1)
+                    fail($sformatf("test mode: read response showed %0d clk cycles after the read was taken, expected 1",
+                                   edge_index - read_accept_edge));
+                else
+                    test_mode_steps++;
+            end else if (read_latency < 0) begin
                 read_latency = edge_index - read_accept_edge;
                 $display("[%0d] read response shows %0d cycles after the read is taken", cycle, read_latency);
             end else if (edge_index - read_accept_edge != read_latency)
@@ -981,6 +1001,31 @@ module rxdsp_tb;
                 hold_r = 1'b1;
                 held_rresp = seen_rresp;
                 held_rdata = seen_rdata;
+            end
+        end
+
+        // Ready one clk cycle after the first edge that sees the request, in test mode
+        // That edge is the first with the request offered and no response of its kind still shown.
+        if (bus_on_clk) begin
+            if (s_axi_arvalid && seen_arready) begin
+                if (read_offer_edge < 0 || edge_index != read_offer_edge + 1)
+                    fail($sformatf("test mode: read of 0x%03h taken %0d clk cycles after the slave first saw it, expected 1",
+                                   s_axi_araddr, read_offer_edge < 0 ? 0 : edge_index - read_offer_edge));
+                else
+                    test_mode_steps++;
+                read_offer_edge = -1;
+            end else if (s_axi_arvalid && !seen_rvalid && !read_open && read_offer_edge < 0) begin
+                read_offer_edge = edge_index;
+            end
+            if (s_axi_awvalid && seen_awready) begin
+                if (write_offer_edge < 0 || edge_index != write_offer_edge + 1)
+                    fail($sformatf("test mode: write to 0x%03h taken %0d clk cycles after the slave first saw it, expected 1",
+                                   s_axi_awaddr, write_offer_edge < 0 ? 0 : edge_index - write_offer_edge));
+                else
+                    test_mode_steps++;
+                write_offer_edge = -1;
+            end else if (s_axi_awvalid && s_axi_wvalid && !seen_bvalid && !write_open && write_offer_edge < 0) begin
+                write_offer_edge = edge_index;
             end
         end
 
@@ -1037,7 +1082,7 @@ module rxdsp_tb;
     end
 
     always @(posedge clk) begin
-        if (axi_clk_phase && !finished)
+        if ((axi_clk_phase || bus_on_clk) && !finished)
             check_axi_edge();
         soc_clk <= soc_next;
         cycle <= cycle + 1;
@@ -1052,7 +1097,7 @@ module rxdsp_tb;
     // Move to the next cycle before an axi_clk edge
     task automatic bus_step();
         @(tick);
-        while (!axi_clk_phase)
+        while (!axi_clk_phase && !bus_on_clk)
             @(tick);
     endtask
 
@@ -1903,6 +1948,69 @@ module rxdsp_tb;
         start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 6 + 2);
         wait_sent(16 * 6 + 2);
         drain("axi_phase");
+        run_test_mode_bus();
+    endtask
+
+    // Set test_mode inside both resets, since it is static, and keep axi_clk_phase toggling
+    task automatic set_test_mode(input bit value);
+        @(tick);
+        assert_resets(1'b1, 1'b1);
+        test_mode = value;
+        bus_on_clk = value;
+        write_latency = -1;
+        read_latency = -1;
+        step(RST_N_MIN_CYCLES);
+        release_resets(1'b1, 1'b1);
+        step(ADC_FIRST_EDGE + 4);
+    endtask
+
+    // With test_mode high and scan_en low, axi_clk is clk, so every handshake and response
+    // step of the bus takes one clk cycle. The ADC stays silent, because the tiles open their
+    // clock gates in test mode.
+    task automatic run_test_mode_bus();
+        logic [1:0] response;
+        logic [31:0] data;
+        int outcome_write;
+        int outcome_read;
+        int transfers;
+        int steps_before;
+        set_test_mode(1'b1);
+        $display("[%0d] axi_phase: test_mode high, scan_en low, master on every clk edge", cycle);
+
+        // Transfers on clk, the read beside a write
+        steps_before = test_mode_steps;
+        transfers = 0;
+        for (int i = 0; i < 8; i++) begin
+            logic [1:0] read_response;
+            fork
+                axi_write(4 * ((i * 3 + 1) % coefficient_count), $urandom, 4'hf, 0, 0, response, outcome_write);
+                axi_read(4 * ((i * 5 + 2) % coefficient_count), 0, data, read_response, outcome_read);
+            join
+            transfers += 2;
+        end
+        for (int i = 0; i < coefficient_count; i++) begin
+            read_register(4 * i, data);
+            transfers++;
+        end
+        read_register(INFO_ADDRESS, data);
+        read_status();
+        write_register(4 * 9, 32'h5a, response);
+        read_register(4 * 9, data);
+        transfers += 4;
+        if (test_mode_steps - steps_before != 2 * transfers)
+            fail($sformatf("test mode: %0d handshake and response steps checked, expected %0d",
+                           test_mode_steps - steps_before, 2 * transfers));
+        $display("[%0d] axi_phase: %0d transfers in test mode, each handshake and response one clk cycle after its request",
+                 cycle, transfers);
+
+        // Functional mode again
+        set_test_mode(1'b0);
+        write_register(4 * 9, 32'ha5, response);
+        read_register(4 * 9, data);
+        read_register(INFO_ADDRESS, data);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * 2 + 2);
+        wait_sent(16 * 2 + 2);
+        drain("axi_phase, after test mode");
     endtask
 
     // A transfer cut by a reset at `offset` cycles after it opens, then an access in the first bus cycle
@@ -2040,6 +2148,55 @@ module rxdsp_tb;
                                 kind == 0 ? "rst_n" : kind == 1 ? "axi_rst_n" : "both", offset));
             end
         end
+
+        // rst_n in mid-block once every tile decodes with set 4
+        for (int round = 0; round < 2; round++)
+            reset_after_set(4, 5 + 6 * round, 7 * round);
+    endtask
+
+    // Every coefficient of the applied set must differ from its default, so that one register left
+    // at its applied value through the reset shows in the blocks of its own tile. The sixteen blocks
+    // after the reset cover every tile and must match the defaults.
+    task automatic reset_after_set(input int set, input int beats_into_block, input int extra_cycles);
+        logic [1:0] response;
+        int same;
+        if (set >= set_count) begin
+            fail($sformatf("the case has no set %0d", set));
+            return;
+        end
+        same = 0;
+        for (int i = 0; i < coefficient_count; i++)
+            if (coefficient_sets[set * MAX_COEFFICIENTS + i] === defaults[i])
+                same++;
+        if (same != 0)
+            fail($sformatf("set %0d equals the defaults at %0d indexes", set, same));
+
+        // Apply, then run until busy reads clear, when every tile holds the set in every stage
+        reset_all();
+        write_set(set);
+        request_apply(response);
+        if (response !== OKAY)
+            fail("APPLY refused while not busy");
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, beat_count);
+        wait_busy_clear(4000);
+        while (sequence_set[sequence_position] != set && adc.index + 16 * 4 < beat_count)
+            step(1);
+        if (sequence_set[sequence_position] != set || last_status[0] !== 1'b0) begin
+            fail($sformatf("no block left with set %0d before the reset", set));
+            return;
+        end
+        wait_sent(16 * (adc.index / 16) + 16 + beats_into_block);
+        step(extra_cycles);
+
+        // Minimum-length rst_n, then one block per tile with no write or apply
+        $display("[%0d] resets: rst_n for %0d cycles after beat %0d, with busy clear and %0d blocks left with set %0d",
+                 cycle, RST_N_MIN_CYCLES, adc.index - 1, sequence_blocks[sequence_position], set);
+        pulse_resets(1'b1, 1'b0, RST_N_MIN_CYCLES);
+        start_stream(SUSTAINED_NUMERATOR, SUSTAINED_DENOMINATOR, 16 * TILE_COUNT + 2);
+        wait_sent(16 * TILE_COUNT + 2);
+        drain($sformatf("resets, defaults in every tile after set %0d", set));
+        if (block_count < TILE_COUNT)
+            fail($sformatf("only %0d blocks after the reset, one per tile needed", block_count));
     endtask
 
     task automatic run_overflow();
