@@ -118,8 +118,10 @@ The budgets are a contract of the top with the chip, and the top's hand-off cons
 its reference register explicitly, the register nearest the mean arrival of the top's own
 registers at each corner, as sign-off counts it. ``make check-flat-timing`` now reads those
 hand-off constraints for each mode and corner instead of the constraints that take the mean
-over every loaded register (commit a8019ac). Both scripts were run again with them on the same
-layouts (U5 and T11), on the worst path of each boundary class:
+over every loaded register (commit a8019ac). Both scripts were run again with them, on the
+worst path of each boundary class. The top had by then been rebuilt from the RTL of commit
+79047a8 (the dispatcher's registers, ``top_mutants.rst``), a layout with the same DEF as the
+clean build of that RTL, and the tile was that of run T11:
 
 =================  ============  =========  ==========  ==========  ============================================
 Mode and check     Class         Flat (ps)  Views (ps)  Difference  Endpoint (through the views)
