@@ -120,6 +120,8 @@ handoff_timing = HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corn
     $(call run_layout,flow/handoff_timing.tcl,$(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).log) > /dev/null || \
     { tail -n 20 $(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).log; exit 1; }
 
+OWN_CHECKS += check-handoff-sdc
+
 check-handoff-sdc: THREADS := 2
 check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILES))
 	rm -rf $(CHECK_SDC_LOGS)
