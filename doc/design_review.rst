@@ -5,7 +5,9 @@ Design review
 The architecture was reviewed by reading it against the block implementation specification
 before any design work started. Every finding came with a concrete failing case, and the
 architecture was changed for each one except R7. Cases S1 to S5 turned up later and changed
-the architecture too. They are listed in the same form.
+the architecture too. Cases S6 to S11 came from the closure of both levels and changed the RTL
+description, the checks and the tests, but not the architecture. They are listed in the same
+form.
 
 The last column names the test of the top-level testbench (run with ``+test=NAME``, all
 eleven by ``tb/run_all.sh``) or the flow run that covers each case, and what it checks. Every
@@ -158,3 +160,67 @@ and the record of the top's sign-off).
        are reset only by ``rst_n``.
      - ``axi_reset_apply``, passes: ``axi_rst_n`` at each cycle from the one in which the
        APPLY can be taken, the apply completing with its snapshot.
+   * - S6
+     - The top's mutation check could not build its testbench. Elaboration read the static
+       argument of the dispatcher's ``lost()`` function, called from a combinational and a
+       clocked block, as one variable written by both, so a register and a subtractor drove
+       the same net and Verilator refused the mutated netlist (BLKANDNBLK).
+     - medium
+     - Fixed. Both functions of the dispatcher are automatic, and the dispatcher's and the
+       decision buffer's per-tile state, which elaborated as memories with many write ports,
+       are sixteen registers each. ``make check-rtl-frozen`` proves both modules equal to
+       their RTL at the freeze.
+     - The top's mutation check now builds and passes, 28 of 30 and 19 of 20 in control
+       logic (record Top mutation check). ``check-rtl-frozen`` fails on a copy whose word
+       count steps by two.
+   * - S7
+     - The project's flat timing failed hold by 6.2 ps in shift mode at the fast corner, on
+       functional inputs into scan flops and clock gates. The timer kept the Liberty's
+       unconditioned copy of the D and ENA checks of cells whose SE the mode holds high.
+     - low
+     - Fixed in the flat load. Where the case analysis holds SE high, the CLK to D checks of
+       the scan flop and the CLK to ENA checks of the clock gate are disabled, as the
+       Liberty's own conditions say. No hold buffer was added.
+     - ``make check-flat-timing``, passes in both modes at both corners, one corner a session
+       (record Flat timing in shift mode).
+   * - S8
+     - Flat timing and the top's sign-off read port hold about 11 ps apart, and two hold
+       paths from a top input into a tile read the tile views 10.7 and 10.8 ps optimistic.
+       The port budgets counted from the register nearest the mean clock arrival, which flat
+       timing takes over every register of the hierarchy and sign-off over the top's own.
+     - medium
+     - Fixed. The hand-off constraints name the top's reference register, and flat timing
+       now reads them, so both count from the register that chip integration counts from.
+       The views' corner, parasitics, port drive and load were compared and are not at fault.
+     - Record Top flat timing against the tile views: no boundary path reads the views more
+       than 0.1 ps optimistic in either mode at either corner.
+   * - S9
+     - Three of the tile's 30 mutants and one hand-made mutant of the top survived. Only
+       ``scan_en`` opens a clock gate whose enable is low, and no run raised it. A skipped
+       drain after the sixteenth marker went unseen because busy had only an upper bound.
+     - medium
+     - Tests added. The specification states that ``scan_en`` opens every clock gate, and the
+       tile testbench's ``scan_load`` run loads every pending coefficient through it. The top
+       testbench requires busy to stay set for 26 cycles after the sixteenth flagged lead beat.
+       The line-valid reset (19) cannot be seen at any port, and the rounding-bias mutant (5)
+       is equivalent, each with its reason in the record.
+     - The tile's mutation check, 28 of 30 and 20 of 20 (record Tile mutants). All 16
+       hand-made mutants of the top fail at least one run.
+   * - S10
+     - No run tested a reset at its minimum length from a random start state. Every run began
+       with both resets low for 24 cycles from zero, and the random start that existed gave
+       every word of a memory the same value.
+     - medium
+     - Tests added. ``make test`` and CI run ``resets``, ``axi_phase`` and ``axi_reset_apply``
+       from the simulator's two-state random start, which draws every register and memory word
+       apart, with the first reset at exactly its minimum length, both resets together or each
+       alone.
+     - ``ci-random-start``, passes: seeds 11, 23 and 37, each with the three first resets, 27
+       runs (record Resets from a random start). A copy that loses the reset of the AXI slave's
+       apply request fails it.
+   * - S11
+     - The sign-off command's DRC reads a sample of the layout's windows in each draw (285 of
+       the top's 1,424 and 36 of the tile's 60), so most of each die had never been checked.
+     - medium
+     - DRC run again with further seeds on the final layouts.
+     - Record DRC windows.
