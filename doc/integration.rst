@@ -8,11 +8,16 @@ and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M
 from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
 the ports and the registers are in the specification and the interface description.
 
-Unless a table says otherwise, the figures come from the routed top of run U5 (layout of
-commit 2ab1daf, the record of the top's sign-off, section Third run), which sign-off left
-SIGNOFF OPEN with the mutation check open, and from the tile of run T11 (commit 344a5c7, the
-tile sign-off record), which passed. The top's layout is redone when the RTL or the flow
-changes, so the figures that depend on it are kept in tables and name their run.
+Unless a table says otherwise, the figures come from the clean build of commit 7961cbe, which
+laid out both levels from a clean tree, with the top built from the RTL of commit 79047a8 (the
+dispatcher's registers, the record of the top mutation check). Its tile has the sign-off
+figures of run T11. The sign-off run of that build passed the tile (SIGNOFF PASS) and every
+check of the top but ``record``, which compares the figures with those recorded for the top,
+so the top's verdict is SIGNOFF FAIL. The top's cell area there is 4,234.8 um2, 7 % above the
+recorded 3,961.3 um2 and outside the 2 % that the check allows, and it is to be recorded
+again. The top's layout is redone when the
+RTL or the flow changes, so the figures that depend on it are kept in tables and name their
+run.
 
 Placement
 =========
@@ -23,14 +28,14 @@ Outline and orientation
 ======================  ===================================================  =======================
 Item                    Value                                                Source
 ======================  ===================================================  =======================
-Outline                 889.218 x 158.220 um, origin at the south-west       top LEF, run U5
-                        corner
-Area                    140,692 um2 (the goal at RTL freeze is at most       third sign-off run
-                        142,000 um2)
-Standard-cell rows      0.27 um high, 0.054 um sites, starting 1.08 um       top DEF, run U5
-                        inside the outline on every side
-Tiles                   99.900 x 51.030 um each, ``u_tile_0`` to             tile LEF, run T11
-                        ``u_tile_7`` in the north row, ``u_tile_8`` to
+Outline                 889.218 x 158.220 um, origin at the south-west       top LEF, clean build
+                        corner                                               of commit 7961cbe
+Area                    140,692 um2 (the goal at RTL freeze is at most       sign-off of the clean
+                        142,000 um2)                                         build of commit 7961cbe
+Standard-cell rows      0.27 um high, 0.054 um sites, starting 1.08 um       top DEF, clean build
+                        inside the outline on every side                     of commit 7961cbe
+Tiles                   99.900 x 51.030 um each, ``u_tile_0`` to             tile LEF, clean build
+                        ``u_tile_7`` in the north row, ``u_tile_8`` to       of commit 7961cbe
                         ``u_tile_15`` in the south row
 SRAMs                   twelve ``fakeregfile_128x64`` (8.36 x 33.6 um)       the specification,
                         in the spine                                         section Memories
@@ -52,7 +57,8 @@ Pins
 Every signal pin sits on the west or the east edge, on M4 or M6. The spine pins are at least two
 tracks apart, and the pass-through pins are on a 0.096 um pitch. No signal pin sits on the north
 or south edge. Positions are pin centres, in um from the south edge. They were read from the
-top's LEF with ``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``.
+top's LEF of the clean build of commit 7961cbe with
+``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``.
 
 =========================================  ======  ======  ==========================
 Ports                                      Edge    Layers  Position (um)
@@ -60,9 +66,9 @@ Ports                                      Edge    Layers  Position (um)
 ``dac_in_valid``                           west    M4      155.628
 ``dac_in_data[127:0]``                     west    M4      143.340 to 155.532
 ``scan_in[7:0]``                           west    M4, M6  105.680 to 106.064
-``adc_data``, ``adc_valid``                west    M4, M6  82.384 to 101.456
+``adc_data``, ``adc_valid``                west    M4, M6  82.384 to 101.436
 ``clk``                                    west    M4      79.116
-``rst_n``, ``axi_rst_n``,                  west    M4, M6  75.900 to 79.068
+``rst_n``, ``axi_rst_n``,                  west    M4, M6  75.900 to 80.208
 ``axi_clk_phase``, ``test_mode``,
 ``scan_en``
 ``s_axi_*``                                west    M4, M6  54.300 to 75.856
@@ -71,7 +77,7 @@ Ports                                      Edge    Layers  Position (um)
 ``dac_out_valid``                          east    M4      155.628
 ``dac_out_data[127:0]``                    east    M4      143.340 to 155.532
 ``scan_out[7:0]``                          east    M4, M6  105.680 to 106.064
-``fec_data``, ``fec_valid``                east    M4, M6  68.316 to 84.560
+``fec_data``, ``fec_valid``                east    M4, M6  68.316 to 84.444
 ``scan_out[15:8]``                         east    M4, M6  52.176 to 52.560
 ``dac_out_data[255:128]``                  east    M4      2.700 to 14.892
 =========================================  ======  ======  ==========================
@@ -136,15 +142,15 @@ Clocks
 take it, like every input, from a ``BUFx2_ASAP7_75t_R``, and every path carries 30 ps of setup
 and 10 ps of hold uncertainty, with derates of 5 % early and late (10 % on the SRAMs). The
 uncertainty is all that the block's timing allows for the jitter of your clock. The Liberty
-views of the top give these limits at the clock pin:
+views of the top in the clean build of commit 7961cbe give these limits at the clock pin:
 
 =================================  ===============  ===============
 Figure, at the sharpest edge       Slow             Fast
 =================================  ===============  ===============
-Minimum period                     941.9 ps         482.6 ps
-Minimum high pulse                 166.2 ps         85.3 ps
-Minimum low pulse                  189.9 ps         112.7 ps
-Clock tree path, min to max (ps)   313.6 to 578.1   204.6 to 395.2
+Minimum period                     918.5 ps         476.8 ps
+Minimum high pulse                 168.3 ps         85.8 ps
+Minimum low pulse                  185.5 ps         104.7 ps
+Clock tree path, min to max (ps)   307.3 to 541.9   203.8 to 362.2
 =================================  ===============  ===============
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V and 0 C, as the
@@ -181,40 +187,47 @@ Insertion delay and skew
 ------------------------
 
 The table gives the clock arrival from the ``clk`` pin at each group of register clock pins,
-with the derates taken off. It was measured on the flat routed design of run U5 (both levels'
-final netlists and SPEF, functional constraints) with ``scripts/integration_insertion.tcl``,
-run in the router's shell with the environment of the project's flat checks, ``FLAT_CORNERS``
-set to one corner, and for the typical corner the kit's TT Liberty in ``FLAT_TYPICAL_LIBS`` and
-the typical SPEF of both levels in ``FLAT_SPEF_TOP_TYPICAL`` and ``FLAT_SPEF_TILE_TYPICAL``.
+with the derates taken off. It was measured on the flat routed design of the clean build of
+commit 7961cbe (both levels' final netlists and SPEF, functional constraints) with
+``scripts/integration_insertion.tcl``, run in the router's shell with the environment of the
+project's flat checks, ``FLAT_CORNERS`` set to one corner, and for the typical corner the kit's
+TT Liberty in ``FLAT_TYPICAL_LIBS`` and the typical SPEF of both levels in
+``FLAT_SPEF_TOP_TYPICAL`` and ``FLAT_SPEF_TILE_TYPICAL``.
 
 =============================  ======  =====================  =====================  =====================
 Clock pins                     Count   Slow, min/mean/max     Typical, min/mean/max  Fast, min/mean/max
                                        (ps)                   (ps)                   (ps)
 =============================  ======  =====================  =====================  =====================
-Top ``clk`` registers          4,522   532.2 / 556.0 / 586.8  423.3 / 444.5 / 468.2  359.6 / 379.6 / 402.3
-Top ``axi_clk`` registers      301     537.0 / 551.5 / 566.6  400.2 / 410.4 / 421.1  322.0 / 329.8 / 338.1
-SRAM clock pins                12      554.7 / 575.8 / 593.7  444.6 / 458.7 / 471.2  380.8 / 390.9 / 401.6
-Tile registers                 52,080  510.3 / 544.5 / 577.2  402.3 / 432.9 / 457.3  339.1 / 367.5 / 388.0
-``axi_clk`` divider            1       326.1 / 331.8 / 337.5  253.2 / 257.4 / 261.6  210.5 / 213.8 / 217.1
+Top ``clk`` registers          4,522   487.4 / 513.9 / 546.1  385.1 / 406.2 / 430.0  325.6 / 344.2 / 364.1
+Top ``axi_clk`` registers      301     523.7 / 539.4 / 554.7  393.4 / 404.5 / 415.1  318.5 / 327.1 / 335.4
+SRAM clock pins                12      502.8 / 535.7 / 557.9  399.2 / 421.8 / 438.4  338.5 / 356.2 / 369.6
+Tile registers                 52,080  469.1 / 506.4 / 532.9  372.1 / 399.1 / 418.0  315.7 / 336.7 / 353.3
+``axi_clk`` divider            1       320.2 / 325.7 / 331.2  251.0 / 255.0 / 259.1  210.0 / 213.2 / 216.4
 =============================  ======  =====================  =====================  =====================
 
 The divider is clocked early on purpose, to make up for its own clock-to-output and the mux, so
-that the ``axi_clk`` registers behind it line up with the ``clk`` registers. It is left out of
-the skew.
+that the ``axi_clk`` registers behind it arrive with the ``clk`` registers. Their means lie
+within 26 ps of each other at every corner (25.5 ps later at the slow corner, 17.1 ps earlier at
+the fast corner). The divider is left out of the skew.
 
 ===========================================  ========  ========  ========  ========  ==========================
 Figure                                       Limit     Slow      Typical   Fast      Source
 ===========================================  ========  ========  ========  ========  ==========================
-Core skew across both levels, with the       100 ps    83.4 ps   71.0 ps   80.4 ps   record of the top's skew
-``axi_clk`` registers and the SRAMs, the                                             (slow, fast), the
-divider left out                                                                     measurement above
+Core skew across both levels, with the       100 ps    88.8 ps   66.3 ps   53.9 ps   ``make check-skew`` in the
+``axi_clk`` registers and the SRAMs, the                                             clean build of commit
+divider left out                                                                     7961cbe (slow, fast), the
+                                                                                     measurement above
                                                                                      (typical)
-Mean arrival at the ``clk`` port registers             556.4 ps  445.2 ps  380.4 ps  third sign-off run
-Mean arrival at the ``axi_clk`` port                   550.2 ps  410.3 ps  330.4 ps  third sign-off run
-registers
-``clk`` port registers from their mean       50 ps     10.6 ps   9.5 ps    9.7 ps    third sign-off run
-``axi_clk`` port registers from their mean   100 ps    2.6 ps    2.1 ps    1.9 ps    third sign-off run
-Clock pin slew                               60 ps               22.9 ps             third sign-off run
+Mean arrival at the ``clk`` port registers             511.2 ps  404.7 ps  343.4 ps  sign-off, clean build of
+                                                                                     commit 7961cbe
+Mean arrival at the ``axi_clk`` port                   535.2 ps  402.5 ps  326.2 ps  sign-off, clean build of
+registers                                                                            commit 7961cbe
+``clk`` port registers from their mean       50 ps     21.2 ps   14.9 ps   12.8 ps   sign-off, clean build of
+                                                                                     commit 7961cbe
+``axi_clk`` port registers from their mean   100 ps    3.1 ps    2.3 ps    2.0 ps    sign-off, clean build of
+                                                                                     commit 7961cbe
+Clock pin slew                               60 ps               30.1 ps             sign-off, clean build of
+                                                                                     commit 7961cbe
 ===========================================  ========  ========  ========  ========  ==========================
 
 The mean arrivals are those from which the port budgets count. They include the derates and
@@ -229,25 +242,25 @@ own registers (the register nearest the mean at each corner). Every input is dri
 port. Your side of each path must fit in its budget, and no input may change before the
 reference clock arrival. The slack is what the block leaves inside against
 these budgets, measured with ``scripts/integration_ports.tcl`` in the router's shell on the
-final stage's SPEF of run U5, with the tiles timed by their Liberty views as sign-off times
-them (the script names the files it needs in ``PORTS_*`` variables). Sign-off's own
-extraction reads the worst path 2.7 ps lower (+52.9 ps on the same path).
+final stage's SPEF of the clean build of commit 7961cbe, with the tiles timed by their Liberty
+views as sign-off times them (the script names the files it needs in ``PORTS_*`` variables).
+Sign-off's own extraction reads the worst path 6.2 ps higher (+45.0 ps on the same path).
 
 ===============  ============================  ===========  ============  ============  ============
 Interface        Ports                         Clock        Budget        Setup slack,  Hold slack,
                                                             outside       slow          fast
 ===============  ============================  ===========  ============  ============  ============
-ADC              ``adc_data``, ``adc_valid``   ``clk``      500 ps in     +82.8 ps      +19.7 ps
-FEC              ``fec_data``, ``fec_valid``   ``clk``      400 ps out    +371.6 ps     +43.5 ps
-Pass-through in  ``dac_in_*``                  ``clk``      550 ps in     +55.6 ps      +19.7 ps
-Pass-through     ``dac_out_*``                 ``clk``      450 ps out    +229.1 ps     +50.3 ps
+ADC              ``adc_data``, ``adc_valid``   ``clk``      500 ps in     +68.5 ps      +23.6 ps
+FEC              ``fec_data``, ``fec_valid``   ``clk``      400 ps out    +360.5 ps     +46.5 ps
+Pass-through in  ``dac_in_*``                  ``clk``      550 ps in     +38.8 ps      +24.3 ps
+Pass-through     ``dac_out_*``                 ``clk``      450 ps out    +230.3 ps     +54.5 ps
 out
-AXI4-Lite in     ``s_axi_*`` inputs            ``axi_clk``  800 ps in     +587.8 ps     +16.5 ps
-AXI4-Lite out    ``s_axi_*`` outputs           ``axi_clk``  800 ps out    +959.7 ps     +48.2 ps
-Clock phase      ``axi_clk_phase``             ``clk``      500 ps in     +116.6 ps     +27.3 ps
+AXI4-Lite in     ``s_axi_*`` inputs            ``axi_clk``  800 ps in     +499.7 ps     +15.7 ps
+AXI4-Lite out    ``s_axi_*`` outputs           ``axi_clk``  800 ps out    +943.1 ps     +47.9 ps
+Clock phase      ``axi_clk_phase``             ``clk``      500 ps in     +93.5 ps      +41.1 ps
 Scan             ``scan_in``, ``scan_out``     ``clk``      cut in        not timed     not timed
                                                             mission mode
-Resets           ``rst_n``, ``axi_rst_n``      none         1,000 ps to   +932.3 ps     not timed
+Resets           ``rst_n``, ``axi_rst_n``      none         1,000 ps to   +931.3 ps     not timed
                                                             the first
                                                             stage
 ===============  ============================  ===========  ============  ============  ============
@@ -265,20 +278,29 @@ count from ``clk``, which the mux then passes.
 Interface        Setup slack,  Hold slack,
 (shift mode)     slow          fast
 ===============  ============  ============
-ADC              +4,582.6 ps   +19.9 ps
-FEC              +4,771.7 ps   +43.2 ps
-Pass-through in  +4,605.4 ps   +19.9 ps
-Pass-through     +4,679.3 ps   +50.0 ps
+ADC              +4,568.5 ps   +23.6 ps
+FEC              +4,760.5 ps   +46.5 ps
+Pass-through in  +4,588.8 ps   +24.3 ps
+Pass-through     +4,680.3 ps   +54.5 ps
 out
-AXI4-Lite in     +4,393.9 ps   +6.1 ps
-AXI4-Lite out    +4,713.3 ps   +22.9 ps
-Clock phase      +4,616.4 ps   +27.5 ps
-Scan in          +4,250.9 ps   +28.4 ps
-Scan out         +4,349.2 ps   +53.0 ps
+AXI4-Lite in     +4,309.2 ps   +7.6 ps
+AXI4-Lite out    +4,702.1 ps   +27.5 ps
+Clock phase      +4,593.5 ps   +41.1 ps
+Scan in          +4,219.9 ps   +24.1 ps
+Scan out         +4,260.9 ps   +54.0 ps
 ===============  ============  ============
 
 ``scan_en`` and ``test_mode`` are held constant by case analysis in both modes and have no
 budget there (see Scan).
+
+The script times both corners in one session, as the flow's timing step does, so the budgets
+count from one reference register for both corners. The top's hand-off SDC names the reference
+of each corner. Timed with it one corner a session (``make check-handoff-sdc``), hold at the
+fast corner reads lower: +21.4 ps in place of +46.5 ps at the outputs in the functional mode
+(``fec_data[62]``), and +21.0 ps at the outputs and +6.7 ps at the inputs in shift mode.
+Sign-off reads the input hold in shift mode at +5.2 ps (``s_axi_wdata[3]``) and the functional
+output hold at the fast corner at +49.4 ps. Plan your hold margin on the lowest of these
+figures.
 
 Pass-through
 ------------
@@ -290,6 +312,27 @@ tile adds one register without reset or enable and the top adds none, so ``dac_o
 ``dac_in`` delayed by 8 ``clk`` cycles in both rows. Neither reset disturbs it, and the output
 is unknown until 8 cycles of known input have passed. Note that ``dac_in_valid`` feeds both
 rows, which makes it the longest input path of the block and its worst functional setup path.
+
+Timing of the whole hierarchy
+-----------------------------
+
+``make check-flat-timing`` times both levels flat, with every register and wire of the tiles,
+one mode and corner a session. Each session reads the top's hand-off SDC of its mode and
+corner, so the port budgets count from the same reference register as in sign-off. On the
+layout of the clean build of commit 7961cbe it reads:
+
+=====  =======  =======  ============
+Mode   Check    Corner   Worst slack
+=====  =======  =======  ============
+func   setup    slow     +20.0 ps
+func   hold     fast     +8.5 ps
+shift  setup    slow     +966.0 ps
+shift  hold     fast     +8.5 ps
+=====  =======  =======  ============
+
+The functional figures are paths inside a tile. No path across a tile's boundary reads less
+than +38.7 ps of setup or +15.1 ps of hold there (the record of the top flat timing against the
+tile views, section Fix: one reference for both).
 
 Resets
 ======
@@ -345,10 +388,11 @@ Chains         Tile flops            Top flops      Length      ``scan_out`` aga
 8 to 15        3,255                 302            3,557       inverted
 =============  ====================  =============  ==========  =================================
 
-The lengths come from the floorplan check of run U5 (``make check-floorplan-top``), and the
-project's scan shift simulation on the final netlists of both levels shifted 64 random bits
-through each of the sixteen chains at 100 MHz with no error (``make check-scan-top``). A full
-load therefore takes 3,557 shift cycles, 35.57 us at 100 MHz.
+The lengths come from the floorplan check of the clean build of commit 7961cbe
+(``make check-floorplan-top``). The project's scan shift simulation of that build, on the final
+netlists of both levels, shifted 64 random bits through each of the sixteen chains at 100 MHz
+with no error (``make check-scan-top``). A full load therefore takes 3,557 shift cycles,
+35.57 us at 100 MHz.
 
 =======  ===============  =============  ===========  =============================
 Mode     ``test_mode``    ``scan_en``    ``clk``      ``axi_clk``
@@ -389,11 +433,14 @@ static drop must stay within 3 % per rail, shared as 0.8 % in the tile and 2.2 %
 ==================================  ===========  =================  ==================================
 Figure                              Share        Result             Source
 ==================================  ===========  =================  ==================================
-Tile, sign-off, workload            0.8 %        0.20 %             tile sign-off record (run T11)
-Tile, estimate at 34 mW, every      0.8 %        0.42 %             tile power grid record (run T10)
-input toggling at 0.2 of the clock
-Top, sign-off, VDD                  2.2 %        0.72 % (5.04 mV)   third sign-off run
-Top, sign-off, VSS                  2.2 %        0.94 % (6.56 mV)   third sign-off run
+Tile, sign-off, workload            0.8 %        0.20 %             sign-off, clean build of commit
+                                                                    7961cbe
+Tile, estimate at 34 mW, every      0.8 %        0.42 %             tile power grid record (run T10),
+input toggling at 0.2 of the clock                                  not repeated
+Top, sign-off, VDD                  2.2 %        0.72 % (5.04 mV)   sign-off, clean build of commit
+                                                                    7961cbe
+Top, sign-off, VSS                  2.2 %        0.94 % (6.57 mV)   sign-off, clean build of commit
+                                                                    7961cbe
 Both levels, worst rail             3 %          1.14 %             sum of the sign-off figures
 ==================================  ===========  =================  ==================================
 
@@ -412,10 +459,12 @@ typical corner, which keeps every tile busy.
 ===========================  ============  ==============================================
 Part                         Power         Source
 ===========================  ============  ==============================================
-Sixteen tiles                137.1 mW      8.57 mW each, tile sign-off record (run T11)
-Twelve SRAMs                 66.4 mW       5.51 to 5.55 mW each, third sign-off run
-Top's own cells              26.3 mW       third sign-off run
-Block                        229.8 mW      third sign-off run
+Sixteen tiles                137.1 mW      8.57 mW each, tile's sign-off, clean build of
+                                           commit 7961cbe
+Twelve SRAMs                 66.4 mW       5.51 to 5.55 mW each, sign-off, clean build of
+                                           commit 7961cbe
+Top's own cells              27.4 mW       sign-off, clean build of commit 7961cbe
+Block                        231.0 mW      sign-off, clean build of commit 7961cbe
 ===========================  ============  ==============================================
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -433,7 +482,9 @@ Hand-off views
 
 ``make handoff`` copies and writes the views into ``build/handoff/rxdsp_top`` and
 ``build/handoff/rxdsp_tile``, with a manifest that records the commit and the state of the tree.
-The top's views come from its layout of run U5 until the next top layout replaces it.
+This guide describes the set that it wrote in the clean build of commit 7961cbe, whose manifest
+gives that commit and a clean tree. The build and its manifest are described in the hand-off
+build record. A set written from another layout needs the figures of this guide again.
 
 =====================================  ==============================================================
 File                                   Valid for
@@ -441,7 +492,8 @@ File                                   Valid for
 ``rxdsp_top.gds``                      the whole block with the tiles' own GDS merged in. The SRAM
                                        cells are empty, because the kit has no SRAM layout, and the
                                        SRAM LEF stands for them. Sign-off's DRC ran on 285 of the
-                                       die's 1,424 windows (0 judged markers).
+                                       die's 1,424 windows (0 judged markers) in the clean build
+                                       of commit 7961cbe.
 ``rxdsp_top.lef``                      placement and routing of the chip. Pins, supply strap ends and
                                        an obstruction over the whole outline on M1 to M9, R0 only.
 ``rxdsp_top_slow.lib``,                chip timing in mission mode at SS and FF (``test_mode`` held
@@ -461,9 +513,11 @@ File                                   Valid for
 ``_func_fast.sdc``,                    with the mean-arrival reference of the budgets resolved for
 ``_shift_slow.sdc``,                   that corner
 ``_shift_fast.sdc``
-``rxdsp_tile.gds``, ``.lef``           the tile. Its GDS has the same geometry as the tile in the
-                                       top's GDS (a KLayout XOR of all 49 layers was empty), though
-                                       not the same bytes. The LEF carries ``SYMMETRY X Y``.
+``rxdsp_tile.gds``, ``.lef``           the tile. On the hand-off of run U5 its GDS had the same
+                                       geometry as the tile in the top's GDS (a KLayout XOR of all
+                                       49 layers was empty), though not the same bytes. The XOR was
+                                       not repeated on the clean build of commit 7961cbe. The LEF
+                                       carries ``SYMMETRY X Y``.
 ``rxdsp_tile_slow.lib``,               the tile's timing model at SS, TT and FF, as the top's layout
 ``_typical.lib``, ``_fast.lib``        and sign-off read it
 ``rxdsp_tile_lvs.v``,                  the tile's LVS and simulation netlists
@@ -473,37 +527,61 @@ File                                   Valid for
 ``rxdsp_tile_func_*.sdc``,             stand-alone constraints of the tile for each mode and corner
 ``rxdsp_tile_shift_*.sdc``
 ``slices.tcl``, ``slices.tsv``         the tile's slice script and its site table (1,093 registers
-                                       and their sites). They hold only for the tile of run T11, and
-                                       a tile laid out again must keep every one of these registers
-                                       within 2 um of its site.
+                                       and their sites). They hold only for the tile of the clean
+                                       build of commit 7961cbe, and a tile laid out again must keep
+                                       every one of these registers within 2 um of its site.
 =====================================  ==============================================================
 
-``make check-handoff-sdc`` reads each hand-off SDC back alone and compares its slack with the
-mode's own constraints read as the flow reads them. On the hand-off of run U5, all ten sessions
-(both levels, both modes, every corner of each level's views) agreed within 1.0 ps.
+``make check-handoff-sdc`` reads each hand-off SDC back alone and compares its slack, and the
+constraints as the timer holds them, with the mode's own constraints read as the flow reads
+them, one corner a session. It is one of the own checks that ``make signoff`` runs. The sign-off
+run of the clean build of commit 7961cbe came before the check joined them, so the check was run
+on that build's layout and hand-off set apart. All ten sessions (both levels, both modes, every
+corner of each level's views) agreed to 0.000 ps, with identical constraints as held:
+
+=====  =====  =======  ============  ============
+Level  Mode   Corner   Setup (ps)    Hold (ps)
+=====  =====  =======  ============  ============
+tile   func   slow     19.985        28.094
+tile   func   typical  96.778        14.097
+tile   func   fast     136.665       7.252
+tile   shift  slow     4,722.623     28.094
+tile   shift  typical  4,796.778     14.097
+tile   shift  fast     4,839.272     7.252
+top    func   slow     38.760        46.304
+top    func   fast     213.396       15.107
+top    shift  slow     931.323       46.304
+top    shift  fast     966.272       6.712
+=====  =====  =======  ============  ============
+
+The Liberty views were compared with the layout on the hand-off of run U5 (the record Views
+against the layout). Port to register paths agreed within 0.005 ps and register to port paths
+read up to 0.57 ps less slack through the views at both levels. That comparison has not been
+repeated on the views of the clean build of commit 7961cbe.
 
 Open points
 ===========
 
-Two items are open in ``signoff/pending``:
+``signoff/pending`` is empty. The top's mutation check now builds its testbench and passes in the
+sign-off run of the clean build of commit 7961cbe, with 28 of 30 mutants caught (at least 85 %)
+and 19 of 20 control mutants (at least 70 %). The three survivors concern the testbench's
+strength, not the views:
 
-=====================  =============================================================================
-Row                    What it means for you
-=====================  =============================================================================
-``rxdsp_top:mutants``  The sign-off command cannot run the top's mutation check, because the mutated
-                       netlist that it writes does not build. The tile's mutants through the same
-                       top-level testbench (27 of 30 caught) and 15 of 16 hand-made mutants of the
-                       top's RTL stand in for it. The row concerns the testbench's strength, not the
-                       views.
-``flat-timing``        The project's flat timing of both levels misses one shift-mode hold path at
-                       the fast corner by 6.2 ps, from ``s_axi_bready`` to ``u_axi.bvalid_q``, with
-                       the budget counted from the mean over all 56,915 registers of the hierarchy.
-                       The top's own sign-off counts from the top's registers and passes it. If your
-                       shift-mode timing counts from the flat mean, give ``s_axi_bready`` at least
-                       that much more hold outside.
-=====================  =============================================================================
+=========  =========================================================================================
+Mutant     Change that no test detected
+=========  =========================================================================================
+5          ``!rst_n`` stuck at 0 in the clock gate enable of coefficient 17 of ``u_tile_15``, so
+           that a reset does not load the default coefficient
+24         the AXI clock mux's select stuck at 0, which changes ``axi_clk`` only with
+           ``test_mode`` high
+106        the reset of the branch metric's valid flag in ``u_tile_6``, detector 0, stuck inactive
+=========  =========================================================================================
 
-These points are unchecked, or checked in part, and have no row:
+The record of the top mutation check names the test that each survivor needs. The testbench has
+since gained runs aimed at mutants 5 and 24 (the bus in test mode, and the defaults after a
+reset in mid-block), which the sign-off run of the clean build of commit 7961cbe predates.
+
+These points are unchecked, or checked in part:
 
 - A capture cycle in test mode has not been timed (see Scan).
 - Sign-off's DRC of the top read 285 of 1,424 windows, and the tile's 36 of 60. The other
@@ -511,4 +589,12 @@ These points are unchecked, or checked in part, and have no row:
 - LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS deck, and
   no device was extracted. The top's run took the SRAMs as their LEF pins and traced the tiles
   to their pins, and the tile's own run checked the tile.
+- The port delays of the hand-off SDC name a reference pin, the clock pin of the register
+  nearest the mean clock arrival at that corner, instead of numbers. Numbers in place of the
+  pin were tried and do not reproduce the block's slack (the hand-off build record, section
+  Stand-alone constraints). An input delay given as the budget plus the reference's arrival in
+  the comment above it comes out exact, but an output delay does not, because the timer credits
+  the clock path that the launching register shares with the reference.
+- The fast-corner hold of the top's outputs depends on the reference register and reads from
+  +21.0 to +49.4 ps, depending on the session (see Port budgets).
 - Every figure through the SRAMs is an estimate (see Power).
