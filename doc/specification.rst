@@ -395,9 +395,11 @@ high, also with ``scan_en`` low. The AXI4-Lite slave then runs at the ``clk`` ra
 handshake and response step that the interface description gives in ``axi_clk`` cycles takes
 one ``clk`` cycle.
 
-Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells with their
-scan enable on ``scan_en``, behind a wrapper. While ``scan_en`` is high every clock gate is open,
-so a register behind a gate loads at every ``clk`` edge even when its gate enable is low. Each
+Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a
+wrapper. The top's gates take ``scan_en`` as their scan enable, and the tiles' gates take
+``scan_en`` or ``test_mode``. While ``scan_en`` is high every clock gate is open, so a register
+behind a gate loads at every ``clk`` edge even when its gate enable is low. With ``test_mode``
+high and ``scan_en`` low, every tile's gates are open too, while the top's follow their enables. Each
 tile has four scan chains. Top chain c runs from ``scan_in[c]`` through the four chains of tile c
 in order and then through a share of the top's own flops to ``scan_out[c]``. The chain lengths
 are listed with the latencies below.
