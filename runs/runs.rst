@@ -74,11 +74,23 @@ U5    divider clocked from    final     +52.9       0            +8.4         0.
       the root by its own               (sign-off)               (sign-off)
       chain, larger SRAM
       clock buffers
+U6    dispatcher's per-tile   sign-off  +45.0       0            +5.2         0.099      0      30,093
+      registers, clean build            (sign-off)               (sign-off)
+      of 7961cbe
+U7    clean build of be92c87  sign-off  +45.0       0            +5.2         0.099      0      30,093
+      (release 1.0), same               (sign-off)               (sign-off)
+      DEF as U6
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
 ``top_route.rst`` (U2), ``top_final.rst`` (U3), ``top_skew.rst`` (U5) and
-``top_signoff.rst`` (U4, U5).
+``top_signoff.rst`` (U4, U5), ``top_mutants.rst`` (U6) and ``clean_signoff.rst`` (U6, U7).
+U6 failed only the sign-off command's ``record`` check, on the top's cell area, which the
+dispatcher's change had moved 7 %. U7 is the release's run: both levels SIGNOFF PASS from one
+``make signoff`` of a fresh clone. The tile of U6 and U7 is the same layout as T11. Other
+records of the closure: ``top_flat_shift.rst``, ``top_flat_model.rst``, ``tile_mutants.rst``,
+``random_start.rst``, ``drc_windows.rst``, ``top_power_sources.rst``, ``handoff.rst`` and
+``handoff_views.rst``.
 
 Records
 -------
