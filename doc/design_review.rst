@@ -205,7 +205,9 @@ and the record of the top's sign-off).
        The line-valid reset (19) cannot be seen at any port, and the rounding-bias mutant (5)
        is equivalent, each with its reason in the record.
      - The tile's mutation check, 28 of 30 and 20 of 20 (record Tile mutants). All 16
-       hand-made mutants of the top fail at least one run.
+       hand-made mutants of the top fail at least one run. The top's mutation check, 29 of
+       30 and 19 of 20, with the AXI clock mux mutant caught by the test-mode part of
+       ``axi_phase`` and two survivors that no port can observe (record Top mutation check).
    * - S10
      - No run tested a reset at its minimum length from a random start state. Every run began
        with both resets low for 24 cycles from zero, and the random start that existed gave
