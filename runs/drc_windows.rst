@@ -83,14 +83,18 @@ Seed       Layout                      Windows    Deck         GDS        Stock 
 =========  ==========================  =========  ===========  =========  ==============
 default    before 7961cbe              285        0 judged     pass       552,018
 1          DEF of 7961cbe, older GDS   285        0 judged     fail       549,338
+1          7961cbe, frozen copy        285        0 judged     pass       552,002
 =========  ==========================  =========  ===========  =========  ==============
 
-The default draw and seed 1 read the same GDS, 426 of its 1,424 windows (29.9 % of the die)
-between them. The rest of the die is unchecked on that GDS.
+A seed draws the same windows on both layouts: seed 1 read the same 285 windows on the old GDS
+and on the copy. The default draw and seed 1 read 426 of the old GDS's 1,424 windows (29.9 % of
+the die) between them. On the clean build, seed 1 alone has read 285 windows (20.0 %). The rest
+of each die is unchecked. A top run took 35 to 38 minutes with four workers, and its largest
+process held 7.9 GB.
 
 Not yet run
 ===========
 
-- The top's seeds 1 to 4 on the frozen copy of the clean build.
+- The top's seeds 2 to 4 on the frozen copy of the clean build.
 - All top seeds on the layout that follows the pending RTL change. The seeds above must then be
   run again on it, since a new GDS makes the earlier draws void.
