@@ -34,7 +34,7 @@ configuration with the layout's record.
 Results
 =======
 
-On the current top layout (``build/top/6_final.def``, 889.218 x 158.220 um, 148 M9 straps on
+On the top layout of the sign-off run (``build/top/6_final.def``, 889.218 x 158.220 um, 148 M9 straps on
 each net) the generator gives the committed list exactly, point for point and line for line,
 so regenerating it changed only the comment and the marker lines. The lists were also held to
 the source files that ``flow/top_ir.tcl`` wrote at its last drop run (``ir_VDD.src`` and
@@ -68,7 +68,6 @@ Notes
   that does not.
 - The bump plan is computed twice, once in ``flow/top_ir.tcl`` for the flow's own drop run and
   once in the generator. Only their agreement on the current layout was checked.
-- The top's floorplan document (section Power grid) gives 204 points for each net. The current
-  die has 219 points on VDD and 144 on VSS, because a VDD pad covers three straps and a VSS pad
-  two.
+- The current die has 219 points on VDD and 144 on VSS, because a VDD pad covers three straps
+  and a VSS pad two.
 - The check reads the routed DEF, so it fails where no top layout has been built.
