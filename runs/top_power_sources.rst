@@ -38,7 +38,8 @@ On the top layout of the sign-off run (``build/top/6_final.def``, 889.218 x 158.
 each net) the generator gives the committed list exactly, point for point and line for line,
 so regenerating it changed only the comment and the marker lines. The lists were also held to
 the source files that ``flow/top_ir.tcl`` wrote at its last drop run (``ir_VDD.src`` and
-``ir_VSS.src`` in the top's build folder), and every point agrees in the same order.
+``ir_VSS.src`` in the top's build folder), and every point agrees in the same order. The check
+also passes on the DEF of the clean build of commit 7961cbe, whose die and straps are the same.
 
 The check was then run on two copies of the final DEF in a scratch folder, one with the die
 moved 3 um east and one with every M9 strap moved 1 um east::
