@@ -10,14 +10,11 @@ the ports and the registers are in the specification and the interface descripti
 
 Unless a table says otherwise, the figures come from the clean build of commit 7961cbe, which
 laid out both levels from a clean tree, with the top built from the RTL of commit 79047a8 (the
-dispatcher's registers, the record of the top mutation check). Its tile has the sign-off
-figures of run T11. The sign-off run of that build passed the tile (SIGNOFF PASS) and every
-check of the top but ``record``, which compares the figures with those recorded for the top,
-so the top's verdict is SIGNOFF FAIL. The top's cell area there is 4,234.8 um2, 7 % above the
-recorded 3,961.3 um2 and outside the 2 % that the check allows, and it is to be recorded
-again. The top's layout is redone when the
-RTL or the flow changes, so the figures that depend on it are kept in tables and name their
-run.
+dispatcher's registers, the record of the top mutation check). Release 1.0 (commit be92c87,
+run U7 of the run table, the record Clean sign-off) built the same layouts: the DEF of both
+levels is byte for byte the same. Its sign-off run gave SIGNOFF PASS for both levels, and the
+sign-off figures quoted here are equal in both runs. The top's layout is redone when the RTL or
+the flow changes, so the figures that depend on it are kept in tables and name their run.
 
 Placement
 =========
@@ -562,30 +559,18 @@ repeated on the views of the clean build of commit 7961cbe.
 Open points
 ===========
 
-``signoff/pending`` is empty. The top's mutation check now builds its testbench and passes in the
-sign-off run of the clean build of commit 7961cbe, with 28 of 30 mutants caught (at least 85 %)
-and 19 of 20 control mutants (at least 70 %). The three survivors concern the testbench's
-strength, not the views:
-
-=========  =========================================================================================
-Mutant     Change that no test detected
-=========  =========================================================================================
-5          ``!rst_n`` stuck at 0 in the clock gate enable of coefficient 17 of ``u_tile_15``, so
-           that a reset does not load the default coefficient
-24         the AXI clock mux's select stuck at 0, which changes ``axi_clk`` only with
-           ``test_mode`` high
-106        the reset of the branch metric's valid flag in ``u_tile_6``, detector 0, stuck inactive
-=========  =========================================================================================
-
-The record of the top mutation check names the test that each survivor needs. The testbench has
-since gained runs aimed at mutants 5 and 24 (the bus in test mode, and the defaults after a
-reset in mid-block), which the sign-off run of the clean build of commit 7961cbe predates.
+``signoff/pending`` is empty. The top's mutation check builds its testbench and passes in the
+release's sign-off run (U7) with 29 of 30 mutants caught (at least 85 %) and 19 of 20 control
+mutants (at least 70 %). The two survivors, the reset of coefficient 17's clock gate enable in
+``u_tile_15`` (5) and the reset of a branch metric's valid flag in ``u_tile_6`` (106), cannot be
+observed at any port, for the reasons given in the record of the top mutation check.
 
 These points are unchecked, or checked in part:
 
 - A capture cycle in test mode has not been timed (see Scan).
-- Sign-off's DRC of the top read 285 of 1,424 windows, and the tile's 36 of 60. The other
-  windows are unchecked.
+- Sign-off's DRC reads a draw of each die's windows (285 of the top's 1,424, 36 of the tile's
+  60). Further draws and the share of each die read at least once are in the record DRC
+  windows. The rest is unchecked.
 - LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS deck, and
   no device was extracted. The top's run took the SRAMs as their LEF pins and traced the tiles
   to their pins, and the tile's own run checked the tile.
