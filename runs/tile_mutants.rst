@@ -140,3 +140,99 @@ expected words only for whole coefficient sets and the expected-level table
 is not behind a gate. Mutant 10 is caught by the tile testbench, which does
 not count at a release, so the figure that binds there stays at 86.7 % by
 the top's testbench alone.
+
+Release draw and the word register (30)
+---------------------------------------
+
+At the release bars the tile's mutants count only the top's testbench. The
+release run on the clean build of commit be92c87 drew the same 30 mutants as
+the ordinary sign-off run of that build::
+
+   signoff run signoff/rxdsp_tile.toml --release -j 4 --out build/signoff/rxdsp_tile_release
+
+============================  ============================  ==========================
+Mutant                        Top testbench (release)       With the tile testbench
+============================  ============================  ==========================
+5, bias of e(0,0)             survived                      survived, equivalent
+10, SE of gate 17             survived                      caught by ``blocks``
+19, line-valid reset          survived                      survived
+30, word register bit 38      survived                      caught by ``reset``
+All modules                   26 of 30, 2 equivalent        28 of 30, 2 equivalent
+============================  ============================  ==========================
+
+Mutant 30 is listed as::
+
+   30,all,survived,,"rtl/tile/decision_packer.v:46: bit 38 of the value after 'word_q <= {code1, shift1_q, code0, shift0_q};' inverted, in the logic of u_packer.word_q (Yosys's $mux, pin Y, bit 38 of 64)"
+
+The inverted pin is the output of the word register's enable mux, so both
+arms are hit. A word is loaded with bit 38 inverted, and while ``word_done``
+is low the bit toggles at every edge. The bit is therefore wrong exactly in
+the cycles that lie an odd number of edges after the load.
+
+No top port can observe this mutant, because the top takes every word an
+even number of cycles after its load. A tile receives beats only in its own
+slot, a whole number of frames apart, and its phase counter restarts with
+each beat (the specification, section Broadcast frame, and the interface
+description, section Tile ports). Every stage from the beat register to the
+packer has a fixed latency, so each word is finished at the same phase of the
+tile's counter whatever the traffic. In the RTL that phase is 11, the phase
+of the previous word's ``dec_valid``, so the new word is on ``dec_data`` from
+15 cycles before its own pulse. The decision merge ANDs ``dec_data`` with
+``dec_valid`` and registers it, so it takes the word only in the pulse cycle.
+By then bit 38 has been inverted 16 times, at the load edge and at the 15
+edges after it, and is correct. The other cases give the same
+count:
+
+* A gap in ``adc_valid`` delays a tile's next beat, and with it the next
+  word, by whole frames only, and a held word is sent at the next phase 10
+  whatever the gap.
+* A core reset, at any frame phase or in mid-block, clears the packer's
+  pending flag and valid, so a word loaded before or during the reset is
+  never sent. The first beat after the reset sets the phase again.
+* The RTL has no scan chains, so ``scan_out`` cannot show the register.
+
+The specification (section Latencies fixed by the RTL) gives the decision
+phase as 11 with "the word is loaded at phase 10". Read as the word register, that would put
+the load one edge before the pulse and make the mutant visible at the top. In
+the RTL, phase 10 is where the packer decides to raise ``dec_valid``, and the
+word register loads at the end of phase 11 one frame earlier. The
+specification was not changed here.
+
+A monitor in a copy of ``decision_packer.v`` (``build/mut30_work/probe``, not
+committed) counted the cycles from each load of the word register to each
+pulse, in all 16 tiles, over the top's eleven runs. It found no other count,
+and ``word_done`` was high only at phase 11:
+
+====================  ==============  ====================
+Run                   Pulses          Load to pulse
+====================  ==============  ====================
+workload              4,094           16 cycles in every one
+late_start            838             16 cycles in every one
+gaps                  640             16 cycles in every one
+apply                 12,282          16 cycles in every one
+apply_busy            640             16 cycles in every one
+axi_reset_apply       16,376          16 cycles in every one
+axi_phase             128             16 cycles in every one
+resets                2,930           16 cycles in every one
+overflow              1,584           16 cycles in every one
+regmap                0               no beats sent
+passthrough           381             16 cycles in every one
+====================  ==============  ====================
+
+A model of the mutant, a copy of the RTL whose word register loads
+``(word_done ? {code1, shift1_q, code0, shift0_q} : word_q) ^ (64'd1 << 38)``
+(``build/mut30_work/mutant``, not committed), passed all eleven top runs, with
+``workload`` at 13.474 symbols per tributary per cycle. It failed each of the
+tile testbench's three runs, all through the check that ``dec_data`` changes
+at most once between two pulses::
+
+   reset        BENCH FAIL  [111] ERROR dec_data changed twice since the pulse at cycle 109: 9666555a5555695a, 9956562995a66559, 9956566995a66559
+   blocks       BENCH FAIL  [111] ERROR dec_data changed twice since the pulse at cycle 109: 9666555a5555695a, 9956562995a66559, 9956566995a66559
+   apply_edges  BENCH FAIL  [111] ERROR dec_data changed twice since the pulse at cycle 109: a956a5a5a699a566, a66a9ada5a56955a, a66a9a9a5a56955a
+
+Each run stopped at 20 errors, none of them a word compared at its pulse, so
+the tile testbench also catches the mutant only between pulses. Mutant 30 stays a
+survivor at the release, with this reason, and the release figure stays at
+86.7 %. No check was added to the top's testbench, since it could not fail on
+this mutant. The testbench is unchanged, so ``make test`` and the sign-off
+command were not run again for this section.
