@@ -532,7 +532,9 @@ Expected-level table loads (last coefficient stage)     E0 + 13 + M (E0 + 18)
 Marker latency, ``beat_first`` at the tile pins to the  14 + M = 19 cycles
 first cycle in which the last stage holds the new set
 Decision out of the detector                            4 cycles after its trellis step
-Decision phase (phase counter of ``dec_valid``)         11 (the word is loaded at phase 10)
+Decision phase (phase counter of ``dec_valid``)         11 (the word register loads at phase
+                                                        11 of the frame before, and the
+                                                        pulse is armed at phase 10)
 Lead beat to word 0, without stalls                     ``dec_valid`` in the cycle after
                                                         E0 + 91, then one word every 16
                                                         cycles
