@@ -1,0 +1,91 @@
+Clean sign-off
+==============
+
+Commit be92c87 was cloned afresh into an empty folder and built with ``make signoff
+THREADS=8`` and an empty ``HOME``. The target builds the tile from synthesis to its GDS and
+views, runs the sign-off command on it, builds the top on those views, runs the command on the
+top and then runs the project's own checks. It began at 07:43 and ended at 08:37, and every
+step passed::
+
+   SIGNOFF PASS rxdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxdsp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: 14 passed, 0 failed
+   signoff: every step passed
+
+The verdict sections of both levels are in ``signoff/rxdsp_tile_clean.txt`` and
+``signoff/rxdsp_top_clean.txt``, and the own checks' result lines in
+``signoff/own_checks_clean.txt``. This is run U7 of the run table.
+
+Figures
+-------
+
+==========================================  ====================  ====================
+Figure                                      ``rxdsp_tile``        ``rxdsp_top``
+==========================================  ====================  ====================
+Setup at SS, worst over both modes          +27.3 ps              +45.0 ps
+Hold at FF, worst over both modes           +8.0 ps               +5.2 ps
+Static IR drop, VDD and VSS                 0.19 %, 0.20 %        0.72 %, 0.94 %
+Workload power (TT)                         8.57 mW               231.0 mW
+Synthesized cells (buffers and ties aside)  15,982                12,265
+Placed cells (own, without fill)            18,712                30,093
+Cell area (own)                             2,761.5 um2           4,234.8 um2
+Die                                         5,097.9 um2           140,692 um2
+Mutants caught, all and control             28 of 30, 20 of 20    29 of 30, 19 of 20
+Line and branch coverage                    100 %, 100 %          100 %, 100 %
+Benchmark throughput                        --                    13.474 symbols/cycle
+==========================================  ====================  ====================
+
+The project's own checks on the same build:
+
+==============================  =============================================================
+Check                           Result
+==============================  =============================================================
+RTL against the freeze          dispatcher and decision buffer equal to f17a1ab
+Floorplan, tile                 99.90 x 51.03 um (1.96), 58.2 %, signals to M6, 4 chains
+Floorplan, top                  889.22 x 158.22 um, channels 9.97 to 10.01 um, signals to M7,
+                                16 chains of 301 or 302 own flops behind 4 tile segments
+Slices                          1,093 registers, farthest 0.00 um from their sites
+SLVT share                      tile 6.7 %, top 2.1 %, top with 16 tiles 6.3 %
+Flat timing                     func: setup +20.0 ps slow, hold +8.5 ps fast;
+                                shift: setup +966.0 ps slow, hold +8.5 ps fast
+Core skew, 56,915 clock pins    88.8 ps slow, 53.9 ps fast
+Scan shift                      tile 4 chains of 813 or 814 flops, top 16 chains of 3,556 or
+                                3,557 flops, 0 of 64 bits wrong in each
+Four-state                      no control output unknown after reset, RTL and netlist
+Clock-path slew limit           none set in the 10 constraint files, so none to measure
+Power sources                   the listed feed points match the routed DEF
+Hand-off SDC readback           ten sessions, 0.000 ps apart (limit 1.0 ps)
+==============================  =============================================================
+
+The layouts are the same as those of the clean build of commit 7961cbe (run U6): the DEF of
+both levels is byte for byte equal, so the flow repeats exactly at 6 and at 8 threads. That
+build failed only the command's ``record`` check, because the top's cell area had moved 7 %
+from the recorded figure after the dispatcher's change (record Top mutation check). Its
+figures were recorded with ``--record`` in commit be92c87 before this run.
+
+Hand-off and release
+--------------------
+
+``make handoff`` in the same clone then wrote 31 files in 12 s, and its manifest names commit
+be92c87 with a clean tree. The release bars were applied to both levels on the same layouts,
+each with its own ``--out``::
+
+   signoff run signoff/rxdsp_tile.toml --release -j 4 --out build/signoff/rxdsp_tile_release
+   signoff run signoff/rxdsp_top.toml --release -j 4 --out build/signoff/rxdsp_top_release
+
+Both passed::
+
+   SIGNOFF PASS rxdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxdsp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their sections are in ``signoff/rxdsp_tile_release.txt`` and ``signoff/rxdsp_top_release.txt``.
+At a release only the design's own testbench counts for the mutants, so the tile's figure falls
+to 26 of 30 (86.7 %, at least 85 %), with mutants 10 and 30 caught only by the tile's own
+testbench (record Tile mutants). The top's stays at 29 of 30 and 19 of 20.
+
+Not run here
+------------
+
+The DRC of this run read one draw of windows on each die. Further draws on the same layouts are
+in the record DRC windows. The GDS files of U6 and U7 have the same size and differ in 2,088
+bytes (tile 1,014), which were not traced one by one; their DEF files are equal.
