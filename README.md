@@ -11,54 +11,61 @@ sends them to the FEC decoder in block order. Coefficients are written over AXI4
 block is hardened on ASAP7 at 1.0 GHz as two levels, the tile `rxdsp_tile` and the top
 `rxdsp_top`.
 
-![The routed top: two rows of eight tiles on either side of the spine](runs/rxdsp_top_small.png)
+![The routed tile (left) beside the routed top, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
 
 ## Targets and results
 
-The tile is signed off: the sign-off command gave SIGNOFF PASS on the routed tile (layout of
-commit 344a5c7, run recorded in commit f433902, `runs/tile_signoff.rst`). **The top is not signed
-off.** Its last whole run (layout of commit 2ab1daf, run recorded in the commit that adds this README, `runs/top_signoff.rst`) leaves one check open, the mutation check, which the
-sign-off command cannot run on this design because the mutated netlist it writes does not build
-(`signoff/pending`, a `tool:` row). The tile's mutation check, run through the same top-level
-testbench, passes and stands in for it. The project's own flat timing across the hierarchy
-also misses one shift-mode hold path by 6.2 ps and is listed there too. The RTL is frozen at
-commit f17a1ab; later commits changed only constraints, flow scripts, tests and documents.
-`make signoff` rebuilds both levels from a clean checkout and runs the command and the
-project's own checks.
+Both levels are signed off. One `make signoff` of a fresh clone of commit be92c87 (release
+1.0) gave SIGNOFF PASS for the tile and for the top, and every one of the project's own checks
+passed (run U7, `runs/clean_signoff.rst`, excerpts in `runs/signoff/*_clean.txt`). The release
+bars of the sign-off command were then applied to both levels on the same layouts and passed
+too, and `make handoff` in the same clone built the hand-off views (`doc/release_notes.rst`). `signoff/pending` is empty. The RTL was frozen at commit f17a1ab;
+since then only the dispatcher and the decision buffer were rewritten, and
+`make check-rtl-frozen` proves both equal to their frozen RTL.
 
-Figures come from the sign-off command's runs unless the last column names one of the
-project's own checks (`make own-checks`, `checks.mk`). Slack is the worst over both modes.
+Figures come from the sign-off command's run U7 unless the last column names one of the
+project's own checks (`make own-checks`, `checks.mk`), which ran in the same `make signoff`.
+Slack is the worst over both modes.
 
 | Target (specification) | Tile `rxdsp_tile` | Top `rxdsp_top` | Source |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C: setup | +27.3 ps | +52.9 ps | sign-off slack |
-| Hold met at FF | +8.0 ps | +8.4 ps | sign-off slack |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C: setup | +27.3 ps | +45.0 ps | sign-off slack |
+| Hold met at FF | +8.0 ps | +5.2 ps | sign-off slack |
+| Flat timing across the hierarchy | n/a | setup +20.0 ps, hold +8.5 ps (func); setup +966.0 ps, hold +8.5 ps (shift) | own flat timing |
 | AXI4-Lite at 500 MHz from the core clock | n/a | `axi_clk` divided, timed in both modes | sign-off slack |
-| Scan shift at 100 MHz, full scan | 4 chains, 3,255 flops, setup +4,741 ps | 16 chains through the tiles, 4,824 own flops | sign-off slack, own scan shift simulation of every chain |
-| Clock gating | 36 clock gates | 33 clock gates | synthesis |
+| Scan shift at 100 MHz, full scan | 4 chains of 813 or 814 flops | 16 chains of 3,556 or 3,557 flops through the tiles | sign-off slack, own scan shift simulation of every chain |
+| Clock gating | 40 clock gates | 33 clock gates | flow's final report |
 | Uncertainty 30 ps setup, 10 ps hold | met | met | sign-off sdc |
-| Core skew within 100 ps across the hierarchy | 20.6 ps | 83.4 ps slow, 80.4 ps fast, 16 tiles and `axi_clk` included | own skew check (flat) |
+| Core skew within 100 ps across the hierarchy | 5.7 ps at the port registers (SS) | 88.8 ps slow, 53.9 ps fast, over 56,915 clock pins with the tiles and `axi_clk` | own skew check (flat) |
 | Port budgets ADC 500, FEC 400, pass-through 550/450, AXI4-Lite 800 ps | tile budgets 600/400, 750/700 ps | met | sign-off sdc and slack |
-| SLVT at most 32 % of cells | 6.7 % | 1.5 %, 6.2 % with the tiles | own Vt check |
-| Tile about 2:1 at 58 %, M1 to M6 | 99.90 x 51.03 um (1.96:1), 58.2 %, M2 to M6 signals | n/a | sign-off placement, own floorplan check |
+| SLVT at most 32 % of cells | 6.7 % | 2.1 %, 6.3 % with the tiles | own Vt check |
+| Tile about 2:1 at 58 %, M1 to M6 | 99.90 x 51.03 um (1.96:1), 58.2 %, signals to M6 | n/a | own floorplan check |
 | Top rectangle on M1 to M7, channels at most 12 um, M8 and M9 for power | n/a | 889.22 x 158.22 um, channels 9.97 to 10.01 um, signals to M7 | own floorplan check |
-| Static IR drop within 3 % (0.8 % tile, 2.2 % top), 3.5 mW per SRAM | 0.20 % | 0.94 %, each SRAM 5.54 mW (estimate: typical SRAM view) | sign-off ir, power |
+| Outline at RTL freeze | 5,097.9 um2 (at most 5,150) | 140,692 um2 (at most 142,000) | sign-off goals |
+| Static IR drop within 3 % (0.8 % tile, 2.2 % top), 3.5 mW per SRAM | 0.19 % VDD, 0.20 % VSS | 0.72 % VDD, 0.94 % VSS (estimate: typical SRAM view) | sign-off ir, power |
 | 13.4 symbols per tributary per cycle | n/a | 13.474 | testbench workload run |
-| Planned size: tile 29,000 cells, top 16,000 | 15,987 synthesized, 18,712 placed at `FFE_TAPS` = 11 | 12,329 synthesized, 29,501 placed | sign-off size, placement |
+| Planned size: tile 29,000 cells, top 16,000 | 15,987 synthesized, 18,712 placed at `FFE_TAPS` = 11 | 12,268 synthesized, 30,093 placed | sign-off size, flow's final report |
 | Slice registers within 2 um of their sites | 1,093 registers, 0.00 um | n/a | own slice check |
-| DRC, LVS | 0 judged markers, LVS clean | 0 judged markers, LVS clean | sign-off drc, lvs |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open: `tool:` row) | `runs/signoff/` |
+| Mutants, coverage | 28 of 30, control 20 of 20; lines and branches 100 % | 29 of 30, control 19 of 20; lines and branches 100 % | sign-off mutants, coverage |
+| DRC, LVS | 0 judged markers on the draw, 59 of 60 windows over 20 draws; LVS clean | 0 judged markers on the draw of 285 of 1,424 windows; LVS clean | sign-off drc, lvs, `runs/drc_windows.rst` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff/` |
 
+What stays open or partly checked is listed in the release notes: SRAM figures rest on a
+typical-only model with no layout, the sign-off DRC reads a sample of each die's windows, the
+hand-off SDC names its port-budget reference as a pin rather than a number, and the top's size
+is well over its plan.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the top-level testbench (11 runs) and the tile testbench (3 runs) on the RTL |
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check |
+| `make test` | the top-level testbench (11 runs), the tile testbench and the random-start reset runs on the RTL |
+| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | the top from synthesis to GDS, LEF and Liberty |
 | `make signoff` | both levels from a clean build through the sign-off command, then the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with a manifest |
+| `make readme-picture` | the small pictures of both routed levels in `runs/` |
 
 The project needs the sign-off command `signoff`, which holds the locked limits of both levels
 (`signoff/*.limits.toml`), OpenROAD, KLayout, Verilator and Python 3.11 with NumPy. The
@@ -73,6 +80,10 @@ committed.
 - [doc/interface.rst](doc/interface.rst): every port and register of both levels.
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the test or run
   that covers each finding.
+- [doc/integration.rst](doc/integration.rst): placing the block in a chip, its clocks, port
+  budgets, resets, scan, power and hand-off views.
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, what is signed off and the known
+  limits.
 - [doc/flow.rst](doc/flow.rst) and [doc/top_floorplan.rst](doc/top_floorplan.rst): the
   physical plans of the tile and the top.
 - [runs/runs.rst](runs/runs.rst): the table of runs and the records of the runs that decided
