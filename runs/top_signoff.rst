@@ -76,3 +76,11 @@ The excerpts are ``runs/signoff/rxdsp_top_first.txt``,
 The DRC check read a fifth of the die's windows, as the command draws them;
 the others are unchecked. The SRAMs have a typical timing view only, so
 every figure through them is an estimate.
+
+Later runs
+----------
+
+The mutation check's fault was in the RTL's description, not in the command: a static function
+called from two blocks elaborated as two drivers of one net. With that fixed, the check builds
+and passes (``top_mutants.rst``), and the top gives SIGNOFF PASS in the clean run of release
+1.0 (``clean_signoff.rst``).
