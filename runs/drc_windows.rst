@@ -58,7 +58,8 @@ Times read, by window (row 5 is the north edge, column 0 the west edge)::
 
 After 20 draws, 59 of the 60 windows (98.3 % of the die) have been read. Window (0, 3), from
 x = 0 to 9.99 um and y = 25.52 to 34.02 um on the west edge, was in none of them and is
-unchecked. Further seeds are being run for it.
+unchecked. Seeds 20 to 24, on the tile of the clean build of commit 7961cbe (the same DEF),
+passed and did not draw it either.
 
 Top
 ===
@@ -92,9 +93,28 @@ the die) between them. On the clean build, seed 1 alone has read 285 windows (20
 of each die is unchecked. A top run took 35 to 38 minutes with four workers, and its largest
 process held 7.9 GB.
 
-Not yet run
-===========
+Release layout
+--------------
 
-- The top's seeds 2 to 4 on the frozen copy of the clean build.
-- All top seeds on the layout that follows the pending RTL change. The seeds above must then be
-  run again on it, since a new GDS makes the earlier draws void.
+The clean build of commit 7961cbe and release 1.0's run (U7, commit be92c87) have the same DEF,
+and their GDS files the same size, so the frozen copy above is the release's layout. Seeds 2, 3
+and 4 were run on the GDS of the clean build of commit 7961cbe, whose checksum equals the
+frozen copy's, each with its own ``--out`` and ``-j 3``, three at a time. U7's own sign-off run
+is the default draw on this layout.
+
+=========  ====================  ===========  =========  ================  ========  ==============
+Draw       Run                   New windows  Read once  Share of the die  Result    Stock markers
+=========  ====================  ===========  =========  ================  ========  ==============
+default    U7 sign-off           285          285        20.0 %            pass      553,375
+1          frozen copy           136          421        29.6 %            pass      552,002
+2          7961cbe build         100          521        36.6 %            pass      545,572
+3          7961cbe build         89           610        42.8 %            pass      546,552
+4          7961cbe build         64           674        47.3 %            pass      546,910
+=========  ====================  ===========  =========  ================  ========  ==============
+
+Each run passed: no judged marker, and the GDS matched the database. The five draws read 674 of
+the release layout's 1,424 windows at least once (47.3 % of the die). Each seed took about 55
+minutes with the other runs of the machine beside it. The other 750 windows are unchecked, and
+as on the tile the draw favours windows with many vias, so the tile rows are read less than the
+spine.
+
