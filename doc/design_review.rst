@@ -224,5 +224,7 @@ and the record of the top's sign-off).
      - The sign-off command's DRC reads a sample of the layout's windows in each draw (285 of
        the top's 1,424 and 36 of the tile's 60), so most of each die had never been checked.
      - medium
-     - DRC run again with further seeds on the final layouts.
-     - Record DRC windows.
+     - Not fully fixed. The DRC was run again with further seeds on the release layouts, and
+       every draw passed. One tile window and 750 of the top's were never drawn.
+     - Record DRC windows: the tile read on 59 of 60 windows over 25 draws, the top on 674 of
+       1,424 over five, no judged marker.
