@@ -226,5 +226,5 @@ and the record of the top's sign-off).
      - medium
      - Not fully fixed. The DRC was run again with further seeds on the release layouts, and
        every draw passed. One tile window and 750 of the top's were never drawn.
-     - Record DRC windows: the tile read on 59 of 60 windows over 25 draws, the top on 674 of
+     - Record DRC windows: the tile read on 59 of 60 windows over 28 draws, the top on 674 of
        1,424 over five, no judged marker.

@@ -58,8 +58,8 @@ Times read, by window (row 5 is the north edge, column 0 the west edge)::
 
 After 20 draws, 59 of the 60 windows (98.3 % of the die) have been read. Window (0, 3), from
 x = 0 to 9.99 um and y = 25.52 to 34.02 um on the west edge, was in none of them and is
-unchecked. Seeds 20 to 24, on the tile of the clean build of commit 7961cbe (the same DEF),
-passed and did not draw it either.
+unchecked. Seeds 20 to 27, on the tile of the clean build of commit 7961cbe (the same DEF),
+passed and did not draw it either, so 28 draws have read 59 of the 60 windows.
 
 Top
 ===
