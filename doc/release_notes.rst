@@ -10,7 +10,9 @@ Viterbi detector for one wavelength, hardened on ASAP7 at 1.0 GHz as the tile ``
 (``FFE_TAPS`` = 11) and the top ``rxdsp_top`` with sixteen tiles and twelve SRAMs. Every figure
 below comes from one ``make signoff`` of a fresh clone of that commit with an empty ``build/``
 (run U7 in the run table, record Clean sign-off). Later commits add only the records and
-documents of that run.
+documents of that run. A fresh clone of commit c720f70, which holds them, ran ``make signoff``
+and ``make handoff`` again (run U8) with the same layouts, the same figures and both levels at
+SIGNOFF PASS.
 
 What is signed off
 ------------------

@@ -89,3 +89,19 @@ Not run here
 The DRC of this run read one draw of windows on each die. Further draws on the same layouts are
 in the record DRC windows. The GDS files of U6 and U7 have the same size and differ in 2,088
 bytes (tile 1,014), which were not traced one by one; their DEF files are equal.
+
+Repeat at the documents' commit
+-------------------------------
+
+The commits after be92c87 change only records and documents. To show that the release still
+builds from its final tree, a fresh clone of commit c720f70 (README of release 1.0) ran
+``make signoff THREADS=8`` and then ``make handoff`` (run U8)::
+
+   SIGNOFF PASS rxdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxdsp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: 14 passed, 0 failed
+   signoff: every step passed
+   handoff_manifest: 31 files in build/handoff/manifest.csv, tree clean
+
+The DEF of both levels equals U7's byte for byte, and the command printed the same figures for
+both levels. The release bars were not applied again in this run.

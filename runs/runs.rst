@@ -80,11 +80,14 @@ U6    dispatcher's per-tile   sign-off  +45.0       0            +5.2         0.
 U7    clean build of be92c87  sign-off  +45.0       0            +5.2         0.099      0      30,093
       (release 1.0), same               (sign-off)               (sign-off)
       DEF as U6
+U8    clean build of c720f70  sign-off  +45.0       0            +5.2         0.099      0      30,093
+      (records only since               (sign-off)               (sign-off)
+      U7), same DEF as U7
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
 ``top_route.rst`` (U2), ``top_final.rst`` (U3), ``top_skew.rst`` (U5) and
-``top_signoff.rst`` (U4, U5), ``top_mutants.rst`` (U6) and ``clean_signoff.rst`` (U6, U7).
+``top_signoff.rst`` (U4, U5), ``top_mutants.rst`` (U6) and ``clean_signoff.rst`` (U6 to U8).
 U6 failed only the sign-off command's ``record`` check, on the top's cell area, which the
 dispatcher's change had moved 7 %. U7 is the release's run: both levels SIGNOFF PASS from one
 ``make signoff`` of a fresh clone. The tile of U6 and U7 is the same layout as T11. Other
