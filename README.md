@@ -19,7 +19,9 @@ Both levels are signed off. One `make signoff` of a fresh clone of commit be92c8
 1.0) gave SIGNOFF PASS for the tile and for the top, and every one of the project's own checks
 passed (run U7, `runs/clean_signoff.rst`, excerpts in `runs/signoff/*_clean.txt`). The release
 bars of the sign-off command were then applied to both levels on the same layouts and passed
-too, and `make handoff` in the same clone built the hand-off views (`doc/release_notes.rst`). `signoff/pending` is empty. The RTL was frozen at commit f17a1ab;
+too, and `make handoff` in the same clone built the hand-off views (`doc/release_notes.rst`).
+A repeat from a fresh clone of commit c720f70, which adds only records, gave the same layouts
+and verdicts (run U8). `signoff/pending` is empty. The RTL was frozen at commit f17a1ab;
 since then only the dispatcher and the decision buffer were rewritten, and
 `make check-rtl-frozen` proves both equal to their frozen RTL.
 
