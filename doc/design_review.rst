@@ -225,6 +225,6 @@ and the record of the top's sign-off).
        the top's 1,424 and 36 of the tile's 60), so most of each die had never been checked.
      - medium
      - Not fully fixed. The DRC was run again with further seeds on the release layouts, and
-       every draw passed. One tile window and 750 of the top's were never drawn.
-     - Record DRC windows: the tile read on 59 of 60 windows over 28 draws, the top on 674 of
-       1,424 over five, no judged marker.
+       every draw passed. One tile window and 630 of the top's were never drawn.
+     - Record DRC windows: the tile read on 59 of 60 windows over 28 draws, the top on 794 of
+       1,424 over seven, no judged marker.

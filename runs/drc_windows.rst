@@ -110,11 +110,14 @@ default    U7 sign-off           285          285        20.0 %            pass 
 2          7961cbe build         100          521        36.6 %            pass      545,572
 3          7961cbe build         89           610        42.8 %            pass      546,552
 4          7961cbe build         64           674        47.3 %            pass      546,910
+5          7961cbe build         62           736        51.7 %            pass      549,194
+6          7961cbe build         58           794        55.8 %            pass      547,552
 =========  ====================  ===========  =========  ================  ========  ==============
 
-Each run passed: no judged marker, and the GDS matched the database. The five draws read 674 of
-the release layout's 1,424 windows at least once (47.3 % of the die). Each seed took about 55
-minutes with the other runs of the machine beside it. The other 750 windows are unchecked, and
+Each run passed: no judged marker, and the GDS matched the database. The seven draws read 794 of
+the release layout's 1,424 windows at least once (55.8 % of the die). Seeds 2 to 4 took about 55
+minutes each and seeds 5 and 6, with two workers, about 84, with the other runs of the machine
+beside them. The other 630 windows are unchecked, and
 as on the tile the draw favours windows with many vias, so the tile rows are read less than the
 spine.
 

@@ -49,7 +49,7 @@ Slack is the worst over both modes.
 | Planned size: tile 29,000 cells, top 16,000 | 15,987 synthesized, 18,712 placed at `FFE_TAPS` = 11 | 12,268 synthesized, 30,093 placed | sign-off size, flow's final report |
 | Slice registers within 2 um of their sites | 1,093 registers, 0.00 um | n/a | own slice check |
 | Mutants, coverage | 28 of 30, control 20 of 20; lines and branches 100 % | 29 of 30, control 19 of 20; lines and branches 100 % | sign-off mutants, coverage |
-| DRC, LVS | 0 judged markers, 59 of 60 windows read over 28 draws; LVS clean | 0 judged markers, 674 of 1,424 windows read over 5 draws; LVS clean | sign-off drc, lvs, `runs/drc_windows.rst` |
+| DRC, LVS | 0 judged markers, 59 of 60 windows read over 28 draws; LVS clean | 0 judged markers, 794 of 1,424 windows read over 7 draws; LVS clean | sign-off drc, lvs, `runs/drc_windows.rst` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff/` |
 
 What stays open or partly checked is listed in the release notes: SRAM figures rest on a
