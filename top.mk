@@ -116,3 +116,18 @@ ir-top: $(TOP)/$(IR_STAGE).odb flow/top_ir.tcl
 # Top pictures
 $(TOP)/%.png: $(TOP)/%.odb flow/top_image.tcl
 	IMAGE_DEF=$(TOP)/$*.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_image.tcl
+
+# Layout buffers of the top by repair class and driver, and the power of its
+# own clock network from the sign-off power table
+TOP_POWER_INSTANCES ?= $(BUILD)/signoff/rxdsp_top/power/instances.tsv
+
+.PHONY: buffer-breakdown-top clock-power-top
+
+buffer-breakdown-top:
+	$(PYTHON) scripts/buffer_breakdown.py $(TOP)/6_final.v --synth $(TOP)/synth.v \
+	    --tsv $(TOP)/buffer_breakdown.tsv | tee $(TOP)/buffer_breakdown.txt.part
+	mv $(TOP)/buffer_breakdown.txt.part $(TOP)/buffer_breakdown.txt
+
+clock-power-top:
+	$(PYTHON) scripts/clock_power.py $(TOP)/6_final.v $(TOP_POWER_INSTANCES) | tee $(TOP)/clock_power.txt.part
+	mv $(TOP)/clock_power.txt.part $(TOP)/clock_power.txt
