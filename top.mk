@@ -55,12 +55,14 @@ $(TOP)/provisional/rxdsp_tile.lef $(TOP)/provisional/rxdsp_tile_slow.lib $(TOP)/
 # Top layout, one checkpoint per stage, with the repair hooks of tools/
 HOLD_HOOK_TOP := tools/hooks/top_hold_repair.tcl
 ROUTED_HOOK_TOP := tools/hooks/top_routed_repair.tcl
+SETUP_HOOK_TOP := tools/hooks/top_setup_repair.tcl
 $(TOP)/%.odb: export FLOW_LEVEL := top
 $(TOP)/%.odb: export RESULTS_DIR := $(TOP)
 $(TOP)/%.odb: export NETLIST := $(TOP)/synth.v
 $(TOP)/%.odb: export TOP_FLOW_SDC := $(TOP_FLOW_SDC)
 $(TOP)/%.odb: export HOLD_HOOK := $(HOLD_HOOK_TOP)
 $(TOP)/%.odb: export ROUTED_HOOK := $(ROUTED_HOOK_TOP)
+$(TOP)/%.odb: export SETUP_HOOK := $(SETUP_HOOK_TOP)
 
 floorplan-top: $(TOP)/2_pdn.odb $(TOP)/2_pdn.png
 place-top: $(TOP)/3_place.odb $(TOP)/3_place.png
@@ -76,13 +78,16 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_TILE_VIEWS) $(call stamp,$(TOP)/sta
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(call stamp,$(TOP)/stamps/pdn,flow/top_pdn.tcl)
 	$(call run_layout,flow/top_pdn.tcl,$(TOP)/logs/2_pdn.log)
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb $(call stamp,$(TOP)/stamps/place,flow/top_place.tcl flow/top_scan_stitch.tcl)
+$(TOP)/3_slices.odb: $(TOP)/2_pdn.odb $(call stamp,$(TOP)/stamps/slices,flow/top_slices.tcl)
+	$(call run_layout,flow/top_slices.tcl,$(TOP)/logs/3_slices.log)
+
+$(TOP)/3_place.odb: $(TOP)/3_slices.odb $(call stamp,$(TOP)/stamps/place,flow/top_place.tcl flow/top_scan_stitch.tcl)
 	$(call run_layout,flow/top_place.tcl,$(TOP)/logs/3_place.log)
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl $(HOLD_HOOK_TOP))
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl flow/top.cfg $(HOLD_HOOK_TOP))
 	$(call run_layout,flow/top_cts.tcl,$(TOP)/logs/4_cts.log)
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl $(HOLD_HOOK_TOP) $(ROUTED_HOOK_TOP))
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl $(HOLD_HOOK_TOP) $(ROUTED_HOOK_TOP) $(SETUP_HOOK_TOP))
 	$(call run_layout,flow/top_route.tcl,$(TOP)/logs/5_route.log)
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,$(TOP)/stamps/final,flow/top_final.tcl flow/top_timing.tcl)

@@ -25,12 +25,32 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
 
-# Find the buffer that drives the clock pin of the register nearest to a point
+# Whether a clock net comes from the clk port through buffers alone
+proc on_clock_root {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Find the buffer that drives the clock pin of the register nearest to a
+# point, among the registers on clk's own tree. A register behind a clock
+# gate or on axi_clk would give the SRAM another clock.
 proc nearest_leaf_buffer {x y} {
     set best ""
     set best_distance 0
     foreach inst [$::block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || ![on_clock_root $clock] || [llength [$clock getBTerms]] > 0} {
             continue
         }
         set box [$inst getBBox]
@@ -43,10 +63,12 @@ proc nearest_leaf_buffer {x y} {
     return [[[[$best findITerm CLK] getNet] getFirstOutput] getInst]
 }
 
-# Give each SRAM a clock buffer of its own just outside its clock pins, on
-# the parent net of the leaf that clocks the nearest register. Each SRAM
-# clock pin loads 25 fF, so on a register leaf the four pins of a pair
-# slowed that leaf past the slew limit and clocked the SRAMs late.
+# Give each SRAM a clock buffer of its own just outside its clock pins,
+# sram_clock_level levels above the leaf that clocks the nearest register.
+# Each SRAM clock pin loads 25 fF, so on a register leaf the four pins of a
+# pair slowed that leaf past the slew limit and clocked the SRAMs late. One
+# level further up clocks the SRAMs early, which relieves the hold of their
+# write data, whose registers now stand beside their pins.
 set clock_pin_y 31.7
 set buffer_offset 2.0
 foreach inst [$block getInsts] {
@@ -64,6 +86,14 @@ foreach inst [$block getInsts] {
     }
     set leaf [nearest_leaf_buffer $pin_x $y]
     set parent [[$leaf findITerm A] getNet]
+    set sram_leaf($inst) $leaf
+    for {set level 1} {$level < $sram_clock_level} {incr level} {
+        set upper [$parent getFirstOutput]
+        if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} {
+            break
+        }
+        set parent [[[$upper getInst] findITerm A] getNet]
+    }
     set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$name]
     set net [odb::dbNet_create $block clknet_sram_$name]
@@ -99,6 +129,183 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock pins of the registers below a net of the tree
+proc tree_sinks {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            lappend pins {*}[tree_sinks [[$inst findITerm Y] getNet]]
+        } elseif {[string match SDFH* $master]} {
+            lappend pins "[$inst getName]/CLK"
+        }
+    }
+    return $pins
+}
+proc mean_arrival {pins} {
+    set values [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Lift each clock gate with a tree of its own up the tree above it while that
+# brings its registers nearer to gate_lead ahead of the others of its clock.
+# The tree builder balances a gated branch only roughly, and after routing
+# the coefficient snapshot registers came 10 to 15 ps later than the tree's
+# estimate.
+estimate_parasitics -placement
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_pins {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    }
+}
+foreach clock {clk axi_clk} {
+    set others {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+        set name [get_full_name $pin]
+        if {![string match u_tile_* $name] && [lsearch -exact $gate_pins $name] < 0
+            && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend others $name
+        }
+    }
+    set target($clock) [mean_arrival $others]
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pins [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins] <= $gate_tree_sinks} {
+        continue
+    }
+    set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+    set gap [expr {[mean_arrival $pins] - $target($clock) + $gate_lead}]
+    set lifts 0
+    while {$gap > 0} {
+        set input [$inst findITerm CLK]
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            break
+        }
+        set current [$input getNet]
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+        set new_gap [expr {[mean_arrival $pins] - $target($clock) + $gate_lead}]
+        if {abs($new_gap) >= abs($gap)} {
+            $input disconnect
+            $input connect $current
+            break
+        }
+        set gap $new_gap
+        incr lifts
+    }
+    puts [format "cts: %s lifted %d levels, its registers %.1f ps from the rest of %s" [$inst getName] $lifts [expr {$gap - $gate_lead}] $clock]
+}
+estimate_parasitics -placement
+
+# Move each SRAM's clock buffer up or down the branch of its nearest
+# register's leaf, to the level that clocks the SRAM nearest to sram_lead
+# ahead of the top's clk registers. The lead relieves the hold of the
+# SRAMs' write data; the levels of the tree lie 25 to 45 ps apart.
+set sram_target [expr {[lindex [register_arrivals clk] 1] - $sram_lead}]
+foreach inst [array names sram_leaf] {
+    set buffer [[[$inst findITerm rclk] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    set input [$buffer findITerm A]
+    set net [[$sram_leaf($inst) findITerm A] getNet]
+    set best ""
+    set best_error 0
+    for {set level 1} {$level <= 3} {incr level} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/rclk] arrival_max_rise]
+        set error [expr {abs($arrival - $sram_target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_level $level
+            set best_arrival $arrival
+        }
+        set upper [$net getFirstOutput]
+        if {$upper eq "NULL" || ![string match clkbuf* [[$upper getInst] getName]]} {
+            break
+        }
+        set net [[[$upper getInst] findITerm A] getNet]
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "cts: %s clocked %d levels above its leaf at %.1f ps, aim %.1f ps" [$inst getName] $best_level $best_arrival $sram_target]
+}
+estimate_parasitics -placement
+
+# Bring the tiles' registers level with the top's. The tiles' views give
+# their latest insertion delay, which the tree builder balances against, so
+# the tiles' registers came about 20 ps ahead of the top's.
+# Each step puts one more buffer in front of every tile's clock pin while
+# the gap shrinks.
+proc tile_gap {} {
+    estimate_parasitics -placement
+    set pins [get_pins u_tile_*/clk]
+    set tiles [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+    return [expr {[lindex [register_arrivals clk] 1] - $tiles - $::tile_clock_latency}]
+}
+proc delay_tiles {step} {
+    set master [[ord::get_db] findMaster $::tile_delay_buffer]
+    set added {}
+    for {set tile 0} {$tile < 16} {incr tile} {
+        set pin [[$::block findInst u_tile_$tile] findITerm clk]
+        set upper [$pin getNet]
+        set buffer [odb::dbInst_create $::block $master clkbuf_tile_delay_${step}_$tile]
+        set net [odb::dbNet_create $::block [$buffer getName]_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        set box [$pin getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+    }
+    return $added
+}
+proc undo_tile_delay {buffers} {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        set upper [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $upper
+        }
+        odb::dbNet_destroy $net
+    }
+}
+set gap [tile_gap]
+puts [format "cts: top clk registers %.1f ps from the tiles' registers" $gap]
+set step 0
+while {$gap > 0} {
+    set added [delay_tiles $step]
+    set new_gap [tile_gap]
+    puts [format "cts: %d delay buffers in front of each tile, top clk registers %.1f ps from the tiles' registers" \
+        [expr {$step + 1}] $new_gap]
+    if {abs($new_gap) >= abs($gap)} {
+        undo_tile_delay $added
+        set gap [tile_gap]
+        break
+    }
+    set gap $new_gap
+    incr step
+}
+detailed_placement
 
 # Bring the axi_clk registers level with those of clk. Their clock comes
 # through the divider register and the mux, about 230 ps after the divider's
@@ -188,6 +395,12 @@ while {$gap < 0} {
     set gap $new_gap
     incr hops
 }
+# Give the hops the rule of the tree's upper nets. The tree came out 70 ps
+# faster on extracted wires than on the estimate, and the hops without the
+# rule 1 ps; with it the axi_clk registers came out 8 ps earlier.
+for {set hop 0} {$hop < $hops} {incr hop} {
+    assign_ndr -ndr CTS_NDR_0 -net clkbuf_divider_hop_${hop}_net
+}
 set trim_master [[ord::get_db] findMaster $divider_trim_buffer]
 set trims 0
 while {$gap < 0} {
@@ -195,7 +408,7 @@ while {$gap < 0} {
     set new_gap [axi_gap]
     puts [format "cts: divider clock through %d hops and %d trim buffers, axi_clk %.1f ps from clk" \
         $hops [expr {$trims + 1}] $new_gap]
-    if {abs($new_gap) >= abs($gap)} {
+    if {$new_gap > 0} {
         remove_divider_buffer $buffer
         set gap [axi_gap]
         break

@@ -1,14 +1,14 @@
 # Top placement
 
 source [file join [file dirname [info script]] top_setup.tcl]
-load_checkpoint 2_pdn
+load_checkpoint 3_slices
 
 # Rough placement for the scan chains
 global_placement -density $place_density
 source $flow_dir/top_scan_stitch.tcl
 
 # Timing-driven placement of the stitched netlist
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $place_density
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

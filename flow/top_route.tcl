@@ -11,7 +11,7 @@ global_route -congestion_report_file $results_dir/congestion.rpt
 
 # Repair on global routes, then route the changes again
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_setup
 repair_hold $routed_hold_margin
 detailed_placement
 check_placement

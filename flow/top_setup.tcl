@@ -47,6 +47,15 @@ proc report_hold_groups {} {
     }
 }
 
+# Repair setup on global routes through the flow's hook where it has one
+proc repair_setup {} {
+    if {[info exists ::env(SETUP_HOOK)]} {
+        source $::env(SETUP_HOOK)
+    } else {
+        repair_timing -setup
+    }
+}
+
 # Repair hold with the cells that the flow frees for it, through the flow's
 # hook where it has one
 proc repair_hold {margin} {
