@@ -55,6 +55,7 @@ TILE_FINAL_DEF ?= $(TILE)/6_final.def
 TILE_FINAL_NETLIST ?= $(TILE)/6_final.v
 TILE_SYNTH_NETLIST ?= $(TILE)/synth.v
 TILE_SLICES ?= $(TILE)/slices.tsv
+TOP_SLICES ?= $(TOP)/slices.tsv
 TILE_LEF ?= $(TILE)/rxdsp_tile.lef
 TILE_SPEF_SLOW ?= $(TILE)/6_final_slow.spef
 TILE_SPEF_FAST ?= $(TILE)/6_final_fast.spef
@@ -112,9 +113,10 @@ check-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) --settings flow/top.cfg \
 	    --lef $(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF) --chains-out $(CHECKS)/top_chains.txt
 
-# Slice registers near their sites in the routed tile
+# Slice registers near their sites in the routed tile and top
 check-slices:
 	$(PYTHON) scripts/slice_check.py --sites $(TILE_SLICES) --def $(TILE_FINAL_DEF)
+	$(PYTHON) scripts/slice_check.py --sites $(TOP_SLICES) --def $(TOP_FINAL_DEF)
 
 # SLVT share at each level
 check-vt:

@@ -97,6 +97,47 @@ Each ring gap faces two SRAM pin edges. It holds the hold buffers of about 80 ti
 SRAM (data, addresses and enables, the write mask being tied), about five buffers each, and the
 escape of 2 x 144 pins on M3 and M5.
 
+Bus slices
+==========
+
+The spine's main job is a 288-bit bus from the ring to sixteen tiles and a 64-bit bus back to
+the decision buffer. Before placement, ``flow/top_slices.tcl`` fixes the registers of these
+buses in bit order under the pins they serve, and the placer places the other logic around them.
+
+==============================  ==================================  ===========================
+Registers                       Place                               Rows
+==============================  ==================================  ===========================
+Broadcast bank of column c      under ``beat_data[i]`` of the       9 rows from y 53.73 um,
+(``u_broadcast.stage[c]``,      column's two tiles, which share x   the channel south of the
+``beat_q``, 288 bits)                                               SRAMs
+Coefficient and flag            under the matching control pin      same rows
+registers of column c (19)      (``coef_*``, ``beat_valid``,
+                                ``beat_first``)
+Merge stage of column c         under ``dec_data[j]``               9 rows from y 97.47 um,
+(``u_merge.stage[c]``, 64)                                          north of the SRAMs
+ADC capture, ring slice s       west of the slice's even SRAM,      the write-data pins' rows
+(64 bits, 32 in slice 4)        level with its write-data pins
+Ring read register, slice s     east of the slice's odd SRAM,       the read-data pins' rows
+                                level with its read-data pins
+==============================  ==================================  ===========================
+
+Band height. A column's 288 beat pins span 83 um, at 0.298 um in the west half of the tile's
+edge and 0.216 um in the east half. A bit takes a scan flop (1.35 um) and its driver
+(0.43 um), so the east half needs 1.78 / 0.216, about eight rows, and the band has nine.
+
+Driver size. Each register's own inverter behind QN drives the bus bit. It is sized to
+``INVx6`` and placed beside the flop. A bank bit drives the next bank 110 um east and the pins
+of its two tiles 27 um north and south of the spine's middle, about 164 um of wire and 30 fF.
+An ``INVx6`` drives that at the slow corner in 59 ps with an 89 ps slew (128 ps at the far pin),
+against a 320 ps limit, so that no bit needs a repeater. The driver's output net is held with
+``set_dont_touch`` for the banks, the controls, the merge stages and the ring's read
+registers. Without that, repair cut each bus wire every 35 to 40 um (``tools/README.rst``).
+
+Placement then runs timing-driven without repair while it spreads the cells
+(``-keep_resize_below_overflow 0``), because the placer's own repair put about 14,000 buffers on
+the fixed bus nets. The ADC capture registers beside the SRAMs leave long wires from the ADC
+pins (up to 190 um), which repair buffers as usual.
+
 Pins
 ====
 
@@ -162,34 +203,53 @@ record). The drop grows about in proportion to the tiles' power.
 Clock tree
 ==========
 
-``clk`` enters at the middle of the spine's west end. The tree builder balances the top's
-registers and the tiles' clock pins, allowing for each tile's own insertion delay as its
-Liberty view gives it (about 150 ps at the slow corner and 89 ps at the fast one), so that the
-registers of both levels are clocked together. The tree is built of ``BUFx12``, ``BUFx16f`` and
-``BUFx24`` (LVT), with a ``BUFx24`` at the root, and its nets are routed on M5 to M7. The tile
-pins farthest from the clock pin (``u_tile_7`` and ``u_tile_15``, about 880 um away) set the
-latency: the top's registers wait the tiles' insertion delay behind them, so they are clocked
-about 390 + 150 ps after the clock pin at the slow corner.
+``clk`` enters at the middle of the spine's west end. The tree builder builds the tree from the
+pin over the top's registers and the tiles' clock pins, allowing for each tile's own insertion
+delay as its Liberty view gives it (about 150 ps at the slow corner and 89 ps at the fast one).
+The tree is built of ``BUFx12``, ``BUFx16f`` and ``BUFx24`` (LVT), with a ``BUFx24`` at the
+root, and its nets are routed on M5 to M7, the upper levels with double spacing. Clock wires
+are estimated on M5.
 
-Three parts of the tree are built by the flow itself after the tree builder:
+``flow/top_cts.tcl`` then corrects five parts of the tree, each from the timing of the
+estimated wires:
 
-- The SRAM clock pins are taken off the clock net before the tree is built, because the tree
-  builder would clock the macros ahead of the registers that write and read them. Afterwards
-  each SRAM gets a ``BUFx12`` of its own, 2 um outside its clock pins, on the parent net of the
-  leaf that clocks the nearest register. Each SRAM clock pin loads 25 fF, so that the four pins
-  of a pair hung on one register leaf slowed it past 160 ps of slew and clocked the SRAMs up to
-  100 ps late.
-- The generated ``axi_clk`` starts at the clock mux's output
-  (``u_clock_reset.u_axi_clock_mux.u_mux/Y``) and has its own branch behind it. Its registers
-  are clocked through the divider register, the mux and that branch, about 140 ps (fast) after
-  the divider's clock pin. The flow moves the divider's clock pin up the tree, one level at a
-  time, while that brings the mean arrival of the ``axi_clk`` registers closer to that of the
-  ``clk`` registers. Nets near the root run far from the divider, and a tap on them slows the
-  whole tree, so the walk stops at the first level that gains nothing.
+- SRAMs. Their clock pins are taken off the clock net before the tree is built, because the
+  tree builder would clock the macros ahead of the registers. Afterwards each SRAM gets a
+  ``BUFx16f`` of its own, 2 um outside its clock pins, on the branch of the nearest register
+  on ``clk``'s own tree, at the level of that branch (one to three above the register's leaf)
+  that clocks the SRAM nearest to 15 ps ahead of the top's ``clk`` registers. The lead relieves
+  the hold of the write data, whose ADC capture registers stand beside the pins. A register
+  behind a clock gate or on ``axi_clk`` is never taken, because the SRAM would get its clock.
+- The coefficient snapshot. Its clock gate drives 256 registers through a tree of its own,
+  which the tree builder balances only roughly. The gate is lifted up the tree above it while
+  that brings those registers nearer to 15 ps ahead of the other ``clk`` registers. Gates of
+  16 registers or fewer drive them without a tree and stay.
+- The tiles. Their views give the latest insertion delay, which the tree builder balances
+  against, so the tiles' registers came about 20 ps ahead of the top's. Buffers (``BUFx2``)
+  go in front of each tile's clock pin while that brings the top's ``clk`` registers nearer to
+  the tiles' clock pins plus 150 ps, the tiles' mean latency at the slow corner on flat
+  timing. The current layout has one.
+- ``axi_clk``. It starts at the clock mux's output (``u_clock_reset.u_axi_clock_mux.u_mux/Y``)
+  and has its own tree behind it, so its registers are clocked about 230 ps (slow) after the
+  divider's clock pin. The divider therefore takes its clock from the root net, through a chain
+  of ``BUFx16f`` hops that each drive about 107 um of wire to a point across the SRAM row and
+  back, so that its delay follows the tree's from corner to corner, and small ``BUFx2`` trims
+  beside the divider. Hops and trims are added while the ``axi_clk`` registers stay early on the
+  estimate. The hops get the tree's wire rule (double spacing), as its upper nets have.
 - The divider also drives a scan input, which the early divider clock would launch too soon.
   That load is split off behind a buffer, because hold repair does not touch the clock network.
 
-Clock wires are estimated on M5.
+The layout reads the ``axi_clk`` registers about 30 ps later at the slow corner than the
+estimate placed them, and 10 to 20 ps earlier at the fast corner, so they are the latest clock
+pins at the slow corner. The core skew across both levels is 85.2 ps at the slow corner and
+45.3 ps at the fast one, and the tiles alone spread over 60 and 39 ps (see the top's clock
+record, run V21).
+
+A scripted trunk from the clock pin with matched taps at each column, with the tree builder
+only below the taps, was built and laid out (runs V6 to V11 of the top's clock record). Its taps
+matched within 10 ps, but it reached the tiles no sooner than the tree builder's tree, its long
+nets beside the bus wires spread the early and late arrivals at the tiles' pins over 41 ps, and
+the ``axi_clk`` registers could not be brought level at both corners, so it was not kept.
 
 Hold repair
 ===========
@@ -208,10 +268,12 @@ on extracted wires after routing    15 ps       the final extraction picks the p
 ==================================  ==========  =====================================================
 
 The last repair runs in ``tools/hooks/top_routed_repair.tcl``, which also repairs setup and the
-electrical limits on extracted wires and routes the changes. The HB delay cells (``HB1xp67`` to
-``HB3xp67``) are freed for hold repair, although the barred ``*xp*`` pattern covers them: each
-does the work of two or three small buffers. ``HB4xp67`` stays barred, because its input pin
-left M1 corner spacing faults after routing.
+electrical limits on extracted wires and routes the changes. Setup repair on global routes goes
+through ``tools/hooks/top_setup_repair.tcl``, which changes only the cells of failing paths.
+The delay cell ``HB3xp67`` is freed for hold repair, although the barred ``*xp*`` pattern covers
+it: it does the work of two or three small buffers, and it is the largest delay cell that routes
+clean, so that each hold cell adds the most delay. ``HB4xp67`` stays barred, because its input
+pin left M1 corner spacing faults after routing.
 
 Scan chains
 ===========
@@ -228,7 +290,8 @@ from them into core flops cannot break hold. No chain ends on a synchronizer's f
 Running the flow
 ================
 
-The targets are ``synth-top``, ``floorplan-top`` (floorplan and power grid), ``place-top``,
+The targets are ``synth-top``, ``floorplan-top`` (floorplan and power grid), ``place-top``
+(the bus slices, then placement),
 ``cts-top``, ``route-top`` and ``gds-top``, with one checkpoint per stage in ``build/top``
 (``1_floorplan`` to ``6_final``, each as ``.odb`` and ``.def``), ``views-top`` for the top's
 own LEF and Liberty, and ``ir-top`` for the drop. The settings are in ``flow/top.cfg``, by

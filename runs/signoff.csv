@@ -13,16 +13,16 @@ rxdsp_tile,synth_cells,15987
 rxdsp_tile,timed_endpoints,13496
 rxdsp_tile,wire_length_um,83541.2
 rxdsp_top,bench_symbols_per_cycle,13.474
-rxdsp_top,cell_area_um2,4234.79
+rxdsp_top,cell_area_um2,3218.51
 rxdsp_top,core_area_um2,138434
 rxdsp_top,die_area_um2,140692
 rxdsp_top,excepted_endpoints,44
 rxdsp_top,exceptions,8
-rxdsp_top,hold_slack_ns,0.005229
+rxdsp_top,hold_slack_ns,0.009035
 rxdsp_top,max_delays_ns,1
 rxdsp_top,period_ns,1
-rxdsp_top,power_mw,230.967
-rxdsp_top,setup_slack_ns,0.045036
+rxdsp_top,power_mw,228.499
+rxdsp_top,setup_slack_ns,0.073948
 rxdsp_top,synth_cells,12268
 rxdsp_top,timed_endpoints,35922
-rxdsp_top,wire_length_um,622868
+rxdsp_top,wire_length_um,686888

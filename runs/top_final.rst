@@ -12,7 +12,7 @@ functional mode on the extracted SPEF (``build/top/logs/6_timing_func.log``), th
 layout constraints on estimated wires. The earlier runs, on a provisional tile, are in the top's
 routing record.
 
-.. image:: top_route.png
+.. image:: top_route_1_0.png
 
 The picture is ``build/top/6_final.png`` of the last run, drawn without the supply mesh.
 

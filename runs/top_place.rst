@@ -9,7 +9,7 @@ cells and an outline of 92.718 x 47.520 um, not yet the planned 29,000 cells, so
 to 831.762 x 151.200 um instead of about 930 x 160 um. The figures are at the slow corner on
 estimated wires, and those that rest on the SRAM's typical-only view are estimates.
 
-.. image:: top_place.png
+.. image:: top_place_u1.png
 
 The picture is written by ``flow/top_image.tcl`` (``make build/top/3_place.png``) from the
 placed DEF, without the supply mesh.
