@@ -8,13 +8,16 @@ and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M
 from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
 the ports and the registers are in the specification and the interface description.
 
-Unless a table says otherwise, the figures come from the clean build of commit 7961cbe, which
-laid out both levels from a clean tree, with the top built from the RTL of commit 79047a8 (the
-dispatcher's registers, the record of the top mutation check). Release 1.0 (commit be92c87,
-run U7 of the run table, the record Clean sign-off) built the same layouts: the DEF of both
-levels is byte for byte the same. Its sign-off run gave SIGNOFF PASS for both levels, and the
-sign-off figures quoted here are equal in both runs. The top's layout is redone when the RTL or
-the flow changes, so the figures that depend on it are kept in tables and name their run.
+Unless a table says otherwise, the figures of the top's layout come from the release 1.1
+layout (run V21), the top's layout at commit 776cb75, and from its sign-off run U9, which gave
+SIGNOFF PASS. Release 1.1 keeps the RTL and the tile of release 1.0, so the tile's figures still
+come from the clean build of commit 7961cbe, which laid out both levels from a clean tree, with
+the top built from the RTL of commit 79047a8 (the dispatcher's registers, the record of the top
+mutation check). Release 1.0 (commit be92c87, run U7 of the run table, the record Clean
+sign-off) built the same layouts as that clean build, byte for byte, and its sign-off run gave
+SIGNOFF PASS for both levels. Where a figure of the top that matters to you changed from release
+1.0, the table gives the 1.0 figure beside it. The top's layout is redone when the RTL or the
+flow changes, so the figures that depend on it are kept in tables and name their run.
 
 Placement
 =========
@@ -25,12 +28,12 @@ Outline and orientation
 ======================  ===================================================  =======================
 Item                    Value                                                Source
 ======================  ===================================================  =======================
-Outline                 889.218 x 158.220 um, origin at the south-west       top LEF, clean build
-                        corner                                               of commit 7961cbe
-Area                    140,692 um2 (the goal at RTL freeze is at most       sign-off of the clean
-                        142,000 um2)                                         build of commit 7961cbe
-Standard-cell rows      0.27 um high, 0.054 um sites, starting 1.08 um       top DEF, clean build
-                        inside the outline on every side                     of commit 7961cbe
+Outline                 889.218 x 158.220 um, origin at the south-west       top LEF, the release
+                        corner                                               1.1 layout (run V21)
+Area                    140,692 um2 (the goal at RTL freeze is at most       sign-off run U9 of the
+                        142,000 um2)                                         release 1.1 layout
+Standard-cell rows      0.27 um high, 0.054 um sites, starting 1.08 um       top DEF, the release
+                        inside the outline on every side                     1.1 layout (run V21)
 Tiles                   99.900 x 51.030 um each, ``u_tile_0`` to             tile LEF, clean build
                         ``u_tile_7`` in the north row, ``u_tile_8`` to       of commit 7961cbe
                         ``u_tile_15`` in the south row
@@ -54,8 +57,9 @@ Pins
 Every signal pin sits on the west or the east edge, on M4 or M6. The spine pins are at least two
 tracks apart, and the pass-through pins are on a 0.096 um pitch. No signal pin sits on the north
 or south edge. Positions are pin centres, in um from the south edge. They were read from the
-top's LEF of the clean build of commit 7961cbe with
-``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``.
+top's LEF of the release 1.1 layout (run V21) with
+``tclsh scripts/integration_pins.tcl build/top/rxdsp_top.lef``, and every pin and supply strap
+end is where release 1.0 put it.
 
 =========================================  ======  ======  ==========================
 Ports                                      Edge    Layers  Position (um)
@@ -139,16 +143,17 @@ Clocks
 take it, like every input, from a ``BUFx2_ASAP7_75t_R``, and every path carries 30 ps of setup
 and 10 ps of hold uncertainty, with derates of 5 % early and late (10 % on the SRAMs). The
 uncertainty is all that the block's timing allows for the jitter of your clock. The Liberty
-views of the top in the clean build of commit 7961cbe give these limits at the clock pin:
+views of the top of the release 1.1 layout (run V21) give these limits at the clock pin, with
+those of release 1.0 beside them:
 
-=================================  ===============  ===============
-Figure, at the sharpest edge       Slow             Fast
-=================================  ===============  ===============
-Minimum period                     918.5 ps         476.8 ps
-Minimum high pulse                 168.3 ps         85.8 ps
-Minimum low pulse                  185.5 ps         104.7 ps
-Clock tree path, min to max (ps)   307.3 to 541.9   203.8 to 362.2
-=================================  ===============  ===============
+=================================  ===============  ===============  ===============  ===============
+Figure, at the sharpest edge       Slow             Fast             Slow, 1.0        Fast, 1.0
+=================================  ===============  ===============  ===============  ===============
+Minimum period                     916.5 ps         466.1 ps         918.5 ps         476.8 ps
+Minimum high pulse                 169.9 ps         89.7 ps          168.3 ps         85.8 ps
+Minimum low pulse                  182.7 ps         113.2 ps         185.5 ps         104.7 ps
+Clock tree path, min to max (ps)   326.1 to 559.1   228.2 to 361.9   307.3 to 541.9   203.8 to 362.2
+=================================  ===============  ===============  ===============  ===============
 
 The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C and FF at 0.77 V and 0 C, as the
 kit's Liberty gives them.
@@ -184,48 +189,62 @@ Insertion delay and skew
 ------------------------
 
 The table gives the clock arrival from the ``clk`` pin at each group of register clock pins,
-with the derates taken off. It was measured on the flat routed design of the clean build of
-commit 7961cbe (both levels' final netlists and SPEF, functional constraints) with
+with the derates taken off. It was measured on the flat routed design of the release 1.1
+layout (run V21), with both levels' final netlists and SPEF and the functional constraints, with
 ``scripts/integration_insertion.tcl``, run in the router's shell with the environment of the
 project's flat checks, ``FLAT_CORNERS`` set to one corner, and for the typical corner the kit's
 TT Liberty in ``FLAT_TYPICAL_LIBS`` and the typical SPEF of both levels in
-``FLAT_SPEF_TOP_TYPICAL`` and ``FLAT_SPEF_TILE_TYPICAL``.
+``FLAT_SPEF_TOP_TYPICAL`` and ``FLAT_SPEF_TILE_TYPICAL``. The 1.0 rows are the same measurement
+on the clean build of commit 7961cbe.
 
-=============================  ======  =====================  =====================  =====================
-Clock pins                     Count   Slow, min/mean/max     Typical, min/mean/max  Fast, min/mean/max
-                                       (ps)                   (ps)                   (ps)
-=============================  ======  =====================  =====================  =====================
-Top ``clk`` registers          4,522   487.4 / 513.9 / 546.1  385.1 / 406.2 / 430.0  325.6 / 344.2 / 364.1
-Top ``axi_clk`` registers      301     523.7 / 539.4 / 554.7  393.4 / 404.5 / 415.1  318.5 / 327.1 / 335.4
-SRAM clock pins                12      502.8 / 535.7 / 557.9  399.2 / 421.8 / 438.4  338.5 / 356.2 / 369.6
-Tile registers                 52,080  469.1 / 506.4 / 532.9  372.1 / 399.1 / 418.0  315.7 / 336.7 / 353.3
-``axi_clk`` divider            1       320.2 / 325.7 / 331.2  251.0 / 255.0 / 259.1  210.0 / 213.2 / 216.4
-=============================  ======  =====================  =====================  =====================
+=============================  ======  =======  =====================  =====================  =====================
+Clock pins                     Count   Layout   Slow, min/mean/max     Typical, min/mean/max  Fast, min/mean/max
+                                                (ps)                   (ps)                   (ps)
+=============================  ======  =======  =====================  =====================  =====================
+Top ``clk`` registers          4,522   1.1      493.4 / 519.5 / 549.0  387.8 / 409.0 / 434.4  326.6 / 345.4 / 369.1
+..                                     1.0      487.4 / 513.9 / 546.1  385.1 / 406.2 / 430.0  325.6 / 344.2 / 364.1
+Top ``axi_clk`` registers      301     1.1      544.9 / 559.7 / 575.1  416.5 / 427.9 / 439.4  342.7 / 352.3 / 361.6
+..                                     1.0      523.7 / 539.4 / 554.7  393.4 / 404.5 / 415.1  318.5 / 327.1 / 335.4
+SRAM clock pins                12      1.1      489.8 / 519.6 / 547.7  388.2 / 410.7 / 431.1  330.0 / 348.3 / 364.3
+..                                     1.0      502.8 / 535.7 / 557.9  399.2 / 421.8 / 438.4  338.5 / 356.2 / 369.6
+Tile registers                 52,080  1.1      496.8 / 528.4 / 556.6  387.2 / 411.5 / 433.8  323.8 / 343.8 / 363.2
+..                                     1.0      469.1 / 506.4 / 532.9  372.1 / 399.1 / 418.0  315.7 / 336.7 / 353.3
+``axi_clk`` divider            1       1.1      338.8 / 344.6 / 350.4  273.2 / 278.0 / 282.8  234.3 / 238.3 / 242.4
+..                                     1.0      320.2 / 325.7 / 331.2  251.0 / 255.0 / 259.1  210.0 / 213.2 / 216.4
+=============================  ======  =======  =====================  =====================  =====================
 
 The divider is clocked early on purpose, to make up for its own clock-to-output and the mux, so
-that the ``axi_clk`` registers behind it arrive with the ``clk`` registers. Their means lie
-within 26 ps of each other at every corner (25.5 ps later at the slow corner, 17.1 ps earlier at
-the fast corner). The divider is left out of the skew.
+that the ``axi_clk`` registers behind it arrive with the ``clk`` registers. In release 1.1 the
+``axi_clk`` means lie 40.2 ps later than the ``clk`` means at the slow corner, 18.9 ps later at
+the typical corner and 6.9 ps later at the fast corner, so the ``axi_clk`` registers are the
+latest clock pins at the slow corner (25.5 ps later and 17.1 ps earlier at the slow and fast
+corners in release 1.0). The divider is left out of the skew.
 
-===========================================  ========  ========  ========  ========  ==========================
-Figure                                       Limit     Slow      Typical   Fast      Source
-===========================================  ========  ========  ========  ========  ==========================
-Core skew across both levels, with the       100 ps    88.8 ps   66.3 ps   53.9 ps   ``make check-skew`` in the
-``axi_clk`` registers and the SRAMs, the                                             clean build of commit
-divider left out                                                                     7961cbe (slow, fast), the
-                                                                                     measurement above
-                                                                                     (typical)
-Mean arrival at the ``clk`` port registers             511.2 ps  404.7 ps  343.4 ps  sign-off, clean build of
-                                                                                     commit 7961cbe
-Mean arrival at the ``axi_clk`` port                   535.2 ps  402.5 ps  326.2 ps  sign-off, clean build of
-registers                                                                            commit 7961cbe
-``clk`` port registers from their mean       50 ps     21.2 ps   14.9 ps   12.8 ps   sign-off, clean build of
-                                                                                     commit 7961cbe
-``axi_clk`` port registers from their mean   100 ps    3.1 ps    2.3 ps    2.0 ps    sign-off, clean build of
-                                                                                     commit 7961cbe
-Clock pin slew                               60 ps               30.1 ps             sign-off, clean build of
-                                                                                     commit 7961cbe
-===========================================  ========  ========  ========  ========  ==========================
+===========================================  ========  ======  ========  ========  ========  ==========================
+Figure                                       Limit     Layout  Slow      Typical   Fast      Source
+===========================================  ========  ======  ========  ========  ========  ==========================
+Core skew across both levels, with the       100 ps    1.1     85.2 ps   52.2 ps   45.3 ps   ``make check-skew`` on the
+``axi_clk`` registers and the SRAMs, the               1.0     88.8 ps   66.3 ps   53.9 ps   release 1.1 layout (run
+divider left out                                                                             V21) and the clean build
+                                                                                             of commit 7961cbe (slow,
+                                                                                             fast), the measurement
+                                                                                             above (typical)
+Mean arrival at the ``clk`` port registers             1.1     519.4 ps  409.9 ps  346.8 ps  sign-off run U9 and the
+..                                                     1.0     511.2 ps  404.7 ps  343.4 ps  clean build of commit
+                                                                                             7961cbe
+Mean arrival at the ``axi_clk`` port                   1.1     557.0 ps  426.7 ps  351.8 ps  sign-off run U9 and the
+registers                                              1.0     535.2 ps  402.5 ps  326.2 ps  clean build of commit
+                                                                                             7961cbe
+``clk`` port registers from their mean       50 ps     1.1     19.1 ps   17.0 ps   16.1 ps   sign-off run U9 and the
+..                                                     1.0     21.2 ps   14.9 ps   12.8 ps   clean build of commit
+                                                                                             7961cbe
+``axi_clk`` port registers from their mean   100 ps    1.1     1.9 ps    2.0 ps    2.2 ps    sign-off run U9 and the
+..                                                     1.0     3.1 ps    2.3 ps    2.0 ps    clean build of commit
+                                                                                             7961cbe
+Clock pin slew                               60 ps     1.1               39.6 ps             sign-off run U9 and the
+..                                                     1.0               30.1 ps             clean build of commit
+                                                                                             7961cbe
+===========================================  ========  ======  ========  ========  ========  ==========================
 
 The mean arrivals are those from which the port budgets count. They include the derates and
 therefore differ slightly from the means above.
@@ -239,28 +258,29 @@ own registers (the register nearest the mean at each corner). Every input is dri
 port. Your side of each path must fit in its budget, and no input may change before the
 reference clock arrival. The slack is what the block leaves inside against
 these budgets, measured with ``scripts/integration_ports.tcl`` in the router's shell on the
-final stage's SPEF of the clean build of commit 7961cbe, with the tiles timed by their Liberty
+final stage's SPEF of the release 1.1 layout (run V21), with the tiles timed by their Liberty
 views as sign-off times them (the script names the files it needs in ``PORTS_*`` variables).
-Sign-off's own extraction reads the worst path 6.2 ps higher (+45.0 ps on the same path).
+The 1.0 columns are the same measurement on the clean build of commit 7961cbe. Sign-off's own
+extraction reads the worst path 5.2 ps higher (+73.9 ps on the same path in run U9).
 
-===============  ============================  ===========  ============  ============  ============
-Interface        Ports                         Clock        Budget        Setup slack,  Hold slack,
-                                                            outside       slow          fast
-===============  ============================  ===========  ============  ============  ============
-ADC              ``adc_data``, ``adc_valid``   ``clk``      500 ps in     +68.5 ps      +23.6 ps
-FEC              ``fec_data``, ``fec_valid``   ``clk``      400 ps out    +360.5 ps     +46.5 ps
-Pass-through in  ``dac_in_*``                  ``clk``      550 ps in     +38.8 ps      +24.3 ps
-Pass-through     ``dac_out_*``                 ``clk``      450 ps out    +230.3 ps     +54.5 ps
+===============  ============================  ===========  ============  ============  ===========  ============  ===========
+Interface        Ports                         Clock        Budget        Setup slack,  Setup, 1.0   Hold slack,   Hold, 1.0
+                                                            outside       slow                       fast
+===============  ============================  ===========  ============  ============  ===========  ============  ===========
+ADC              ``adc_data``, ``adc_valid``   ``clk``      500 ps in     +68.7 ps      +68.5 ps     +13.4 ps      +23.6 ps
+FEC              ``fec_data``, ``fec_valid``   ``clk``      400 ps out    +323.7 ps     +360.5 ps    +16.4 ps      +46.5 ps
+Pass-through in  ``dac_in_*``                  ``clk``      550 ps in     +84.9 ps      +38.8 ps     +17.4 ps      +24.3 ps
+Pass-through     ``dac_out_*``                 ``clk``      450 ps out    +192.7 ps     +230.3 ps    +44.4 ps      +54.5 ps
 out
-AXI4-Lite in     ``s_axi_*`` inputs            ``axi_clk``  800 ps in     +499.7 ps     +15.7 ps
-AXI4-Lite out    ``s_axi_*`` outputs           ``axi_clk``  800 ps out    +943.1 ps     +47.9 ps
-Clock phase      ``axi_clk_phase``             ``clk``      500 ps in     +93.5 ps      +41.1 ps
-Scan             ``scan_in``, ``scan_out``     ``clk``      cut in        not timed     not timed
+AXI4-Lite in     ``s_axi_*`` inputs            ``axi_clk``  800 ps in     +459.2 ps     +499.7 ps    +15.2 ps      +15.7 ps
+AXI4-Lite out    ``s_axi_*`` outputs           ``axi_clk``  800 ps out    +963.5 ps     +943.1 ps    +45.4 ps      +47.9 ps
+Clock phase      ``axi_clk_phase``             ``clk``      500 ps in     +157.6 ps     +93.5 ps     +16.0 ps      +41.1 ps
+Scan             ``scan_in``, ``scan_out``     ``clk``      cut in        not timed     not timed    not timed     not timed
                                                             mission mode
-Resets           ``rst_n``, ``axi_rst_n``      none         1,000 ps to   +931.3 ps     not timed
+Resets           ``rst_n``, ``axi_rst_n``      none         1,000 ps to   +919.5 ps     +931.3 ps    not timed     not timed
                                                             the first
                                                             stage
-===============  ============================  ===========  ============  ============  ============
+===============  ============================  ===========  ============  ============  ===========  ============  ===========
 
 The ADC, FEC, pass-through and AXI4-Lite budgets are the specification's (section Port
 budgets). The phase and scan budgets are the project's own. The scan ports carry nothing in
@@ -271,21 +291,21 @@ enter only the first stages of their synchronizers, so they have a maximum delay
 In shift mode every port has 5,000 ps outside, half the 10 ns period, and the AXI4-Lite ports
 count from ``clk``, which the mux then passes.
 
-===============  ============  ============
-Interface        Setup slack,  Hold slack,
-(shift mode)     slow          fast
-===============  ============  ============
-ADC              +4,568.5 ps   +23.6 ps
-FEC              +4,760.5 ps   +46.5 ps
-Pass-through in  +4,588.8 ps   +24.3 ps
-Pass-through     +4,680.3 ps   +54.5 ps
+===============  ============  ============  ============  ============
+Interface        Setup slack,  Setup, 1.0    Hold slack,   Hold, 1.0
+(shift mode)     slow                        fast
+===============  ============  ============  ============  ============
+ADC              +4,568.7 ps   +4,568.5 ps   +13.4 ps      +23.6 ps
+FEC              +4,723.7 ps   +4,760.5 ps   +16.4 ps      +46.5 ps
+Pass-through in  +4,634.9 ps   +4,588.8 ps   +17.4 ps      +24.3 ps
+Pass-through     +4,642.7 ps   +4,680.3 ps   +44.4 ps      +54.5 ps
 out
-AXI4-Lite in     +4,309.2 ps   +7.6 ps
-AXI4-Lite out    +4,702.1 ps   +27.5 ps
-Clock phase      +4,593.5 ps   +41.1 ps
-Scan in          +4,219.9 ps   +24.1 ps
-Scan out         +4,260.9 ps   +54.0 ps
-===============  ============  ============
+AXI4-Lite in     +4,265.0 ps   +4,309.2 ps   +15.0 ps      +7.6 ps
+AXI4-Lite out    +4,756.1 ps   +4,702.1 ps   +41.9 ps      +27.5 ps
+Clock phase      +4,657.6 ps   +4,593.5 ps   +16.0 ps      +41.1 ps
+Scan in          +3,405.8 ps   +4,219.9 ps   +16.5 ps      +24.1 ps
+Scan out         +3,231.5 ps   +4,260.9 ps   +18.6 ps      +54.0 ps
+===============  ============  ============  ============  ============
 
 ``scan_en`` and ``test_mode`` are held constant by case analysis in both modes and have no
 budget there (see Scan).
@@ -293,11 +313,11 @@ budget there (see Scan).
 The script times both corners in one session, as the flow's timing step does, so the budgets
 count from one reference register for both corners. The top's hand-off SDC names the reference
 of each corner. Timed with it one corner a session (``make check-handoff-sdc``), hold at the
-fast corner reads lower: +21.4 ps in place of +46.5 ps at the outputs in the functional mode
-(``fec_data[62]``), and +21.0 ps at the outputs and +6.7 ps at the inputs in shift mode.
-Sign-off reads the input hold in shift mode at +5.2 ps (``s_axi_wdata[3]``) and the functional
-output hold at the fast corner at +49.4 ps. Plan your hold margin on the lowest of these
-figures.
+fast corner reads within 0.1 ps of the tables on the release 1.1 layout: +16.4 ps at the
+outputs and +13.4 ps at the inputs in the functional mode, and +16.3 ps and +13.5 ps in shift
+mode. Sign-off (run U9) reads the input hold at the fast corner at +9.0 ps in the functional
+mode and +9.2 ps in shift mode (``adc_data[89]``), and the functional output hold at +43.8 ps
+(``fec_data[52]``). Plan your hold margin on the lowest of these figures.
 
 Pass-through
 ------------
@@ -308,7 +328,8 @@ Pass-through
 tile adds one register without reset or enable and the top adds none, so ``dac_out`` is
 ``dac_in`` delayed by 8 ``clk`` cycles in both rows. Neither reset disturbs it, and the output
 is unknown until 8 cycles of known input have passed. Note that ``dac_in_valid`` feeds both
-rows, which makes it the longest input path of the block and its worst functional setup path.
+rows. In release 1.0 that made it the worst functional setup path of the block. On the release
+1.1 layout the worst input path is an ADC input (see the table above).
 
 Timing of the whole hierarchy
 -----------------------------
@@ -316,20 +337,21 @@ Timing of the whole hierarchy
 ``make check-flat-timing`` times both levels flat, with every register and wire of the tiles,
 one mode and corner a session. Each session reads the top's hand-off SDC of its mode and
 corner, so the port budgets count from the same reference register as in sign-off. On the
-layout of the clean build of commit 7961cbe it reads:
+release 1.1 layout (run V21) it reads:
 
-=====  =======  =======  ============
-Mode   Check    Corner   Worst slack
-=====  =======  =======  ============
-func   setup    slow     +20.0 ps
-func   hold     fast     +8.5 ps
-shift  setup    slow     +966.0 ps
-shift  hold     fast     +8.5 ps
-=====  =======  =======  ============
+=====  =======  =======  ============  ============
+Mode   Check    Corner   Worst slack   1.0
+=====  =======  =======  ============  ============
+func   setup    slow     +20.0 ps      +20.0 ps
+func   hold     fast     +8.5 ps       +8.5 ps
+shift  setup    slow     +958.1 ps     +966.0 ps
+shift  hold     fast     +8.5 ps       +8.5 ps
+=====  =======  =======  ============  ============
 
 The functional figures are paths inside a tile. No path across a tile's boundary reads less
-than +38.7 ps of setup or +15.1 ps of hold there (the record of the top flat timing against the
-tile views, section Fix: one reference for both).
+than +85.4 ps of setup or +15.1 ps of hold there, measured on the release 1.1 layout with
+``scripts/flat_classes.tcl`` (+38.7 ps and +15.1 ps in release 1.0, the record of the top flat
+timing against the tile views, section Fix: one reference for both).
 
 Resets
 ======
@@ -385,11 +407,11 @@ Chains         Tile flops            Top flops      Length      ``scan_out`` aga
 8 to 15        3,255                 302            3,557       inverted
 =============  ====================  =============  ==========  =================================
 
-The lengths come from the floorplan check of the clean build of commit 7961cbe
-(``make check-floorplan-top``). The project's scan shift simulation of that build, on the final
-netlists of both levels, shifted 64 random bits through each of the sixteen chains at 100 MHz
-with no error (``make check-scan-top``). A full load therefore takes 3,557 shift cycles,
-35.57 us at 100 MHz.
+The lengths come from the floorplan check of the release 1.1 layout (run V21), and are those
+of release 1.0 (``make check-floorplan-top``). The project's scan shift simulation of that
+layout, on the final netlists of both levels, shifted 64 random bits through each of the
+sixteen chains at 100 MHz with no error (``make check-scan-top``). A full load therefore takes
+3,557 shift cycles, 35.57 us at 100 MHz.
 
 =======  ===============  =============  ===========  =============================
 Mode     ``test_mode``    ``scan_en``    ``clk``      ``axi_clk``
@@ -427,19 +449,19 @@ The block has one supply pair, ``VDD`` and ``VSS``, without power domains or swi
 static drop must stay within 3 % per rail, shared as 0.8 % in the tile and 2.2 % at the top
 (the specification, section Power). The top's share is 15.4 mV at the typical 0.70 V.
 
-==================================  ===========  =================  ==================================
-Figure                              Share        Result             Source
-==================================  ===========  =================  ==================================
-Tile, sign-off, workload            0.8 %        0.20 %             sign-off, clean build of commit
-                                                                    7961cbe
-Tile, estimate at 34 mW, every      0.8 %        0.42 %             tile power grid record (run T10),
-input toggling at 0.2 of the clock                                  not repeated
-Top, sign-off, VDD                  2.2 %        0.72 % (5.04 mV)   sign-off, clean build of commit
-                                                                    7961cbe
-Top, sign-off, VSS                  2.2 %        0.94 % (6.57 mV)   sign-off, clean build of commit
-                                                                    7961cbe
-Both levels, worst rail             3 %          1.14 %             sum of the sign-off figures
-==================================  ===========  =================  ==================================
+==================================  ===========  =================  =================  ==================================
+Figure                              Share        Result             1.0                Source
+==================================  ===========  =================  =================  ==================================
+Tile, sign-off, workload            0.8 %        0.20 %             0.20 %             sign-off, clean build of commit
+                                                                                       7961cbe
+Tile, estimate at 34 mW, every      0.8 %        0.42 %             0.42 %             tile power grid record (run T10),
+input toggling at 0.2 of the clock                                                     not repeated
+Top, sign-off, VDD                  2.2 %        0.72 % (5.03 mV)   0.72 % (5.04 mV)   sign-off run U9, and the clean
+                                                                                       build of commit 7961cbe for 1.0
+Top, sign-off, VSS                  2.2 %        0.94 % (6.61 mV)   0.94 % (6.57 mV)   sign-off run U9, and the clean
+                                                                                       build of commit 7961cbe for 1.0
+Both levels, worst rail             3 %          1.14 %             1.14 %             sum of the sign-off figures
+==================================  ===========  =================  =================  ==================================
 
 Sign-off read the drop at the typical corner with ideal supplies at the feed points of the bump
 plan above, and each tile drawing the 8.57 mW of its own workload run. The worst points of both
@@ -451,18 +473,20 @@ Workload power
 --------------
 
 The power comes from the sign-off run of the testbench's ``workload`` run, in mission mode at the
-typical corner, which keeps every tile busy.
+typical corner, which keeps every tile busy. The 1.0 column comes from the sign-off of the clean
+build of commit 7961cbe.
 
-===========================  ============  ==============================================
-Part                         Power         Source
-===========================  ============  ==============================================
-Sixteen tiles                137.1 mW      8.57 mW each, tile's sign-off, clean build of
-                                           commit 7961cbe
-Twelve SRAMs                 66.4 mW       5.51 to 5.55 mW each, sign-off, clean build of
-                                           commit 7961cbe
-Top's own cells              27.4 mW       sign-off, clean build of commit 7961cbe
-Block                        231.0 mW      sign-off, clean build of commit 7961cbe
-===========================  ============  ==============================================
+===========================  ============  ============  ==============================================
+Part                         Power         1.0           Source
+===========================  ============  ============  ==============================================
+Sixteen tiles                137.1 mW      137.1 mW      8.57 mW each, tile's sign-off, clean build of
+                                                         commit 7961cbe
+Twelve SRAMs                 66.4 mW       66.4 mW       5.51 to 5.55 mW each, sign-off run U9
+Top's own cells              24.9 mW       27.4 mW       sign-off run U9
+Top's own clock network,     3.617 mW      3.882 mW      ``make clock-power-top`` on the power table
+part of its own cells                                    of sign-off run U9
+Block                        228.5 mW      231.0 mW      sign-off run U9
+===========================  ============  ============  ==============================================
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -479,9 +503,10 @@ Hand-off views
 
 ``make handoff`` copies and writes the views into ``build/handoff/rxdsp_top`` and
 ``build/handoff/rxdsp_tile``, with a manifest that records the commit and the state of the tree.
-This guide describes the set that it wrote in the clean build of commit 7961cbe, whose manifest
-gives that commit and a clean tree. The build and its manifest are described in the hand-off
-build record. A set written from another layout needs the figures of this guide again.
+This guide describes the set that it writes from the release 1.1 layout (run V21) at commit
+776cb75. The set of release 1.0, written in the clean build of commit 7961cbe, and its manifest
+are described in the hand-off build record. A set written from another layout needs the figures
+of this guide again.
 
 =====================================  ==============================================================
 File                                   Valid for
@@ -489,8 +514,8 @@ File                                   Valid for
 ``rxdsp_top.gds``                      the whole block with the tiles' own GDS merged in. The SRAM
                                        cells are empty, because the kit has no SRAM layout, and the
                                        SRAM LEF stands for them. Sign-off's DRC ran on 285 of the
-                                       die's 1,424 windows (0 judged markers) in the clean build
-                                       of commit 7961cbe.
+                                       die's 1,424 windows (0 judged markers) in run U9 of the
+                                       release 1.1 layout.
 ``rxdsp_top.lef``                      placement and routing of the chip. Pins, supply strap ends and
                                        an obstruction over the whole outline on M1 to M9, R0 only.
 ``rxdsp_top_slow.lib``,                chip timing in mission mode at SS and FF (``test_mode`` held
@@ -513,8 +538,8 @@ File                                   Valid for
 ``rxdsp_tile.gds``, ``.lef``           the tile. On the hand-off of run U5 its GDS had the same
                                        geometry as the tile in the top's GDS (a KLayout XOR of all
                                        49 layers was empty), though not the same bytes. The XOR was
-                                       not repeated on the clean build of commit 7961cbe. The LEF
-                                       carries ``SYMMETRY X Y``.
+                                       not repeated on the clean build of commit 7961cbe or on the
+                                       release 1.1 layout. The LEF carries ``SYMMETRY X Y``.
 ``rxdsp_tile_slow.lib``,               the tile's timing model at SS, TT and FF, as the top's layout
 ``_typical.lib``, ``_fast.lib``        and sign-off read it
 ``rxdsp_tile_lvs.v``,                  the tile's LVS and simulation netlists
@@ -531,10 +556,11 @@ File                                   Valid for
 
 ``make check-handoff-sdc`` reads each hand-off SDC back alone and compares its slack, and the
 constraints as the timer holds them, with the mode's own constraints read as the flow reads
-them, one corner a session. It is one of the own checks that ``make signoff`` runs. The sign-off
-run of the clean build of commit 7961cbe came before the check joined them, so the check was run
-on that build's layout and hand-off set apart. All ten sessions (both levels, both modes, every
-corner of each level's views) agreed to 0.000 ps, with identical constraints as held:
+them, one corner a session. It is one of the own checks that ``make signoff`` runs. On the
+release 1.1 layout it was run apart from sign-off run U9, on the hand-off set written from that
+layout. All ten sessions (both levels, both modes, every corner of each level's views) agreed to
+0.000 ps, with identical constraints as held. The tile's rows are those of release 1.0, and the
+top's rows read:
 
 =====  =====  =======  ============  ============
 Level  Mode   Corner   Setup (ps)    Hold (ps)
@@ -545,32 +571,34 @@ tile   func   fast     136.665       7.252
 tile   shift  slow     4,722.623     28.094
 tile   shift  typical  4,796.778     14.097
 tile   shift  fast     4,839.272     7.252
-top    func   slow     38.760        46.304
-top    func   fast     213.396       15.107
-top    shift  slow     931.323       46.304
-top    shift  fast     966.272       6.712
+top    func   slow     69.299        44.832
+top    func   fast     246.230       13.393
+top    shift  slow     919.468       50.530
+top    shift  fast     960.898       13.471
 =====  =====  =======  ============  ============
 
-The Liberty views were compared with the layout on the hand-off of run U5 (the record Views
-against the layout). Port to register paths agreed within 0.005 ps and register to port paths
-read up to 0.57 ps less slack through the views at both levels. That comparison has not been
-repeated on the views of the clean build of commit 7961cbe.
+The Liberty views of the release 1.1 layout (run V21) were compared with that layout (the
+record Views against the layout). Port to register paths agreed within 0.005 ps and register
+to port paths read up to 0.53 ps less slack through the views at the top and up to 0.21 ps at
+the tile. The views of the clean build of commit 7961cbe were not compared.
 
 Open points
 ===========
 
-``signoff/pending`` is empty. The top's mutation check builds its testbench and passes in the
-release's sign-off run (U7) with 29 of 30 mutants caught (at least 85 %) and 19 of 20 control
-mutants (at least 70 %). The two survivors, the reset of coefficient 17's clock gate enable in
-``u_tile_15`` (5) and the reset of a branch metric's valid flag in ``u_tile_6`` (106), cannot be
-observed at any port, for the reasons given in the record of the top mutation check.
+``signoff/pending`` lists the aims that release 1.1 misses (hold cells, workload power, core
+skew, clock arrival at the tiles and the clock trunk of the plan). The top's mutation check
+builds its testbench and passes in release 1.0's sign-off run (U7) and in run U9 with 29 of 30
+mutants caught (at least 85 %) and 19 of 20 control mutants (at least 70 %). The two survivors,
+the reset of coefficient 17's clock gate enable in ``u_tile_15`` (5) and the reset of a branch
+metric's valid flag in ``u_tile_6`` (106), cannot be observed at any port, for the reasons
+given in the record of the top mutation check.
 
 These points are unchecked, or checked in part:
 
 - A capture cycle in test mode has not been timed (see Scan).
 - Sign-off's DRC reads a draw of each die's windows (285 of the top's 1,424, 36 of the tile's
-  60). Further draws and the share of each die read at least once are in the record DRC
-  windows. The rest is unchecked.
+  60). Further draws on the release 1.0 layouts and the share of each die read at least once
+  are in the record DRC windows. The rest is unchecked.
 - LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS deck, and
   no device was extracted. The top's run took the SRAMs as their LEF pins and traced the tiles
   to their pins, and the tile's own run checked the tile.
@@ -581,5 +609,5 @@ These points are unchecked, or checked in part:
   the comment above it comes out exact, but an output delay does not, because the timer credits
   the clock path that the launching register shares with the reference.
 - The fast-corner hold of the top's outputs depends on the reference register and reads from
-  +21.0 to +49.4 ps, depending on the session (see Port budgets).
+  +16.3 to +43.8 ps, depending on the session (see Port budgets).
 - Every figure through the SRAMs is an estimate (see Power).

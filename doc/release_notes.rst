@@ -2,6 +2,85 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is the block at commit 776cb75. It keeps the RTL, the tile and the tile's
+layout of release 1.0 and lays out the top again, to cut the repeaters and hold buffers that
+release 1.0 spent on the spine's buses and to even out the top's clock tree. Every figure below
+comes from one ``make signoff`` of a fresh clone of that commit with an empty ``build/`` (run
+U10 in the run table, record Clean sign-off). Release 1.0 stays buildable from commit be92c87.
+
+What changed
+------------
+
+- The spine's bus registers are placed before the rest of the logic, in bit-ordered slices under
+  the tile pins they serve: each column's broadcast bank and its coefficient and flag registers
+  under the beat and control pins of its two tiles, each merge stage under their decision pins,
+  the ADC capture and the ring's read registers beside the SRAM pins. Each bit's own inverter is
+  sized to drive the 110 um hop and the two tile pins, and its wire is kept whole.
+- Placement no longer repairs while it spreads the cells, and setup repair on global routes
+  changes only the cells of failing paths.
+- The tree builder's tree stays, with scripted corrections: each SRAM clocked from the level of
+  its branch nearest to 15 ps ahead of the top's registers, the coefficient snapshot's clock
+  gate lifted, one buffer in front of each tile's clock pin, and the divider's hops given the
+  tree's wire rule. A scripted trunk with matched taps was laid out and not kept (record Top
+  clock, release 1.1).
+- Hold repair uses the ``HB3xp67`` delay cell alone.
+- The outline, the pins, the power grid and the macros' places are those of release 1.0: the
+  top's DEF holds the same die, pins, special nets and macro places byte for byte.
+
+What is signed off
+------------------
+
+Both levels gave SIGNOFF PASS in run U10 (the tile with 28 checks, the top with 30), and every
+one of the project's own 14 checks passed. ``make handoff`` in the same clone wrote 31 files with
+a manifest that names commit 776cb75 and a clean tree. The top's DEF of run U10 equals that of
+layout V21 and of sign-off run U9, and the tile's equals release 1.0's. The missed aims below
+stand in ``signoff/pending``. RELEASE_BARS
+
+==========================  ==============================  ==============================
+Item                        ``rxdsp_top`` 1.1               ``rxdsp_top`` 1.0
+==========================  ==============================  ==============================
+Sign-off                    SIGNOFF PASS, 30 checks         SIGNOFF PASS, 30 checks
+Setup at SS, 1.0 GHz        +73.9 ps                        +45.0 ps
+Hold at FF                  +9.0 ps                         +5.2 ps
+Flat timing, func           setup +20.0 ps, hold +8.5 ps    setup +20.0 ps, hold +8.5 ps
+Static IR drop              0.72 % VDD, 0.94 % VSS          0.72 % VDD, 0.94 % VSS
+Workload power (TT)         228.5 mW, the tiles included    231.0 mW, the tiles included
+Own cells placed            19,128                          30,093
+Hold cells                  2,247                           2,459
+Core skew, slow and fast    85.2 and 45.3 ps                88.8 and 53.9 ps
+Tile registers' mean clock  528.4 ps                        506.4 ps
+arrival, slow
+Die                         889.22 x 158.22 um              889.22 x 158.22 um
+==========================  ==============================  ==============================
+
+Aims missed
+-----------
+
+The aims of release 1.1 that are not met stand in ``signoff/pending``:
+
+- Hold buffers. The top has 2,247 hold cells against the aim of 1,200 (2,459 in 1.0). Most pad
+  the ADC data, whose input budget counts from the mean clock arrival with no minimum delay
+  outside, and whose capture registers feed SRAMs that need about 50 ps of hold (1,094 cells),
+  and the ``axi_clk`` to ``clk`` crossing of the coefficient snapshot (582).
+- Workload power. The top with its tiles draws 228.5 mW at the typical corner in the
+  workload run, against the aim of 227.0 mW (231.0 mW in 1.0). The top's own cells draw 24.9 mW,
+  8.6 mW of it the bus drivers' switching of their 164 um wires, and the top's own clock network
+  fell from 3.882 to 3.617 mW. No layout aimed at power alone was tried.
+- Core skew. 85.2 ps at the slow corner and 45.3 ps at the fast one against 60 and 45 ps
+  (88.8 and 53.9 ps in 1.0). The tiles' own registers spread over 60 and 39 ps, and the
+  ``axi_clk`` registers come about 30 ps later at the slow corner than the tree's estimate.
+- Clock arrival. The tiles' registers are clocked at 528.4 ps on average at the slow corner,
+  against the aim of 450 ps and 506.4 ps in 1.0, because of the buffer in front of each tile's
+  clock pin. The 830 um from the clock pin to the farthest tile set the rest.
+- The designed clock distribution of the plan for 1.1, a trunk with matched taps, is not in the
+  release.
+
+The known limits of release 1.0 below still apply. The top's cells are now 12,268 synthesized
+and 19,128 placed against 16,000 planned.
+
 Release 1.0
 ===========
 

@@ -105,3 +105,49 @@ builds from its final tree, a fresh clone of commit c720f70 (README of release 1
 
 The DEF of both levels equals U7's byte for byte, and the command printed the same figures for
 both levels. The release bars were not applied again in this run.
+
+Release 1.1
+-----------
+
+Commit 776cb75, release 1.1, was cloned afresh into an empty folder and built the same way
+(``make signoff THREADS=8``, an empty ``HOME``, ``build/`` a link to an empty folder). It began
+at 15:42 and ended at 16:41, and every step passed::
+
+   SIGNOFF PASS rxdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxdsp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: 14 passed, 0 failed
+   signoff: every step passed
+
+``make handoff`` then wrote 31 files and the manifest (``make handoff at commit 776cb75...,
+tree clean``). The top's DEF equals that of layout V21 and of the working build's sign-off run
+U9, and the tile's equals release 1.0's, byte for byte. The verdict sections are in
+``signoff/rxdsp_tile_clean_1_1.txt`` and ``signoff/rxdsp_top_clean_1_1.txt``, and the own checks'
+result lines in ``signoff/own_checks_clean_1_1.txt``. This is run U10 of the run table.
+
+==========================================  ====================  ====================
+Figure, ``rxdsp_top``                       Release 1.1 (U10)     Release 1.0 (U7)
+==========================================  ====================  ====================
+Setup at SS, worst over both modes          +73.9 ps              +45.0 ps
+Hold at FF, worst over both modes           +9.0 ps               +5.2 ps
+Static IR drop, VDD and VSS                 0.72 %, 0.94 %        0.72 %, 0.94 %
+Workload power (TT), the tiles included     228.5 mW              231.0 mW
+Own cells placed                            19,128                30,093
+Cell area (own)                             3,218.5 um2           4,234.8 um2
+Wire length                                 686,888 um            622,868 um
+Mutants caught, all and control             29 of 30, 19 of 20    29 of 30, 19 of 20
+Line and branch coverage                    100 %, 100 %          100 %, 100 %
+Benchmark throughput                        13.474 symbols/cycle  13.474 symbols/cycle
+==========================================  ====================  ====================
+
+The project's own checks on the same build, where they differ from release 1.0:
+
+==============================  =============================================================
+Check                           Result
+==============================  =============================================================
+Slices                          tile 1,093 and top 3,544 registers, farthest 0.00 um
+SLVT share                      tile 6.7 %, top 0.2 %, top with 16 tiles 6.3 %
+Flat timing                     func: setup +20.0 ps slow, hold +8.5 ps fast;
+                                shift: setup +958.1 ps slow, hold +8.5 ps fast
+Core skew, 56,915 clock pins    85.2 ps slow, 45.3 ps fast
+==============================  =============================================================
+

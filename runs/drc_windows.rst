@@ -121,3 +121,27 @@ beside them. The other 630 windows are unchecked, and
 as on the tile the draw favours windows with many vias, so the tile rows are read less than the
 spine.
 
+
+Release 1.1 layout
+------------------
+
+Release 1.1's top (layout V21, commit 776cb75) is a new layout with the same die, pins and power
+grid. Its sign-off runs U9 and U10 drew the same 285 default windows, and seeds 1 to 4 ran on the
+working build's DEF and GDS of U9, each with ``--only drc --seed N -j 3`` and its own ``--out``,
+two at a time beside the other runs of the machine. The windows read were counted with
+``scripts/drc_windows.py``, which takes them from each draw's ``drc/windowN.gds`` files as above
+and fails on a draw without window files.
+
+=========  ====================  ===========  =========  ================  ========  ==============
+Draw       Run                   New windows  Read once  Share of the die  Result    Stock markers
+=========  ====================  ===========  =========  ================  ========  ==============
+default    U9 and U10 sign-off   285          285        20.0 %            pass      565,512
+1          working build         131          416        29.2 %            pass      564,860
+2          working build         91           507        35.6 %            pass      558,021
+3          working build         79           586        41.2 %            pass      560,747
+4          working build         66           652        45.8 %            pass      561,118
+=========  ====================  ===========  =========  ================  ========  ==============
+
+Every draw passed, with no judged marker and the GDS matching the database. The five draws read
+652 of the 1,424 windows at least once (45.8 % of the die); the other 772 windows of this layout
+are unchecked. The seeds took 49 to 50 minutes each.

@@ -86,6 +86,9 @@ U8    clean build of c720f70  sign-off  +45.0       0            +5.2         0.
 U9    layout V21 (release     sign-off  +73.9       0            +9.0         --         0      19,128
       1.1), working build,              (sign-off)               (sign-off)
       ``--record``
+U10   clean build of 776cb75  sign-off  +73.9       0            +9.0         --         0      19,128
+      (release 1.1), same               (sign-off)               (sign-off)
+      DEF as U9
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
@@ -98,46 +101,48 @@ records of the closure: ``top_flat_shift.rst``, ``top_flat_model.rst``, ``tile_m
 ``random_start.rst``, ``drc_windows.rst``, ``top_power_sources.rst``, ``handoff.rst`` and
 ``handoff_views.rst``. U9 is the sign-off of release 1.1's layout (run V21 below) in the working
 build, with ``--record``, which wrote its figures to ``signoff.csv``: SIGNOFF PASS, 29 checks.
+U10 is release 1.1's run, both levels SIGNOFF PASS from one ``make signoff`` of a fresh clone of
+its commit (``clean_signoff.rst``).
 
 Release 1.1 runs of the top, all on release 1.0's RTL and tile. Cells are the top's own cells
 without macros, taps and fill, hold cells its ``hold*`` cells, and skew the flat core skew of
 ``make check-skew`` at the slow and fast corners. V1 to V5 reached placement only; the others
 ran the whole top flow, with the flow's final report on extracted wires for setup and hold.
 
-====  =============================================  ======  ======  ======  =====  =============
-Run   Change                                         Setup   Hold    Cells   Hold   Skew slow /
-                                                     (ps)    (ps)            cells  fast (ps)
-====  =============================================  ======  ======  ======  =====  =============
-V1    bus slices                                     +102.8  -5.5    27,979  --     --
-                                                     (place)         (place)
-V2    scan ports at ten periods in the layout        +126.4  -3.7    28,298  --     --
-      constraints
-V3    no repair while placement spreads              +130.8  -6.0    23,281  --     --
-V4    ``repair_design -max_wire_length`` 250         +127.8  -6.0    26,260  --     --
-V5    bus nets held after sizing their drivers       +136.1  -6.0    16,718  --     --
-V6    scripted trunk (``INVx13``) south of the       -139.0  -91.3   21,048  --     --
-      SRAMs
-V7    trunk north of the SRAMs                       +0.8    +5.8    20,892  3,542  117.7 / --
-V8    divider hung on the trunk                      +11.1   +15.1   20,613  3,245  115.8 / 111.6
-V9    one ``axi_clk`` buffer, divider sized up       -52.1   +14.9   21,246  3,931  209.4 / 207.2
-V10   SRAMs two levels up, strong ADC inputs         +2.4    +15.2   20,399  3,543  112.0 / 122.8
-V11   a tap for each tile                            -2.5    +13.6   20,838  3,926  114.1 / 130.5
-V12   tree builder's tree, as 1.0                    +76.8   +15.1   19,863  2,501  89.4 / 53.3
-V13   SRAMs two levels up                            +60.7   +15.0   19,577  2,247  113.8 / --
-V14   trims that do not cross zero                   --      --      25,296  --     115.8 / --
-                                                                     (route)
-V15   strong ADC inputs                              +69.5   +15.0   19,643  2,719  118.1 / 71.1
-V16   ``HB3xp67`` alone, failing paths alone in      +68.4   +15.2   19,668  2,318  88.0 / 56.8
-      setup repair on global routes
-V17   ``BUFx4`` in front of each tile                +19.6   +15.2   19,881  2,555  101.9 / 52.6
-V18   SRAM level by timing, gates lifted             +68.2   +15.1   19,700  2,366  79.0 / 69.6
-V19   snapshot gate alone lifted                     +57.9   +15.1   19,655  2,353  69.4 / 49.6
-V20   control and ring read slices, SRAM leaves on   +57.9   +13.4   19,109  2,243  93.1 / 44.2
-      ``clk``'s own tree
-V21   divider hops with the tree's wire rule         +68.7   +13.4   19,128  2,247  85.2 / 45.3
-V22   ``axi_clk`` aimed 35 ps early                  +71.9   +12.6   19,369  2,555  66.8 / 63.8
-V23   ``axi_clk`` aimed 15 ps early                  +78.7   +13.6   19,399  2,511  67.2 / 58.7
-====  =============================================  ======  ======  ======  =====  =============
+===  =========================================  =======  =====  =======  =====  =============
+Run  Change                                     Setup    Hold   Cells    Hold   Skew slow /
+                                                (ps)     (ps)            cells  fast (ps)
+===  =========================================  =======  =====  =======  =====  =============
+V1   bus slices                                 +102.8   -5.5   27,979   --     --
+                                                (place)         (place)
+V2   scan ports at ten periods in the layout    +126.4   -3.7   28,298   --     --
+     constraints
+V3   no repair while placement spreads          +130.8   -6.0   23,281   --     --
+V4   ``repair_design -max_wire_length`` 250     +127.8   -6.0   26,260   --     --
+V5   bus nets held after sizing their drivers   +136.1   -6.0   16,718   --     --
+V6   scripted trunk (``INVx13``) south of the   -139.0   -91.3  21,048   --     --
+     SRAMs
+V7   trunk north of the SRAMs                   +0.8     +5.8   20,892   3,542  117.7 / --
+V8   divider hung on the trunk                  +11.1    +15.1  20,613   3,245  115.8 / 111.6
+V9   one ``axi_clk`` buffer, divider sized up   -52.1    +14.9  21,246   3,931  209.4 / 207.2
+V10  SRAMs two levels up, strong ADC inputs     +2.4     +15.2  20,399   3,543  112.0 / 122.8
+V11  a tap for each tile                        -2.5     +13.6  20,838   3,926  114.1 / 130.5
+V12  tree builder's tree, as 1.0                +76.8    +15.1  19,863   2,501  89.4 / 53.3
+V13  SRAMs two levels up                        +60.7    +15.0  19,577   2,247  113.8 / --
+V14  trims that do not cross zero               --       --     25,296   --     115.8 / --
+                                                                (route)
+V15  strong ADC inputs                          +69.5    +15.0  19,643   2,719  118.1 / 71.1
+V16  ``HB3xp67`` alone, failing paths alone in  +68.4    +15.2  19,668   2,318  88.0 / 56.8
+     setup repair on global routes
+V17  ``BUFx4`` in front of each tile            +19.6    +15.2  19,881   2,555  101.9 / 52.6
+V18  SRAM level by timing, gates lifted         +68.2    +15.1  19,700   2,366  79.0 / 69.6
+V19  snapshot gate alone lifted                 +57.9    +15.1  19,655   2,353  69.4 / 49.6
+V20  control and ring read slices, SRAM leaves  +57.9    +13.4  19,109   2,243  93.1 / 44.2
+     on ``clk``'s own tree
+V21  divider hops with the tree's wire rule     +68.7    +13.4  19,128   2,247  85.2 / 45.3
+V22  ``axi_clk`` aimed 35 ps early              +71.9    +12.6  19,369   2,555  66.8 / 63.8
+V23  ``axi_clk`` aimed 15 ps early              +78.7    +13.6  19,399   2,511  67.2 / 58.7
+===  =========================================  =======  =====  =======  =====  =============
 
 V21 is the layout of release 1.1. Its sign-off (``signoff run`` on the working build) passed
 every check but ``levels``, because the tile's own run had not judged the freshly written tile

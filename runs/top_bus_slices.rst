@@ -30,6 +30,27 @@ All added                   17,014  of 30,093 own cells
 The breakdown counts 94 more setup cells on the broadcast banks than a first reading did,
 because it traces through the inverters that synthesis puts behind each register's QN.
 
+The same breakdown on release 1.1 (layout V21, the top of runs U9 and U10):
+
+==========================  ======  ==============================================================
+Repair class                Cells   Largest drivers
+==========================  ======  ==============================================================
+Setup (``rebuffer``)        865     402 ``adc_data``, ``scan_en`` and logic
+Electrical                  1,698   471 ``scan_en``, 424 ``u_broadcast.stage[*].u_stage`` (on the
+(``load_slew``,                     QN nets, whose scan chain runs to a flop further away), 170
+``max_length``,                     ``scan_in``, 169 ``adc_data``
+``max_cap``)
+Hold (``hold``)             2,247   799 ``u_adc_capture.data_q`` (to the SRAMs), 582 logic before
+                                    the coefficient snapshot, 295 ``adc_data``, 256
+                                    ``dac_in_data``, 117 ``u_decision_buffer.write_data_q``
+Ports, clock, scan          1,218   979 port buffers, 238 clock, 1 scan
+All added                   6,028   of 19,128 own cells
+==========================  ======  ==============================================================
+
+The broadcast bank nets carry no repeater at all, against 8,009 setup and 997 electrical cells in
+1.0. The hold cells moved from the ADC ports to the SRAMs' write data, because the capture
+registers now stand beside the SRAM pins.
+
 Slices
 ======
 

@@ -23,22 +23,22 @@ and spacing. Below each tap the tree builder built the tree of that column's reg
 (``clock_tree_synthesis -clk_nets`` on the tap nets), the tiles had taps of their own, and
 buffers behind each column's tap brought the top's registers level with the tiles' registers.
 
-====  ========================================================  ======  =====  ===============
-Run   Trunk                                                     Cells   Hold   Skew slow /
-                                                                        cells  fast (ps)
-====  ========================================================  ======  =====  ===============
-V6    ``INVx13`` (SLVT) at 115 um in the channel south of the    21,048  --     not measured;
-      SRAMs, divider from the feed through hops and trims                      setup -139.0,
-                                                                               hold -91.3 ps
-V7    trunk in the channel north of the SRAMs, small clock       20,892  3,542  117.7 / --
-      gates without trees of their own
-V8    divider hung on the trunk and trimmed                      20,613  3,245  115.8 / 111.6
-V9    one buffer for every ``axi_clk`` pin, divider and mux      21,246  3,931  209.4 / 207.2
-      sized up
-V10   SRAMs two levels up, strong ADC input buffers              20,399  3,543  112.0 / 122.8
-V11   a tap for each tile, divider chain of trunk inverter       20,838  3,926  114.1 / 130.5
-      pairs
-====  ========================================================  ======  =====  ===============
+===  =============================================  ======  =====  =============
+Run  Trunk                                          Cells   Hold   Skew slow /
+                                                            cells  fast (ps)
+===  =============================================  ======  =====  =============
+V6   ``INVx13`` (SLVT) at 115 um in the channel     21,048  --     not measured;
+     south of the SRAMs, divider from the feed                     setup -139.0,
+     through hops and trims                                        hold -91.3 ps
+V7   trunk in the channel north of the SRAMs,       20,892  3,542  117.7 / --
+     small clock gates without trees of their own
+V8   divider hung on the trunk and trimmed          20,613  3,245  115.8 / 111.6
+V9   one buffer for every ``axi_clk`` pin, divider  21,246  3,931  209.4 / 207.2
+     and mux sized up
+V10  SRAMs two levels up, strong ADC input buffers  20,399  3,543  112.0 / 122.8
+V11  a tap for each tile, divider chain of trunk    20,838  3,926  114.1 / 130.5
+     inverter pairs
+===  =============================================  ======  =====  =============
 
 The trunk did what it was built for: the sixteen tiles' clock pins lay within 10 ps of each
 other. It lost on everything else.
@@ -82,29 +82,30 @@ of it after the tree is built, each from the timing of the estimated wires:
 4. The divider's hops (as in release 1.0) get the tree's own wire rule, and trims no longer
    cross zero.
 
-====  ========================================================  ======  =====  ===============
-Run   Change                                                    Cells   Hold   Skew slow /
-                                                                        cells  fast (ps)
-====  ========================================================  ======  =====  ===============
-V12   the tree builder's tree, as 1.0                           19,863  2,501  89.4 / 53.3
-V13   SRAMs two levels above their leaf                         19,577  2,247  113.8 / --
-V14   trims that do not cross zero; one ADC input then missed   25,296  --     115.8 / --
-      setup by 15 ps at global routing, and the setup repair
-      sized every cell
-V15   strong ADC input buffers with held wires                  19,643  2,719  118.1 / 71.1
-V16   hold repair with ``HB3xp67`` alone, setup repair on       19,668  2,318  88.0 / 56.8
-      global routes of failing paths alone
---    as V16 with the ``axi_clk`` registers aimed 20 ps early   19,970  2,607  92.5 / 88.6
-V17   one ``BUFx4`` in front of each tile's clock pin           19,881  2,555  101.9 / 52.6
-V18   SRAM level by timing, clock gates lifted, ``BUFx2`` tile  19,700  2,366  79.0 / 69.6
-      delays
-V19   only the snapshot's gate lifted                           19,655  2,353  69.4 / 49.6
-V20   control and ring read slices; SRAM leaves on ``clk``'s    19,109  2,243  93.1 / 44.2
-      own tree
-V21   divider hops with the tree's wire rule (kept)             19,128  2,247  85.2 / 45.3
-V22   ``axi_clk`` registers aimed 35 ps early                   19,369  2,555  66.8 / 63.8
-V23   ``axi_clk`` registers aimed 15 ps early                   19,399  2,511  67.2 / 58.7
-====  ========================================================  ======  =====  ===============
+===  ================================================  ======  =====  ============
+Run  Change                                            Cells   Hold   Skew slow /
+                                                               cells  fast (ps)
+===  ================================================  ======  =====  ============
+V12  the tree builder's tree, as 1.0                   19,863  2,501  89.4 / 53.3
+V13  SRAMs two levels above their leaf                 19,577  2,247  113.8 / --
+V14  trims that do not cross zero; one ADC input then  25,296  --     115.8 / --
+     missed setup by 15 ps at global routing, and
+     the setup repair sized every cell
+V15  strong ADC input buffers with held wires          19,643  2,719  118.1 / 71.1
+V16  hold repair with ``HB3xp67`` alone, setup         19,668  2,318  88.0 / 56.8
+     repair on global routes of failing paths alone
+--   as V16 with the ``axi_clk`` registers aimed       19,970  2,607  92.5 / 88.6
+     20 ps early
+V17  one ``BUFx4`` in front of each tile's clock pin   19,881  2,555  101.9 / 52.6
+V18  SRAM level by timing, clock gates lifted,         19,700  2,366  79.0 / 69.6
+     ``BUFx2`` tile delays
+V19  only the snapshot's gate lifted                   19,655  2,353  69.4 / 49.6
+V20  control and ring read slices; SRAM leaves on      19,109  2,243  93.1 / 44.2
+     ``clk``'s own tree
+V21  divider hops with the tree's wire rule (kept)     19,128  2,247  85.2 / 45.3
+V22  ``axi_clk`` registers aimed 35 ps early           19,369  2,555  66.8 / 63.8
+V23  ``axi_clk`` registers aimed 15 ps early           19,399  2,511  67.2 / 58.7
+===  ================================================  ======  =====  ============
 
 V19 had the best skew, but sign-off failed it: the SRAM of ring slice 0 (odd beats) hung on the
 branch of a register behind the snapshot's clock gate, which the equivalence check reported
