@@ -37,7 +37,10 @@ Both levels gave SIGNOFF PASS in run U10 (the tile with 28 checks, the top with 
 one of the project's own 14 checks passed. ``make handoff`` in the same clone wrote 31 files with
 a manifest that names commit 776cb75 and a clean tree. The top's DEF of run U10 equals that of
 layout V21 and of sign-off run U9, and the tile's equals release 1.0's. The missed aims below
-stand in ``signoff/pending``. RELEASE_BARS
+stand in ``signoff/pending``. The release bars of the sign-off command (``signoff run --release``)
+were applied to the top in the same clone and passed (SIGNOFF PASS, 30 checks, mutants 29 of 30
+and control 19 of 20, excerpt in ``runs/signoff/rxdsp_top_release_1_1.txt``); the tile is release
+1.0's layout, which passed them in release 1.0.
 
 ==========================  ==============================  ==============================
 Item                        ``rxdsp_top`` 1.1               ``rxdsp_top`` 1.0

@@ -122,7 +122,9 @@ at 15:42 and ended at 16:41, and every step passed::
 tree clean``). The top's DEF equals that of layout V21 and of the working build's sign-off run
 U9, and the tile's equals release 1.0's, byte for byte. The verdict sections are in
 ``signoff/rxdsp_tile_clean_1_1.txt`` and ``signoff/rxdsp_top_clean_1_1.txt``, and the own checks'
-result lines in ``signoff/own_checks_clean_1_1.txt``. This is run U10 of the run table.
+result lines in ``signoff/own_checks_clean_1_1.txt``. This is run U10 of the run table. The
+release bars (``signoff run --release``) were then applied to the top in the same clone and
+passed (``signoff/rxdsp_top_release_1_1.txt``).
 
 ==========================================  ====================  ====================
 Figure, ``rxdsp_top``                       Release 1.1 (U10)     Release 1.0 (U7)
