@@ -97,14 +97,16 @@ $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.li
 	    $(call run_layout,flow/views.tcl,$(TILE)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
-# The top's flow and the project's own checks
+# The top's flow, its functional ECO and the project's own checks
 include top.mk
+include eco.mk
 include checks.mk
 include handoff.mk
 
-# Sign-off of both levels from a clean build, then the project's own checks.
-# Every step runs even when an earlier one fails, and the target fails at the
-# end if any did.
+# Sign-off from a clean build: the tile, release 1.1's routed top from the
+# frozen sources, the ECO on it, the patched top's sign-off and the project's
+# own checks on the patched top. Every step runs even when an earlier one
+# fails, and the target fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff:
@@ -112,8 +114,10 @@ signoff:
 	$(MAKE) views-tile gds-tile || failed="$$failed tile-build"; \
 	signoff run signoff/rxdsp_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_tile || failed="$$failed tile-signoff"; \
 	$(MAKE) gds-top || failed="$$failed top-build"; \
-	signoff run signoff/rxdsp_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_top || failed="$$failed top-signoff"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) check-eco-start || failed="$$failed eco-start"; \
+	$(MAKE) gds-eco synth-eco eco-report || failed="$$failed eco-build"; \
+	signoff run signoff/rxdsp_top_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_top_eco || failed="$$failed eco-signoff"; \
+	$(MAKE) own-checks-eco || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -94,11 +94,18 @@ own-checks:
 RTL_FREEZE := f17a1ab
 RTL_CHANGED := dispatcher decision_buffer
 
+# The ECO's patched copy of the RTL, with the STATUS event bit turned off,
+# against release 1.1 at the top's ports
+ECO_RELEASE := 776cb75
+ECO_SOURCE ?= $(BUILD)/eco/source
+ECO_RESTRICTION ?= eco/status_event_disabled.patch
+
 check-rtl-frozen:
 	mkdir -p $(CHECKS)
 	for module in $(RTL_CHANGED); do \
 	    $(call run_rtl_equivalence,$(RTL_FREEZE),$$module,$(CHECKS)/rtl_frozen_$$module.log) || exit 1; \
 	done
+	tools/eco_rtl_equivalence.sh $(ECO_RELEASE) $(ECO_SOURCE) $(ECO_RESTRICTION) $(CHECKS)/rtl_frozen_eco.log
 
 # Floorplan, pins, layers, macros, keep-outs, supply and scan chains
 check-floorplan: check-floorplan-tile check-floorplan-top
@@ -162,6 +169,8 @@ check-scan-top:
 	    scan --netlist $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) --lef $(KIT_LEFS) $(SRAM_LEF)
 
 # Control outputs known after reset, on RTL and on the synthesized netlists
+TOP_RTL_CHECKED ?= $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
+
 check-four-state: check-four-state-rtl check-four-state-netlist
 
 check-four-state-rtl:
@@ -169,7 +178,7 @@ check-four-state-rtl:
 	    --model tb/models/asap7_cells.v four-state --rtl rtl/common/clock_gate.v $(sort $(wildcard rtl/tile/*.v))
 	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_RTL)' --out $(CHECKS)/four_state_top_rtl --top rxdsp_top \
 	    --model tb/models/asap7_cells.v --model tb/models/fakeregfile_128x64.v \
-	    four-state --rtl $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
+	    four-state --rtl $(TOP_RTL_CHECKED)
 
 check-four-state-netlist:
 	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_NETLIST)' --out $(CHECKS)/four_state_tile_netlist \
@@ -203,8 +212,9 @@ check-placed:
 	done
 
 # Power sources of the top, from the routed M9 straps and the bumps of flow/top.cfg
+POWER_CONFIG ?= signoff/rxdsp_top.toml
 power_sources = $(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --settings flow/top.cfg \
-    --config signoff/rxdsp_top.toml
+    --config $(POWER_CONFIG)
 
 .PHONY: power-sources-top check-power-sources
 OWN_CHECKS += check-power-sources
@@ -223,7 +233,7 @@ CI_OUT := $(BUILD)/ci
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
-CI_STEPS := ci-bench-tile ci-bench-top ci-random-start ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
+CI_STEPS := ci-bench-tile ci-bench-top ci-bench-eco ci-random-start ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
             ci-synth-top ci-early-top ci-floorplan-tile
 
 ci_step = mkdir -p $(CI_OUT)/steps; \
@@ -246,6 +256,10 @@ ci-bench-tile:
 
 ci-bench-top:
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
+
+# The patched copy of the ECO, with its own bench
+ci-bench-eco:
+	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source && signoff run signoff/rxdsp_top_eco.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_eco)
 
 # Resets at their minimum length from random starts, three seeds
 ci-random-start:

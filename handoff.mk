@@ -2,6 +2,9 @@
 
 .PHONY: handoff handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
 
+# The released top is the ECO's patched layout
+LAYOUT_TOP ?= $(ECO_TOP)
+
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_TILE := $(HANDOFF)/rxdsp_tile
@@ -63,31 +66,31 @@ $(HANDOFF_TILE)/slices.tsv: $(TILE)/3_slices.odb
 	cp $(TILE)/slices.tsv $@
 
 # Top files as the flow wrote them; the GDS holds the tiles' own
-$(HANDOFF_TOP)/rxdsp_top.gds: $(TOP)/rxdsp_top.gds
+$(HANDOFF_TOP)/rxdsp_top.gds: $(LAYOUT_TOP)/rxdsp_top.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_TOP)/rxdsp_top.lef $(HANDOFF_TOP)/rxdsp_top_slow.lib $(HANDOFF_TOP)/rxdsp_top_fast.lib: \
-        $(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib
+        $(LAYOUT_TOP)/rxdsp_top.lef $(LAYOUT_TOP)/rxdsp_top_slow.lib $(LAYOUT_TOP)/rxdsp_top_fast.lib
 	mkdir -p $(@D)
-	cp $(TOP)/$(@F) $@
+	cp $(LAYOUT_TOP)/$(@F) $@
 
-$(HANDOFF_TOP)/rxdsp_top_%.spef: $(TOP)/6_final.odb
+$(HANDOFF_TOP)/rxdsp_top_%.spef: $(LAYOUT_TOP)/6_final.odb
 	mkdir -p $(@D)
-	cp $(TOP)/6_final_$*.spef $@
+	cp $(LAYOUT_TOP)/6_final_$*.spef $@
 
-$(HANDOFF_TOP)/rxdsp_top_lvs.v: $(TOP)/6_final.odb
+$(HANDOFF_TOP)/rxdsp_top_lvs.v: $(LAYOUT_TOP)/6_final.odb
 	mkdir -p $(@D)
-	cp $(TOP)/6_final_power.v $@
+	cp $(LAYOUT_TOP)/6_final_power.v $@
 
 # Simulation netlists, written in a scratch session without fill and tap cells
 $(HANDOFF_TILE)/rxdsp_tile_sim.v: $(TILE)/6_final.odb flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)/logs
 	RESULTS_DIR=$(TILE) HANDOFF_NETLIST=$@ $(call run_layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_tile.log)
 
-$(HANDOFF_TOP)/rxdsp_top_sim.v: $(TOP)/6_final.odb flow/handoff_netlist.tcl
+$(HANDOFF_TOP)/rxdsp_top_sim.v: $(LAYOUT_TOP)/6_final.odb flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)/logs
-	RESULTS_DIR=$(TOP) HANDOFF_NETLIST=$@ $(call run_layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_top.log)
+	RESULTS_DIR=$(LAYOUT_TOP) HANDOFF_NETLIST=$@ $(call run_layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_top.log)
 
 # Stand-alone constraints, one session for each mode and corner
 HANDOFF_SDC_SCRIPTS := flow/handoff_sdc.tcl flow/handoff_setup.tcl
@@ -100,9 +103,9 @@ $(HANDOFF_TILE)/rxdsp_tile_%.sdc: $(TILE)/6_final.odb $(TILE_SDC) $(HANDOFF_SDC_
 	HANDOFF_SOURCE_SDC=constraints/rxdsp_tile_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_tile_$*.log)
 
-$(HANDOFF_TOP)/rxdsp_top_%.sdc: $(TOP)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS)
+$(HANDOFF_TOP)/rxdsp_top_%.sdc: $(LAYOUT_TOP)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(HANDOFF_WORK)/logs
-	HANDOFF_LEVEL=top RESULTS_DIR=$(TOP) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
+	HANDOFF_LEVEL=top RESULTS_DIR=$(LAYOUT_TOP) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
 	HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$(call corner_of,$*).lib \
 	HANDOFF_SOURCE_SDC=constraints/rxdsp_top_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_top_$*.log)
@@ -127,7 +130,7 @@ check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILE
 	rm -rf $(CHECK_SDC_LOGS)
 	mkdir -p $(CHECK_SDC_LOGS)
 	@for level in tile top; do \
-	    if [ $$level = tile ]; then corners="$(TILE_CORNERS)"; results=$(TILE); else corners="$(TOP_CORNERS)"; results=$(TOP); fi; \
+	    if [ $$level = tile ]; then corners="$(TILE_CORNERS)"; results=$(TILE); else corners="$(TOP_CORNERS)"; results=$(LAYOUT_TOP); fi; \
 	    for mode in $(HANDOFF_MODES); do for corner in $$corners; do \
 	        echo "check-handoff-sdc: $$level $$mode $$corner, the mode's own constraints"; \
 	        $(call handoff_timing,flow,constraints/rxdsp_$${level}_$$mode.sdc); \
@@ -138,7 +141,7 @@ check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILE
 	$(PYTHON) scripts/handoff_sdc_check.py --logs $(CHECK_SDC_LOGS) --tolerance 1.0 \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TILE_CORNERS),--session tile,$(mode),$(corner)) \
 	        $(foreach corner,$(TOP_CORNERS),--session top,$(mode),$(corner))) \
-	    --flow-report top,func,$(TOP)/logs/6_timing_func.log
+	    --flow-report top,func,$(LAYOUT_TOP)/logs/6_timing_func.log
 
 # Paths through each level's views against the same paths in its layout
 VIEWS_LOGS ?= $(HANDOFF_WORK)/views
@@ -148,7 +151,7 @@ handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 	rm -rf $(VIEWS_LOGS)
 	mkdir -p $(VIEWS_LOGS)
 	@for level in tile top; do \
-	    if [ $$level = tile ]; then results=$(TILE); design=rxdsp_tile; else results=$(TOP); design=rxdsp_top; fi; \
+	    if [ $$level = tile ]; then results=$(TILE); design=rxdsp_tile; else results=$(LAYOUT_TOP); design=rxdsp_top; fi; \
 	    for corner in slow fast; do for side in layout view; do \
 	        echo "handoff-views: $$level $$corner, the $$side"; \
 	        HANDOFF_SIDE=$$side HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner RESULTS_DIR=$$results \
