@@ -122,10 +122,11 @@ signoff:
 	echo "signoff: every step passed"
 
 # Small pictures of both routed levels from their final stage's drawings, and
-# the README's picture with the tile beside the top at one scale of height
-readme-picture: $(TOP)/6_final.png $(TILE)/6_final.png
-	cp $(TOP)/6_final.png runs/top_route.png
+# the README's picture with the tile beside the top at one scale of height.
+# The top is the ECO's patched layout.
+readme-picture: $(ECO_TOP)/6_final.png $(TILE)/6_final.png
+	cp $(ECO_TOP)/6_final.png runs/top_route.png
 	convert runs/top_route.png -resize 1000x runs/rxdsp_top_small.png
 	convert $(TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
 	convert \( $(TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
-	    \( $(TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
+	    \( $(ECO_TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png

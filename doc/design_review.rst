@@ -228,3 +228,74 @@ and the record of the top's sign-off).
        every draw passed. One tile window and 630 of the top's were never drawn.
      - Record DRC windows: the tile read on 59 of 60 windows over 28 draws, the top on 794 of
        1,424 over seven, no judged marker.
+
+Review of the functional ECO of release 1.2
+===========================================
+
+Release 1.2 adds STATUS bit 2, the overflow event bit, to release 1.1's routed top as a
+functional ECO (the record Top ECO, release 1.2). Its change was reviewed in the same way, and
+each case below changed the design of the ECO before its RTL was written. The bench runs named
+here are those of the patched copy's testbench (twelve runs, ``+test=status_event`` among
+them), and the sign-off runs are those of ``signoff/rxdsp_top_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A clear held for the whole ``axi_clk`` cycle erases a set at the first of its two ``clk``
+       edges, and the STATUS copy, sampled once per ``axi_clk`` cycle, never shows that event.
+     - high
+     - The clear request is an ``axi_clk`` register that acts, through ``axi_first_half``, at
+       exactly one ``clk`` edge: the middle edge at which the copies sample the core's bits. A
+       set at that edge wins, so every event reaches at least one STATUS sample.
+     - ``status_event``, passes: the detector's last event placed at ``clk`` edge H + 1 and at
+       H + 2 of a clear with handshake edge H (bit 2 must read 1 afterwards), and at H as the
+       control (bit 2 must read 0). Hand-made copies of the RTL that clear at H + 2 or at both
+       edges failed it.
+   * - E2
+     - Making bit 1 clearable loses its meaning: a block whose needed beat has reached an age of
+       512 in the 10-bit beat count is never flagged, so after a clear the bit could read 0 for
+       good while the decisions are wrong.
+     - high
+     - Bit 1 stays sticky until ``rst_n``, and bit 2 is the new, clearable bit. The detector's
+       reach (ages 257 to 511) is written in the interface description.
+     - ``status_event``, passes: an overrun past an age of 512, then a clear, after which bit 2
+       stays 0 through 32 more beats while bit 1 stays 1. The scoreboard of every run holds
+       bit 2 to bit 1 until a read can show a clear.
+   * - E3
+     - Editing ``rtl/`` would make ``make signoff`` build the 1.1 start from changed RTL, so its
+       DEF could not equal 1.1's, and the freeze proof of ``dispatcher.v`` would fail.
+     - high
+     - The change is ``eco/status_event.patch``, applied to a copy in ``build/eco/source``. The
+       freeze check keeps its proofs on ``rtl/`` and adds one of the patched copy, with the
+       STATUS write decode tied low and bit 2 left out of the read, against release 1.1.
+     - ``make signoff`` compares the start DEF with ``eco/start.md5`` before the ECO, passes.
+       ``make check-rtl-frozen``, passes, and fails on a restriction that leaves bit 2 in the
+       read (``s_axi_rdata[2]``) or the write decode live (``s_axi_bresp[1]``).
+   * - E4
+     - A new ``axi_clk`` flop hung on the nearest ``clk`` leaf is clocked at twice the rate, so
+       ``equiv`` fails, and one stitched behind core flops makes a late-to-early shift path.
+     - medium
+     - Each new flop hangs on the leaf of the nearest start flop with the same clock root and no
+       clock gate between, and is spliced into the chain right behind that flop, inside its
+       clock's group.
+     - Sign-off ``equiv`` and ``rtl`` of the patched top, 4,827 of 4,827 registers with clocks
+       and edges proved. The project's scan shift simulation of all 16 chains (301 to 303 top
+       flops each). Sign-off shift-mode hold, passes.
+   * - E5
+     - A repair step that resizes start cells or clock buffers moves them, so ``placement`` and
+       ``clock_tree`` of ``[frozen]`` fail with lists that cannot be written ahead. A bound on
+       the nets rerouted cannot be held, because the router moves untouched wires.
+     - medium
+     - The stage repairs by added delay cells and repeaters alone, with every start cell
+       locked, and checks the start cells' places after each step. The nets rerouted are
+       reported, split into those whose pins changed and those the router moved.
+     - Sign-off ``frozen``: ports, pins, pin order, outline, placement, clock tree (three new
+       sinks listed) and the M8, V8 and M9 wiring unchanged, cells moved 0, resized 0,
+       removed 0. ``make eco-report``: 59 nets whose pins changed and 9 that the router moved.

@@ -176,3 +176,101 @@ Target                Result in ``build/tile/``
 The views are written one corner per session from
 ``constraints/rxdsp_tile_views.sdc``, which has no driving cells. The tools
 that run each step are listed in ``tools/README.rst``.
+
+Functional ECO of the top
+=========================
+
+A functional change after release goes in as an ECO on the released routed
+top, so that no start cell moves and the released layout is rebuilt exactly
+from the frozen sources. Release 1.2 adds the STATUS overflow event bit this
+way. Three parts make up an ECO:
+
+==============================  ================================================
+File                            Role
+==============================  ================================================
+``eco/status_event.patch``      the change to the RTL, the testbench and the
+                                interface and specification documents, applied
+                                by ``make eco-source`` to a copy in
+                                ``build/eco/source``
+``eco/status_event.tcl``        the netlist patch: the same logic built in the
+                                routed database from nets found by name
+``flow/eco.tcl``                the stage, with the procedures of
+                                ``flow/eco_procs.tcl``
+``signoff/rxdsp_top_eco.toml``  the sign-off configuration of the patched top,
+                                with the same limits and a ``[frozen]`` table
+                                against the start
+==============================  ================================================
+
+``make signoff`` first builds release 1.1's top from the frozen sources and
+checks that its DEF equals the released one (``eco/start.md5``), then
+synthesizes the patched copy for the proofs, runs the stage on
+``build/top/6_final.odb`` and writes ``build/eco/top/``: the routed and filled
+database, its DEF, netlists, SPEF, GDS and reports. ``make eco-report``
+compares the start and final DEF (``scripts/eco_compare.py``) and fails if a
+start cell moved, was removed or resized, or if the outline, pins, rows or
+supply wiring changed.
+
+The stage
+---------
+
+The stage opens the router's incremental session, sources the netlist patch
+and then works only on what the patch made:
+
+1. Each new cell is placed in the free sites nearest to the middle of the
+   cells that it connects to, or next to the register that the patch names for
+   it, and the fill cells under it are taken out. Boxes that the patch keeps
+   clear (here the ``axi_clk`` divider, its inverter and the clock mux) take no
+   new cell. Detailed placement then runs with every start cell and every fill
+   cell locked, and the stage stops if a start cell has moved.
+2. Each new flop hangs on the clock leaf of the nearest start flop that has
+   the same clock root and no clock gate in between, and takes that flop's
+   scan enable. It is spliced into the scan chain right after that flop, so it
+   joins its clock's group of the chain, with the ``axi_clk`` flops ahead of
+   the ``clk`` flops. The patch can bar flops as neighbours (here the divider
+   and the phase register).
+3. Nets that the patch made or extended get a repeater (BUFx4f) every 40 um
+   toward their far loads, as the flow's design repair spaces them.
+4. The wires of every net that lost a pin are dropped, and the global and
+   detailed router route them. Nets that only gained pins, such as the clock
+   leaves of the new flops, keep their wires, and the router extends them. The
+   router may still move other wires to make room.
+5. The layout is extracted and timed at both corners with the flow's
+   constraints. Hold on paths through the patch is padded to the flow's
+   extracted margin of 15 ps with HB3 delay cells, on the new cell's input
+   where the path enters the patch. No start cell or clock cell is resized or
+   moved, so the ``[frozen]`` lists can be written before the run. A setup miss
+   through the patch stops the stage, because no added buffer would mend it.
+6. The gaps are filled again (``ECO_FILLER_*``), supplies are joined, and the
+   stage writes its outputs as the final stage of the flow does.
+
+Making the next ECO
+-------------------
+
+To make another ECO you write the RTL change as a patch against the frozen
+sources, with its testbench and document changes, and a netlist patch in the
+style of ``eco/status_event.tcl``:
+
+* ``eco_signal register NAME true|inverted ANCHOR`` and ``eco_signal port NAME
+  true ANCHOR`` return the copy of a register's value or of an input that lies
+  nearest to the anchor register. Copies are the nets that buffer and inverter
+  chains make of the signal, and only nets that feed logic count, so that an
+  input is taken behind its input and hold buffers.
+* ``eco_gate NAME CELL OUTPUT_PIN NET PIN NET ...`` makes a gate,
+  ``eco_net NAME`` a net and ``eco_reconnect CELL PIN NET`` moves a start
+  cell's input.
+* ``eco_flop NAME CELL D_NET QN_NET REFERENCE`` makes a scan flop clocked like
+  the reference register and placed next to it. Name new registers as
+  synthesis names them in the patched netlist, so that the proofs pair them.
+* ``eco_aim CELL ANCHOR`` places a gate next to a start register where its
+  connections lie far apart.
+* ``eco_keep_clear_between FIRST SECOND MARGIN`` keeps new cells out of the box
+  around two start cells, and ``eco_scan_neighbour_exclude`` lists flops that no
+  new flop is spliced behind. Use them around clock generation, where a new
+  wire's coupling moves every arrival behind it.
+
+Point ``ECO_PATCH`` and ``ECO_EDITS`` in ``eco.mk`` at the new files, and
+list each new register in the configuration's ``[frozen]`` ``except`` list.
+The stage itself needs no change. It reads the top's setup and settings, so a
+tile ECO needs the tile's setup (``flow/setup.tcl``), its start database and a
+value for each setting that the stage reads (``hold_cells`` and
+``extracted_hold_margin``) in their place.

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f0f5b00..8c064a1 100644
+index f0f5b00..6dd3400 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -172,7 +172,7 @@ Address          Name     Access  Reset value   Meaning
@@ -11,7 +11,7 @@ index f0f5b00..8c064a1 100644
  0x088            INFO     RO      see below     build parameters
  ===============  =======  ======  ============  ============================================
  
-@@ -190,18 +190,41 @@ APPLY
+@@ -190,18 +190,42 @@ APPLY
    OKAY and does nothing when not busy, so a write of 0 is harmless. Reads return 0 with OKAY.
  
  STATUS
@@ -56,16 +56,17 @@ index f0f5b00..8c064a1 100644
 +  read as 1 from the second ``axi_clk`` edge after H on. Every event thus reaches at least
 +  one STATUS sample.
 +
-+  The detector compares 10-bit beat counts, so it flags a beat that an unfinished block still
-+  needs while the beat lies 257 to 511 beats behind the newest one. A block that falls 512
-+  beats or more behind is not flagged. Bit 1 is set on the way, because the lag grows by at
-+  most one beat a cycle, but after a clear bit 2 can stay 0 while bit 1 stays set and the
-+  decisions stay invalid. Use bit 1 to decide whether the decisions are valid, and bit 2 to
-+  see whether overflows go on.
++  The detector compares 10-bit beat counts. It flags a beat that an unfinished block still
++  needs while 256 to 510 newer beats have been written, that is while the beat's age (the
++  beats written from it on) is 257 to 511. Once the needed beat's age reaches 512 the block
++  is not flagged any more. Bit 1 is set on the way, because the age grows by at most one beat
++  a cycle, but after a clear bit 2 can stay 0 while bit 1 stays set and the decisions stay
++  invalid. Use bit 1 to decide whether the decisions are valid, and bit 2 to see whether
++  overflows go on.
  
  INFO
    Bits [7:0] hold ``FFE_TAPS``, bits [15:8] hold C and bits [23:16] the number of tiles (16).
-@@ -267,9 +290,18 @@ is accepted                               STATUS read accepted after the APPLY r
+@@ -267,9 +291,18 @@ is accepted                               STATUS read accepted after the APPLY r
                                            shadow set return to the defaults.
  ``coef_apply`` and ``beat_first`` in      The block of that ``beat_first`` takes the new set,
  the same cycle                            at the top and in the tile alike.
@@ -88,7 +89,7 @@ index f0f5b00..8c064a1 100644
  Decision words of two tiles               Never in the same cycle, each tile has its own phase.
  ========================================  ===================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index a4ce391..9e19f1f 100644
+index a4ce391..56ecf48 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -288,6 +288,13 @@ the top sets STATUS bit 1. The bit is sticky until ``rst_n``. The decisions are
@@ -98,9 +99,9 @@ index a4ce391..9e19f1f 100644
 +The same detector sets STATUS bit 2 in every cycle in which it fires. Firmware clears bit 2 by
 +writing 1 to it, and can then see whether overflows go on without resetting the core and
 +losing the blocks in flight. Bit 2 does not say that the decisions are valid again. The
-+detector compares 10-bit beat counts and flags a needed beat only while it lies 257 to 511
-+beats behind the newest one, so a block that has fallen 512 beats or more behind raises no
-+further event, and bit 2 can read 0 after a clear while bit 1 stays set.
++detector compares 10-bit beat counts and flags a needed beat only while its age (the beats
++written from it on) is 257 to 511, so a block whose needed beat has reached an age of 512
++raises no further event, and bit 2 can read 0 after a clear while bit 1 stays set.
 +
  Decision buffer
  ===============
@@ -121,7 +122,18 @@ index a4ce391..9e19f1f 100644
  ==================  ==============================================  ===========================================
  
  While the AXI domain is in reset (from either input, after its synchronizer), every AXI ready
-@@ -573,8 +580,12 @@ AXI4-Lite response                                      ``bvalid`` or ``rvalid``
+@@ -393,7 +400,9 @@ shift             1               1               100 MHz       ``clk``
+ The mux is switched by ``test_mode`` alone, so ``axi_clk`` is ``clk`` whenever ``test_mode`` is
+ high, also with ``scan_en`` low. The AXI4-Lite slave then runs at the ``clk`` rate, and each
+ handshake and response step that the interface description gives in ``axi_clk`` cycles takes
+-one ``clk`` cycle.
++one ``clk`` cycle. The STATUS copies and a clear of STATUS bit 2 still wait for the first half
++of the divided clock's cycle, so in this mode a clear acts only if ``axi_clk_phase`` was high
++at the ``clk`` edge that completed the write.
+ 
+ Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a
+ wrapper. The top's gates take ``scan_en`` as their scan enable, and the tiles' gates take
+@@ -573,8 +582,12 @@ AXI4-Lite response                                      ``bvalid`` or ``rvalid``
                                                          cycles after the handshake
  STATUS bits                                             follow the core's busy and overflow 1
                                                          to 2 ``clk`` cycles later
@@ -135,7 +147,7 @@ index a4ce391..9e19f1f 100644
  Reset, ``rst_n`` rising to the first beat taken         edge R + 2, R the first edge that sees
                                                          ``rst_n`` high
  Reset entry, ``rst_n`` low to ``fec_valid`` low         10 ``clk`` edges
-@@ -584,7 +595,7 @@ Scan chains                                             sixteen, each the four c
+@@ -584,7 +597,7 @@ Scan chains                                             sixteen, each the four c
                                                          flops
  ======================================================  ======================================
  
@@ -370,7 +382,7 @@ index 301d6d1..0fe3e93 100755
      tests="$*"
  fi
 diff --git a/tb/rxdsp_tb.sv b/tb/rxdsp_tb.sv
-index 0579df1..e9cad9d 100644
+index 0579df1..543eb61 100644
 --- a/tb/rxdsp_tb.sv
 +++ b/tb/rxdsp_tb.sv
 @@ -25,6 +25,18 @@ module rxdsp_tb;
@@ -764,7 +776,7 @@ index 0579df1..e9cad9d 100644
 +                     data);
 +    endtask
 +
-+    // Overrun the ring from rst_n until the lead beat of the next block alone keeps the detector firing
++    // Overrun the ring from rst_n until the detector fires, without beats, on a needed beat that no longer moves
 +    task automatic overrun();
 +        reset_all();
 +        judge_blocks = 1'b0;
@@ -865,7 +877,7 @@ index 0579df1..e9cad9d 100644
 +            fail($sformatf("the detector still fires %0d beats after the overrun's pause", ending_beats));
 +            return;
 +        end
-+        $display("[%0d] status_event: the detector stopped firing with beat %0d, the %0dth after the pause",
++        $display("[%0d] status_event: the detector stopped firing with beat %0d, %0d beats after the pause",
 +                 cycle, adc.index - 1, ending_beats);
 +
 +        // Past a lag of 512 nothing is flagged: bit 2 stays clear, bit 1 set

@@ -6,10 +6,13 @@
 set eco_new_cells {}
 set eco_new_flops {}
 set eco_changed_nets [dict create]
+set eco_routed_nets [dict create]
 set eco_removed_cells {}
 set eco_inserted_cells {}
 set eco_fixed_aims [dict create]
 set eco_repeater_count 0
+set eco_scan_neighbour_exclude {}
+set eco_keep_clear {}
 
 proc eco_is_fill {master_name} {
     return [expr {[string match FILLER* $master_name] || [string match DECAP* $master_name]}]
@@ -56,9 +59,15 @@ proc eco_net_of {inst pin} {
     return [$iterm getNet]
 }
 
-proc eco_mark {net} {
-    if {$net ne "NULL"} {
-        dict set ::eco_changed_nets [$net getName] 1
+# Note a net whose pins changed: "gained" where it only took new pins, whose
+# wires the router extends, "lost" where a pin left it, whose wires go
+proc eco_mark {net {change lost}} {
+    if {$net eq "NULL"} {
+        return
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_changed_nets $name] || [dict get $::eco_changed_nets $name] eq "gained"} {
+        dict set ::eco_changed_nets $name $change
     }
 }
 
@@ -170,17 +179,17 @@ proc eco_connect {inst pin net} {
         error "eco: [$inst getName]/$pin is already connected"
     }
     $iterm connect $net
-    eco_mark $net
+    eco_mark $net gained
 }
 
 # Move a start cell's input from its net to another
 proc eco_reconnect {inst pin net} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
-    eco_mark $old
+    eco_mark $old lost
     $iterm disconnect
     $iterm connect $net
-    eco_mark $net
+    eco_mark $net gained
     puts "eco: [$inst getName]/$pin moved from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to [$net getName]"
 }
 
@@ -192,6 +201,18 @@ proc eco_gate {name master_name output_pin output_net args} {
     }
     eco_connect $inst $output_pin $output_net
     return $inst
+}
+
+# Keep new cells out of the box around two start cells, widened by a margin
+proc eco_keep_clear_between {first second margin} {
+    set margin [ord::microns_to_dbu $margin]
+    set box_first [[eco_inst $first] getBBox]
+    set box_second [[eco_inst $second] getBBox]
+    lappend ::eco_keep_clear [list \
+        [expr {min([$box_first xMin], [$box_second xMin]) - $margin}] \
+        [expr {min([$box_first yMin], [$box_second yMin]) - $margin}] \
+        [expr {max([$box_first xMax], [$box_second xMax]) + $margin}] \
+        [expr {max([$box_first yMax], [$box_second yMax]) + $margin}]]
 }
 
 # Aim a new cell at a start cell, for a cell whose connections lie far apart
@@ -324,6 +345,17 @@ proc eco_rows_in {windows} {
     }
     dict for {name cell_list} $cells {
         dict set rows $name cells $cell_list
+    }
+
+    # Boxes kept clear stand as obstacles in the rows they cross
+    foreach box $::eco_keep_clear {
+        lassign $box left bottom right top
+        dict for {name row} $rows {
+            set y [dict get $row y]
+            if {$y < $top && $y + [dict get $row height] > $bottom} {
+                dict set rows $name cells [linsert [dict get $row cells] end [list $left $right 0 ""]]
+            }
+        }
     }
     return $rows
 }
@@ -526,6 +558,15 @@ proc eco_join_clock_and_chain {item} {
     set neighbour ""
     foreach candidate [lsort -integer -index 1 $candidates] {
         set inst [lindex $candidate 0]
+        set excluded 0
+        foreach pattern $::eco_scan_neighbour_exclude {
+            if {[string match $pattern [$inst getName]]} {
+                set excluded 1
+            }
+        }
+        if {$excluded} {
+            continue
+        }
         lassign [eco_clock_root $inst] name gated parity
         if {$name eq $root_name && !$gated && $parity == $root_parity} {
             set neighbour $inst
@@ -558,9 +599,10 @@ proc eco_join_clock_and_chain {item} {
     set flop_out [eco_net_of $flop QN]
     set next [lindex $next 0]
     $next disconnect
+    eco_mark $link lost
     $next connect $flop_out
     eco_connect $flop SI $link
-    eco_mark $flop_out
+    eco_mark $flop_out gained
     puts "eco: [$flop getName] clocked by [[eco_net_of $flop CLK] getName] from $root_name, scan after [$neighbour getName]"
 }
 
@@ -638,12 +680,21 @@ proc eco_buffer_long_nets {} {
     return $added
 }
 
-# Drop the wires of every net whose pins changed, for the router
+# Drop the wires of every net that lost a pin, for the router. Nets that
+# only gained pins keep their wires, and the router extends them, so that
+# the wires around them stay as they were.
 proc eco_destroy_changed_wires {} {
     set count 0
-    dict for {name unused} $::eco_changed_nets {
+    set kept 0
+    dict for {name change} $::eco_changed_nets {
         set net [$::block findNet $name]
         if {$net eq "NULL"} {
+            continue
+        }
+        if {$change eq "gained"} {
+            if {[$net getWire] ne "NULL"} {
+                incr kept
+            }
             continue
         }
         set wire [$net getWire]
@@ -652,7 +703,9 @@ proc eco_destroy_changed_wires {} {
             incr count
         }
     }
-    puts "eco: wires of $count of [dict size $::eco_changed_nets] changed nets dropped for routing"
+    puts "eco: wires of $count of [dict size $::eco_changed_nets] changed nets dropped for routing, $kept kept and extended"
+    set ::eco_routed_nets [dict merge $::eco_routed_nets $::eco_changed_nets]
+    set ::eco_changed_nets [dict create]
 }
 
 # Pins between the timer and the database, by name
@@ -856,7 +909,7 @@ proc eco_report_changes {file} {
     puts $channel "start cells resized [llength $resized]"
     puts $channel "start cells moved [llength $moved]"
     puts $channel "delay cells added by repair [llength $::eco_inserted_cells]"
-    puts $channel "nets with changed pins [dict size $::eco_changed_nets]"
+    puts $channel "nets with changed pins [dict size $::eco_routed_nets]"
     foreach inst $::eco_new_cells {
         puts $channel "added [$inst getName] [[$inst getMaster] getName]"
     }
@@ -866,8 +919,8 @@ proc eco_report_changes {file} {
     foreach name [concat $removed $resized $moved] {
         puts $channel "changed start cell $name"
     }
-    dict for {name unused} $::eco_changed_nets {
-        puts $channel "net $name"
+    dict for {name change} $::eco_routed_nets {
+        puts $channel "net $name $change"
     }
     close $channel
     puts "eco: $added cells added, [llength $::eco_removed_cells] fill cells removed, [llength $removed] start cells removed, [llength $resized] resized, [llength $moved] moved"

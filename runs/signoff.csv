@@ -26,3 +26,17 @@ rxdsp_top,setup_slack_ns,0.073948
 rxdsp_top,synth_cells,12268
 rxdsp_top,timed_endpoints,35922
 rxdsp_top,wire_length_um,686888
+rxdsp_top_eco,bench_symbols_per_cycle,13.474
+rxdsp_top_eco,cell_area_um2,3224.18
+rxdsp_top_eco,core_area_um2,138434
+rxdsp_top_eco,die_area_um2,140692
+rxdsp_top_eco,excepted_endpoints,44
+rxdsp_top_eco,exceptions,8
+rxdsp_top_eco,hold_slack_ns,0.009188
+rxdsp_top_eco,max_delays_ns,1
+rxdsp_top_eco,period_ns,1
+rxdsp_top_eco,power_mw,228.522
+rxdsp_top_eco,setup_slack_ns,0.073984
+rxdsp_top_eco,synth_cells,12337
+rxdsp_top_eco,timed_endpoints,35934
+rxdsp_top_eco,wire_length_um,687687
