@@ -34,7 +34,8 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # Manifest of every hand-off file, with the commit and the state of the tree
 $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --out $@
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) \
+	    --out $@
 
 # Tile files as the flow wrote them
 $(HANDOFF_TILE)/rxdsp_tile.gds: $(TILE)/rxdsp_tile.gds

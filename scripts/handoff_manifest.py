@@ -11,21 +11,22 @@ from datetime import datetime, timezone
 from pathlib import Path
 
 # Each hand-off file by its name: view, corner or mode groups, the stage that
-# wrote it and the file in the build that it copies, per level
+# wrote it and the file in the build that it copies, per level. The top's
+# files come from its layout folder, release 1.1's or the ECO's.
 KINDS = [
     (r"{level}\.gds", "GDS", {"rxdsp_tile": ("gds-tile (flow/gds.py)", "tile/rxdsp_tile.gds"),
-                              "rxdsp_top": ("gds-top (flow/top_gds.py, tiles merged)", "top/rxdsp_top.gds")}),
+                              "rxdsp_top": ("gds (flow/top_gds.py, tiles merged)", "{top}/rxdsp_top.gds")}),
     (r"{level}\.lef", "LEF", {"rxdsp_tile": ("views-tile (flow/views.tcl)", "tile/rxdsp_tile.lef"),
-                              "rxdsp_top": ("views-top (flow/top_views.tcl)", "top/rxdsp_top.lef")}),
+                              "rxdsp_top": ("views (flow/top_views.tcl)", "{top}/rxdsp_top.lef")}),
     (r"{level}_(?P<corner>slow|typical|fast)\.lib", "Liberty",
      {"rxdsp_tile": ("views-tile (flow/views.tcl)", "tile/rxdsp_tile_{corner}.lib"),
-      "rxdsp_top": ("views-top (flow/top_views.tcl)", "top/rxdsp_top_{corner}.lib")}),
+      "rxdsp_top": ("views (flow/top_views.tcl)", "{top}/rxdsp_top_{corner}.lib")}),
     (r"{level}_(?P<corner>slow|typical|fast)\.spef", "SPEF",
      {"rxdsp_tile": ("final (flow/final.tcl)", "tile/6_final_{corner}.spef"),
-      "rxdsp_top": ("final (flow/top_final.tcl)", "top/6_final_{corner}.spef")}),
+      "rxdsp_top": ("final ({final})", "{top}/6_final_{corner}.spef")}),
     (r"{level}_lvs\.v", "netlist for LVS, with supplies, fill and taps",
      {"rxdsp_tile": ("final (flow/final.tcl)", "tile/6_final_power.v"),
-      "rxdsp_top": ("final (flow/top_final.tcl)", "top/6_final_power.v")}),
+      "rxdsp_top": ("final ({final})", "{top}/6_final_power.v")}),
     (r"{level}_sim\.v", "netlist for simulation, without fill and taps",
      {"rxdsp_tile": ("handoff (flow/handoff_netlist.tcl)", None),
       "rxdsp_top": ("handoff (flow/handoff_netlist.tcl)", None)}),
@@ -37,14 +38,16 @@ KINDS = [
 ]
 
 
-def describe(level, name):
+def describe(level, name, top):
+    final = "flow/top_final.tcl" if top == "top" else "flow/eco.tcl"
     for pattern, view, stages in KINDS:
         match = re.fullmatch(pattern.format(level=level), name)
         if match and level in stages:
             groups = match.groupdict()
             stage, source = stages[level]
+            stage = stage.format(final=final)
             if source is not None:
-                source = source.format(**groups)
+                source = source.format(top=top, **groups)
             return view, groups.get("corner") or "", groups.get("mode") or "", stage, source
     return None
 
@@ -66,6 +69,7 @@ def main():
     parser.add_argument("--root", required=True, type=Path, help="hand-off folder")
     parser.add_argument("--out", required=True, type=Path, help="manifest CSV")
     parser.add_argument("--build", required=True, type=Path, help="build folder that the copies come from")
+    parser.add_argument("--top-layout", default="top", help="the top's layout folder in the build")
     args = parser.parse_args()
 
     commit = git("rev-parse", "HEAD").strip()
@@ -82,7 +86,7 @@ def main():
         if not folder.is_dir():
             sys.exit(f"handoff_manifest: no folder {folder}")
         for path in sorted(folder.iterdir()):
-            kind = describe(level, path.name)
+            kind = describe(level, path.name, args.top_layout)
             if kind is None:
                 unknown.append(str(path))
                 continue
