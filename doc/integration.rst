@@ -8,6 +8,37 @@ and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M
 from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
 the ports and the registers are in the specification and the interface description.
 
+Release 1.2 (commit d203cf0, run U16) is release 1.1's layout with a functional ECO that adds
+STATUS bit 2, the overflow event bit, which firmware can clear (interface description, STATUS).
+The ECO adds 41 cells in free sites and moves, removes or resizes no cell of release 1.1, so the
+outline, the pins, the power grid, the macros' places and the clock tree are those of release
+1.1, and the top's LEF is release 1.1's byte for byte. The timing views and the SPEF are written
+again from the ECO'd layout. The figures that the ECO moved are these, measured in run U16 and
+by the project's own checks in the same build:
+
+=========================================  ===================  ===================
+Figure                                     Release 1.2 (U16)    Release 1.1 (U10)
+=========================================  ===================  ===================
+Setup at SS, worst over both modes         +74.3 ps             +73.9 ps
+Hold at FF, worst over both modes          +9.3 ps              +9.0 ps
+Workload power (TT), the tiles included    228.5 mW             228.5 mW
+Core skew across both levels, slow         85.6 ps              85.2 ps
+Core skew across both levels, fast         45.3 ps              45.3 ps
+Latest ``axi_clk`` register, slow          575.4 ps             575.1 ps
+Mean arrival at the ``axi_clk`` port       557.5 ps             557.0 ps
+registers, slow
+Mean arrival at the ``clk`` port           519.5 ps             519.4 ps
+registers, slow
+Own cells placed                           19,169               19,128
+=========================================  ===================  ===================
+
+Flat timing across both levels is unchanged (setup +20.0 ps and hold +8.5 ps in the functional
+mode, +958.1 ps and +8.5 ps in shift). The hand-off views of the ECO'd top were timed against its
+layout at both corners (``make handoff-views``): every port to register path agrees within
+0.005 ps and every register to port path reads up to 0.53 ps less slack through the view, as for
+release 1.1 (record Hand-off views). The other figures below were measured on release 1.1's
+layout and not again.
+
 Unless a table says otherwise, the figures of the top's layout come from the release 1.1
 layout (run V21), the top's layout at commit 776cb75, and from its sign-off run U9, which gave
 SIGNOFF PASS. Release 1.1 keeps the RTL and the tile of release 1.0, so the tile's figures still

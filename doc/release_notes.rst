@@ -2,6 +2,97 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is the block at commit d203cf0. It adds STATUS bit 2, the overflow event bit, to
+release 1.1 as a functional ECO on release 1.1's routed top. The frozen RTL, testbench and
+scripts stay as they are, so ``make signoff`` first rebuilds release 1.1's top and checks that
+its DEF equals the released one, and then patches that routed database. Every figure below
+comes from one ``make signoff`` of a fresh clone of the release commit with an empty ``build/``
+(run U16 in the run table, records Top ECO, release 1.2 and Clean sign-off). Release 1.1 stays
+buildable from commit 776cb75, and its database is the start of this one.
+
+What changed
+------------
+
+- STATUS bit 2 is set in every ``clk`` cycle in which the ring's overflow detector fires, and
+  a write of 1 to it clears it. The clear acts at exactly one ``clk`` edge, in the middle of the
+  ``axi_clk`` cycle after the write's handshake, and an event at that edge wins. Bit 1 keeps its
+  meaning, and every write to STATUS is now answered OKAY (SLVERR in release 1.1). The interface
+  description gives the edges, the first read that shows a clear and the detector's reach.
+- The change is ``eco/status_event.patch`` to a copy of the RTL, the testbench and the interface
+  and specification documents. The testbench gains the ``status_event`` run and checks bit 2 on
+  every STATUS read of every run.
+- ``eco/status_event.tcl`` builds the new logic in the routed database from nets found by
+  name: 3 scan flops and 25 gates. ``flow/eco.tcl`` places them in free sites with every start
+  cell locked, hangs each new flop on a leaf of its own clock and splices it into that clock's
+  group of a scan chain, adds 8 repeaters on the two nets that cross the spine and 5 delay cells
+  for hold, and routes the changed nets.
+- The tile and its layout do not change: the tile's DEF is release 1.0's byte for byte.
+
+What is signed off
+------------------
+
+Both levels gave SIGNOFF PASS in run U16: the tile with 28 checks, and the ECO'd top
+(``signoff/rxdsp_top_eco.toml``) with 31, among them ``frozen`` against release 1.1's routed
+top, ``equiv`` against the synthesized patched RTL and ``rtl`` against the patched RTL. Every one
+of the project's 14 own checks passed on the ECO'd top, and ``make check-rtl-frozen`` proves the
+patched RTL, with the STATUS write decode tied low and bit 2 left out of the read, equal to
+release 1.1 at the top's ports. ``make handoff`` in the same clone wrote the hand-off views from
+the ECO'd layout.
+
+==========================  ==============================  ==============================
+Item                        ``rxdsp_top`` 1.2               ``rxdsp_top`` 1.1
+==========================  ==============================  ==============================
+Sign-off                    SIGNOFF PASS, 31 checks         SIGNOFF PASS, 30 checks
+Setup at SS, 1.0 GHz        +74.3 ps                        +73.9 ps
+Hold at FF                  +9.3 ps                         +9.0 ps
+Flat timing, func           setup +20.0 ps, hold +8.5 ps    setup +20.0 ps, hold +8.5 ps
+Flat timing, shift          setup +958.1 ps, hold +8.5 ps   setup +958.1 ps, hold +8.5 ps
+Static IR drop              0.72 % VDD, 0.94 % VSS          0.72 % VDD, 0.94 % VSS
+Workload power (TT)         228.5 mW, the tiles included    228.5 mW, the tiles included
+Own cells placed            19,169                          19,128
+Core skew, slow and fast    85.6 and 45.3 ps                85.2 and 45.3 ps
+Start cells moved, removed  0, 0, 0                         --
+or resized
+Nets rerouted               106: 41 new, 60 whose pins      --
+                            changed, 5 moved by the router
+Die, pins, special nets     byte for byte those of 1.1      --
+==========================  ==============================  ==============================
+
+Aims of release 1.2
+-------------------
+
+===========================================  ==========================  =================
+Aim                                          1.2                         Result
+===========================================  ==========================  =================
+Sign-off of the tile and the ECO'd top,      SIGNOFF PASS for both, 14   met
+with ``frozen``, ``equiv`` and ``rtl``,      own checks passed
+every own check passing
+No start cell moved                          0 moved, 0 removed, 0       met
+                                             resized
+Setup, hold and flat timing met              see above                   met
+Workload power at most 228.6 mW              228.5 mW                    met
+Core skew no worse than 85.2 and 45.3 ps     85.6 and 45.3 ps            missed at the slow
+                                                                         corner by 0.4 ps
+Die, pins, power grid and IR as in 1.1       unchanged, 0.72 and 0.94 %  met
+Tile's DEF release 1.0's                     equal                       met
+New logic's mutants caught, coverage         1 of 1 over eight draws,    met
+100 %                                        lines and branches 100 %
+===========================================  ==========================  =================
+
+The skew aim stands in ``signoff/pending`` (row eco-core-skew). Every ``axi_clk`` register
+arrives about 0.3 ps later than in release 1.1, from the coupling of the new branches of the
+``axi_clk`` phase register's two outputs, which the status copy and the clear need, onto the
+divider's inverter beside them. Three layouts tried to avoid it (record Top ECO, release 1.2).
+A clear of STATUS bit 2 in test mode is specified but not tested.
+
+The aims of release 1.1 that were missed stay in ``signoff/pending`` with their release 1.1
+figures. The ECO adds 5 delay cells to the top's 2,247 hold cells, 0.01 mW to the workload power
+and 0.4 ps to the core skew. The ranges of the tiles' clock arrivals in the skew check are those
+of release 1.1, and their mean was not measured again.
+
 Release 1.1
 ===========
 

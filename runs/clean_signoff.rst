@@ -106,6 +106,60 @@ builds from its final tree, a fresh clone of commit c720f70 (README of release 1
 The DEF of both levels equals U7's byte for byte, and the command printed the same figures for
 both levels. The release bars were not applied again in this run.
 
+Release 1.2
+-----------
+
+Commit d203cf0, release 1.2, was cloned afresh into an empty folder and built the same way
+(``make signoff THREADS=8``, an empty ``HOME``, ``build/`` a link to an empty folder). The
+target now builds the tile, release 1.1's top from the frozen sources, checks that the top's DEF
+equals release 1.1's (``eco/start.md5``), runs the ECO on it, signs off the tile and the ECO'd
+top and runs the project's own checks on the ECO'd top. It began at 22:01 and ended at 22:53,
+and every step passed::
+
+   SIGNOFF PASS rxdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   eco: build/top/6_final.def is release 1.1's routed top (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   SIGNOFF PASS rxdsp_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: 14 passed, 0 failed
+   signoff: every step passed
+
+``make handoff`` then wrote 31 files and the manifest (``make handoff at commit d203cf0..., tree clean``), and ``make handoff-views``
+passed. The tile's DEF equals release 1.0's and the ECO'd top's DEF equals that of the working
+build's layout P10, byte for byte. The verdict sections are in ``signoff/rxdsp_tile_clean_1_2.txt``
+and ``signoff/rxdsp_top_eco_clean_1_2.txt``, and the own checks' result lines in
+``signoff/own_checks_clean_1_2.txt``. This is run U16 of the run table. Run U15, a fresh clone of
+commit 7d913d2, had given the same verdicts and figures, but its ``make handoff`` stopped on the
+manifest, which still compared the top's files with release 1.1's. The first clean build, U14 at
+commit e56723b, stopped when the disk filled up during the top's DRC.
+
+==========================================  ====================  ====================
+Figure, ``rxdsp_top``                       Release 1.2 (U16)     Release 1.1 (U10)
+==========================================  ====================  ====================
+Setup at SS, worst over both modes          +74.3 ps              +73.9 ps
+Hold at FF, worst over both modes           +9.3 ps               +9.0 ps
+Static IR drop, VDD and VSS                 0.72 %, 0.94 %        0.72 %, 0.94 %
+Workload power (TT), the tiles included     228.5 mW              228.5 mW
+Own cells placed                            19,169                19,128
+Cell area (own)                             3,223.6 um2           3,218.5 um2
+Wire length                                 687,524 um            686,888 um
+Synthesized cells                           12,337                12,268
+Mutants caught, all and control             29 of 30, 19 of 20    29 of 30, 19 of 20
+Line and branch coverage                    100 %, 100 %          100 %, 100 %
+Benchmark throughput                        13.474 symbols/cycle  13.474 symbols/cycle
+``frozen``: cells added, moved, rerouted    41, 0, 106 nets       --
+==========================================  ====================  ====================
+
+The project's own checks on the same build, where they differ from release 1.1:
+
+==============================  =============================================================
+Check                           Result
+==============================  =============================================================
+Freeze                          the two rewritten modules equal to their frozen RTL, and the
+                                patched RTL with STATUS bit 2 turned off equal to release 1.1
+SLVT share                      tile 6.7 %, top 0.2 % (19,169 cells), with 16 tiles 6.3 %
+Scan shift                      16 chains of 3,556 to 3,558 flops, 301 to 303 of the top's own
+Core skew, 56,918 clock pins    85.6 ps slow, 45.3 ps fast
+==============================  =============================================================
+
 Release 1.1
 -----------
 

@@ -113,6 +113,16 @@ fast    register or tile pin to      -0.37         -0.37         -0.07         -
         port
 ======  ===========================  ============  ============  ============  ============
 
+Release 1.2
+===========
+
+The views of release 1.2's top were written from the ECO'd layout (P10 of ``top_eco.rst``) in
+the clean builds of runs U15 and U16 and compared with that layout by ``make handoff-views``,
+which passed. The figures are those of V21 in the table above: every port to register path
+agrees within 0.004 ps, and every register to port path reads up to 0.53 ps less slack through
+the view, the top's worst again ``fec_data[0]`` and ``fec_valid`` at the slow corner. The top's
+LEF of release 1.2 equals that of release 1.1 byte for byte.
+
 Not compared
 ============
 

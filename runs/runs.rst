@@ -89,6 +89,18 @@ U9    layout V21 (release     sign-off  +73.9       0            +9.0         --
 U10   clean build of 776cb75  sign-off  +73.9       0            +9.0         --         0      19,128
       (release 1.1), same               (sign-off)               (sign-off)
       DEF as U9
+U11   ECO layout P7,          sign-off  +74.0       0            +9.2         --         0      19,174
+      working build                     (sign-off)               (sign-off)
+U12   ECO layout P7,          sign-off  +74.0       0            +9.2         --         0      19,174
+      ``--record``                      (sign-off)               (sign-off)
+U13   ECO layout P10,         routing   --          --           --           --         --     19,169
+      working build
+U14   clean build of e56723b  drc       --          --           --           --         --     19,169
+U15   clean build of 7d913d2  sign-off  +74.3       0            +9.3         --         0      19,169
+      same ECO DEF as U13               (sign-off)               (sign-off)
+U16   clean build of d203cf0  sign-off  +74.3       0            +9.3         --         0      19,169
+      (release 1.2), same               (sign-off)               (sign-off)
+      ECO DEF as U13
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
@@ -103,6 +115,17 @@ records of the closure: ``top_flat_shift.rst``, ``top_flat_model.rst``, ``tile_m
 build, with ``--record``, which wrote its figures to ``signoff.csv``: SIGNOFF PASS, 29 checks.
 U10 is release 1.1's run, both levels SIGNOFF PASS from one ``make signoff`` of a fresh clone of
 its commit (``clean_signoff.rst``).
+
+U11 to U16 are the sign-off runs of release 1.2, the functional ECO on release 1.1's routed top
+(``signoff/rxdsp_top_eco.toml``, record ``top_eco.rst``, with the ECO's layout runs P1 to P10).
+Their cells count the top's own cells after the ECO. U11 failed ``frozen``, whose exception list
+named fill cells that the check does not count, and ``record``, which had no row for the ECO's
+configuration. U12 wrote that row: SIGNOFF PASS, 30 checks. U13 and U14 stopped when the disk
+filled up, U13 during DRC and U14 during DRC and the project's own checks, with every check
+before that passed. U15 gave SIGNOFF PASS for the tile and the ECO'd top from one ``make signoff``
+of a fresh clone, with every own check passed, but its ``make handoff`` stopped on the manifest,
+which still compared the top's files with release 1.1's. U16, at the commit that mends it, is
+release 1.2's run (``clean_signoff.rst``).
 
 Release 1.1 runs of the top, all on release 1.0's RTL and tile. Cells are the top's own cells
 without macros, taps and fill, hold cells its ``hold*`` cells, and skew the flat core skew of

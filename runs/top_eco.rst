@@ -174,19 +174,51 @@ wiring are unchanged (sign-off ``frozen``).
 Sign-off
 --------
 
-S1 is the sign-off of P7 in the working build. Every check but two passed:
-``frozen`` failed on its ``except`` list, which also named ``FILLER_*``, and
-fill cells are not counted as start cells, so that name matched nothing.
-``record`` failed because ``runs/signoff.csv`` had no row for the ECO's
-configuration. The list now names the three new flops alone.
+The sign-off runs carry the numbers of the run table. U11 is the sign-off of P7 in the working
+build. Every check but two passed: ``frozen`` failed on its ``except`` list, which also named
+``FILLER_*``, and fill cells are not counted as start cells, so that name matched nothing.
+``record`` failed because ``runs/signoff.csv`` had no row for the ECO's configuration. The list
+now names the three new flops alone, and U12 wrote the row (``--record``) with SIGNOFF PASS and 30
+checks (excerpt ``runs/signoff/rxdsp_top_eco_record.txt``):
 
 ::
 
-    PASS  equiv        6 of 6 items passed
+    PASS  equiv        6 of 6 items passed      (4,827 registers' next states, clocks and resets)
     PASS  rtl          6 of 6 items passed
     PASS  coverage     3 of 3 items passed      (lines 672 of 672, branches 248 of 248)
+    PASS  frozen       10 of 10 items passed    (cells added 46, moved 0, nets rerouted 114)
     PASS  slack        36 of 36 items passed    (setup +74.0 ps, hold +9.2 ps)
     PASS  power        3 of 3 items passed      (228.5 mW, test=workload, TT)
-    FAIL  frozen       9 of 10 items passed
-            fail listed: 1 frozen.except names that match no change: FILLER_*
-    ERROR record       0 of 1 items passed
+    SIGNOFF PASS rxdsp_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+U13 (P10 in the working build) and U14 (the first clean build of the release) stopped when the
+disk filled up, in the DRC check, after every earlier check had passed. Old build folders were
+removed, and U15 and U16 each ran ``make signoff`` from a fresh clone. Both gave SIGNOFF PASS for
+the tile (28 checks) and for the ECO'd top (31 checks, ``frozen`` among them), with the same
+figures: setup +74.3 ps, hold +9.3 ps, 228.5 mW, IR drop 0.72 and 0.94 %, no judged DRC marker
+on 285 of the 1,424 windows, and ``frozen`` with cells_added 41, cells_removed 0, cells_resized
+0, cells_moved 0 and nets_rerouted 106 (41 new, 60 whose pins changed and 5 that the router
+moved). U16 is the release's run (excerpts ``runs/signoff/*_clean_1_2.txt``).
+
+The mutation check draws its mutants from each expression's own text, so its default draw is
+release 1.1's and lands nothing in the changed lines (29 of 30 and 19 of 20, the same survivors
+in the tiles). Eight further draws (``--seed`` 1 to 8, on the patched copy's bench) passed their
+bars, and one mutant landed in the new logic: seed 6, number 13, the new status copy stuck at 1
+(``axi_lite_slave.v`` line 57), caught by the ``axi_phase`` run through the scoreboard of bit 2.
+The other survivors of those draws lie in unchanged lines: the detector's lower bound in
+``dispatcher.v`` (seed 5 number 16, seed 6 number 10), which no port-level test reaches because
+a lagging beat only stops moving once it is already past 256 behind, ``dispatcher.v`` lines 85
+and 156 (seed 4 numbers 15 and 107), and cells of the tiles, memories and clock gates. 23
+mutants of the new logic made by hand were also run on the simulator: 22 failed the bench and
+one changes nothing by construction.
+
+What was not checked
+--------------------
+
+- The flat skew check reads the ECO'd top 0.4 ps worse at the slow corner than release 1.1
+  (``signoff/pending``, row eco-core-skew).
+- A clear of STATUS bit 2 in test mode, which the specification describes, is not tested,
+  because the ADC stream is not run in test mode.
+- The stimulus of the ``status_event`` run (the overrun's length and pause) was tuned on a trace
+  of the RTL's inner signals. The run checks its own starting conditions at the ports and fails
+  if they do not hold.
