@@ -40,7 +40,10 @@ top, ``equiv`` against the synthesized patched RTL and ``rtl`` against the patch
 of the project's 14 own checks passed on the ECO'd top, and ``make check-rtl-frozen`` proves the
 patched RTL, with the STATUS write decode tied low and bit 2 left out of the read, equal to
 release 1.1 at the top's ports. ``make handoff`` in the same clone wrote the hand-off views from
-the ECO'd layout.
+the ECO'd layout. The release bars of the sign-off command (``signoff run --release``) were then
+applied to the ECO'd top in the same clone and passed (SIGNOFF PASS, 31 checks, excerpt in
+``runs/signoff/rxdsp_top_eco_release_1_2.txt``); the tile is release 1.0's layout, which passed
+them in release 1.0.
 
 ==========================  ==============================  ==============================
 Item                        ``rxdsp_top`` 1.2               ``rxdsp_top`` 1.1

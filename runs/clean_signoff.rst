@@ -123,7 +123,8 @@ and every step passed::
    signoff: every step passed
 
 ``make handoff`` then wrote 31 files and the manifest (``make handoff at commit d203cf0..., tree clean``), and ``make handoff-views``
-passed. The tile's DEF equals release 1.0's and the ECO'd top's DEF equals that of the working
+passed. The release bars (``signoff run --release``) were then applied to the ECO'd top in the
+same clone and passed, with 31 checks (``signoff/rxdsp_top_eco_release_1_2.txt``). The tile's DEF equals release 1.0's and the ECO'd top's DEF equals that of the working
 build's layout P10, byte for byte. The verdict sections are in ``signoff/rxdsp_tile_clean_1_2.txt``
 and ``signoff/rxdsp_top_eco_clean_1_2.txt``, and the own checks' result lines in
 ``signoff/own_checks_clean_1_2.txt``. This is run U16 of the run table. Run U15, a fresh clone of
