@@ -8,8 +8,16 @@ include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
-TILE := $(BUILD)/tile
-TOP := $(BUILD)/top
+
+# Speed grade: empty for the 1.0 GHz levels, 1100 for the 1.1 GHz grade. A
+# grade has its own settings, constraints and build folders, each named with
+# the suffix _1100, and runs the same stage scripts.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+TILE := $(BUILD)/tile$(GRADE_SUFFIX)
+TOP := $(BUILD)/top$(GRADE_SUFFIX)
+TILE_SETTINGS := flow/tile$(GRADE_SUFFIX).cfg
+TILE_SETTINGS_FILES := $(sort flow/tile.cfg $(TILE_SETTINGS))
 export PLATFORM_DIR THREADS
 
 # Write a stamp that changes only with the content of its input files, so that
@@ -34,17 +42,21 @@ clean:
 
 # Tile synthesis
 TILE_RTL := rtl/common/clock_gate.v $(sort $(wildcard rtl/tile/*.v))
-TILE_SDC := $(sort $(wildcard constraints/rxdsp_tile*.sdc))
+TILE_SDC := $(sort constraints/rxdsp_tile.sdc $(foreach mode,flow func shift views,constraints/rxdsp_tile$(GRADE_SUFFIX)_$(mode).sdc) \
+             $(if $(GRADE),$(wildcard constraints/rxdsp_tile$(GRADE_SUFFIX)_*.tcl)))
+TILE_FLOW_SDC := constraints/rxdsp_tile$(GRADE_SUFFIX)_flow.sdc
+TILE_FUNC_SDC := constraints/rxdsp_tile$(GRADE_SUFFIX)_func.sdc
 
 synth-tile: $(TILE)/synth.v
 
 $(TILE)/synth.v: $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
 	mkdir -p $(TILE)/logs
-	SYNTH_TOP=rxdsp_tile SYNTH_OUT=$(TILE) SYNTH_SDC=constraints/rxdsp_tile_flow.sdc \
+	SYNTH_TOP=rxdsp_tile SYNTH_OUT=$(TILE) SYNTH_SDC=$(TILE_FLOW_SDC) \
 	SYNTH_RTL="$(TILE_RTL)" $(call run_synthesis,$(TILE)/logs/synth.log)
 
 # Tile layout, one checkpoint per stage
 $(TILE)/%.odb: export FLOW_LEVEL := tile
+$(TILE)/%.odb: export FLOW_SETTINGS := $(TILE_SETTINGS)
 $(TILE)/%.odb: export RESULTS_DIR := $(TILE)
 $(TILE)/%.odb: export NETLIST := $(TILE)/synth.v
 $(TILE)/%.odb: export ROUTE_HOOK := $(ROUTE_HOOK_TILE)
@@ -57,7 +69,7 @@ route-tile: $(TILE)/5_route.odb
 gds-tile: $(TILE)/rxdsp_tile.gds
 views-tile: $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.lib $(TILE)/rxdsp_tile_fast.lib
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_SETUP) flow/tile.cfg \
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v $(call stamp,$(TILE)/stamps/floorplan,$(FLOW_SETUP) $(TILE_SETTINGS_FILES) \
         flow/floorplan.tcl flow/scan_swap.tcl flow/pins_tile.tcl $(TILE_SDC))
 	$(call run_layout,flow/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
 
@@ -81,7 +93,8 @@ $(TILE)/6_final.odb: $(TILE)/5_route.odb $(call stamp,$(TILE)/stamps/final,flow/
 
 # Static drop estimate of the routed tile
 ir-tile: $(TILE)/6_final.odb flow/ir_tile.tcl
-	FLOW_LEVEL=tile RESULTS_DIR=$(TILE) $(call run_layout,flow/ir_tile.tcl,$(TILE)/logs/ir.log)
+	FLOW_LEVEL=tile FLOW_SETTINGS=$(TILE_SETTINGS) RESULTS_DIR=$(TILE) TIMING_SDC=$(TILE_FUNC_SDC) \
+	$(call run_layout,flow/ir_tile.tcl,$(TILE)/logs/ir.log)
 
 # Tile pictures, GDS and views
 $(TILE)/%.png: $(TILE)/%.odb flow/picture.tcl
@@ -93,7 +106,7 @@ $(TILE)/rxdsp_tile.gds: $(TILE)/6_final.odb flow/gds.py
 $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.lib $(TILE)/rxdsp_tile_fast.lib &: \
         $(TILE)/6_final.odb flow/views.tcl
 	for corner in slow typical fast; do \
-	    FLOW_LEVEL=tile RESULTS_DIR=$(TILE) VIEW_CORNER=$$corner \
+	    FLOW_LEVEL=tile FLOW_SETTINGS=$(TILE_SETTINGS) RESULTS_DIR=$(TILE) VIEW_CORNER=$$corner \
 	    $(call run_layout,flow/views.tcl,$(TILE)/logs/7_views_$$corner.log) || exit 1; \
 	done
 

@@ -4,7 +4,7 @@
 # $(TOP). The ECO applies its patch to a copy of the sources, synthesizes
 # the copy for the proofs, and patches 1.1's routed database by script.
 ECO ?= $(BUILD)/eco
-ECO_SOURCE := $(ECO)/source
+ECO_SOURCE ?= $(ECO)/source
 ECO_TOP := $(ECO)/top
 ECO_PATCH := eco/status_event.patch
 ECO_EDITS := eco/status_event.tcl

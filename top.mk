@@ -3,9 +3,20 @@
 .PHONY: ir-top views-top
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) rtl/tile/rxdsp_tile.v
-TOP_SDC := $(sort $(wildcard constraints/rxdsp_top*.sdc))
-TOP_FLOW_SDC ?= constraints/rxdsp_top_flow.sdc
-TOP_FLOW_SETUP := $(FLOW_SETUP) flow/top.cfg flow/top_setup.tcl
+TOP_SDC := $(sort constraints/rxdsp_top.sdc $(foreach mode,flow func shift views,constraints/rxdsp_top$(GRADE_SUFFIX)_$(mode).sdc) \
+             $(if $(GRADE),$(wildcard constraints/rxdsp_top$(GRADE_SUFFIX)_*.tcl)))
+TOP_FLOW_SDC ?= constraints/rxdsp_top$(GRADE_SUFFIX)_flow.sdc
+TOP_FUNC_SDC := constraints/rxdsp_top$(GRADE_SUFFIX)_func.sdc
+TOP_VIEWS_SDC := constraints/rxdsp_top$(GRADE_SUFFIX)_views.sdc
+TOP_SETTINGS := flow/top$(GRADE_SUFFIX).cfg
+TOP_FLOW_SETUP := $(FLOW_SETUP) $(sort flow/top.cfg $(TOP_SETTINGS)) flow/top_setup.tcl
+
+# A speed grade's top has release 1.2's function: it is synthesized from the
+# ECO's patched copy of the sources (make eco-source).
+ECO ?= $(BUILD)/eco
+ECO_SOURCE ?= $(ECO)/source
+TOP_SYNTH_RTL := $(if $(GRADE),$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(TOP_RTL))
+TOP_SYNTH_SOURCE := $(if $(GRADE),$(ECO_SOURCE)/.patched)
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The top reads the tile's own views. TILE_VIEWS=$(TOP)/provisional takes an
@@ -37,10 +48,10 @@ $(TOP_TILE_VIEWS) &: $(TILE_VIEWS)/rxdsp_tile.lef $(TILE_VIEWS)/rxdsp_tile_slow.
 # views before layout.
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.v: $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk)
+$(TOP)/synth.v: $(TOP_SYNTH_SOURCE) $(call stamp,$(TOP)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk)
 	mkdir -p $(TOP)/logs
 	SYNTH_TOP=rxdsp_top SYNTH_OUT=$(TOP) SYNTH_SDC=$(TOP_FLOW_SDC) \
-	SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=rxdsp_tile SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
+	SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOX=rxdsp_tile SYNTH_MACRO_LIBS="$(SRAM_LIB)" \
 	$(call run_synthesis,$(TOP)/logs/synth.log)
 
 # Provisional tile abstract, one session a corner
@@ -57,6 +68,7 @@ HOLD_HOOK_TOP := tools/hooks/top_hold_repair.tcl
 ROUTED_HOOK_TOP := tools/hooks/top_routed_repair.tcl
 SETUP_HOOK_TOP := tools/hooks/top_setup_repair.tcl
 $(TOP)/%.odb: export FLOW_LEVEL := top
+$(TOP)/%.odb: export FLOW_SETTINGS := $(TOP_SETTINGS)
 $(TOP)/%.odb: export RESULTS_DIR := $(TOP)
 $(TOP)/%.odb: export NETLIST := $(TOP)/synth.v
 $(TOP)/%.odb: export TOP_FLOW_SDC := $(TOP_FLOW_SDC)
@@ -92,16 +104,16 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_r
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb $(call stamp,$(TOP)/stamps/final,flow/top_final.tcl flow/top_timing.tcl)
 	$(call run_layout,flow/top_final.tcl,$(TOP)/logs/6_final.log)
-	TIMING_SDC=constraints/rxdsp_top_func.sdc $(call run_layout,flow/top_timing.tcl,$(TOP)/logs/6_timing_func.log)
+	TIMING_SDC=$(TOP_FUNC_SDC) $(call run_layout,flow/top_timing.tcl,$(TOP)/logs/6_timing_func.log)
 
 # The top's own views, one session a corner, from constraints without
 # driving cells
 views-top: $(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib
 
 $(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib &: \
-        $(TOP)/6_final.odb flow/top_views.tcl constraints/rxdsp_top_views.sdc constraints/rxdsp_top.sdc
+        $(TOP)/6_final.odb flow/top_views.tcl $(TOP_VIEWS_SDC) constraints/rxdsp_top.sdc
 	for corner in slow fast; do \
-	    FLOW_LEVEL=top RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) VIEW_CORNER=$$corner VIEWS_SDC=constraints/rxdsp_top_views.sdc \
+	    FLOW_LEVEL=top FLOW_SETTINGS=$(TOP_SETTINGS) RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) VIEW_CORNER=$$corner VIEWS_SDC=$(TOP_VIEWS_SDC) \
 	    $(call run_layout,flow/top_views.tcl,$(TOP)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
@@ -114,7 +126,7 @@ $(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TILE)/rxdsp_tile.gds $(TILE_COPY)/rxd
 IR_STAGE ?= 3_place
 
 ir-top: $(TOP)/$(IR_STAGE).odb flow/top_ir.tcl
-	FLOW_LEVEL=top RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) IR_STAGE=$(IR_STAGE) \
+	FLOW_LEVEL=top FLOW_SETTINGS=$(TOP_SETTINGS) RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) IR_STAGE=$(IR_STAGE) \
 	TILE_LEF=$(TILE_COPY)/rxdsp_tile.lef TILE_LIB_SLOW=$(TILE_COPY)/rxdsp_tile_slow.lib \
 	TILE_LIB_FAST=$(TILE_COPY)/rxdsp_tile_fast.lib $(call run_layout,flow/top_ir.tcl,$(TOP)/logs/ir_$(IR_STAGE).log)
 

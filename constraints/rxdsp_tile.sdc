@@ -44,15 +44,21 @@ set test_inputs [get_ports {scan_en test_mode}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# Budgets outside the tile. In the functional modes they come from the
-# spine: 600 ps for beat, coefficient, decision and scan ports, 750 ps before
-# dac_in and 700 ps after dac_out. In shift mode every port has half of the
+# Budgets outside the tile. In the functional modes at 1.0 GHz they come from
+# the spine: 600 ps for beat, coefficient, decision and scan ports, 750 ps
+# before dac_in and 700 ps after dac_out. A speed grade's mode files set its
+# own in grade_budgets. In shift mode every port has half of the
 # 10 ns period outside. Minimum delays are 0, which leaves the whole hold
 # margin inside the tile.
 if {$sdc_mode eq "shift"} {
     set core_budget 5000
     set pass_in_budget 5000
     set pass_out_budget 5000
+} elseif {[info exists grade_budgets]} {
+    # A speed grade's own budgets, set by its mode files
+    set core_budget [dict get $grade_budgets core]
+    set pass_in_budget [dict get $grade_budgets pass_in]
+    set pass_out_budget [dict get $grade_budgets pass_out]
 } else {
     set core_budget 600
     set pass_in_budget 750

@@ -131,9 +131,40 @@ if {$sdc_mode in {flow views}} {
 }
 
 # Resets: rst_n and axi_rst_n are asynchronous and enter only the first stages
-# of their synchronizers. One clk period bounds their spread over the spine,
-# so that both domains leave reset within a cycle of each other, and no hold
-# check applies.
+# of their synchronizers. One clk period of the functional clock bounds their
+# spread over the spine, so that both domains leave reset within a cycle of
+# each other, and no hold check applies. A speed grade's files set
+# reset_spread to its own period; it is 1,000 ps at 1.0 GHz.
+if {![info exists reset_spread]} {
+    set reset_spread 1000
+}
 set_input_delay -clock clk 0 $reset_inputs
-set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
+set_max_delay -ignore_clock_latency $reset_spread -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+if {$sdc_mode eq "flow"} {
+    # scan_en switches only in test, where every flop shifts on clk at the 10 ns
+    # shift period (axi_clk is then clk as well). Its setup therefore gets ten
+    # periods of clk, five of the divided axi_clk that the layout sees, and its
+    # hold check stays at the launch edge, so that hold repair still covers it.
+    # Both count cycles of the capturing clock (-end), because the launching
+    # clock of the port is clk.
+    # The functional and shift modes hold scan_en constant, so this is the only
+    # place where its edge is timed. At the 1.1 GHz grade ten periods of clk
+    # are 9.09 ns, inside the 10 ns shift period, so the same counts hold.
+    set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks axi_clk]
+    set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks axi_clk]
+
+    # The scan ports carry data only while shifting, at the 10 ns shift period,
+    # and sign-off times them in the shift mode with half that period outside
+    # and as false paths in the functional mode. The layout gives them the same
+    # ten clk periods of setup as scan_en, so that repair does not chase a
+    # core-clock budget on paths that cross the whole spine. Their hold check
+    # stays at the launch edge.
+    set_multicycle_path -setup -end 10 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -hold -end 9 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+}

@@ -19,12 +19,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Size the core for the utilization and aspect ratio, in whole rows and sites
+# Size the core for the utilization and aspect ratio, in whole rows and sites,
+# unless the settings fix it in sites and rows (a speed grade keeps the
+# outline of the level that it replaces)
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$cell_area * $area_growth / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
+if {[info exists core_sites]} {
+    set core_width [expr {$core_sites * $site_width}]
+    set core_height [expr {$core_rows * $row_height}]
+    puts [format "floorplan: fixed core of %d sites by %d rows, cells at %.1f %% of it" \
+        $core_sites $core_rows [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+} else {
+    set core_area [expr {$cell_area * $area_growth / $utilization}]
+    set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -14,7 +14,7 @@ foreach flavor {L R SL} {
 }
 read_db $results_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/rxdsp_tile_func.sdc
+read_sdc $env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $results_dir/6_final_slow.spef
 source $platform_dir/setRC.tcl

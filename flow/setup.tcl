@@ -3,7 +3,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set platform_dir $env(PLATFORM_DIR)
 set results_dir $env(RESULTS_DIR)
-source $flow_dir/$env(FLOW_LEVEL).cfg
+# A level's settings, or a speed grade's, which start from the level's own
+if {[info exists env(FLOW_SETTINGS)]} {
+    source $env(FLOW_SETTINGS)
+} else {
+    source $flow_dir/$env(FLOW_LEVEL).cfg
+}
 file mkdir $results_dir
 
 # Read the technology, the cells and the macros

@@ -7,7 +7,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 set platform_dir $env(PLATFORM_DIR)
 set results_dir $env(RESULTS_DIR)
 set corner $env(VIEW_CORNER)
-source $flow_dir/$env(FLOW_LEVEL).cfg
+if {[info exists env(FLOW_SETTINGS)]} {
+    source $env(FLOW_SETTINGS)
+} else {
+    source $flow_dir/$env(FLOW_LEVEL).cfg
+}
 
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM

@@ -1,0 +1,9 @@
+# rxdsp_top layout constraints, 1.1 GHz speed grade
+
+# The layout runs at the functional clock with scan_en free, so that the scan
+# shift paths get their hold repair too.
+
+set sdc_mode flow
+set clock_period 909
+source [file join [file dirname [info script]] rxdsp_top_1100_grade.tcl]
+source [file join [file dirname [info script]] rxdsp_top.sdc]
