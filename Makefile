@@ -116,21 +116,55 @@ include eco.mk
 include checks.mk
 include handoff.mk
 
-# Sign-off from a clean build: the tile, release 1.1's routed top from the
-# frozen sources, the ECO on it, the patched top's sign-off and the project's
-# own checks on the patched top. Every step runs even when an earlier one
-# fails, and the target fails at the end if any did.
+# The 1.0 GHz layouts must stay as released: release 1.0's tile, release 1.1's
+# top and release 1.2's ECO'd top
+RELEASED_LAYOUTS := flow/released_layouts.md5
+
+.PHONY: check-released-layouts
+
+check-released-layouts:
+	@status=0; \
+	while read -r expected file; do \
+	    actual=$$(md5sum < $(BUILD)/$$file 2> /dev/null | cut -d ' ' -f 1); \
+	    if [ -n "$$actual" ] && [ "$$actual" = "$$expected" ]; then \
+	        echo "released: $(BUILD)/$$file is as released (md5 $$actual)"; \
+	    else \
+	        echo "released: $(BUILD)/$$file is not as released (md5 $${actual:-missing}, expected $$expected)"; status=1; \
+	    fi; \
+	done < <(grep -v '^#' $(RELEASED_LAYOUTS)); \
+	exit $$status
+
+# Sign-off from a clean build. Build the tile, release 1.1's routed top from
+# the frozen sources, the ECO on it, and the 1.1 GHz grade's tile and top;
+# check the 1.0 GHz layouts against their releases; sign off the four levels
+# side by side; run the project's own checks on the ECO'd top and on the
+# grade's top. Every step runs even when an earlier one fails, and the target
+# fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LEVELS := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
+GRADE_MAKE := $(MAKE) GRADE=1100
 
 signoff:
 	@failed=""; \
 	$(MAKE) views-tile gds-tile || failed="$$failed tile-build"; \
-	signoff run signoff/rxdsp_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_tile || failed="$$failed tile-signoff"; \
 	$(MAKE) gds-top || failed="$$failed top-build"; \
 	$(MAKE) check-eco-start || failed="$$failed eco-start"; \
 	$(MAKE) gds-eco synth-eco eco-report || failed="$$failed eco-build"; \
-	signoff run signoff/rxdsp_top_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/rxdsp_top_eco || failed="$$failed eco-signoff"; \
+	$(GRADE_MAKE) views-tile gds-tile || failed="$$failed tile-1100-build"; \
+	$(GRADE_MAKE) gds-top views-top || failed="$$failed top-1100-build"; \
+	$(MAKE) check-released-layouts || failed="$$failed released-layouts"; \
+	mkdir -p $(SIGNOFF_OUT); \
+	for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
+	    eval "pid_$$level=$$!"; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    eval "pid=\$$pid_$$level"; \
+	    if wait $$pid; then echo "signoff: $$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
+	    else echo "signoff: $$level failed: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; failed="$$failed $$level-signoff"; fi; \
+	done; \
 	$(MAKE) own-checks-eco || failed="$$failed own-checks"; \
+	$(GRADE_MAKE) own-checks-1100 || failed="$$failed own-checks-1100"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

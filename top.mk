@@ -17,6 +17,11 @@ ECO ?= $(BUILD)/eco
 ECO_SOURCE ?= $(ECO)/source
 TOP_SYNTH_RTL := $(if $(GRADE),$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(TOP_RTL))
 TOP_SYNTH_SOURCE := $(if $(GRADE),$(ECO_SOURCE)/.patched)
+
+# A grade's top copies its pins from release 1.2's routed top. Every layout
+# session of the grade reads its settings, which name the file.
+TOP_PIN_REFERENCE := $(if $(GRADE),$(ECO)/top/6_final.def)
+export PIN_REFERENCE_DEF := $(TOP_PIN_REFERENCE)
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The top reads the tile's own views. TILE_VIEWS=$(TOP)/provisional takes an
@@ -82,7 +87,7 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 gds-top: $(TOP)/rxdsp_top.gds
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_TILE_VIEWS) $(call stamp,$(TOP)/stamps/floorplan,$(TOP_FLOW_SETUP) \
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_TILE_VIEWS) $(TOP_PIN_REFERENCE) $(call stamp,$(TOP)/stamps/floorplan,$(TOP_FLOW_SETUP) \
         flow/top_floorplan.tcl flow/top_scan_swap.tcl flow/top_pins.tcl $(TOP_SDC))
 	mkdir -p $(TOP)/logs
 	$(call run_layout,flow/top_floorplan.tcl,$(TOP)/logs/1_floorplan.log)

@@ -274,3 +274,122 @@ The stage itself needs no change. It reads the top's setup and settings, so a
 tile ECO needs the tile's setup (``flow/setup.tcl``), its start database and a
 value for each setting that the stage reads (``hold_cells`` and
 ``extracted_hold_margin``) in their place.
+
+Speed grades
+============
+
+A speed grade lays out both levels again at another clock, with the same
+function, outline, pins and pin order, so that a chip can take either grade's
+views. It runs the same stage scripts as the 1.0 GHz levels and differs only
+in its settings, its constraints and its build folders. You build the 1.1 GHz
+grade by adding ``GRADE=1100`` to any target::
+
+  make GRADE=1100 views-tile gds-tile
+  make GRADE=1100 gds-top views-top
+
+Without ``GRADE``, make builds the 1.0 GHz levels exactly as before.
+
+===========================================  =================================
+File                                         Role
+===========================================  =================================
+``flow/tile_1100.cfg``                       the tile's settings. It sources
+                                             ``flow/tile.cfg``, names the
+                                             grade's constraints and fixes the
+                                             core at 1,810 sites by 181 rows.
+``flow/top_1100.cfg``                        the top's settings. It sources
+                                             ``flow/top.cfg`` and sets
+                                             ``pin_reference_def``. The die
+                                             follows from the tile's outline,
+                                             and the Makefile passes the
+                                             grade's constraints.
+``constraints/rxdsp_tile_1100_*.sdc``        the tile's modes (``flow``,
+                                             ``func``, ``shift``, ``views``).
+                                             Each sets the period and sources
+                                             the budget file and then
+                                             ``rxdsp_tile.sdc``.
+``constraints/rxdsp_tile_1100_budgets.tcl``  the tile's port budgets at 909 ps
+``constraints/rxdsp_top_1100_*.sdc``         the top's modes. Each sets the
+                                             period and sources
+                                             ``rxdsp_top_1100_grade.tcl`` (the
+                                             reset spread of one 909 ps
+                                             period) and then
+                                             ``rxdsp_top.sdc``.
+``signoff/rxdsp_tile_1100.toml``,            the sign-off configurations,
+``signoff/rxdsp_top_1100.toml``              which include the grade's locked
+                                             limits (``*.limits.toml``)
+``designs/rxdsp_tile_1100.json``,            the design descriptions that the
+``designs/rxdsp_top_1100.json``              configurations name
+===========================================  =================================
+
+The Makefile hands the grade's settings file to the layout tool in
+``FLOW_SETTINGS``, and ``flow/setup.tcl`` sources it in place of the level's
+own. The stages write to ``build/tile_1100`` and ``build/top_1100``, and
+``make GRADE=1100 clean`` removes these two folders alone. The shared
+constraint files hold every constraint. ``rxdsp_tile.sdc`` takes the grade's
+budgets from ``grade_budgets`` and keeps the 1.0 GHz budgets when it is not
+set. ``rxdsp_top.sdc`` keeps the specification's port budgets in ps for every
+grade.
+
+Four things set the grade apart from a plain rebuild at a shorter period:
+
+* The grade's tile takes its core from ``core_sites`` and ``core_rows`` in its
+  settings, so its outline does not follow the synthesized area. The floorplan
+  stage prints the synthesized cells' share of the fixed core, and the
+  project's floorplan check holds the finished tile to the band of the
+  specification (section Speed grades). The 1.0 GHz settings still size the
+  core from the cell area as described under Size.
+* The grade's top copies every signal pin, by name, layer and place, from
+  release 1.2's routed top (``build/eco/top/6_final.def``, which the Makefile
+  passes in ``PIN_REFERENCE_DEF``), so that its pins and their order do not
+  follow the new netlist. Without ``pin_reference_def`` the pin stage places
+  the pins from the tile pins and the spine as before.
+* The grade's top is synthesized from the ECO's patched copy of the sources
+  (``build/eco/source``, made by ``make eco-source``), so it has release 1.2's
+  function. It reads the grade's tile views from ``build/tile_1100``.
+* The grade's top settings give the ``axi_clk`` divider and the phase register
+  a site beside the ``clk`` root buffer (``clock_divider_site``), where the
+  1.0 GHz placer had put them, and the slice stage places both there. Left to
+  the placer, the grade's netlist drew them about 50 um east, toward the
+  slave that reads the phase, and the divider's long output wire took a repair
+  buffer into ``axi_clk``. The ``axi_clk_phase`` input then missed its budget
+  by 25 ps.
+
+Each configuration has a ``[frozen]`` table that holds its ``ports``,
+``pins``, ``pin_order`` and ``outline`` to the 1.0 GHz layout, the tile's to
+``build/tile/6_final.def`` and the top's to the ECO'd top,
+``build/eco/top/6_final.def``.
+
+Sign-off of both grades
+-----------------------
+
+``make signoff`` builds the 1.0 GHz tile, release 1.1's top and the ECO on it
+as before, then the grade's tile and top. It checks that the DEF of each 1.0
+GHz layout (release 1.0's tile, release 1.1's top and release 1.2's ECO'd top)
+still has the md5 of its release (``make check-released-layouts``, against
+``flow/released_layouts.md5``), so that the grade's ``[frozen]`` tables
+compare with the released layouts. It then signs off the four levels side by
+side (``rxdsp_tile``, ``rxdsp_top_eco``, ``rxdsp_tile_1100`` and
+``rxdsp_top_1100``), each into ``build/signoff/<level>`` with its log beside
+it, and runs the project's own checks on the ECO'd top and on the grade
+(``own-checks-1100``, into ``build/checks_1100``). Every step runs even when
+an earlier one fails, and the target names the failed steps at the end.
+
+Adding a grade
+--------------
+
+Copy nothing from the stage scripts. For a grade ``<grade>`` you add:
+
+* ``flow/tile_<grade>.cfg`` and ``flow/top_<grade>.cfg``, each sourcing the
+  level's 1.0 GHz settings and changing only what the grade needs,
+* ``constraints/rxdsp_<level>_<grade>_{flow,func,shift,views}.sdc`` for both
+  levels, with the budget file and any other file that they source named
+  ``constraints/rxdsp_<level>_<grade>_*.tcl``, which the stages take as
+  inputs,
+* ``signoff/rxdsp_<level>_<grade>.toml`` for both levels, with the grade's
+  locked limits in ``signoff/rxdsp_<level>_<grade>.limits.toml`` and a
+  ``[frozen]`` table against the 1.0 GHz layouts,
+* ``designs/rxdsp_<level>_<grade>.json`` for both levels.
+
+``make GRADE=<grade>`` then builds the grade. Note that ``make signoff`` and
+``own-checks-1100`` name the 1.1 GHz grade, so a new grade also needs its
+steps there.

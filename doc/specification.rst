@@ -14,6 +14,8 @@ coefficients over AXI4-Lite, and a new set takes effect at a block boundary.
 Everything runs on the 1.0 GHz core clock ``clk``, except the AXI4-Lite slave, which runs on
 ``axi_clk`` at 500 MHz, divided from ``clk`` in step with the SoC. The block is built in the
 ASAP7 PDK with sixteen tile instances and twelve 128 x 64 two-port SRAMs at the top.
+Both levels also come in a 1.1 GHz speed grade with the same outline and pins (section Speed
+grades).
 
 The ports, the beat and word formats and the registers are listed in the interface
 description.
@@ -371,13 +373,14 @@ toggling during the reset, because ``axi_clk`` is derived from it.
 Clocks and modes
 ================
 
-``clk`` is the 1.0 GHz core clock at both levels. The SoC divides the same clock for its
-AXI4-Lite master and tells the block its phase on ``axi_clk_phase``, which is high in the
-``clk`` cycle before each rising edge of the SoC's 500 MHz clock. A register at the west end
-of the spine (``axi_div_q``, without reset) loads ``axi_clk_phase`` at every ``clk`` edge, so
-it rises together with the SoC's clock. A clock mux selects ``clk`` in test mode and
-``axi_div_q`` otherwise, and its output is ``axi_clk``. The AXI4-Lite ports are timed against
-``axi_clk``. Paths between ``clk`` and ``axi_clk`` are ordinary synchronous paths.
+``clk`` is the 1.0 GHz core clock at both levels (1.1 GHz in the 1.1 GHz grade, section Speed
+grades). The SoC divides the same clock for its AXI4-Lite master and tells the block its phase
+on ``axi_clk_phase``, which is high in the ``clk`` cycle before each rising edge of the SoC's
+500 MHz clock. A register at the west end of the spine (``axi_div_q``, without reset) loads
+``axi_clk_phase`` at every ``clk`` edge, so it rises together with the SoC's clock. A clock mux
+selects ``clk`` in test mode and ``axi_div_q`` otherwise, and its output is ``axi_clk``. The
+AXI4-Lite ports are timed against ``axi_clk``. Paths between ``clk`` and ``axi_clk`` are
+ordinary synchronous paths.
 
 Core skew is held to 100 ps across the hierarchy at both corners, and that includes the
 ``axi_clk`` registers. The divider register takes its clock from an early point of the tree
@@ -505,6 +508,118 @@ section Targets). Because the drops of the two levels add, the limit is shared a
 tile and 2.2 % at the top. Each SRAM must count at least 3.5 mW. Its Liberty gives about
 5.4 mW with both clocks running at 1 GHz, so nothing is added unless clock gating brings the
 Liberty figure below 3.5 mW.
+
+Speed grades
+============
+
+Both levels are also built in a 1.1 GHz speed grade. It has the function of the 1.0 GHz grade
+in release 1.2, with the STATUS bit 2 that the release added by a functional ECO, and is laid
+out anew with the outline, pins and pin order of the 1.0 GHz levels, so that a chip can take
+the views of either grade without a change to its floorplan. The function, the interface, the
+register map and every latency counted in cycles are the same in both grades. A latency in ns
+scales with the period, and where the interface description gives 1.0 GHz and 500 MHz, the 1.1
+GHz grade runs at 1.1 GHz and 550 MHz.
+
+Clocks
+------
+
+=======================  ================  ====================
+Item                     1.0 GHz grade     1.1 GHz grade
+=======================  ================  ====================
+``clk``, func            1,000 ps          909 ps (1.1 GHz)
+``axi_clk``, func        2,000 ps          1,818 ps (550 MHz)
+``clk``, shift           10 ns             10 ns
+Setup uncertainty        30 ps             30 ps
+Hold uncertainty         10 ps             10 ps
+=======================  ================  ====================
+
+``axi_clk`` is half the ``clk`` rate in both grades, so the AXI4-Lite slave runs at 550 MHz in
+the 1.1 GHz grade. The tiles decode 13.47 symbols per tributary per cycle in either grade
+(section Throughput). At 1.0 GHz that carries 13.47 GBd per tributary, above the link's
+13.28 GBd, and at 1.1 GHz up to 14.8 GBd. The burst bound counts cycles and holds in both
+grades.
+
+AXI4-Lite master
+----------------
+
+The SoC divides its copy of the 1.1 GHz clock by two for its AXI4-Lite master, as it does at
+1.0 GHz, and drives ``axi_clk_phase`` high in the ``clk`` cycle before each rising edge of that
+550 MHz clock. The top's AXI4-Lite budgets stay 800 ps in and 800 ps out and count against
+``axi_clk`` at 1,818 ps. The master's part of every AXI4-Lite path must therefore fit in 800 ps
+of the 1,818 ps period, both from its clock edge to an ``s_axi_*`` input and from an
+``s_axi_*`` output to its capture register. As for every port, the time counts from the mean
+clock arrival at the block's registers. The path from the SoC's phase register, on its copy of
+``clk``, to ``axi_clk_phase`` has 500 ps outside the block in both grades.
+
+Top port budgets
+----------------
+
+The top's port budgets are those of the section Port budgets in both grades, because the delays
+outside the block do not scale with the core clock. The time left inside the top shrinks with
+the period:
+
+==================  =======  =================  =================
+Top interface       Outside  Inside, 1.0 GHz    Inside, 1.1 GHz
+==================  =======  =================  =================
+ADC, in             500 ps   470 ps             379 ps
+FEC, out            400 ps   570 ps             479 ps
+AXI4-Lite, in/out   800 ps   1,170 ps           988 ps
+==================  =======  =================  =================
+
+The time inside is the period less the budget and the 30 ps setup uncertainty, for example
+909 - 500 - 30 = 379 ps for an ADC input. The pass-through ports keep 550 ps in and 450 ps out
+and share the rest of the period with the tiles, as below.
+
+Tile port budgets
+-----------------
+
+The tile's budgets are derived anew for 909 ps by scaling the 1.0 GHz split (600/400, 750/250
+and 700/300 ps) to the period. The grade's constraints read them from
+``constraints/rxdsp_tile_1100_budgets.tcl``.
+
+===========================================  ===============  ================
+Tile interface                               Inside the tile  Outside the tile
+===========================================  ===============  ================
+Beat, coefficient load, decisions, scan      364 ps           545 ps
+``dac_in_*``                                 227 ps           682 ps
+``dac_out_*``                                273 ps           636 ps
+===========================================  ===============  ================
+
+The pass-through keeps its own split for the reason given in the section Port budgets (see the
+design review, case R6). A tile-to-tile hop takes 273 + 227 + 30 ps and a short wire, about
+530 ps of the 909 ps period. The top's ``dac_in`` path takes 550 + 227 + 30 = 807 ps, which
+leaves 102 ps for the port buffer and the wire to the first tile. The ``dac_out`` path takes
+273 + 450 + 30 = 753 ps, which leaves 156 ps for the wire to the pin. Note that the split
+leaves the top's ``dac_in`` only 102 ps, against 170 ps at 1.0 GHz. The common split would
+leave it nothing, since 909 - 550 - 364 = -5 ps.
+
+Margins and limits
+------------------
+
+=======================================  ================================================
+Item                                     1.1 GHz grade
+=======================================  ================================================
+Setup at SS, the tile alone              +10 ps or better
+Setup at SS and hold at FF               0 ps or better at each level and in the flat
+                                         design, in both modes
+Tile outline, pins and pin order         those of the 1.0 GHz tile: die 99.90 x 51.03 um,
+                                         core 1,810 sites by 181 rows (97.74 x 48.87 um)
+Top outline, pins and pin order          those of the 1.0 GHz top
+Tile cells, taps included                55 to 61 % of the core rows, about 2,627 to
+                                         2,914 um2
+SLVT share                               at most 32 % at each level and with the tiles
+Workload power (TT, tiles included)      at most 260 mW
+Static IR drop                           0.8 % in the tile, 2.2 % at the top
+Throughput                               at least 13.4 symbols per tributary per cycle
+Core skew                                within 100 ps across the hierarchy
+=======================================  ================================================
+
+The tile must keep +10 ps of setup on its own rather than 0, because the same tile read 7.3 ps
+less inside the top's flat timing at 1.0 GHz (+27.3 ps alone and +20.0 ps flat, run U16). The
+tile keeps the 1.0 GHz core whatever its netlist's area, so its cells can grow only within the
+floorplan band, to about 2,914 um2, which is 4.8 % above the 2,780 um2 of the 1.0 GHz tile (run
+U16). The 228.5 mW of the 1.0 GHz grade (run U16) scaled to 1.1 GHz is 251.4 mW, inside the
+power limit.
 
 Latencies fixed by the RTL
 ==========================

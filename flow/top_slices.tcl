@@ -247,5 +247,27 @@ for {set slice 0} {$slice < 5} {incr slice} {
     report_group "ring read slice $slice" $placed $width
 }
 
+# Clock divider: the axi_clk divider and the phase register beside the clk
+# root at the west end, where the settings give their site. Left to the
+# placer, the 1.1 GHz grade's netlist drew both 50 um east, toward the
+# slave that reads the phase, and the divider's long output wire took a
+# repair buffer into axi_clk.
+if {[info exists clock_divider_site]} {
+    lassign $clock_divider_site site_x site_y
+    set y [row_y $site_y]
+    set placed 0
+    foreach name {u_clock_reset.axi_divider_q u_clock_reset.axi_phase_q} {
+        if {![dict exists $registers $name]} {
+            continue
+        }
+        set inst [dict get $registers $name]
+        lassign [free_slot [ord::microns_to_dbu $site_x] $y [[$inst getMaster] getWidth] east] left orient
+        place_at $inst $left $y $orient
+        puts $sites [format "%s\t%.3f\t%.3f" $name [ord::dbu_to_microns $left] [ord::dbu_to_microns $y]]
+        incr placed
+    }
+    report_group "clock divider" $placed 2
+}
+
 close $sites
 save_checkpoint 3_slices

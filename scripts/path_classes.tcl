@@ -9,11 +9,19 @@ if {$env(FLOW_LEVEL) eq "top"} {
 set stage $env(CLASSES_STAGE)
 set tree_built [expr {$stage ni {3_place}}]
 
-# Load the stage with wires estimated from placement or global routes
+# Load the stage, with extracted wires where the stage wrote them and wires
+# estimated from placement before that
 load_checkpoint $stage $tree_built 0
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set spef $results_dir/${stage}_slow.spef
+if {[file exists $spef]} {
+    read_spef -corner slow $spef
+    puts "classes: wires from $spef"
+} else {
+    estimate_parasitics -placement
+    puts "classes: wires estimated from placement"
+}
 set ::clock_tree_built $tree_built
 read_sdc $env(CLASSES_SDC)
 set_dont_use $dont_use_cells
