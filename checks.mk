@@ -9,9 +9,17 @@ endif
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
-TILE ?= $(BUILD)/tile
-TOP ?= $(BUILD)/top
-CHECKS := $(BUILD)/checks
+
+# A speed grade's checks read its own build, settings, constraints, limits
+# and hand-off, and write to their own folder
+GRADE ?=
+GRADE_SUFFIX ?= $(if $(GRADE),_$(GRADE))
+TILE ?= $(BUILD)/tile$(GRADE_SUFFIX)
+TOP ?= $(BUILD)/top$(GRADE_SUFFIX)
+TILE_SETTINGS ?= flow/tile$(GRADE_SUFFIX).cfg
+TOP_SETTINGS ?= flow/top$(GRADE_SUFFIX).cfg
+HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
+CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)
 PYTHON ?= python3
 
 # Sub-makes read the same files, whether the Makefile includes this one or not
@@ -67,11 +75,12 @@ TOP_SPEF_FAST ?= $(TOP)/6_final_fast.spef
 FLOORPLAN_TILE_DEF ?= $(TILE_FINAL_DEF)
 FLOORPLAN_TOP_DEF ?= $(TOP_FINAL_DEF)
 SDC_FILES ?= $(wildcard constraints/*.sdc)
-FLAT_SDC_DIR ?= $(BUILD)/handoff/rxdsp_top
-FLAT_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/handoff/rxdsp_top/rxdsp_top_$(mode)_$(corner).sdc))
-SKEW_SDC ?= constraints/rxdsp_top_func.sdc
+FLAT_SDC_DIR ?= $(HANDOFF)/rxdsp_top
+FLAT_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/rxdsp_top/rxdsp_top_$(mode)_$(corner).sdc))
+SKEW_SDC ?= constraints/rxdsp_top$(GRADE_SUFFIX)_func.sdc
+FLAT_LIMITS ?= signoff/rxdsp_top$(GRADE_SUFFIX).limits.toml
 
-.PHONY: own-checks check-rtl-frozen check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt \
+.PHONY: own-checks own-checks-1100 check-rtl-frozen check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt \
         check-flat-timing check-skew check-scan check-scan-tile check-scan-top check-four-state \
         check-four-state-rtl check-four-state-netlist check-sdc-clock-slew check-placed check-faults \
         ci ci-steps
@@ -89,6 +98,10 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same checks on the 1.1 GHz grade, into $(BUILD)/checks_1100
+own-checks-1100:
+	$(CHECKS_MAKE) own-checks GRADE=1100
 
 # Modules changed since the RTL freeze, each against its frozen RTL
 RTL_FREEZE := f17a1ab
@@ -112,12 +125,12 @@ check-floorplan: check-floorplan-tile check-floorplan-top
 
 check-floorplan-tile:
 	mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) --settings flow/tile.cfg \
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) --settings $(TILE_SETTINGS) \
 	    --lef $(KIT_LEFS) --chains-out $(CHECKS)/tile_chains.txt
 
 check-floorplan-top:
 	mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) --settings flow/top.cfg \
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) --settings $(TOP_SETTINGS) \
 	    --lef $(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF) --chains-out $(CHECKS)/top_chains.txt
 
 # Slice registers near their sites in the routed tile and top
@@ -133,26 +146,32 @@ check-vt:
 flat_environment = FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TILE_FINAL_NETLIST) \
     FLAT_SLOW_LIBS="$(SLOW_LIBS)" FLAT_FAST_LIBS="$(FAST_LIBS)" \
     FLAT_SPEF_TOP_SLOW=$(TOP_SPEF_SLOW) FLAT_SPEF_TOP_FAST=$(TOP_SPEF_FAST) \
-    FLAT_SPEF_TILE_SLOW=$(TILE_SPEF_SLOW) FLAT_SPEF_TILE_FAST=$(TILE_SPEF_FAST)
+    FLAT_SPEF_TILE_SLOW=$(TILE_SPEF_SLOW) FLAT_SPEF_TILE_FAST=$(TILE_SPEF_FAST) FLAT_LIMITS=$(FLAT_LIMITS)
+
+# Clock names or patterns with their locked periods in ps, in the mode that the shell variable mode names
+locked_periods = periods="$$($(PYTHON) scripts/locked_periods.py $(FLAT_LIMITS) $$mode)" || exit 1
 
 # One corner a session, because a divided clock's latency mixes loaded corners.
 # Each session reads the top's hand-off constraints of its mode and corner, so
 # that port budgets count from the reference register that the top's sign-off
 # and chip integration count from. The constraints' own mean over every
 # register of the hierarchy lies about 11 ps earlier, dominated by the tiles.
+# Each session fails first where a clock's period is not the one that the
+# level's limits lock for the mode.
 check-flat-timing: THREADS := 4
 check-flat-timing: $(FLAT_HANDOFF_SDC)
 	mkdir -p $(CHECKS)
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in func shift; do $(locked_periods); for corner in slow fast; do \
 	    $(flat_environment) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/rxdsp_top_$${mode}_$$corner.sdc \
+	    FLAT_LOCKED_PERIODS="$$periods" \
 	    $(call run_layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$${mode}_$$corner.log) || exit 1; \
 	done; done
 
 check-skew: THREADS := 4
 check-skew:
 	mkdir -p $(CHECKS)
-	for corner in slow fast; do \
-	    $(flat_environment) FLAT_CORNERS=$$corner FLAT_SDC=$(SKEW_SDC) \
+	mode=func; $(locked_periods); for corner in slow fast; do \
+	    $(flat_environment) FLAT_MODE=$$mode FLAT_CORNERS=$$corner FLAT_SDC=$(SKEW_SDC) FLAT_LOCKED_PERIODS="$$periods" \
 	    $(call run_layout,scripts/core_skew.tcl,$(CHECKS)/core_skew_$$corner.log) || exit 1; \
 	done
 
@@ -168,8 +187,9 @@ check-scan-top:
 	    --cell-models $(CELL_MODELS) --model tb/models/fakeregfile_128x64.v \
 	    scan --netlist $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) --lef $(KIT_LEFS) $(SRAM_LEF)
 
-# Control outputs known after reset, on RTL and on the synthesized netlists
-TOP_RTL_CHECKED ?= $(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v))
+# Control outputs known after reset, on RTL and on the synthesized netlists.
+# A speed grade's top has release 1.2's function, from the ECO's patched copy.
+TOP_RTL_CHECKED ?= $(addprefix $(if $(GRADE),$(ECO_SOURCE)/),$(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v)))
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -211,9 +231,9 @@ check-placed:
 	    $(call run_layout,scripts/check_placed.tcl,$(CHECKS)/placed_$$mode.log) || exit 1; \
 	done
 
-# Power sources of the top, from the routed M9 straps and the bumps of flow/top.cfg
-POWER_CONFIG ?= signoff/rxdsp_top.toml
-power_sources = $(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --settings flow/top.cfg \
+# Power sources of the top, from the routed M9 straps and the bumps of the top's settings
+POWER_CONFIG ?= signoff/rxdsp_top$(GRADE_SUFFIX).toml
+power_sources = $(PYTHON) scripts/power_sources.py --def $(TOP_FINAL_DEF) --settings $(TOP_SETTINGS) \
     --config $(POWER_CONFIG)
 
 .PHONY: power-sources-top check-power-sources
@@ -227,14 +247,30 @@ check-power-sources:
 
 include tests/faults/faults.mk
 
+# The speed grade's checks on bad inputs: a fixed core one row taller than the
+# placed tile, and the hand-off constraints of one grade against the locked
+# periods of the other
+.PHONY: fault-floorplan-rows fault-flat-period
+
+fault-floorplan-rows:
+	@$(call expect_failure,$@,mkdir -p $(FAULTS)/rows && cp flow/tile.cfg $(FAULTS)/rows/tile.cfg && \
+	    sed 's/^set core_rows .*/set core_rows 182/' flow/tile_1100.cfg > $(FAULTS)/rows/tile_1100.cfg && \
+	    $(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED_DEF) --settings $(FAULTS)/rows/tile_1100.cfg \
+	    --lef $(KIT_LEFS),the DEF has 181 rows where the flow fixes 182)
+
+fault-flat-period:
+	@$(call expect_failure,$@,$(CHECKS_MAKE) check-flat-timing \
+	    FLAT_LIMITS=signoff/rxdsp_top$(if $(GRADE),,_1100).limits.toml,does not hold the periods)
+
 # Continuous integration: each step records its result, and make goes on past a failure
 CI_OUT := $(BUILD)/ci
 # The bench passes on the RTL and the RTL is frozen, so mutants and coverage run too
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS ?= lock,design
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
 CI_STEPS := ci-bench-tile ci-bench-top ci-bench-eco ci-random-start ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
-            ci-synth-top ci-early-top ci-floorplan-tile
+            ci-synth-top ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100
 
 ci_step = mkdir -p $(CI_OUT)/steps; \
     if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/steps/$(1); echo "$(1): pass"; \
@@ -285,5 +321,23 @@ ci-early-top: ci-synth-top
 
 ci-floorplan-tile: ci-place-tile
 	@$(call ci_step,$@,$(CHECKS_MAKE) check-floorplan-tile FLOORPLAN_TILE_DEF=$(TILE_PLACED_DEF))
+
+# The 1.1 GHz grade's configurations: lock and design, and its constraints
+# judged early on the 1.0 GHz placed tile and synthesized top, which have the
+# same ports and instance names
+.PHONY: ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100
+
+ci-design-tile-1100:
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_tile_1100)
+
+ci-design-top-1100:
+	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source && \
+	    signoff run signoff/rxdsp_top_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_top_1100)
+
+ci-early-tile-1100: ci-place-tile
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_1100.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/early_tile_1100)
+
+ci-early-top-1100: ci-synth-top
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top_1100.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/early_top_1100)
 
 endif

@@ -31,6 +31,11 @@ $(ECO_SOURCE)/.patched: $(call stamp,$(ECO)/stamps/source,$(ECO_PATCH) $(ECO_PAT
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	touch $@
 
+# The ECO's build works on the 1.0 GHz top alone. A speed grade's make reads
+# only the patched sources above, so that its settings and constraints never
+# touch the ECO's stamps.
+ifeq ($(GRADE),)
+
 # Synthesize the patched top, as the frozen top is synthesized
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 
@@ -97,3 +102,5 @@ ECO_CHECK_VARIABLES := TOP_FINAL_DEF=$(ECO_TOP)/6_final.def TOP_FINAL_NETLIST=$(
 
 own-checks-eco: $(ECO_TOP)/6_final.odb $(ECO)/synth.v
 	$(MAKE) own-checks $(ECO_CHECK_VARIABLES)
+
+endif

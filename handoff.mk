@@ -1,12 +1,13 @@
 # Hand-off views of both levels, included by the Makefile
 
-.PHONY: handoff handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
+.PHONY: handoff handoff-1100 handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
 
-# The released top is the ECO's patched layout
-LAYOUT_TOP ?= $(ECO_TOP)
+# The released 1.0 GHz top is the ECO's patched layout. A speed grade's top
+# is its own routed layout, and its hand-off has folders of its own.
+LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(ECO_TOP))
 
-HANDOFF ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_WORK ?= $(BUILD)/handoff_work$(GRADE_SUFFIX)
 HANDOFF_TILE := $(HANDOFF)/rxdsp_tile
 HANDOFF_TOP := $(HANDOFF)/rxdsp_top
 HANDOFF_MODES := func shift
@@ -27,15 +28,19 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, rxdsp_top.gds rxdsp_top.lef \
 
 HANDOFF_SDC_FILES := $(filter %.sdc,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
-handoff: $(HANDOFF)/manifest.csv
+handoff: $(HANDOFF)/manifest.csv $(if $(GRADE),,handoff-1100)
 handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
+# The 1.1 GHz grade's hand-off, beside the 1.0 GHz one
+handoff-1100:
+	$(MAKE) --no-print-directory handoff GRADE=1100
+
 # Manifest of every hand-off file, with the commit and the state of the tree
 $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) \
-	    --out $@
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --tile-layout $(patsubst $(BUILD)/%,%,$(TILE)) \
+	    --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) --out $@$(if $(GRADE), --grade $(GRADE))
 
 # Tile files as the flow wrote them
 $(HANDOFF_TILE)/rxdsp_tile.gds: $(TILE)/rxdsp_tile.gds
@@ -101,14 +106,14 @@ corner_of = $(word 2,$(subst _, ,$(1)))
 $(HANDOFF_TILE)/rxdsp_tile_%.sdc: $(TILE)/6_final.odb $(TILE_SDC) $(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(HANDOFF_WORK)/logs
 	HANDOFF_LEVEL=tile RESULTS_DIR=$(TILE) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
-	HANDOFF_SOURCE_SDC=constraints/rxdsp_tile_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
+	HANDOFF_SOURCE_SDC=constraints/rxdsp_tile$(GRADE_SUFFIX)_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_tile_$*.log)
 
 $(HANDOFF_TOP)/rxdsp_top_%.sdc: $(LAYOUT_TOP)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(HANDOFF_WORK)/logs
 	HANDOFF_LEVEL=top RESULTS_DIR=$(LAYOUT_TOP) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
 	HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$(call corner_of,$*).lib \
-	HANDOFF_SOURCE_SDC=constraints/rxdsp_top_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
+	HANDOFF_SOURCE_SDC=constraints/rxdsp_top$(GRADE_SUFFIX)_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_top_$*.log)
 
 # Read each hand-off SDC back alone and compare its slack, and the constraints
@@ -134,7 +139,7 @@ check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILE
 	    if [ $$level = tile ]; then corners="$(TILE_CORNERS)"; results=$(TILE); else corners="$(TOP_CORNERS)"; results=$(LAYOUT_TOP); fi; \
 	    for mode in $(HANDOFF_MODES); do for corner in $$corners; do \
 	        echo "check-handoff-sdc: $$level $$mode $$corner, the mode's own constraints"; \
-	        $(call handoff_timing,flow,constraints/rxdsp_$${level}_$$mode.sdc); \
+	        $(call handoff_timing,flow,constraints/rxdsp_$${level}$(GRADE_SUFFIX)_$$mode.sdc); \
 	        echo "check-handoff-sdc: $$level $$mode $$corner, the hand-off SDC alone"; \
 	        $(call handoff_timing,handoff,$(CHECK_SDC_DIR)/rxdsp_$$level/rxdsp_$${level}_$${mode}_$$corner.sdc); \
 	    done; done; \
@@ -144,7 +149,8 @@ check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILE
 	        $(foreach corner,$(TOP_CORNERS),--session top,$(mode),$(corner))) \
 	    --flow-report top,func,$(LAYOUT_TOP)/logs/6_timing_func.log
 
-# Paths through each level's views against the same paths in its layout
+# Paths through each level's views against the same paths in its layout, on
+# the clock period that the level's limits lock
 VIEWS_LOGS ?= $(HANDOFF_WORK)/views
 
 handoff-views: THREADS := 2
@@ -153,9 +159,10 @@ handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 	mkdir -p $(VIEWS_LOGS)
 	@for level in tile top; do \
 	    if [ $$level = tile ]; then results=$(TILE); design=rxdsp_tile; else results=$(LAYOUT_TOP); design=rxdsp_top; fi; \
+	    period=$$($(PYTHON) scripts/locked_periods.py signoff/$${design}$(GRADE_SUFFIX).limits.toml func --clock clk) || exit 1; \
 	    for corner in slow fast; do for side in layout view; do \
 	        echo "handoff-views: $$level $$corner, the $$side"; \
-	        HANDOFF_SIDE=$$side HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner RESULTS_DIR=$$results \
+	        HANDOFF_SIDE=$$side HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_PERIOD=$$period RESULTS_DIR=$$results \
 	        HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$$corner.lib HANDOFF_VIEW_DIR=$(HANDOFF)/$$design HANDOFF_WORK=$(VIEWS_LOGS) \
 	        $(call run_layout,flow/handoff_views.tcl,$(VIEWS_LOGS)/$${level}_$${corner}_$$side.log) > /dev/null || \
 	            { tail -n 20 $(VIEWS_LOGS)/$${level}_$${corner}_$$side.log; exit 1; }; \

@@ -41,8 +41,9 @@ if {$side eq "layout"} {
     puts "handoff: $design view at the $corner corner, [llength $names] ports"
 }
 
-# Time the ports from an ideal clock at the clk port with no outside delay
-create_clock -name clk -period 1000 [get_ports clk]
+# Time the ports from an ideal clock at the clk port, at the level's locked
+# period, with no outside delay
+create_clock -name clk -period $env(HANDOFF_PERIOD) [get_ports clk]
 set_load 5 [all_outputs]
 set_input_delay 0 -clock clk [get_ports $inputs]
 set_output_delay 0 -clock clk [get_ports $outputs]

@@ -6,7 +6,7 @@ import fnmatch
 import re
 
 from layout_db import (connectivity_from_def, fail, is_spacer, overlap, placed_box, read_def,
-                       read_lef, role, run_main, scan_enable_problems, trace_chains)
+                       read_lef, role, run_main, scan_enable_problems, settings_lines, trace_chains)
 
 # Targets of the block specification, sections Targets and Floorplan
 TILE_UTILIZATION = (55.0, 61.0)
@@ -43,6 +43,8 @@ SETTING_NAMES = {
     "max_layer": ("top_layer", "MAX_ROUTING_LAYER"),
     "signal_layers": ("signal_layers",),
     "halo": ("macro_halo", "MACRO_PLACE_HALO"),
+    "core_sites": ("core_sites",),
+    "core_rows": ("core_rows",),
 }
 
 
@@ -67,13 +69,12 @@ class Report:
 def read_settings(path):
     # Accept make-style (export NAME = VALUE) and Tcl-style (set NAME VALUE) lines.
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            line = line.split("#", 1)[0].strip()
-            match = re.match(r"^(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*)$", line) or \
-                re.match(r"^set\s+(?:::env\()?(\w+)\)?\s+(.*)$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip().strip('"{}')
+    for line in settings_lines(path):
+        line = line.split("#", 1)[0].strip()
+        match = re.match(r"^(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*)$", line) or \
+            re.match(r"^set\s+(?:::env\()?(\w+)\)?\s+(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip().strip('"{}')
     return settings
 
 
@@ -144,6 +145,10 @@ def check_utilization(design, library, level, settings, report):
         summary += f", band {low:.0f} to {high:.0f} %"
         if not low <= utilization <= high:
             problems.append(f"utilization {utilization:.1f} % is outside {low:.0f} to {high:.0f} %")
+        if setting(settings, "core_sites") is not None or setting(settings, "core_rows") is not None:
+            summary += check_fixed_core(design, library, settings, problems)
+            report.item("utilization", problems, summary)
+            return
         value = setting(settings, "utilization")
         if settings is not None and value is not None:
             percent = float(value) * (100.0 if float(value) <= 1.0 else 1.0)
@@ -156,6 +161,33 @@ def check_utilization(design, library, level, settings, report):
             if not TILE_ASPECT[0] <= ratio <= TILE_ASPECT[1]:
                 problems.append(f"the flow sets aspect ratio {value} (height to width), not about 1:2")
     report.item("utilization", problems, summary)
+
+
+def check_fixed_core(design, library, settings, problems):
+    # A core fixed in sites and rows replaces the one sized from utilization and aspect ratio,
+    # so the DEF must hold exactly those rows and their aspect must be about 2:1
+    sites = setting(settings, "core_sites")
+    rows = setting(settings, "core_rows")
+    if sites is None or rows is None:
+        problems.append("the flow fixes only one of core_sites and core_rows")
+        return ""
+    sites = int(sites)
+    rows = int(rows)
+    if len(design.rows) != rows:
+        problems.append(f"the DEF has {len(design.rows)} rows where the flow fixes {rows}")
+    for row in design.rows:
+        if row.count_x * row.count_y != sites:
+            problems.append(f"the row at y = {row.y:.3f} um has {row.count_x * row.count_y} sites "
+                            f"where the flow fixes {sites}")
+    site = library.sites[design.rows[0].site]
+    width = sites * site[0]
+    height = rows * site[1]
+    ratio = width / height
+    if not TILE_ASPECT[0] <= ratio <= TILE_ASPECT[1]:
+        problems.append(f"the fixed core of {width:.2f} x {height:.2f} um has width to height {ratio:.2f}, "
+                        f"outside {TILE_ASPECT[0]} to {TILE_ASPECT[1]}")
+    return (f", flow fixes the core at {sites} sites by {rows} rows ({width:.2f} x {height:.2f} um, "
+            f"width to height {ratio:.2f}) and does not use its utilization setting")
 
 
 def check_pins(design, level, report):

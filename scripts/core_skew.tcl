@@ -6,6 +6,10 @@ if {[llength $corners] != 1} {
   puts "FAIL: give one corner in FLAT_CORNERS, because pin arrivals are read over all loaded corners"
   exit 1
 }
+
+# Clock periods
+check_locked_periods [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+
 set limit_ps 100.0
 set clock_names [expr {[info exists ::env(SKEW_CLOCKS)] ? $::env(SKEW_CLOCKS) : "clk axi_clk"}]
 

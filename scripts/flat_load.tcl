@@ -156,3 +156,56 @@ if {[llength $missing] > 0} {
   puts "FAIL: parasitics are missing at [join [lrange $missing 0 19] {, }]"
   exit 1
 }
+
+# Hold every clock that the constraints define to the level's locked period
+# of the mode. FLAT_LOCKED_PERIODS lists clock names or patterns, each with
+# its period in ps, names before patterns.
+proc check_locked_periods {mode} {
+  foreach name {FLAT_LOCKED_PERIODS FLAT_LIMITS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      puts "FAIL: $name is not set"
+      exit 1
+    }
+  }
+  set locked $::env(FLAT_LOCKED_PERIODS)
+  set limits $::env(FLAT_LIMITS)
+  set failed 0
+  set clocks [all_clocks]
+  if {[llength $clocks] == 0} {
+    puts "FAIL: $::env(FLAT_SDC) defines no clock"
+    exit 1
+  }
+  foreach clock $clocks {
+    set name [get_name $clock]
+    set period [expr {[get_property $clock period] * $::time_unit_ps}]
+    set wanted ""
+    foreach {pattern value} $locked {
+      if {[string match $pattern $name]} {
+        set wanted $value
+        break
+      }
+    }
+    if {$wanted eq ""} {
+      puts [format "FAIL  %s clock %s period %.1f ps, and %s locks none for it" $mode $name $period $limits]
+      set failed 1
+    } elseif {abs($period - $wanted) > 0.01} {
+      puts [format "FAIL  %s clock %s period %.1f ps, locked %.1f ps" $mode $name $period $wanted]
+      set failed 1
+    } else {
+      puts [format "ok    %s clock %s period %.1f ps, locked %.1f ps" $mode $name $period $wanted]
+    }
+  }
+
+  # Each clock that the limits name must be defined
+  foreach {pattern value} $locked {
+    if {![regexp {[*?\[]} $pattern] && [get_clocks -quiet $pattern] eq ""} {
+      puts [format "FAIL  %s clock %s is locked at %.1f ps and not defined by %s" $mode $pattern $value $::env(FLAT_SDC)]
+      set failed 1
+    }
+  }
+  if {$failed} {
+    puts "clock periods: FAIL, $::env(FLAT_SDC) does not hold the periods that $limits locks in mode $mode"
+    exit 1
+  }
+  puts "clock periods: those of $limits in mode $mode"
+}

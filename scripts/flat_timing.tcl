@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set failed 0
 
+# Clock periods
+check_locked_periods $mode
+
 # Setup and hold at every loaded corner
 foreach corner $corners {
   foreach {side check} {max setup min hold} {

@@ -11,21 +11,22 @@ from datetime import datetime, timezone
 from pathlib import Path
 
 # Each hand-off file by its name: view, corner or mode groups, the stage that
-# wrote it and the file in the build that it copies, per level. The top's
-# files come from its layout folder, release 1.1's or the ECO's.
+# wrote it and the file in the build that it copies, per level. Each level's
+# files come from its layout folder: the tile's of its grade, and the top's of
+# release 1.1, of the ECO or of a speed grade.
 KINDS = [
-    (r"{level}\.gds", "GDS", {"rxdsp_tile": ("gds-tile (flow/gds.py)", "tile/rxdsp_tile.gds"),
+    (r"{level}\.gds", "GDS", {"rxdsp_tile": ("gds-tile (flow/gds.py)", "{tile}/rxdsp_tile.gds"),
                               "rxdsp_top": ("gds (flow/top_gds.py, tiles merged)", "{top}/rxdsp_top.gds")}),
-    (r"{level}\.lef", "LEF", {"rxdsp_tile": ("views-tile (flow/views.tcl)", "tile/rxdsp_tile.lef"),
+    (r"{level}\.lef", "LEF", {"rxdsp_tile": ("views-tile (flow/views.tcl)", "{tile}/rxdsp_tile.lef"),
                               "rxdsp_top": ("views (flow/top_views.tcl)", "{top}/rxdsp_top.lef")}),
     (r"{level}_(?P<corner>slow|typical|fast)\.lib", "Liberty",
-     {"rxdsp_tile": ("views-tile (flow/views.tcl)", "tile/rxdsp_tile_{corner}.lib"),
+     {"rxdsp_tile": ("views-tile (flow/views.tcl)", "{tile}/rxdsp_tile_{corner}.lib"),
       "rxdsp_top": ("views (flow/top_views.tcl)", "{top}/rxdsp_top_{corner}.lib")}),
     (r"{level}_(?P<corner>slow|typical|fast)\.spef", "SPEF",
-     {"rxdsp_tile": ("final (flow/final.tcl)", "tile/6_final_{corner}.spef"),
+     {"rxdsp_tile": ("final (flow/final.tcl)", "{tile}/6_final_{corner}.spef"),
       "rxdsp_top": ("final ({final})", "{top}/6_final_{corner}.spef")}),
     (r"{level}_lvs\.v", "netlist for LVS, with supplies, fill and taps",
-     {"rxdsp_tile": ("final (flow/final.tcl)", "tile/6_final_power.v"),
+     {"rxdsp_tile": ("final (flow/final.tcl)", "{tile}/6_final_power.v"),
       "rxdsp_top": ("final ({final})", "{top}/6_final_power.v")}),
     (r"{level}_sim\.v", "netlist for simulation, without fill and taps",
      {"rxdsp_tile": ("handoff (flow/handoff_netlist.tcl)", None),
@@ -34,12 +35,12 @@ KINDS = [
      {"rxdsp_tile": ("handoff (flow/handoff_sdc.tcl)", None),
       "rxdsp_top": ("handoff (flow/handoff_sdc.tcl)", None)}),
     (r"slices\.tcl", "slice script", {"rxdsp_tile": ("source (flow/slices.tcl)", None)}),
-    (r"slices\.tsv", "slice site table", {"rxdsp_tile": ("floorplan-tile (flow/slices.tcl)", "tile/slices.tsv")}),
+    (r"slices\.tsv", "slice site table", {"rxdsp_tile": ("floorplan-tile (flow/slices.tcl)", "{tile}/slices.tsv")}),
 ]
 
 
-def describe(level, name, top):
-    final = "flow/top_final.tcl" if top == "top" else "flow/eco.tcl"
+def describe(level, name, tile, top):
+    final = "flow/eco.tcl" if Path(top).parts[0] == "eco" else "flow/top_final.tcl"
     for pattern, view, stages in KINDS:
         match = re.fullmatch(pattern.format(level=level), name)
         if match and level in stages:
@@ -47,7 +48,7 @@ def describe(level, name, top):
             stage, source = stages[level]
             stage = stage.format(final=final)
             if source is not None:
-                source = source.format(top=top, **groups)
+                source = source.format(tile=tile, top=top, **groups)
             return view, groups.get("corner") or "", groups.get("mode") or "", stage, source
     return None
 
@@ -69,7 +70,9 @@ def main():
     parser.add_argument("--root", required=True, type=Path, help="hand-off folder")
     parser.add_argument("--out", required=True, type=Path, help="manifest CSV")
     parser.add_argument("--build", required=True, type=Path, help="build folder that the copies come from")
+    parser.add_argument("--tile-layout", default="tile", help="the tile's layout folder in the build")
     parser.add_argument("--top-layout", default="top", help="the top's layout folder in the build")
+    parser.add_argument("--grade", help="the speed grade of a hand-off beside the 1.0 GHz one")
     args = parser.parse_args()
 
     commit = git("rev-parse", "HEAD").strip()
@@ -77,7 +80,7 @@ def main():
     tree = "dirty" if status.strip() else "clean"
     status_file = args.root / "tree_status.txt"
     status_file.write_text(status if status.strip() else "clean\n")
-    print(f"handoff_manifest: commit {commit}, tree {tree}")
+    print(f"handoff_manifest: commit {commit}, tree {tree}" + (f", grade {args.grade}" if args.grade else ""))
 
     rows = []
     unknown = []
@@ -86,7 +89,7 @@ def main():
         if not folder.is_dir():
             sys.exit(f"handoff_manifest: no folder {folder}")
         for path in sorted(folder.iterdir()):
-            kind = describe(level, path.name, args.top_layout)
+            kind = describe(level, path.name, args.tile_layout, args.top_layout)
             if kind is None:
                 unknown.append(str(path))
                 continue
@@ -109,7 +112,7 @@ def main():
 
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["# make handoff at commit", commit, "tree", tree])
+        writer.writerow(["# make handoff at commit", commit, "tree", tree] + (["grade", args.grade] if args.grade else []))
         writer.writerow(["file", "level", "view", "corner", "mode", "stage", "written from", "written (UTC)",
                          "last commit before", "sha256"])
         writer.writerows(rows)

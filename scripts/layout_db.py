@@ -4,6 +4,7 @@ import gzip
 import re
 import sys
 from dataclasses import dataclass, field
+from pathlib import Path
 
 
 class CheckError(Exception):
@@ -21,6 +22,31 @@ def open_text(path):
         return open(path)
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
+
+
+# Flow settings
+
+SOURCED_SETTINGS = re.compile(r"^source\s+\[file join \[file dirname \[info script\]\] ([\w.-]+)\]$")
+
+
+def settings_lines(path, depth=0):
+    # Put the lines of each settings file that this one sources in place of its source line,
+    # because a speed grade's settings start from those of its level
+    if depth > 4:
+        fail(f"{path}: settings source each other too deeply")
+    lines = []
+    with open_text(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            if not re.match(r"^source\b", text):
+                lines.append(line)
+                continue
+            match = SOURCED_SETTINGS.match(text)
+            if not match:
+                fail(f"{path}: cannot follow '{text}'")
+            sourced = Path(path).parent / match.group(1)
+            lines.extend(settings_lines(sourced, depth + 1))
+    return lines
 
 
 def plain_name(name):

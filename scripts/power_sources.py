@@ -5,7 +5,7 @@ import argparse
 import math
 import re
 
-from layout_db import fail, open_text, run_main
+from layout_db import fail, open_text, run_main, settings_lines
 
 LAYER = "M9"
 NETS = ("VDD", "VSS")
@@ -17,11 +17,10 @@ TOKEN = re.compile(r"[()]|[^\s()]+")
 
 def read_settings(path):
     values = {}
-    with open_text(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+([-+0-9.eE]+)\s*$", line)
-            if match:
-                values[match.group(1)] = float(match.group(2))
+    for line in settings_lines(path):
+        match = re.match(r"\s*set\s+(\w+)\s+([-+0-9.eE]+)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
     for name in ("bump_pitch", "bump_pad"):
         if name not in values:
             fail(f"{path} sets no {name}")

@@ -88,12 +88,13 @@ reference as a pin rather than a number, and the top's size is over its plan.
 |---|---|
 | `make test` | the frozen top-level testbench (11 runs), the tile testbench and the random-start reset runs on the frozen RTL |
 | `make eco-source` | the copy of the sources with the ECO's patch in `build/eco/source`, whose `tb/run_all.sh` runs the patched testbench (12 runs) |
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched copy, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs |
+| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched copy, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks and the early sign-off of both levels |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | release 1.1's top from synthesis to GDS, LEF and Liberty |
 | `make gds-eco views-eco eco-report` | the ECO on release 1.1's routed top, in `build/eco/top`, and its changes against the start |
 | `make signoff` | the tile, release 1.1's top and the ECO from a clean build, the sign-off command on the tile and the ECO'd top, then the project's own checks on the ECO'd top |
-| `make handoff` | the hand-off views of the tile and the ECO'd top in `build/handoff`, with a manifest |
+| `make handoff` | the hand-off views of the tile and the ECO'd top in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest |
+| `make own-checks-1100` | the project's own checks on the 1.1 GHz grade's tile and top, its constraints and its hand-off, with their logs in `build/checks_1100` |
 | `make readme-picture` | the small pictures of both routed levels in `runs/` |
 
 The project needs the sign-off command `signoff`, which holds the locked limits of both levels
