@@ -245,18 +245,35 @@ power-sources-top:
 check-power-sources:
 	$(power_sources) check
 
+# A speed grade's tile budgets in its constraints against its sign-off
+# configuration. The early sign-off fails only a budget below the
+# configuration's, so a larger one would pass unseen.
+TILE_BUDGETS ?= constraints/rxdsp_tile$(GRADE_SUFFIX)_budgets.tcl
+TILE_CONFIG ?= signoff/rxdsp_tile$(GRADE_SUFFIX).toml
+
+.PHONY: check-tile-budgets
+OWN_CHECKS += $(if $(GRADE),check-tile-budgets)
+
+check-tile-budgets:
+	$(PYTHON) scripts/budget_match.py $(TILE_BUDGETS) $(TILE_CONFIG)
+
 include tests/faults/faults.mk
 
 # The speed grade's checks on bad inputs: a fixed core one row taller than the
 # placed tile, and the hand-off constraints of one grade against the locked
 # periods of the other
-.PHONY: fault-floorplan-rows fault-flat-period
+.PHONY: fault-floorplan-rows fault-flat-period fault-tile-budgets
 
 fault-floorplan-rows:
 	@$(call expect_failure,$@,mkdir -p $(FAULTS)/rows && cp flow/tile.cfg $(FAULTS)/rows/tile.cfg && \
 	    sed 's/^set core_rows .*/set core_rows 182/' flow/tile_1100.cfg > $(FAULTS)/rows/tile_1100.cfg && \
 	    $(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED_DEF) --settings $(FAULTS)/rows/tile_1100.cfg \
 	    --lef $(KIT_LEFS),the DEF has 181 rows where the flow fixes 182)
+
+fault-tile-budgets:
+	@$(call expect_failure,$@,mkdir -p $(FAULTS)/budgets && \
+	    sed 's/core 545/core 600/' constraints/rxdsp_tile_1100_budgets.tcl > $(FAULTS)/budgets/budgets.tcl && \
+	    $(PYTHON) scripts/budget_match.py $(FAULTS)/budgets/budgets.tcl signoff/rxdsp_tile_1100.toml,budgets differ)
 
 fault-flat-period:
 	@$(call expect_failure,$@,$(CHECKS_MAKE) check-flat-timing \
@@ -270,7 +287,8 @@ CI_GRADE_CHECKS ?= lock,design
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
 CI_STEPS := ci-bench-tile ci-bench-top ci-bench-eco ci-random-start ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
-            ci-synth-top ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100
+            ci-synth-top ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100 \
+            ci-budgets-1100
 
 ci_step = mkdir -p $(CI_OUT)/steps; \
     if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/steps/$(1); echo "$(1): pass"; \
@@ -325,7 +343,7 @@ ci-floorplan-tile: ci-place-tile
 # The 1.1 GHz grade's configurations: lock and design, and its constraints
 # judged early on the 1.0 GHz placed tile and synthesized top, which have the
 # same ports and instance names
-.PHONY: ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100
+.PHONY: ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100 ci-budgets-1100
 
 ci-design-tile-1100:
 	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_tile_1100)
@@ -333,6 +351,9 @@ ci-design-tile-1100:
 ci-design-top-1100:
 	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source && \
 	    signoff run signoff/rxdsp_top_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_top_1100)
+
+ci-budgets-1100:
+	@$(call ci_step,$@,$(CHECKS_MAKE) check-tile-budgets GRADE=1100)
 
 ci-early-tile-1100: ci-place-tile
 	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_1100.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/early_tile_1100)
