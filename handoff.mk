@@ -28,7 +28,7 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, rxdsp_top.gds rxdsp_top.lef \
 
 HANDOFF_SDC_FILES := $(filter %.sdc,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
-handoff: $(HANDOFF)/manifest.csv $(if $(GRADE),,handoff-1100)
+handoff: $(HANDOFF)/manifest.csv $(if $(GRADE),,handoff-1100 check-grade-lef)
 handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff-sdc: $(HANDOFF_SDC_FILES)
@@ -36,6 +36,17 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # The 1.1 GHz grade's hand-off, beside the 1.0 GHz one
 handoff-1100:
 	$(MAKE) --no-print-directory handoff GRADE=1100
+
+# The grade's LEF views against the 1.0 GHz ones: size, pins and pin shapes
+# must be equal, and the differences are printed
+.PHONY: check-grade-lef
+
+check-grade-lef: handoff-1100 $(HANDOFF)/manifest.csv
+	mkdir -p $(BUILD)/handoff_work_1100
+	for level in tile top; do \
+	    $(PYTHON) scripts/lef_compare.py $(HANDOFF)/rxdsp_$$level/rxdsp_$$level.lef \
+	        $(BUILD)/handoff_1100/rxdsp_$$level/rxdsp_$$level.lef | tee $(BUILD)/handoff_work_1100/lef_compare_$$level.txt || exit 1; \
+	done
 
 # Manifest of every hand-off file, with the commit and the state of the tree
 $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
