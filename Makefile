@@ -138,8 +138,9 @@ check-released-layouts:
 # the frozen sources, the ECO on it, and the 1.1 GHz grade's tile and top;
 # check the 1.0 GHz layouts against their releases; sign off the four levels
 # side by side; run the project's own checks on the ECO'd top and on the
-# grade's top. Every step runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# grade's top side by side, each with its log in the sign-off folder. Every
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LEVELS := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
 GRADE_MAKE := $(MAKE) GRADE=1100
@@ -163,8 +164,11 @@ signoff:
 	    if wait $$pid; then echo "signoff: $$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	    else echo "signoff: $$level failed: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; failed="$$failed $$level-signoff"; fi; \
 	done; \
-	$(MAKE) own-checks-eco || failed="$$failed own-checks"; \
-	$(GRADE_MAKE) own-checks-1100 || failed="$$failed own-checks-1100"; \
+	$(MAKE) own-checks-eco > $(SIGNOFF_OUT)/own_checks_eco.log 2>&1 & eco_checks=$$!; \
+	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 & grade_checks=$$!; \
+	wait $$eco_checks || failed="$$failed own-checks"; \
+	wait $$grade_checks || failed="$$failed own-checks-1100"; \
+	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_eco.log $(SIGNOFF_OUT)/own_checks_1100.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
