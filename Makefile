@@ -134,16 +134,28 @@ check-released-layouts:
 	done < <(grep -v '^#' $(RELEASED_LAYOUTS)); \
 	exit $$status
 
-# Sign-off from a clean build. Build the tile, release 1.1's routed top from
-# the frozen sources, the ECO on it, and the 1.1 GHz grade's tile and top;
-# check the 1.0 GHz layouts against their releases; sign off the four levels
-# side by side; run the project's own checks on the ECO'd top and on the
-# grade's top side by side, each with its log in the sign-off folder. Every
-# step runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# Sign-off from a clean build. Build the tile, release 1.1's top from the
+# frozen sources, the ECO on it, and the 1.1 GHz grade's tile and top; check
+# the 1.0 GHz layouts against their releases; sign off the levels; run the
+# project's own checks on the ECO'd top and on the grade's top, each with its
+# log in the sign-off folder. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+#
+# A top's sign-off takes about 18 GB at its peak, so the two tops run one
+# after the other: the tiles and the ECO'd top first, then the grade's top
+# beside the own checks.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_LEVELS := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
+SIGNOFF_FIRST := rxdsp_tile rxdsp_tile_1100 rxdsp_top_eco
+SIGNOFF_SECOND := rxdsp_top_1100
 GRADE_MAKE := $(MAKE) GRADE=1100
+
+# Start a sign-off run in the background, its process number in pid_LEVEL
+start_signoff = signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 & \
+    pid_$(1)=$$!
+
+# Wait for a background run and add its name to the failed steps if it failed
+wait_signoff = if wait $$pid_$(1); then echo "signoff: $(1): $$(tail -n 1 $(SIGNOFF_OUT)/$(1).log)"; \
+    else echo "signoff: $(1) failed: $$(tail -n 1 $(SIGNOFF_OUT)/$(1).log)"; failed="$$failed $(1)-signoff"; fi
 
 signoff:
 	@failed=""; \
@@ -155,20 +167,15 @@ signoff:
 	$(GRADE_MAKE) gds-top views-top || failed="$$failed top-1100-build"; \
 	$(MAKE) check-released-layouts || failed="$$failed released-layouts"; \
 	mkdir -p $(SIGNOFF_OUT); \
-	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 & \
-	    eval "pid_$$level=$$!"; \
-	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    eval "pid=\$$pid_$$level"; \
-	    if wait $$pid; then echo "signoff: $$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
-	    else echo "signoff: $$level failed: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; failed="$$failed $$level-signoff"; fi; \
-	done; \
+	$(foreach level,$(SIGNOFF_FIRST),$(call start_signoff,$(level)); ) \
+	$(foreach level,$(SIGNOFF_FIRST),$(call wait_signoff,$(level)); ) \
+	$(call start_signoff,$(SIGNOFF_SECOND)); \
 	$(MAKE) own-checks-eco > $(SIGNOFF_OUT)/own_checks_eco.log 2>&1 & eco_checks=$$!; \
 	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 & grade_checks=$$!; \
 	wait $$eco_checks || failed="$$failed own-checks"; \
 	wait $$grade_checks || failed="$$failed own-checks-1100"; \
 	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_eco.log $(SIGNOFF_OUT)/own_checks_1100.log; \
+	$(call wait_signoff,$(SIGNOFF_SECOND)); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
