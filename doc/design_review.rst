@@ -299,3 +299,75 @@ them), and the sign-off runs are those of ``signoff/rxdsp_top_eco.toml``.
      - Sign-off ``frozen``: ports, pins, pin order, outline, placement, clock tree (three new
        sinks listed) and the M8, V8 and M9 wiring unchanged, cells moved 0, resized 0,
        removed 0. ``make eco-report``: 59 nets whose pins changed and 9 that the router moved.
+
+Review of the 1.1 GHz grade of release 1.3
+==========================================
+
+Release 1.3 lays out both levels again at 909 ps with release 1.2's function and the 1.0 GHz
+outline and pins (the record 1.1 GHz grade, release 1.3). Its plan was reviewed in the same
+way before the grade's first layout. The sign-off runs named here are those of
+``signoff/rxdsp_tile_1100.toml`` and ``signoff/rxdsp_top_1100.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The floorplan sizes the core from the synthesized area, and release 1.0's width comes
+       out only within a 0.11 % window of it. A netlist synthesized at 909 ps about 1 % larger
+       gives 1,820 sites by 182 rows, a die over the 5,150 um2 goal, every south pin moved and
+       a wider top, so ``frozen`` fails at both levels.
+     - high
+     - The grade's tile settings fix the core at 1,810 sites by 181 rows. The area formula
+       stays for the 1.0 GHz settings. The grade's top copies its pins from release 1.2's top,
+       because the pin placer also follows the netlist.
+     - Sign-off ``frozen`` (outline, ports, pins, pin order) of both grade levels, passes.
+       ``make check-released-layouts``, passes, and fails on a changed md5. The floorplan
+       check of the grade, which fails on a core one row taller than the settings'
+       (``make fault-floorplan-rows``).
+   * - G2
+     - The plan read its first paths from a superseded table. Under the hand-off reference the
+       ADC input is the top's worst path, +68.7 ps at 1.0 GHz and about -22 ps at 909 ps, with
+       its capture registers up to 190 um from the pins.
+     - medium
+     - The ADC class was read first at placement and after the tree, with the other classes.
+       After the final stage it read +38.4 ps, so the capture slice stayed at its 1.0 GHz
+       sites. The class that missed was the phase input (-25.1 ps), mended by the divider's
+       site.
+     - Record 1.1 GHz grade (path classes of runs S1 to S6). Sign-off slack of the grade's
+       top, passes.
+   * - G3
+     - The flat timing check and the hand-off SDC read the fixed 1.0 GHz constraint files, so
+       a grade at -50 ps at 909 ps reads +40.9 ps and passes, and ``make handoff`` ships a
+       1,000 ps SDC.
+     - high
+     - Constraints, checks and hand-off folders are per grade. The flat timing and skew checks
+       print each clock's period and fail unless it is the level's locked period.
+     - ``make GRADE=1100 check-flat-timing`` on the 1.0 GHz hand-off SDCs fails (clk 1,000 ps
+       against 909, ``axi_clk`` 2,000 against 1,818; ``make fault-flat-period``). The grade's
+       hand-off SDCs are written at 909 ps.
+   * - G4
+     - A tile closed at +5 ps alone reads about -2.3 ps flat, because the same tile read
+       7.3 ps less inside the top at 1.0 GHz, and the miss shows only after the top is routed.
+     - medium
+     - The tile aims at +10 ps alone. The 7.3 ps was traced too: it is the difference between
+       sign-off's extraction and the layout tool's, which the flat check reads. On the same
+       SPEF the tile reads the same inside the top as alone.
+     - Tile sign-off slack, +20.9 ps. Flat timing, +14.8 ps on the tile path that the tile's
+       own final report gives +14.8 ps.
+   * - G5
+     - CI runs the early sign-off only on the 1.0 GHz levels, so a grade SDC left at 1,000 ps
+       or tile budgets that disagree with the configuration pass CI and show only in
+       ``make signoff``.
+     - medium
+     - CI runs the lock, design and early sign-off checks of both grade configurations. The
+       early sign-off fails a period above the locked one and a budget below the
+       configuration's, but not a larger budget, so CI also compares the grade's tile budgets
+       with the configuration.
+     - CI steps ``ci-design-*-1100``, ``ci-early-*-1100`` and ``ci-budgets-1100``. The budget
+       check fails on a spine budget of 600 ps against 545 (``make fault-tile-budgets``).

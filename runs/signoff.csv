@@ -12,6 +12,19 @@ rxdsp_tile,setup_slack_ns,0.027254
 rxdsp_tile,synth_cells,15987
 rxdsp_tile,timed_endpoints,13496
 rxdsp_tile,wire_length_um,83541.2
+rxdsp_tile_1100,bench_symbols_per_cycle,13.474
+rxdsp_tile_1100,cell_area_um2,2772.08
+rxdsp_tile_1100,core_area_um2,4776.55
+rxdsp_tile_1100,die_area_um2,5097.9
+rxdsp_tile_1100,excepted_endpoints,0
+rxdsp_tile_1100,exceptions,4
+rxdsp_tile_1100,hold_slack_ns,0.009665
+rxdsp_tile_1100,period_ns,0.909
+rxdsp_tile_1100,power_mw,9.63564
+rxdsp_tile_1100,setup_slack_ns,0.020865
+rxdsp_tile_1100,synth_cells,15868
+rxdsp_tile_1100,timed_endpoints,13496
+rxdsp_tile_1100,wire_length_um,83583.1
 rxdsp_top,bench_symbols_per_cycle,13.474
 rxdsp_top,cell_area_um2,3218.51
 rxdsp_top,core_area_um2,138434
@@ -26,6 +39,20 @@ rxdsp_top,setup_slack_ns,0.073948
 rxdsp_top,synth_cells,12268
 rxdsp_top,timed_endpoints,35922
 rxdsp_top,wire_length_um,686888
+rxdsp_top_1100,bench_symbols_per_cycle,13.474
+rxdsp_top_1100,cell_area_um2,3237.4
+rxdsp_top_1100,core_area_um2,138434
+rxdsp_top_1100,die_area_um2,140692
+rxdsp_top_1100,excepted_endpoints,44
+rxdsp_top_1100,exceptions,8
+rxdsp_top_1100,hold_slack_ns,0.008412
+rxdsp_top_1100,max_delays_ns,0.909
+rxdsp_top_1100,period_ns,0.909
+rxdsp_top_1100,power_mw,254.183
+rxdsp_top_1100,setup_slack_ns,0.027894
+rxdsp_top_1100,synth_cells,12334
+rxdsp_top_1100,timed_endpoints,35934
+rxdsp_top_1100,wire_length_um,687267
 rxdsp_top_eco,bench_symbols_per_cycle,13.474
 rxdsp_top_eco,cell_area_um2,3224.18
 rxdsp_top_eco,core_area_um2,138434
