@@ -143,7 +143,8 @@ check-released-layouts:
 #
 # A top's sign-off takes about 18 GB at its peak, so the two tops run one
 # after the other: the tiles and the ECO'd top first, then the grade's top
-# beside the own checks.
+# beside the own checks. The two sets of own checks run one after the other,
+# because both prove the RTL freeze in the same work folders.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FIRST := rxdsp_tile rxdsp_tile_1100 rxdsp_top_eco
 SIGNOFF_SECOND := rxdsp_top_1100
@@ -170,10 +171,8 @@ signoff:
 	$(foreach level,$(SIGNOFF_FIRST),$(call start_signoff,$(level)); ) \
 	$(foreach level,$(SIGNOFF_FIRST),$(call wait_signoff,$(level)); ) \
 	$(call start_signoff,$(SIGNOFF_SECOND)); \
-	$(MAKE) own-checks-eco > $(SIGNOFF_OUT)/own_checks_eco.log 2>&1 & eco_checks=$$!; \
-	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 & grade_checks=$$!; \
-	wait $$eco_checks || failed="$$failed own-checks"; \
-	wait $$grade_checks || failed="$$failed own-checks-1100"; \
+	$(MAKE) own-checks-eco > $(SIGNOFF_OUT)/own_checks_eco.log 2>&1 || failed="$$failed own-checks"; \
+	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
 	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_eco.log $(SIGNOFF_OUT)/own_checks_1100.log; \
 	$(call wait_signoff,$(SIGNOFF_SECOND)); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -188,3 +187,11 @@ readme-picture: $(ECO_TOP)/6_final.png $(TILE)/6_final.png
 	convert $(TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
 	convert \( $(TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
 	    \( $(ECO_TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
+
+# Small pictures of the 1.1 GHz grade's routed levels
+.PHONY: readme-picture-1100
+
+readme-picture-1100:
+	$(GRADE_MAKE) $(BUILD)/top_1100/6_final.png $(BUILD)/tile_1100/6_final.png
+	convert $(BUILD)/top_1100/6_final.png -resize 1000x runs/rxdsp_top_1100_small.png
+	convert $(BUILD)/tile_1100/6_final.png -resize 400x runs/rxdsp_tile_1100_small.png
