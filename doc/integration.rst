@@ -2,7 +2,8 @@
 toadflax-rxdsp integration
 ==========================
 
-``rxdsp_top`` is delivered as one hard block for ASAP7 at 1.0 GHz. It holds sixteen hardened
+``rxdsp_top`` is delivered as one hard block for ASAP7 at 1.0 GHz, and in a 1.1 GHz grade with
+the same footprint (section Choosing a grade). It holds sixteen hardened
 tiles (``rxdsp_tile``) in two rows of eight, and a spine between them with the top's own logic
 and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M9, clock it
 from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
@@ -49,6 +50,45 @@ sign-off) built the same layouts as that clean build, byte for byte, and its sig
 SIGNOFF PASS for both levels. Where a figure of the top that matters to you changed from release
 1.0, the table gives the 1.0 figure beside it. The top's layout is redone when the RTL or the
 flow changes, so the figures that depend on it are kept in tables and name their run.
+
+Choosing a grade
+================
+
+Release 1.3 adds a 1.1 GHz grade of the block beside the 1.0 GHz grade of release 1.2. Both
+grades have the same function (release 1.2's, STATUS bit 2 included), the same ports and
+registers, and the same footprint: the top's LEF of the 1.1 GHz grade equals release 1.2's byte
+for byte, and so does the tile's, so you can take either grade's views into the same floorplan.
+The 1.0 GHz layouts are those of releases 1.0 to 1.2, unchanged. The 1.1 GHz figures come from
+run U21 (a clean ``make signoff`` of commit 594f0db), the 1.0 GHz figures from run U16.
+
+========================================  ======================  ======================
+Item                                      1.0 GHz grade           1.1 GHz grade
+========================================  ======================  ======================
+``clk``, mission mode                     1,000 ps                909 ps
+``axi_clk`` and the AXI4-Lite master      2,000 ps (500 MHz)      1,818 ps (550 MHz)
+Scan shift                                10 ns                   10 ns
+Symbols per tributary and cycle           13.474                  13.474
+Symbol rate per tributary, at most        13.47 GBd               14.8 GBd
+Port budgets outside the top              as below                as below, the same ps
+Setup at SS / hold at FF, top             +74.3 / +9.3 ps         +27.9 / +8.4 ps
+Setup at SS / hold at FF, tile            +27.3 / +8.0 ps         +20.9 / +9.7 ps
+Flat timing, func, setup / hold           +20.0 / +8.5 ps         +14.8 / +9.4 ps
+Workload power (TT), tiles included       228.5 mW                254.2 mW
+Static IR drop, VDD / VSS, top            0.72 / 0.94 %           0.79 / 1.04 %
+Core skew, slow / fast                    85.6 / 45.3 ps          68.3 / 48.2 ps
+Own cells placed at the top               19,169                  19,355
+Hand-off folder                           ``build/handoff``       ``build/handoff_1100``
+========================================  ======================  ======================
+
+The port budgets outside the top are the same in ps in both grades (section Port budgets), so
+your side of each path is the same. What changes is the clock that they count in: the AXI4-Lite
+master runs at 550 MHz from your copy of the 1.1 GHz clock, divided by two in step with
+``axi_clk_phase`` as at 1.0 GHz, and its part of every AXI4-Lite path must fit in 800 ps of
+the 1,818 ps period. The 1.1 GHz grade's hand-off SDCs (``build/handoff_1100``) declare
+``clk`` at 909 ps and ``axi_clk`` at 1,818 ps. Take the views, the SDCs and the SPEF of one
+grade together, never mixed, because the Liberty views of each grade are timed against that
+grade's own layout. The rest of this guide gives the 1.0 GHz figures unless a table names the
+1.1 GHz grade.
 
 Placement
 =========

@@ -101,6 +101,18 @@ U15   clean build of 7d913d2  sign-off  +74.3       0            +9.3         --
 U16   clean build of d203cf0  sign-off  +74.3       0            +9.3         --         0      19,169
       (release 1.2), same               (sign-off)               (sign-off)
       ECO DEF as U13
+U17   grade tile S1,          sign-off  +20.9       0            +9.7         --         0      18,430
+      working build,                    (sign-off)               (sign-off)
+      ``--record``
+U18   grade top S6,           sign-off  +27.9       0            +8.4         --         0      19,355
+      working build                     (sign-off)               (sign-off)
+U19   grade top S6,           sign-off  +27.9       0            +8.4         --         0      19,355
+      ``--record``                      (sign-off)               (sign-off)
+U20   clean build of b18d1dd  own       --          --           --           --         --     19,355
+      same DEFs as S1, S6     checks
+U21   clean build of 594f0db  sign-off  +27.9       0            +8.4         --         0      19,355
+      (release 1.3), same               (sign-off)               (sign-off)
+      DEFs as S1, S6
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
@@ -126,6 +138,20 @@ before that passed. U15 gave SIGNOFF PASS for the tile and the ECO'd top from on
 of a fresh clone, with every own check passed, but its ``make handoff`` stopped on the manifest,
 which still compared the top's files with release 1.1's. U16, at the commit that mends it, is
 release 1.2's run (``clean_signoff.rst``).
+
+U17 to U21 are the sign-off runs of release 1.3, the 1.1 GHz grade
+(``signoff/rxdsp_tile_1100.toml``, ``signoff/rxdsp_top_1100.toml``, record ``grade_1100.rst``
+with the grade's layout runs S1 to S6). U17 and U19 wrote the grade's rows of ``signoff.csv``.
+U18 failed only ``record``, which had no row for the grade's top yet. Three earlier runs of the
+working build are not counted: the first of the grade's tile, during which its layout was
+written again with the same result, the first of the grade's top, stopped once ``frozen`` had
+failed on the pins of S2, and a first U19, stopped by a restart of the session. U20, the first
+clean build, gave SIGNOFF PASS for ``rxdsp_tile``, ``rxdsp_tile_1100`` and ``rxdsp_top_eco`` and
+checked the three 1.0 GHz DEFs against their releases, but its two sets of own checks, run side
+by side, both failed ``check-rtl-frozen``: each proof of the freeze emptied the work folder
+that the other was using (``rm: cannot remove .../equivalence/eco_rxdsp_top``). Every other own
+check passed on both. U20 was stopped during the grade top's sign-off, and U21, at the commit
+that runs the own checks one after the other, is release 1.3's run (``clean_signoff.rst``).
 
 Release 1.1 runs of the top, all on release 1.0's RTL and tile. Cells are the top's own cells
 without macros, taps and fill, hold cells its ``hold*`` cells, and skew the flat core skew of
