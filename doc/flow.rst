@@ -367,12 +367,16 @@ as before, then the grade's tile and top. It checks that the DEF of each 1.0
 GHz layout (release 1.0's tile, release 1.1's top and release 1.2's ECO'd top)
 still has the md5 of its release (``make check-released-layouts``, against
 ``flow/released_layouts.md5``), so that the grade's ``[frozen]`` tables
-compare with the released layouts. It then signs off the four levels side by
-side (``rxdsp_tile``, ``rxdsp_top_eco``, ``rxdsp_tile_1100`` and
-``rxdsp_top_1100``), each into ``build/signoff/<level>`` with its log beside
-it, and runs the project's own checks on the ECO'd top and on the grade
-(``own-checks-1100``, into ``build/checks_1100``). Every step runs even when
-an earlier one fails, and the target names the failed steps at the end.
+compare with the released layouts. It then signs off the levels, each into
+``build/signoff/<level>`` with its log beside it: ``rxdsp_tile``,
+``rxdsp_tile_1100`` and ``rxdsp_top_eco`` side by side, then
+``rxdsp_top_1100``, because a top's sign-off takes about 18 GB at its peak.
+Beside the grade top's sign-off it runs the project's own checks on the ECO'd
+top and then on the grade (``own-checks-1100``, into ``build/checks_1100``),
+one after the other, because both prove the RTL freeze in the same work
+folders. Every step runs even when an earlier one fails, and the target names
+the failed steps at the end. In the clean build of release 1.3 the target
+took 1 h 37 min on 8 threads (run U21).
 
 Adding a grade
 --------------
