@@ -656,7 +656,7 @@ the tile. The views of the clean build of commit 7961cbe were not compared.
 Open points
 ===========
 
-``signoff/pending`` lists the aims that release 1.1 misses (hold cells, workload power, core
+``tb/pending`` lists the aims that release 1.1 misses (hold cells, workload power, core
 skew, clock arrival at the tiles and the clock trunk of the plan). The top's mutation check
 builds its testbench and passes in release 1.0's sign-off run (U7) and in run U9 with 29 of 30
 mutants caught (at least 85 %) and 19 of 20 control mutants (at least 70 %). The two survivors,
