@@ -2,6 +2,93 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 is the block at commit 594f0db. It adds a 1.1 GHz grade of both levels: release
+1.2's function laid out anew at a 909 ps core clock, with the outline, pins and pin order of
+1.0 GHz at both levels, so that a chip can take either grade's views without a change to its
+floorplan. The 1.0 GHz grade stays as released: ``make signoff`` rebuilds release 1.0's tile,
+release 1.1's top and release 1.2's ECO and checks each DEF against its release. Every figure
+below comes from one ``make signoff`` of a fresh clone of the release commit with an empty
+``build/`` (run U21, records 1.1 GHz grade, release 1.3 and Clean sign-off).
+
+What changed
+------------
+
+- ``make GRADE=1100`` lays out both levels with the grade's settings (``flow/tile_1100.cfg``,
+  ``flow/top_1100.cfg``), constraints (``constraints/rxdsp_*_1100_*``) and build folders. The
+  stage scripts are those of 1.0 GHz. The grade's top is synthesized from the ECO's patched
+  sources, so it has STATUS bit 2.
+- The grade's tile takes the 1.0 GHz core of 1,810 sites by 181 rows from its settings, and
+  the grade's top copies every signal pin from release 1.2's top. Both LEF views equal the
+  1.0 GHz ones byte for byte.
+- The grade's tile budgets are derived for 909 ps (545, 682 and 636 ps outside). The top's
+  budgets are the specification's in ps, as at 1.0 GHz. The specification gives the grade's
+  clocks, the AXI4-Lite master at 550 MHz, the budgets and the margins (section Speed grades).
+- The grade's top places the ``axi_clk`` divider and phase register beside the ``clk`` root, a
+  setting of the slice script. Left to the placer they moved 52 um east and the phase input
+  missed by 25 ps.
+- The project's own checks, the hand-off and CI follow the grade: ``make own-checks-1100``,
+  ``build/handoff_1100``, and the lock, design, budget and early sign-off checks of both grade
+  configurations in CI. The flat timing and skew checks fail unless each clock has the level's
+  locked period.
+- The open items moved from ``signoff/pending`` to ``tb/pending``, because the sign-off command
+  reads one list and the testbench's is held with the release.
+
+What is signed off
+------------------
+
+All four levels gave SIGNOFF PASS in run U21: ``rxdsp_tile`` (28 checks) and ``rxdsp_top_eco``
+(31) as in release 1.2, and the grade's ``rxdsp_tile_1100`` (29) and ``rxdsp_top_1100`` (31),
+each with ``frozen`` (outline, ports, pins and pin order against the 1.0 GHz layout), ``equiv``
+and ``rtl``. The three 1.0 GHz DEFs equal their releases (``make check-released-layouts``).
+Every own check passed on the ECO'd top (14) and on the grade (15, ``make own-checks-1100``),
+among them the flat timing at the grade's locked periods and the shift simulation of every
+chain. ``make handoff`` in the same clone wrote both grades' views, and the grade's LEF views
+equal the 1.0 GHz ones in size, pins and pin shapes. The release bars of the sign-off command
+(``signoff run --release``) were then applied to both grade configurations in the same clone and
+passed (``rxdsp_tile_1100`` 29 checks, ``rxdsp_top_1100`` 31; excerpts in
+``runs/signoff/*_release_1_3.txt``).
+
+==========================  ==============================  ==============================
+Item                        1.1 GHz grade (U21)                 1.0 GHz grade (U16)
+==========================  ==============================  ==============================
+Sign-off                    SIGNOFF PASS, tile 29 and top   SIGNOFF PASS, tile 28 and top
+                            31 checks                       31 checks
+Core clock                  909 ps, ``axi_clk`` 1,818 ps    1,000 ps, ``axi_clk`` 2,000 ps
+Setup at SS, tile / top     +20.9 / +27.9 ps                +27.3 / +74.3 ps
+Hold at FF, tile / top      +9.7 / +8.4 ps                  +8.0 / +9.3 ps
+Flat timing, func           setup +14.8 ps, hold +9.4 ps    setup +20.0 ps, hold +8.5 ps
+Flat timing, shift          setup +866.0 ps, hold +9.4 ps   setup +958.1 ps, hold +8.5 ps
+Static IR drop, top         0.79 % VDD, 1.04 % VSS          0.72 % VDD, 0.94 % VSS
+Static IR drop, tile        0.26 % VDD, 0.26 % VSS          0.19 % VDD, 0.20 % VSS
+Workload power (TT)         254.2 mW, the tiles included    228.5 mW, the tiles included
+Core skew, slow and fast    68.3 and 48.2 ps                85.6 and 45.3 ps
+SLVT, tile / top / all      7.2 / 2.4 / 6.9 %               6.7 / 0.2 / 6.3 %
+Tile cells, utilization     18,430, 58.4 %                  18,712, 58.2 %
+Top own cells, hold cells   19,355, 2,493                   19,169, 2,252
+==========================  ==============================  ==============================
+
+Known limits
+------------
+
+- The tile's setup at the slow corner is +20.9 ps in sign-off and +14.8 ps on the layout tool's
+  own extraction, which the flat timing reads. The 6 to 7 ps between them is the two extractions'
+  difference, the same at both grades (record 1.1 GHz grade, release 1.3).
+- The grade's layouts vary by tens of ps from one change to the next: the same pins moved by
+  1 nm gave the ADC inputs +3.7 ps instead of +38.4 ps in the flow's own timing. The released
+  layout is the one signed off and it repeats byte for byte at 8 threads.
+- The top's workload power of 254.2 mW is 1.1 % above the 251.4 mW that the clock ratio gives.
+  No layout aimed at power alone was tried.
+- The early sign-off of the grade in CI reads the 1.0 GHz placed tile and synthesized top, which
+  have the grade's ports and names but not its netlists.
+- The floorplan check follows only buffers from the test OR gate to the clock gates' test
+  enables, so on the grade's placed tile, where that net runs through an inverter pair, it
+  reports the scan connection of eight clock gates as missing. The routed tile passes, and CI
+  checks the 1.0 GHz placed tile.
+- The open items of releases 1.0 to 1.2 still apply; they now stand in ``tb/pending``.
+
 Release 1.2
 ===========
 

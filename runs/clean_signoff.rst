@@ -106,6 +106,100 @@ builds from its final tree, a fresh clone of commit c720f70 (README of release 1
 The DEF of both levels equals U7's byte for byte, and the command printed the same figures for
 both levels. The release bars were not applied again in this run.
 
+Release 1.3
+-----------
+
+Commit 594f0db, release 1.3, was cloned afresh into an empty folder and built the same way
+(``make signoff THREADS=8``, an empty ``HOME``, ``build/`` a link to an empty folder). The
+target now builds the tile, release 1.1's top, the ECO on it and the 1.1 GHz grade's tile and
+top, checks the three 1.0 GHz DEFs against their releases, signs off the tiles and the ECO'd top
+side by side, then the grade's top beside the project's own checks on the ECO'd top and on the
+grade. It began at 04:01 and ended at 05:38 (1 h 37 min, at most 16.7 GB in one process),
+and every step passed::
+
+   eco: build/top/6_final.def is release 1.1's routed top (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/tile/6_final.def is as released (md5 3527a90872e24e5111663a35e9b72762)
+   released: build/top/6_final.def is as released (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/eco/top/6_final.def is as released (md5 408f7ee6fc57147aa2d46873ab363fde)
+   signoff: rxdsp_tile: SIGNOFF PASS rxdsp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff: rxdsp_tile_1100: SIGNOFF PASS rxdsp_tile_1100: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   signoff: rxdsp_top_eco: SIGNOFF PASS rxdsp_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: 14 passed, 0 failed
+   own-checks: 15 passed, 0 failed
+   signoff: rxdsp_top_1100: SIGNOFF PASS rxdsp_top_1100: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: every step passed
+
+The grade's DEFs equal those of the working build's layouts S1 and S6 byte for byte
+(a7ae009a... and 3005648a...). The verdict sections are in ``signoff/*_clean_1_3.txt`` and the
+own checks' result lines in ``signoff/own_checks_clean_1_3.txt`` and
+``signoff/own_checks_1100_clean_1_3.txt``. This is run U21 of the run table. Run U20, a fresh
+clone of commit b18d1dd, gave the same verdicts for the tiles and the ECO'd top, but its two sets
+of own checks, run side by side, both failed the freeze proof on a shared work folder, and it
+was stopped during the grade top's sign-off.
+
+``make handoff`` in the same clone then wrote 31 files and a manifest for each grade in 13 s
+(``build/handoff`` from the ECO'd top, ``build/handoff_1100`` from the grade's layouts, both
+manifests at commit 594f0db with a clean tree), and compared the grade's LEF views with the
+1.0 GHz ones::
+
+   lef_compare: size 99.9 x 51.03, 642 pins, 658 pin shapes
+   lef_compare: size, pins, directions and pin shapes equal
+   lef_compare: size 889.218 x 158.22, 1014 pins, 2364 pin shapes
+   lef_compare: size, pins, directions and pin shapes equal
+
+Both LEF views are equal byte for byte too. ``make handoff-views`` and
+``make GRADE=1100 handoff-views`` passed: through the grade's views every port to register path
+agrees with the layout within 0.005 ps, and every register to port path reads up to 0.57 ps
+less slack (0.53 ps at 1.0 GHz). The hand-off SDCs of the grade declare ``clk`` at 909 ps.
+The release bars were then applied to both grade configurations on the same layouts, each
+with its own ``--out``::
+
+   signoff run signoff/rxdsp_tile_1100.toml --release -j 4 --out build/signoff/rxdsp_tile_1100_release
+   signoff run signoff/rxdsp_top_1100.toml --release -j 8 --out build/signoff/rxdsp_top_1100_release
+
+Both passed (``signoff/rxdsp_tile_1100_release_1_3.txt``, ``signoff/rxdsp_top_1100_release_1_3.txt``)::
+
+   SIGNOFF PASS rxdsp_tile_1100: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxdsp_top_1100: 31 passed; not applicable: antenna, rebuilt, faults
+
+
+The figures of the grade, where they differ from release 1.2:
+
+==========================================  ======================  ======================
+Figure                                      ``rxdsp_tile_1100``     ``rxdsp_top_1100``
+==========================================  ======================  ======================
+Setup at SS, worst over both modes          +20.9 ps                +27.9 ps
+Hold at FF, worst over both modes           +9.7 ps                 +8.4 ps
+Static IR drop, VDD and VSS                 0.26 %, 0.26 %          0.79 %, 1.04 %
+Workload power (TT)                         9.64 mW                 254.2 mW, tiles included
+Synthesized cells                           15,868                  12,334
+Placed cells (own, without fill)            18,430                  19,355
+Cell area (own)                             2,772.1 um2             3,237.4 um2
+Mutants caught, all and control             28 of 30, 20 of 20      29 of 30, 19 of 20
+Line and branch coverage                    100 %, 100 %            100 %, 100 %
+Benchmark throughput                        13.474 symbols/cycle    13.474 symbols/cycle
+==========================================  ======================  ======================
+
+The project's own checks on the grade (``make own-checks-1100``):
+
+==============================  =============================================================
+Check                           Result
+==============================  =============================================================
+Floorplan, tile                 99.90 x 51.03 um (1.96), the fixed core of 1,810 sites by 181
+                                rows, 58.4 % (2,791 um2 of cells), signals to M6, 4 chains
+Floorplan, top                  889.22 x 158.22 um, channels 9.97 to 10.01 um, signals to M7,
+                                16 chains of 301 or 302 own flops behind 4 tile segments
+Slices                          tile 1,093 and top 3,546 registers, farthest 0.00 um
+SLVT share                      tile 7.2 %, top 2.4 %, top with 16 tiles 6.9 %
+Flat timing, at 909 and 1,818   func: setup +14.8 ps slow, hold +9.4 ps fast;
+ps as locked                    shift: setup +866.0 ps slow, hold +9.4 ps fast
+Core skew, 56,918 clock pins    68.3 ps slow, 48.2 ps fast
+Scan shift                      tile 4 chains of 813 or 814 flops, top 16 chains of 3,556 or
+                                3,557 flops, 0 of 64 bits wrong in each
+Tile budgets                    545, 682 and 636 ps in the constraints and the configuration
+Hand-off SDC readback           ten sessions of the grade's hand-off, within 1.0 ps
+==============================  =============================================================
+
 Release 1.2
 -----------
 

@@ -9,11 +9,45 @@ post-filter and decides each tributary with a 4-state Viterbi detector. The top 
 stream in ten SRAMs, broadcasts it to the tiles, gathers the decisions in two more SRAMs and
 sends them to the FEC decoder in block order. Coefficients are written over AXI4-Lite. The
 block is hardened on ASAP7 at 1.0 GHz as two levels, the tile `rxdsp_tile` and the top
-`rxdsp_top`.
+`rxdsp_top`, and in a 1.1 GHz grade of both levels with the same function, outline and pins.
 
 ![The routed tile (left) beside the routed top, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
 
 ## Targets and results
+
+Release 1.3 adds a 1.1 GHz grade: release 1.2's function laid out anew at a 909 ps core clock by
+the same stage scripts, with its own settings, constraints and build folders (`make GRADE=1100`,
+`doc/flow.rst`, section Speed grades), the 1.0 GHz tile's core and release 1.2's top pins, so
+that both levels' LEF views equal the 1.0 GHz ones byte for byte and a chip can take either
+grade's views into the same floorplan (`doc/integration.rst`, section Choosing a grade). One
+`make signoff` of a fresh clone of the release commit 594f0db built the 1.0 GHz levels,
+checked each DEF against its release, built the grade, and gave SIGNOFF PASS for all four
+levels, with `frozen`, `equiv` and `rtl`; every own check passed on the ECO'd top and on the
+grade (run U21, `runs/clean_signoff.rst`). The grade's closure by path class is in
+`runs/grade_1100.rst`.
+
+![The 1.1 GHz grade's routed top](runs/rxdsp_top_1100_small.png)
+
+The targets of the 1.1 GHz grade, from run U21 unless the last column names one of the
+project's own checks (`make own-checks-1100`), which ran in the same `make signoff`:
+
+| Figure | 1.2 at 1.0 GHz (U16) | 1.3 grade target | 1.3 grade (U21) | Result |
+|---|---|---|---|---|
+| Sign-off | PASS, tile and ECO'd top | SIGNOFF PASS for `rxdsp_tile_1100` and `rxdsp_top_1100` with `frozen`, `equiv` and `rtl`; `rxdsp_tile` and `rxdsp_top_eco` still PASS; every own check passes on both grades | SIGNOFF PASS for all four levels; own checks 14 of 14 (ECO'd top) and 15 of 15 (grade) | met |
+| Setup at SS, hold at FF, each level, both modes | tile +27.3 / +8.0 ps, top +74.3 / +9.3 ps | at least 0 at 909 ps; the tile alone at least +10 ps setup | tile +20.9 / +9.7 ps (shift +4,761.5 / +9.7), top +27.9 / +8.4 ps (shift +828.0 / +8.7) | met |
+| Flat setup and hold, both modes | func +20.0 / +8.5 ps, shift +958.1 / +8.5 ps | at least 0 | func +14.8 / +9.4 ps, shift +866.0 / +9.4 ps (own flat timing, at 909 and 1,818 ps as locked) | met |
+| Footprint | - | die, core, pins and pin order equal to 1.0 GHz at both levels | `frozen` outline, ports, pins and pin order pass at both levels; both LEF views equal 1.0 GHz's byte for byte (`make handoff`) | met |
+| 1.0 GHz layouts | - | byte for byte as released | tile 3527a908..., ECO start 44cee467..., ECO'd top 408f7ee6... (`make check-released-layouts`) | met |
+| SLVT share | tile 6.7 %, with tiles 6.3 % | at most 32 % at each level and with the tiles | tile 7.2 %, top 2.4 %, with 16 tiles 6.9 % (own Vt check) | met |
+| Tile utilization in the same outline | 58.2 % | 55 to 61 % of the fixed rows | 58.4 % of the fixed rows, 2,791 um2 of cells (own floorplan check) | met |
+| Core skew, slow / fast | 85.6 / 45.3 ps | within 100 ps | 68.3 / 48.2 ps (own skew check) | met |
+| Workload power (TT, tiles included) | 228.5 mW | at most 260 mW | 254.2 mW | met |
+| Static IR drop | tile 0.19 / 0.20 %, top 0.72 / 0.94 % | within 0.8 % and 2.2 % | tile 0.26 / 0.26 %, top 0.79 / 1.04 % | met |
+| Throughput | 13.474 symbols per cycle | at least 13.4 | 13.474 | met |
+| Mutants, coverage, release bars | as 1.2 | same bench; `--release` PASS on both grade configurations | tile 28 of 30, control 20 of 20; top 29 of 30, control 19 of 20; lines and branches 100 %; `--release` SIGNOFF PASS on both (29 and 31 checks, `runs/signoff/*_release_1_3.txt`) | met |
+| Top hold buffers | 2,252 | reported | 2,493 (`make GRADE=1100 buffer-breakdown-top`) | reported |
+
+### Release 1.2
 
 Release 1.2 adds STATUS bit 2, the overflow event bit, which firmware can clear to see whether ring
 overflows go on without resetting the core. It is made as a functional ECO on release 1.1's routed
@@ -34,30 +68,31 @@ the new bit turned off, equal to release 1.1.
 Figures come from the sign-off command's run U16 unless the last column names one of the
 project's own checks (`make own-checks-eco`, `checks.mk`), which ran in the same `make signoff`.
 Slack is the worst over both modes. Where release 1.1's top differs, its figure (run U10) is
-given in brackets.
+given in brackets. The 1.1 GHz grade's column comes from run U21 and its own checks
+(`make own-checks-1100`) in the same `make signoff`.
 
-| Target (specification) | Tile `rxdsp_tile` | Top `rxdsp_top` | Source |
-|---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C: setup | +27.3 ps | +74.3 ps (+73.9) | sign-off slack |
-| Hold met at FF | +8.0 ps | +9.3 ps (+9.0) | sign-off slack |
-| Flat timing across the hierarchy | n/a | setup +20.0 ps, hold +8.5 ps (func); setup +958.1 ps, hold +8.5 ps (shift) | own flat timing |
-| AXI4-Lite at 500 MHz from the core clock | n/a | `axi_clk` divided, timed in both modes | sign-off slack |
-| Scan shift at 100 MHz, full scan | 4 chains of 813 or 814 flops | 16 chains of 3,556 to 3,558 flops through the tiles | sign-off slack, own scan shift simulation of every chain |
-| Clock gating | 40 clock gates | 33 clock gates | flow's final report |
-| Uncertainty 30 ps setup, 10 ps hold | met | met | sign-off sdc |
-| Core skew within 100 ps across the hierarchy | 5.7 ps at the port registers (SS) | 85.6 ps slow, 45.3 ps fast (85.2, 45.3), over 56,918 clock pins with the tiles and `axi_clk` | own skew check (flat) |
-| Port budgets ADC 500, FEC 400, pass-through 550/450, AXI4-Lite 800 ps | tile budgets 600/400, 750/700 ps | met | sign-off sdc and slack |
-| SLVT at most 32 % of cells | 6.7 % | 0.2 %, 6.3 % with the tiles | own Vt check |
-| Tile about 2:1 at 58 %, M1 to M6 | 99.90 x 51.03 um (1.96:1), 58.2 %, signals to M6 | n/a | own floorplan check |
-| Top rectangle on M1 to M7, channels at most 12 um, M8 and M9 for power | n/a | 889.22 x 158.22 um, channels 9.97 to 10.01 um, signals to M7 | own floorplan check |
-| Outline at RTL freeze | 5,097.9 um2 (at most 5,150) | 140,692 um2 (at most 142,000) | sign-off goals |
-| Static IR drop within 3 % (0.8 % tile, 2.2 % top), 3.5 mW per SRAM | 0.19 % VDD, 0.20 % VSS | 0.72 % VDD, 0.94 % VSS (estimate: typical SRAM view) | sign-off ir, power |
-| 13.4 symbols per tributary per cycle | n/a | 13.474 | testbench workload run |
-| Planned size: tile 29,000 cells, top 16,000 | 15,987 synthesized, 18,712 placed at `FFE_TAPS` = 11 | 12,337 synthesized (12,268), 19,169 placed (19,128) | sign-off size, flow's final report |
-| Slice registers within 2 um of their sites | 1,093 registers, 0.00 um | 3,544 registers, 0.00 um | own slice check |
-| Mutants, coverage | 28 of 30, control 20 of 20; lines and branches 100 % | 29 of 30, control 19 of 20, and the one mutant of eight further draws that landed in the new logic caught; lines and branches 100 % | sign-off mutants, coverage, `runs/top_eco.rst` |
-| DRC, LVS | 0 judged markers, 59 of 60 windows read over 28 draws; LVS clean | 0 judged markers, 285 of 1,424 windows read in U16; LVS clean | sign-off drc, lvs |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `frozen` | `runs/signoff/` |
+| Target (specification) | Tile `rxdsp_tile` | Top `rxdsp_top` | 1.1 GHz grade (U21) | Source |
+|---|---|---|---|---|
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C: setup | +27.3 ps | +74.3 ps (+73.9) | 909 ps: tile +20.9 ps, top +27.9 ps | sign-off slack |
+| Hold met at FF | +8.0 ps | +9.3 ps (+9.0) | tile +9.7 ps, top +8.4 ps | sign-off slack |
+| Flat timing across the hierarchy | n/a | setup +20.0 ps, hold +8.5 ps (func); setup +958.1 ps, hold +8.5 ps (shift) | setup +14.8 ps, hold +9.4 ps (func); setup +866.0 ps, hold +9.4 ps (shift) | own flat timing |
+| AXI4-Lite at 500 MHz from the core clock | n/a | `axi_clk` divided, timed in both modes | 550 MHz, divided, timed in both modes | sign-off slack |
+| Scan shift at 100 MHz, full scan | 4 chains of 813 or 814 flops | 16 chains of 3,556 to 3,558 flops through the tiles | the same chains: 4 of 813 or 814 flops, 16 of 3,556 or 3,557 | sign-off slack, own scan shift simulation of every chain |
+| Clock gating | 40 clock gates | 33 clock gates | 40 and 33 clock gates | flow's final report |
+| Uncertainty 30 ps setup, 10 ps hold | met | met | met | sign-off sdc |
+| Core skew within 100 ps across the hierarchy | 5.7 ps at the port registers (SS) | 85.6 ps slow, 45.3 ps fast (85.2, 45.3), over 56,918 clock pins with the tiles and `axi_clk` | 68.3 ps slow, 48.2 ps fast, 56,918 clock pins | own skew check (flat) |
+| Port budgets ADC 500, FEC 400, pass-through 550/450, AXI4-Lite 800 ps | tile budgets 600/400, 750/700 ps | met | top budgets the same in ps, met; tile budgets 545/364, 682/227, 636/273 ps | sign-off sdc and slack |
+| SLVT at most 32 % of cells | 6.7 % | 0.2 %, 6.3 % with the tiles | tile 7.2 %, top 2.4 %, 6.9 % with the tiles | own Vt check |
+| Tile about 2:1 at 58 %, M1 to M6 | 99.90 x 51.03 um (1.96:1), 58.2 %, signals to M6 | n/a | the 1.0 GHz outline, 58.4 % | own floorplan check |
+| Top rectangle on M1 to M7, channels at most 12 um, M8 and M9 for power | n/a | 889.22 x 158.22 um, channels 9.97 to 10.01 um, signals to M7 | the 1.0 GHz outline and pins | own floorplan check |
+| Outline at RTL freeze | 5,097.9 um2 (at most 5,150) | 140,692 um2 (at most 142,000) | 5,097.9 and 140,692 um2 | sign-off goals |
+| Static IR drop within 3 % (0.8 % tile, 2.2 % top), 3.5 mW per SRAM | 0.19 % VDD, 0.20 % VSS | 0.72 % VDD, 0.94 % VSS (estimate: typical SRAM view) | tile 0.26 / 0.26 %, top 0.79 / 1.04 % | sign-off ir, power |
+| 13.4 symbols per tributary per cycle | n/a | 13.474 | 13.474 | testbench workload run |
+| Planned size: tile 29,000 cells, top 16,000 | 15,987 synthesized, 18,712 placed at `FFE_TAPS` = 11 | 12,337 synthesized (12,268), 19,169 placed (19,128) | tile 15,868 synthesized, 18,430 placed; top 12,334 synthesized, 19,355 placed | sign-off size, flow's final report |
+| Slice registers within 2 um of their sites | 1,093 registers, 0.00 um | 3,544 registers, 0.00 um | 1,093 and 3,546 registers, 0.00 um | own slice check |
+| Mutants, coverage | 28 of 30, control 20 of 20; lines and branches 100 % | 29 of 30, control 19 of 20, and the one mutant of eight further draws that landed in the new logic caught; lines and branches 100 % | tile 28 of 30, control 20 of 20; top 29 of 30, control 19 of 20; lines and branches 100 % | sign-off mutants, coverage, `runs/top_eco.rst` |
+| DRC, LVS | 0 judged markers, 59 of 60 windows read over 28 draws; LVS clean | 0 judged markers, 285 of 1,424 windows read in U16; LVS clean | 0 judged markers; LVS clean | sign-off drc, lvs |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `frozen` | SIGNOFF PASS, 29 and 31 checks with `frozen` | `runs/signoff/` |
 
 The targets of the ECO of release 1.2, against release 1.1:
 
@@ -73,7 +108,7 @@ The targets of the ECO of release 1.2, against release 1.1:
 | Tile | release 1.0's layout | DEF byte for byte release 1.0's | equal (md5 3527a908...) | met |
 | Mutants, coverage on the patched copy | top 29 of 30 | the new logic's mutants caught; lines and branches 100 % | 1 of 1 caught over seeds 1 to 8, and 22 of 23 mutants made by hand (the 23rd changes nothing); lines 672 of 672, branches 248 of 248 | met |
 
-The missed skew aim stands in `signoff/pending` (row eco-core-skew): the new branches of the
+The missed skew aim stands in `tb/pending` (row eco-core-skew): the new branches of the
 `axi_clk` phase register's outputs lie beside the divider's inverter and delay every `axi_clk`
 register by about 0.3 ps. The aims of release 1.1 that were missed (hold buffers, workload power
 against 227.0 mW, core skew against 60 and 45 ps, clock arrival at the tiles and the designed
@@ -88,14 +123,15 @@ reference as a pin rather than a number, and the top's size is over its plan.
 |---|---|
 | `make test` | the frozen top-level testbench (11 runs), the tile testbench and the random-start reset runs on the frozen RTL |
 | `make eco-source` | the copy of the sources with the ECO's patch in `build/eco/source`, whose `tb/run_all.sh` runs the patched testbench (12 runs) |
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched copy, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks and the early sign-off of both levels |
+| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched copy, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | release 1.1's top from synthesis to GDS, LEF and Liberty |
 | `make gds-eco views-eco eco-report` | the ECO on release 1.1's routed top, in `build/eco/top`, and its changes against the start |
-| `make signoff` | the tile, release 1.1's top and the ECO from a clean build, the sign-off command on the tile and the ECO'd top, then the project's own checks on the ECO'd top |
+| `make GRADE=1100 views-tile gds-tile gds-top views-top` | the 1.1 GHz grade's tile and top, in `build/tile_1100` and `build/top_1100` |
+| `make signoff` | the tile, release 1.1's top, the ECO and the 1.1 GHz grade from a clean build, the check of the 1.0 GHz layouts against their releases, the sign-off command on the tile, the ECO'd top and the grade's tile and top, then the project's own checks on the ECO'd top and on the grade |
 | `make handoff` | the hand-off views of the tile and the ECO'd top in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest |
 | `make own-checks-1100` | the project's own checks on the 1.1 GHz grade's tile and top, its constraints and its hand-off, with their logs in `build/checks_1100` |
-| `make readme-picture` | the small pictures of both routed levels in `runs/` |
+| `make readme-picture`, `make readme-picture-1100` | the small pictures of the routed levels of each grade in `runs/` |
 
 The project needs the sign-off command `signoff`, which holds the locked limits of both levels
 (`signoff/*.limits.toml`), OpenROAD, KLayout, Verilator and Python 3.11 with NumPy. The
