@@ -1,11 +1,12 @@
 #!/bin/bash
 # ECO RTL against a release
 
-# Usage: tools/eco_rtl_equivalence.sh RELEASE SOURCE RESTRICTION LOG
+# Usage: tools/eco_rtl_equivalence.sh RELEASE SOURCE RESTRICTION LOG [WORK]
 # SOURCE holds the ECO's patched RTL, as a tree with rtl/ in it or as a copy
 # of rtl/ itself. RESTRICTION is applied to a copy of it with patch -p1 and
 # has to turn the ECO's new function off. The top is compared at its ports,
-# with the tile and the SRAM wrapper as black boxes.
+# with the tile and the SRAM wrapper as black boxes. WORK is emptied first,
+# so proofs that may run at once must each name their own.
 set -euo pipefail
 release=$1
 source=$2
@@ -28,7 +29,7 @@ if [ ! -f "$restriction" ]; then
 fi
 restriction=$(realpath "$restriction")
 
-work=$(realpath -m build/equivalence/eco_$top)
+work=$(realpath -m "${5:-build/equivalence/eco_$top}")
 rm -rf "$work"
 mkdir -p "$work/inputs" "$work/release" "$work/restricted"
 
