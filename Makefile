@@ -113,6 +113,7 @@ $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.li
 # The top's flow, its functional ECO and the project's own checks
 include top.mk
 include eco.mk
+include spare.mk
 include checks.mk
 include handoff.mk
 
