@@ -126,12 +126,13 @@ check-floorplan: check-floorplan-tile check-floorplan-top
 check-floorplan-tile:
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) --settings $(TILE_SETTINGS) \
-	    --lef $(KIT_LEFS) --chains-out $(CHECKS)/tile_chains.txt
+	    --lef $(KIT_LEFS) --chains-out $(CHECKS)/tile_chains.txt $(if $(SPARE_LIST_TILE),--spares $(SPARE_LIST_TILE))
 
 check-floorplan-top:
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(FLOORPLAN_TOP_DEF) --settings $(TOP_SETTINGS) \
-	    --lef $(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF) --chains-out $(CHECKS)/top_chains.txt
+	    --lef $(KIT_LEFS) $(SRAM_LEF) $(TILE_LEF) --chains-out $(CHECKS)/top_chains.txt \
+	    $(if $(SPARE_LIST_TOP),--spares $(SPARE_LIST_TOP))
 
 # Slice registers near their sites in the routed tile and top
 check-slices:
@@ -258,6 +259,7 @@ check-tile-budgets:
 	$(PYTHON) scripts/budget_match.py $(TILE_BUDGETS) $(TILE_CONFIG)
 
 include tests/faults/faults.mk
+include spare_checks.mk
 
 # The speed grade's checks on bad inputs: a fixed core one row taller than the
 # placed tile, and the hand-off constraints of one grade against the locked

@@ -5,8 +5,9 @@ import argparse
 import fnmatch
 import re
 
-from layout_db import (connectivity_from_def, fail, is_spacer, overlap, placed_box, read_def,
-                       read_lef, role, run_main, scan_enable_problems, settings_lines, trace_chains)
+from layout_db import (connectivity_from_def, fail, is_spacer, overlap, placed_box, read_def, read_lef,
+                       read_spares, role, run_main, scan_enable_problems, settings_lines, spare_flop_problems,
+                       trace_chains)
 
 # Targets of the block specification, sections Targets and Floorplan
 TILE_UTILIZATION = (55.0, 61.0)
@@ -437,7 +438,7 @@ def check_supply(design, library, report):
     report.item("supply pins", problems, f"supply nets {', '.join(sorted(design.special_nets)) or 'none'}")
 
 
-def check_scan(design, library, level, tile_chain_count, report):
+def check_scan(design, library, level, tile_chain_count, spares, report):
     graph = connectivity_from_def(design, library)
     count = LEVELS[level]["chains"]
     block_chains = {}
@@ -446,7 +447,23 @@ def check_scan(design, library, level, tile_chain_count, report):
         block_chains[TILE_CELL] = {f"scan_in[{j}]": (f"scan_out[{j}]", 1, False) for j in range(tile_chain_count)}
     chains, problems = trace_chains(graph, library, count, block_chains=block_chains)
 
-    flops = {name for name, cell in graph.cells.items() if role(cell, library) in ("scan_flop", "flop")}
+    # Take listed spare flops out of the chains and out of the flop count
+    accepted, spare_problems = spare_flop_problems(graph, library, spares)
+    problems.extend(spare_problems)
+    chained_spares = set()
+    for chain in chains:
+        kept = []
+        for element in chain.elements:
+            if element[0] == "flop" and element[1] in spares:
+                problems.append(f"spare flop {element[1]} is on chain {chain.index}")
+                chained_spares.add(element[1])
+                chain.length -= 1
+            else:
+                kept.append(element)
+        chain.elements = kept
+
+    flops = {name for name, cell in graph.cells.items()
+             if role(cell, library) in ("scan_flop", "flop") and name not in accepted | chained_spares}
     plain = sorted(name for name in flops if role(graph.cells[name], library) == "flop")
     for name in plain[:50]:
         problems.append(f"{name} ({graph.cells[name]}) is not a scan flop")
@@ -472,7 +489,7 @@ def check_scan(design, library, level, tile_chain_count, report):
             own = [element[1] for element in chain.elements if element[0] == "block"]
             if own and set(own) != {f"u_tile_{chain.index}"}:
                 problems.append(f"chain {chain.index} runs through {sorted(set(own))}, not u_tile_{chain.index}")
-    problems.extend(scan_enable_problems(graph, library))
+    problems.extend(scan_enable_problems(graph, library, exempt=accepted))
 
     lengths = [chain.length for chain in chains]
     flop_counts = [sum(1 for element in chain.elements if element[0] == "flop") for chain in chains]
@@ -480,6 +497,8 @@ def check_scan(design, library, level, tile_chain_count, report):
                f"to {max(flop_counts, default=0)}")
     if level == "top":
         summary += f", tile segments per chain {[length - own for length, own in zip(lengths, flop_counts)]}"
+    if spares:
+        summary += f", {len(accepted)} listed spare flops tied off and left out"
     report.item("scan chains", problems, summary)
     return chains
 
@@ -494,6 +513,7 @@ def main():
                         "(default: the flow's macro halo setting)")
     parser.add_argument("--tile-chains", type=int, default=4)
     parser.add_argument("--chains-out", help="write the traced chains here (instance per line)")
+    parser.add_argument("--spares", help="the spare stage's list of spare cells")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.level} {args.def_file}", flush=True)
@@ -510,6 +530,13 @@ def main():
         fail(f"cells {', '.join(unknown[:5])} are in no LEF given")
     settings = read_settings(args.settings) if args.settings else None
     print(f"read {len(design.components)} components, {len(design.pins)} pins, {len(design.nets)} nets", flush=True)
+    spares = {}
+    if args.spares:
+        spares = read_spares(args.spares)
+        if not spares:
+            fail(f"{args.spares} lists no spare cell")
+        flops = sum(1 for spare in spares.values() if spare.role == "flop")
+        print(f"read {len(spares)} spare cells from {args.spares}, {flops} of them flops", flush=True)
 
     report = Report()
     check_die(design, args.level, report)
@@ -525,7 +552,7 @@ def main():
         halo = float(value.split()[0]) if value else 0.0
     check_keepouts(design, library, halo, report)
     check_supply(design, library, report)
-    chains = check_scan(design, library, args.level, args.tile_chains, report)
+    chains = check_scan(design, library, args.level, args.tile_chains, spares, report)
 
     if args.chains_out:
         with open(args.chains_out, "w") as handle:

@@ -392,6 +392,68 @@ def read_def(path):
     return design
 
 
+def def_components(path):
+    # Read the COMPONENTS section alone, line by line. The top's DEF holds about
+    # 1.6 million fill cells, and a full read with its nets takes 1.5 GB and 40 s.
+    units = None
+    section = False
+    count = None
+    seen = 0
+    statement = []
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split()
+            if not section:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(words) >= 4:
+                    units = int(words[3])
+                elif words[:1] == ["COMPONENTS"] and len(words) >= 2:
+                    if units is None:
+                        fail(f"{path}: no UNITS DISTANCE MICRONS before COMPONENTS")
+                    count = int(words[1])
+                    section = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                if statement:
+                    fail(f"{path}:{number}: the last component has no closing ';'")
+                if seen != count:
+                    fail(f"{path}: COMPONENTS announces {count} components and holds {seen}")
+                return
+            statement.extend(words)
+            if not statement or not statement[-1].endswith(";"):
+                continue
+            if statement[-1] != ";":
+                statement[-1:] = [statement[-1][:-1], ";"]
+            tokens, statement = statement, []
+            seen += 1
+            yield _component_tokens(tokens, units, path, number)
+    fail(f"{path}: no complete COMPONENTS section")
+
+
+def _component_tokens(tokens, units, path, number):
+    if tokens[0] != "-" or len(tokens) < 4:
+        fail(f"{path}:{number}: cannot read the component {' '.join(tokens)}")
+    status, x, y, orient = "UNPLACED", None, None, None
+    for index in range(3, len(tokens) - 1):
+        word = tokens[index]
+        if word in ("PLACED", "FIXED", "COVER") and tokens[index - 1] == "+":
+            try:
+                if tokens[index + 1] != "(" or tokens[index + 4] != ")":
+                    raise ValueError
+                x = int(tokens[index + 2]) / units
+                y = int(tokens[index + 3]) / units
+                orient = tokens[index + 5]
+            except (ValueError, IndexError):
+                fail(f"{path}:{number}: cannot read the placement of {tokens[1]}")
+            status = word
+            break
+    return plain_name(tokens[1]), tokens[2], status, x, y, orient
+
+
+def component_centre(component, library):
+    box = placed_box(component, library)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
 def placed_box(component, library):
     macro = library.macros.get(component.cell)
     if macro is None:
@@ -659,6 +721,57 @@ def run_main(main):
     sys.exit(code)
 
 
+# Spare cell lists
+
+SPARE_COLUMNS = ("cluster", "group", "instance", "master", "role", "x_um", "y_um")
+SPARE_ROLES = ("nand2", "nor2", "inv", "aoi22", "oai22", "xor2", "buf", "delay", "flop", "tielo", "tiehi")
+TIE_ROLES = ("tielo", "tiehi")
+
+
+@dataclass
+class Spare:
+    cluster: str
+    group: str
+    instance: str
+    master: str
+    role: str
+    x: float
+    y: float
+
+
+def read_spares(path):
+    with open_text(path) as handle:
+        lines = handle.read().splitlines()
+    number = 0
+    while number < len(lines) and lines[number].startswith("#"):
+        number += 1
+    if number == len(lines):
+        fail(f"{path} has no header")
+    header = lines[number].split("\t")
+    if tuple(header) != SPARE_COLUMNS:
+        fail(f"{path}:{number + 1}: the header is {header}, not {list(SPARE_COLUMNS)}")
+    spares = {}
+    for number, line in enumerate(lines[number + 1:], start=number + 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_COLUMNS):
+            fail(f"{path}:{number}: {len(fields)} fields where the header has {len(SPARE_COLUMNS)}: {line!r}")
+        cluster, group, instance, master, kind, x, y = (field.strip() for field in fields)
+        if kind not in SPARE_ROLES:
+            fail(f"{path}:{number}: role {kind!r} is none of {', '.join(SPARE_ROLES)}")
+        try:
+            spare = Spare(cluster, group, instance, master, kind, float(x), float(y))
+        except ValueError:
+            fail(f"{path}:{number}: cannot read the centre of {instance}")
+        if not cluster or not instance or not master:
+            fail(f"{path}:{number}: a cluster, instance or master is empty: {line!r}")
+        if instance in spares:
+            fail(f"{path}:{number}: {instance} is listed twice")
+        spares[instance] = spare
+    return spares
+
+
 # Connectivity and scan chains
 
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -882,7 +995,7 @@ def trace_chains(graph, library, count, modules=None, block_chains=None):
     return chains, problems
 
 
-def scan_enable_problems(graph, library, modules=None, port="scan_en"):
+def scan_enable_problems(graph, library, modules=None, port="scan_en", exempt=()):
     # Every SE pin must follow the scan_en port through buffers and pairs of inverters.
     problems = []
     parity = {}
@@ -922,6 +1035,8 @@ def scan_enable_problems(graph, library, modules=None, port="scan_en"):
         return parity[trail[0][0]] if trail else result
 
     for instance, cell in graph.cells.items():
+        if instance in exempt:
+            continue
         kind = role(cell, library, modules)
         pins = ["SE"] if kind in ("scan_flop", "clock_gate") else []
         if kind == "block" and "scan_en" in cell_pins(cell, library, modules):
@@ -952,3 +1067,46 @@ def _through_or(graph, library, modules, net, from_port, result):
         if owner == instance and pin != "Y" and from_port(input_net) is False:
             return False
     return result
+
+
+def is_tie(cell, library):
+    macro = library.macros.get(cell)
+    return macro is not None and macro.cls in ("CORE TIELOW", "CORE TIEHIGH")
+
+
+def spare_flop_problems(graph, library, spares):
+    # A listed spare flop may stay off the clock tree and the chains only
+    # while its CLK and SE sit on tie nets and its outputs are open
+    accepted = set()
+    problems = []
+    for name, spare in sorted(spares.items()):
+        cell = graph.cells.get(name)
+        if cell is None:
+            if spare.role == "flop":
+                problems.append(f"spare flop {name} is not in the layout")
+            continue
+        if role(cell, library) not in ("scan_flop", "flop"):
+            if spare.role == "flop":
+                problems.append(f"spare flop {name} is a {cell}, not a flop")
+            continue
+        pins = cell_pins(cell, library)
+        wrong = []
+        for pin in ("CLK", "SE"):
+            if pin not in pins:
+                continue
+            net = graph.pin_net.get((name, pin))
+            if net is None:
+                wrong.append(f"{pin} unconnected")
+                continue
+            source = graph.driver.get(net)
+            if source is None or source[0] == PORT or not is_tie(graph.cells[source[0]], library):
+                wrong.append(f"{pin} on net {net} (not a tie net)")
+        for pin in ("Q", "QN"):
+            net = graph.pin_net.get((name, pin))
+            if net is not None:
+                wrong.append(f"{pin} on net {net} (not open)")
+        if wrong:
+            problems.append(f"spare flop {name} has {', '.join(wrong)}")
+        else:
+            accepted.add(name)
+    return accepted, problems

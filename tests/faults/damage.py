@@ -183,8 +183,85 @@ def moved_site(text):
     return "\n".join(lines) + "\n"
 
 
+def spare_rows():
+    # Read the spare list that DAMAGE_SPARES names, as (cluster, instance, role) rows
+    path = os.environ.get("DAMAGE_SPARES")
+    if not path:
+        sys.exit("damage: DAMAGE_SPARES is not set")
+    rows = []
+    for line in read(path).splitlines():
+        fields = line.split("\t")
+        if line.startswith("#") or fields[0] == "cluster" or len(fields) < 5:
+            continue
+        rows.append((fields[0], fields[2], fields[4]))
+    if not rows:
+        sys.exit(f"damage: {path} lists no spare")
+    return rows
+
+
+def cluster_members():
+    cluster = os.environ.get("DAMAGE_CLUSTER")
+    if not cluster:
+        sys.exit("damage: DAMAGE_CLUSTER is not set")
+    names = [name for owner, name, _ in spare_rows() if owner == cluster]
+    if not names:
+        sys.exit(f"damage: no cluster {cluster} in the spare list")
+    return names
+
+
+def drop_cluster(text):
+    # Take out every cell of one spare cluster and its pins on nets.
+    names = cluster_members()
+    components = section(text, "COMPONENTS")
+    body = components.group(1)
+    for name in names:
+        body, count = re.subn(rf"^\s*- {re.escape(name)} [^;]*;\n", "", body, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"damage: no component {name}")
+    total = len(re.findall(r"^\s*- ", body, re.M))
+    text = text[:components.start()] + f"COMPONENTS {total} ;\n" + body + text[components.end(1):]
+    nets = section(text, "NETS")
+    pattern = "|".join(re.escape(name) for name in names)
+    body = re.sub(rf" \( (?:{pattern}) \S+ \)", "", nets.group(1))
+    return text[:nets.start(1)] + body + text[nets.end(1):]
+
+
+def drop_cluster_list(text):
+    # Take the same cluster out of the spare list.
+    names = set(cluster_members())
+    lines = []
+    for line in text.splitlines():
+        fields = line.split("\t")
+        if len(fields) < 3 or fields[2] not in names:
+            lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
+def spare_clock(text):
+    # Move the clock pin of the first listed spare flop onto the clock net of a chain flop.
+    flops = [name for _, name, kind in spare_rows() if kind == "flop"]
+    if not flops:
+        sys.exit("damage: the spare list has no flop")
+    spare = flops[0]
+    nets = section(text, "NETS")
+    body = nets.group(1)
+    body, count = re.subn(rf" \( {re.escape(spare)} CLK \)", "", body, count=1)
+    if count != 1:
+        sys.exit(f"damage: {spare}/CLK is on no net")
+    spares = {name for _, name, _ in spare_rows()}
+    pin = next((match for match in re.finditer(r"\( (\S+) CLK \)", body)
+                if match.group(1).replace("\\", "") not in spares), None)
+    if pin is None:
+        sys.exit("damage: no flop clock pin on a net")
+    clock = list(re.finditer(r"^\s*- (\S+)", body[:pin.start()], re.M))[-1]
+    body = body[:clock.end(1)] + f" ( {spare} CLK )" + body[clock.end(1):]
+    print(f"damage: {spare}/CLK moved to {clock.group(1)}", flush=True)
+    return text[:nets.start(1)] + body + text[nets.end(1):]
+
+
 DEF_FAULTS = {"dense_setting": dense_setting, "wide_channel": wide_channel, "tile_orientation": tile_orientation, "fast_cells": fast_cells, "moved_site": moved_site, "pin_north": pin_to_north, "pin_layer": pin_layer, "broken_chain": broken_chain,
-              "plain_flop": plain_flop, "overlap": overlap, "supply": supply}
+              "plain_flop": plain_flop, "overlap": overlap, "supply": supply, "drop_cluster": drop_cluster,
+              "drop_cluster_list": drop_cluster_list, "spare_clock": spare_clock}
 SDC_FAULTS = {"bad_query": bad_query, "open_output": open_output, "slow_clock_tree": slow_clock_tree,
               "setup_margin": setup_margin}
 

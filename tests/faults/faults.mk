@@ -6,7 +6,7 @@ DAMAGE := $(PYTHON) tests/faults/damage.py
 FAULT_TARGETS := fault-floorplan-pin fault-floorplan-layer fault-floorplan-chain fault-floorplan-flop \
                  fault-floorplan-utilization fault-floorplan-channel fault-floorplan-orientation fault-placed-overlap fault-placed-supply fault-placed-query \
                  fault-placed-output fault-slices fault-vt fault-four-state fault-scan-broken fault-scan-gated \
-                 fault-sdc-slew fault-flat-spef fault-flat-setup fault-skew
+                 fault-sdc-slew fault-flat-spef fault-flat-setup fault-skew fault-rtl-frozen-revision
 
 .PHONY: $(FAULT_TARGETS)
 
@@ -108,3 +108,46 @@ fault-skew:
 	@$(call expect_failure,$@,DAMAGE_TILE_NETLIST=$(TILE_FINAL_NETLIST) $(DAMAGE) slow_clock_tree \
 	    constraints/rxdsp_top_func.sdc $(FAULTS)/skew.sdc && \
 	    $(CHECKS_MAKE) check-skew SKEW_SDC=$(FAULTS)/skew.sdc,FAIL  slow skew)
+
+# The metal copy's restriction with the layout revision left on
+fault-rtl-frozen-revision:
+	@$(call expect_failure,$@,$(CHECKS_MAKE) metal-source && mkdir -p $(FAULTS)/revision && \
+	    sed -e '/^+.*read_value\[23:0\]/d' -e 's/^-\(.*{REVISION_FIELD\)/ \1/' $(METAL_RESTRICTION) \
+	    > $(FAULTS)/revision/revision_on.patch && \
+	    tools/eco_rtl_equivalence.sh $(ECO_RELEASE) $(METAL_SOURCE) $(FAULTS)/revision/revision_on.patch \
+	    $(FAULTS)/revision/proof.log $(FAULTS)/revision/work,FAIL against the release RTL)
+
+# The spare checks on bad inputs. They damage the spare tile and its list, which
+# the start layouts of FAULT_TARGETS do not have, so they run on their own and
+# need SPARE_LIST_TILE with the spare tile as TILE_FINAL_DEF.
+SPARE_FAULT_TARGETS := fault-spares-cluster fault-floorplan-spare-clock
+
+# Of the spare tile's 13 clusters only rotation leaves control registers beyond
+# 30 um when it is taken out (26 of them, beat_data_q[0] at 33.81 um from
+# shadow), and the share stays above 1 % without it
+SPARE_FAULT_CLUSTER ?= rotation
+
+.PHONY: check-spare-faults $(SPARE_FAULT_TARGETS)
+
+check-spare-faults:
+	@passed=0; failed=0; \
+	for fault in $(SPARE_FAULT_TARGETS); do \
+	    if $(CHECKS_MAKE) $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-spare-faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+spare_list_named = { [ -n "$(SPARE_LIST_TILE)" ] || { echo "SPARE_LIST_TILE names no spare list"; false; }; }
+damage_spares = DAMAGE_SPARES=$(SPARE_LIST_TILE) DAMAGE_CLUSTER=$(SPARE_FAULT_CLUSTER) $(DAMAGE)
+
+fault-spares-cluster:
+	@$(call expect_failure,$@,$(spare_list_named) && \
+	    $(damage_spares) drop_cluster $(TILE_FINAL_DEF) $(FAULTS)/drop_cluster.def && \
+	    $(damage_spares) drop_cluster_list $(SPARE_LIST_TILE) $(FAULTS)/drop_cluster.tsv && \
+	    $(PYTHON) scripts/spare_check.py --level tile --def $(FAULTS)/drop_cluster.def --lef $(KIT_LEFS) \
+	    --slices $(TILE_SLICES) --spares $(FAULTS)/drop_cluster.tsv,FAIL  register .* um from cluster)
+
+fault-floorplan-spare-clock:
+	@$(call expect_failure,$@,$(spare_list_named) && \
+	    $(damage_spares) spare_clock $(TILE_FINAL_DEF) $(FAULTS)/spare_clock.def && \
+	    $(CHECKS_MAKE) check-floorplan-tile FLOORPLAN_TILE_DEF=$(FAULTS)/spare_clock.def,spare flop .* has CLK on net)
