@@ -114,6 +114,7 @@ $(TILE)/rxdsp_tile.lef $(TILE)/rxdsp_tile_slow.lib $(TILE)/rxdsp_tile_typical.li
 include top.mk
 include eco.mk
 include spare.mk
+include metal.mk
 include checks.mk
 include handoff.mk
 

@@ -107,11 +107,15 @@ own-checks-1100:
 RTL_FREEZE := f17a1ab
 RTL_CHANGED := dispatcher decision_buffer
 
-# The ECO's patched copy of the RTL, with the STATUS event bit turned off,
-# against release 1.1 at the top's ports
+# Both patched copies of the RTL against release 1.1 at the top's ports: the
+# ECO's with the STATUS event bit turned off, and the metal ECO's with the
+# event bit and the layout revision turned off
 ECO_RELEASE := 776cb75
 ECO_SOURCE ?= $(BUILD)/eco/source
 ECO_RESTRICTION ?= eco/status_event_disabled.patch
+METAL_SOURCE ?= $(BUILD)/metal/source
+METAL_RESTRICTION ?= eco/layout_revision_disabled.patch
+METAL_EQUIVALENCE ?= $(BUILD)/equivalence/metal_rxdsp_top
 
 check-rtl-frozen:
 	mkdir -p $(CHECKS)
@@ -119,6 +123,8 @@ check-rtl-frozen:
 	    $(call run_rtl_equivalence,$(RTL_FREEZE),$$module,$(CHECKS)/rtl_frozen_$$module.log) || exit 1; \
 	done
 	tools/eco_rtl_equivalence.sh $(ECO_RELEASE) $(ECO_SOURCE) $(ECO_RESTRICTION) $(CHECKS)/rtl_frozen_eco.log
+	tools/eco_rtl_equivalence.sh $(ECO_RELEASE) $(METAL_SOURCE) $(METAL_RESTRICTION) $(CHECKS)/rtl_frozen_metal.log \
+	    $(METAL_EQUIVALENCE)
 
 # Floorplan, pins, layers, macros, keep-outs, supply and scan chains
 check-floorplan: check-floorplan-tile check-floorplan-top
@@ -286,11 +292,19 @@ CI_OUT := $(BUILD)/ci
 # The bench passes on the RTL and the RTL is frozen, so mutants and coverage run too
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS ?= lock,design
+CI_SPARE_CHECKS ?= lock,design
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
-CI_STEPS := ci-bench-tile ci-bench-top ci-bench-eco ci-random-start ci-place-tile ci-placed-tile ci-equivalence-tile ci-early-tile \
-            ci-synth-top ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100 \
-            ci-budgets-1100
+CI_STEPS := ci-bench-top ci-bench-eco ci-bench-metal ci-bench-tile ci-sources ci-place-tile ci-synth-top ci-random-start \
+            ci-placed-tile ci-equivalence-tile ci-early-tile ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 \
+            ci-early-tile-1100 ci-early-top-1100 ci-budgets-1100 ci-design-spare
+
+# Steps run side by side, the four benches first, because a top's bench is
+# the longest step. A bench's mutant check runs one proof process for each
+# core it is given, of up to 0.8 GB each, so each bench gets CI_BENCH_CORES
+# cores to keep four benches within the machine's memory.
+CI_JOBS ?= 8
+CI_BENCH_CORES ?= 6
 
 ci_step = mkdir -p $(CI_OUT)/steps; \
     if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/steps/$(1); echo "$(1): pass"; \
@@ -299,7 +313,7 @@ ci_step = mkdir -p $(CI_OUT)/steps; \
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)/steps
-	-@$(CHECKS_MAKE) -k $(CI_STEPS)
+	-@$(CHECKS_MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS)
 	@passed=$$(grep -l pass $(CI_OUT)/steps/* 2>/dev/null | wc -l); \
 	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"; \
 	[ $$passed -eq $(words $(CI_STEPS)) ]
@@ -308,14 +322,23 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-bench-tile:
-	@$(call ci_step,$@,signoff run signoff/rxdsp_tile.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_tile)
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_tile)
 
 ci-bench-top:
-	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
 
-# The patched copy of the ECO, with its own bench
-ci-bench-eco:
-	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source && signoff run signoff/rxdsp_top_eco.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_eco)
+# Both patched copies of the sources, written once before the steps that read
+# them, because each make of a copy first empties its folder
+ci-sources:
+	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source metal-source)
+
+# The ECO's patched copy and the metal ECO's second copy, each with its own bench
+ci-bench-eco: ci-sources
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top_eco.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_eco)
+
+ci-bench-metal: ci-sources
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top_metal.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) \
+	    --out $(CI_OUT)/bench_metal)
 
 # Resets at their minimum length from random starts, three seeds
 ci-random-start:
@@ -350,9 +373,8 @@ ci-floorplan-tile: ci-place-tile
 ci-design-tile-1100:
 	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_tile_1100)
 
-ci-design-top-1100:
-	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source && \
-	    signoff run signoff/rxdsp_top_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_top_1100)
+ci-design-top-1100: ci-sources
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top_1100.toml --only $(CI_GRADE_CHECKS) --out $(CI_OUT)/design_top_1100)
 
 ci-budgets-1100:
 	@$(call ci_step,$@,$(CHECKS_MAKE) check-tile-budgets GRADE=1100)
@@ -362,5 +384,15 @@ ci-early-tile-1100: ci-place-tile
 
 ci-early-top-1100: ci-synth-top
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top_1100.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/early_top_1100)
+
+# The spare bases' configurations, lock and design. The top's reads the ECO's
+# patched copy.
+.PHONY: ci-sources ci-bench-metal ci-design-spare
+
+ci-design-spare: ci-sources
+	@$(call ci_step,$@,status=0; \
+	    signoff run signoff/rxdsp_tile_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/design_tile_spare || status=1; \
+	    signoff run signoff/rxdsp_top_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/design_top_spare || status=1; \
+	    exit $$status)
 
 endif
