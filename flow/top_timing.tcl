@@ -48,12 +48,16 @@ proc tile_insertion {scene} {
 
 # Clock arrivals of the top's registers of each clock and of the tiles'
 # registers (clock pin and insertion), at each corner. The divider register
-# is clocked early on purpose and left out.
+# is clocked early on purpose and left out, as are spare flops, whose clock
+# pins sit on tie cells.
 foreach scene {slow fast} {
     set groups [dict create]
     foreach pin [all_registers -clock_pins] {
         set name [get_full_name $pin]
         if {[string match u_tile_* $name] || [string match *u_macro/* $name] || [string match *axi_divider* $name]} {
+            continue
+        }
+        if {[llength [get_property $pin clocks]] == 0} {
             continue
         }
         dict lappend groups [get_name [lindex [get_property $pin clocks] 0]] [clock_arrival $pin $scene]
