@@ -136,20 +136,23 @@ check-released-layouts:
 	done < <(grep -v '^#' $(RELEASED_LAYOUTS)); \
 	exit $$status
 
-# Sign-off from a clean build. Build the tile, release 1.1's top from the
-# frozen sources, the ECO on it, and the 1.1 GHz grade's tile and top; check
-# the 1.0 GHz layouts against their releases; sign off the levels; run the
-# project's own checks on the ECO'd top and on the grade's top, each with its
-# log in the sign-off folder. Every step runs even when an earlier one fails,
-# and the target fails at the end if any did.
+# Sign-off from a clean build. Build release 1.0's tile, release 1.1's top,
+# the 1.2 ECO on it and the 1.1 GHz grade's two levels from the frozen
+# sources, and check each of their DEFs against its release: a layout equal
+# to a signed-off release byte for byte is not signed off again. Then build
+# the spare bases and the metal-only ECO, sign those off, and run the
+# project's own checks on every level handed off: the spare tile under the
+# metal-ECO'd top, and the grade. Every step runs even when an earlier one
+# fails, and the target fails at the end if any did.
 #
 # A top's sign-off takes about 18 GB at its peak, so the two tops run one
-# after the other: the tiles and the ECO'd top first, then the grade's top
-# beside the own checks. The two sets of own checks run one after the other,
-# because both prove the RTL freeze in the same work folders.
+# after the other, each beside a set of own checks. The two sets of own
+# checks run one after the other, because both prove the RTL freeze in the
+# same work folders.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_FIRST := rxdsp_tile rxdsp_tile_1100 rxdsp_top_eco
-SIGNOFF_SECOND := rxdsp_top_1100
+SIGNOFF_FIRST := rxdsp_tile_spare rxdsp_top_spare
+SIGNOFF_SECOND := rxdsp_top_metal
+SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
 GRADE_MAKE := $(MAKE) GRADE=1100
 
 # Start a sign-off run in the background, its process number in pid_LEVEL
@@ -165,17 +168,22 @@ signoff:
 	$(MAKE) views-tile gds-tile || failed="$$failed tile-build"; \
 	$(MAKE) gds-top || failed="$$failed top-build"; \
 	$(MAKE) check-eco-start || failed="$$failed eco-start"; \
-	$(MAKE) gds-eco synth-eco eco-report || failed="$$failed eco-build"; \
+	$(MAKE) gds-eco views-eco synth-eco eco-report || failed="$$failed eco-build"; \
 	$(GRADE_MAKE) views-tile gds-tile || failed="$$failed tile-1100-build"; \
 	$(GRADE_MAKE) gds-top views-top || failed="$$failed top-1100-build"; \
-	$(MAKE) check-released-layouts || failed="$$failed released-layouts"; \
+	if $(MAKE) check-released-layouts; then \
+	    echo "signoff: not signed off again, each layout equal to its signed-off release: $(SIGNOFF_RELEASED)"; \
+	else failed="$$failed released-layouts"; fi; \
+	$(MAKE) views-spare-tile gds-spare-tile || failed="$$failed spare-tile-build"; \
+	$(MAKE) views-spare-top gds-spare-top check-spare-lefs || failed="$$failed spare-top-build"; \
+	$(MAKE) metal-source synth-metal views-metal gds-metal metal-report || failed="$$failed metal-build"; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(foreach level,$(SIGNOFF_FIRST),$(call start_signoff,$(level)); ) \
+	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
 	$(foreach level,$(SIGNOFF_FIRST),$(call wait_signoff,$(level)); ) \
 	$(call start_signoff,$(SIGNOFF_SECOND)); \
-	$(MAKE) own-checks-eco > $(SIGNOFF_OUT)/own_checks_eco.log 2>&1 || failed="$$failed own-checks"; \
-	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
-	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_eco.log $(SIGNOFF_OUT)/own_checks_1100.log; \
+	$(MAKE) own-checks-metal > $(SIGNOFF_OUT)/own_checks_metal.log 2>&1 || failed="$$failed own-checks-metal"; \
+	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_metal.log; \
 	$(call wait_signoff,$(SIGNOFF_SECOND)); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -2,9 +2,12 @@
 
 .PHONY: handoff handoff-1100 handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
 
-# The released 1.0 GHz top is the ECO's patched layout. A speed grade's top
-# is its own routed layout, and its hand-off has folders of its own.
-LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(ECO_TOP))
+# The 1.0 GHz hand-off is the spare tile under the metal-ECO'd top. A speed
+# grade's levels are its own routed layouts, and its hand-off has folders of
+# its own.
+LAYOUT_TILE ?= $(if $(GRADE),$(TILE),$(SPARE_TILE))
+LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(METAL_TOP))
+LAYOUT_TILE_VIEWS ?= $(if $(GRADE),$(TILE_COPY),$(SPARE_TILE))
 
 HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK ?= $(BUILD)/handoff_work$(GRADE_SUFFIX)
@@ -28,7 +31,7 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, rxdsp_top.gds rxdsp_top.lef \
 
 HANDOFF_SDC_FILES := $(filter %.sdc,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
-handoff: $(HANDOFF)/manifest.csv $(if $(GRADE),,handoff-1100 check-grade-lef)
+handoff: $(HANDOFF)/manifest.csv $(if $(GRADE),,check-release-lef handoff-1100 check-grade-lef)
 handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff-sdc: $(HANDOFF_SDC_FILES)
@@ -48,39 +51,50 @@ check-grade-lef: handoff-1100 $(HANDOFF)/manifest.csv
 	        $(BUILD)/handoff_1100/rxdsp_$$level/rxdsp_$$level.lef | tee $(BUILD)/handoff_work_1100/lef_compare_$$level.txt || exit 1; \
 	done
 
+# The 1.0 GHz LEF views against those of the releases that the spare stage
+# and the metal ECO started from: release 1.0's tile and release 1.2's top
+.PHONY: check-release-lef
+
+check-release-lef: $(HANDOFF)/manifest.csv
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/lef_compare.py $(TILE)/rxdsp_tile.lef $(HANDOFF_TILE)/rxdsp_tile.lef | tee $(HANDOFF_WORK)/lef_compare_tile.txt
+	$(PYTHON) scripts/lef_compare.py $(ECO_TOP)/rxdsp_top.lef $(HANDOFF_TOP)/rxdsp_top.lef | tee $(HANDOFF_WORK)/lef_compare_top.txt
+	cmp $(TILE)/rxdsp_tile.lef $(HANDOFF_TILE)/rxdsp_tile.lef
+	cmp $(ECO_TOP)/rxdsp_top.lef $(HANDOFF_TOP)/rxdsp_top.lef
+
 # Manifest of every hand-off file, with the commit and the state of the tree
 $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --tile-layout $(patsubst $(BUILD)/%,%,$(TILE)) \
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --tile-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TILE)) \
 	    --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) --out $@$(if $(GRADE), --grade $(GRADE))
 
 # Tile files as the flow wrote them
-$(HANDOFF_TILE)/rxdsp_tile.gds: $(TILE)/rxdsp_tile.gds
+$(HANDOFF_TILE)/rxdsp_tile.gds: $(LAYOUT_TILE)/rxdsp_tile.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE)/rxdsp_tile.lef: $(TILE)/rxdsp_tile.lef
+$(HANDOFF_TILE)/rxdsp_tile.lef: $(LAYOUT_TILE)/rxdsp_tile.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE)/rxdsp_tile_%.lib: $(TILE)/rxdsp_tile_%.lib
+$(HANDOFF_TILE)/rxdsp_tile_%.lib: $(LAYOUT_TILE)/rxdsp_tile_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE)/rxdsp_tile_%.spef: $(TILE)/6_final.odb
+$(HANDOFF_TILE)/rxdsp_tile_%.spef: $(LAYOUT_TILE)/6_final.odb
 	mkdir -p $(@D)
-	cp $(TILE)/6_final_$*.spef $@
+	cp $(LAYOUT_TILE)/6_final_$*.spef $@
 
-$(HANDOFF_TILE)/rxdsp_tile_lvs.v: $(TILE)/6_final.odb
+$(HANDOFF_TILE)/rxdsp_tile_lvs.v: $(LAYOUT_TILE)/6_final.odb
 	mkdir -p $(@D)
-	cp $(TILE)/6_final_power.v $@
+	cp $(LAYOUT_TILE)/6_final_power.v $@
 
 $(HANDOFF_TILE)/slices.tcl: flow/slices.tcl
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TILE)/slices.tsv: $(TILE)/3_slices.odb
+$(HANDOFF_TILE)/slices.tsv: $(LAYOUT_TILE)/6_final.odb
 	mkdir -p $(@D)
-	cp $(TILE)/slices.tsv $@
+	cp $(LAYOUT_TILE)/slices.tsv $@
 
 # Top files as the flow wrote them; the GDS holds the tiles' own
 $(HANDOFF_TOP)/rxdsp_top.gds: $(LAYOUT_TOP)/rxdsp_top.gds
@@ -101,9 +115,9 @@ $(HANDOFF_TOP)/rxdsp_top_lvs.v: $(LAYOUT_TOP)/6_final.odb
 	cp $(LAYOUT_TOP)/6_final_power.v $@
 
 # Simulation netlists, written in a scratch session without fill and tap cells
-$(HANDOFF_TILE)/rxdsp_tile_sim.v: $(TILE)/6_final.odb flow/handoff_netlist.tcl
+$(HANDOFF_TILE)/rxdsp_tile_sim.v: $(LAYOUT_TILE)/6_final.odb flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)/logs
-	RESULTS_DIR=$(TILE) HANDOFF_NETLIST=$@ $(call run_layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_tile.log)
+	RESULTS_DIR=$(LAYOUT_TILE) HANDOFF_NETLIST=$@ $(call run_layout,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_tile.log)
 
 $(HANDOFF_TOP)/rxdsp_top_sim.v: $(LAYOUT_TOP)/6_final.odb flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)/logs
@@ -114,16 +128,16 @@ HANDOFF_SDC_SCRIPTS := flow/handoff_sdc.tcl flow/handoff_setup.tcl
 mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_TILE)/rxdsp_tile_%.sdc: $(TILE)/6_final.odb $(TILE_SDC) $(HANDOFF_SDC_SCRIPTS)
+$(HANDOFF_TILE)/rxdsp_tile_%.sdc: $(LAYOUT_TILE)/6_final.odb $(TILE_SDC) $(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(HANDOFF_WORK)/logs
-	HANDOFF_LEVEL=tile RESULTS_DIR=$(TILE) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
+	HANDOFF_LEVEL=tile RESULTS_DIR=$(LAYOUT_TILE) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
 	HANDOFF_SOURCE_SDC=constraints/rxdsp_tile$(GRADE_SUFFIX)_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_tile_$*.log)
 
 $(HANDOFF_TOP)/rxdsp_top_%.sdc: $(LAYOUT_TOP)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_SDC) $(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(HANDOFF_WORK)/logs
 	HANDOFF_LEVEL=top RESULTS_DIR=$(LAYOUT_TOP) HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
-	HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$(call corner_of,$*).lib \
+	HANDOFF_TILE_LIB=$(LAYOUT_TILE_VIEWS)/rxdsp_tile_$(call corner_of,$*).lib \
 	HANDOFF_SOURCE_SDC=constraints/rxdsp_top$(GRADE_SUFFIX)_$(call mode_of,$*).sdc HANDOFF_SDC=$@ \
 	$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_top_$*.log)
 
@@ -135,7 +149,7 @@ CHECK_SDC_DIR ?= $(HANDOFF)
 CHECK_SDC_LOGS ?= $(HANDOFF_WORK)/check_sdc
 
 handoff_timing = HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner RESULTS_DIR=$$results \
-    HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$$corner.lib HANDOFF_READ=$(1) HANDOFF_SDC=$(2) \
+    HANDOFF_TILE_LIB=$(LAYOUT_TILE_VIEWS)/rxdsp_tile_$$corner.lib HANDOFF_READ=$(1) HANDOFF_SDC=$(2) \
     HANDOFF_WRITTEN_SDC=$(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).sdc \
     $(call run_layout,flow/handoff_timing.tcl,$(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).log) > /dev/null || \
     { tail -n 20 $(CHECK_SDC_LOGS)/$${level}_$${mode}_$${corner}_$(1).log; exit 1; }
@@ -147,7 +161,7 @@ check-handoff-sdc: $(if $(filter $(HANDOFF),$(CHECK_SDC_DIR)),$(HANDOFF_SDC_FILE
 	rm -rf $(CHECK_SDC_LOGS)
 	mkdir -p $(CHECK_SDC_LOGS)
 	@for level in tile top; do \
-	    if [ $$level = tile ]; then corners="$(TILE_CORNERS)"; results=$(TILE); else corners="$(TOP_CORNERS)"; results=$(LAYOUT_TOP); fi; \
+	    if [ $$level = tile ]; then corners="$(TILE_CORNERS)"; results=$(LAYOUT_TILE); else corners="$(TOP_CORNERS)"; results=$(LAYOUT_TOP); fi; \
 	    for mode in $(HANDOFF_MODES); do for corner in $$corners; do \
 	        echo "check-handoff-sdc: $$level $$mode $$corner, the mode's own constraints"; \
 	        $(call handoff_timing,flow,constraints/rxdsp_$${level}$(GRADE_SUFFIX)_$$mode.sdc); \
@@ -169,12 +183,12 @@ handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 	rm -rf $(VIEWS_LOGS)
 	mkdir -p $(VIEWS_LOGS)
 	@for level in tile top; do \
-	    if [ $$level = tile ]; then results=$(TILE); design=rxdsp_tile; else results=$(LAYOUT_TOP); design=rxdsp_top; fi; \
+	    if [ $$level = tile ]; then results=$(LAYOUT_TILE); design=rxdsp_tile; else results=$(LAYOUT_TOP); design=rxdsp_top; fi; \
 	    period=$$($(PYTHON) scripts/locked_periods.py signoff/$${design}$(GRADE_SUFFIX).limits.toml func --clock clk) || exit 1; \
 	    for corner in slow fast; do for side in layout view; do \
 	        echo "handoff-views: $$level $$corner, the $$side"; \
 	        HANDOFF_SIDE=$$side HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner HANDOFF_PERIOD=$$period RESULTS_DIR=$$results \
-	        HANDOFF_TILE_LIB=$(TILE_COPY)/rxdsp_tile_$$corner.lib HANDOFF_VIEW_DIR=$(HANDOFF)/$$design HANDOFF_WORK=$(VIEWS_LOGS) \
+	        HANDOFF_TILE_LIB=$(LAYOUT_TILE_VIEWS)/rxdsp_tile_$$corner.lib HANDOFF_VIEW_DIR=$(HANDOFF)/$$design HANDOFF_WORK=$(VIEWS_LOGS) \
 	        $(call run_layout,flow/handoff_views.tcl,$(VIEWS_LOGS)/$${level}_$${corner}_$$side.log) > /dev/null || \
 	            { tail -n 20 $(VIEWS_LOGS)/$${level}_$${corner}_$$side.log; exit 1; }; \
 	    done; done; \
