@@ -292,7 +292,7 @@ CI_OUT := $(BUILD)/ci
 # The bench passes on the RTL and the RTL is frozen, so mutants and coverage run too
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS ?= lock,design
-CI_SPARE_CHECKS ?= lock,design
+CI_SPARE_CHECKS ?= lock,design,bench
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
 CI_STEPS := ci-bench-top ci-bench-eco ci-bench-metal ci-bench-tile ci-sources ci-place-tile ci-synth-top ci-random-start \
@@ -385,14 +385,16 @@ ci-early-tile-1100: ci-place-tile
 ci-early-top-1100: ci-synth-top
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top_1100.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/early_top_1100)
 
-# The spare bases' configurations, lock and design. The top's reads the ECO's
-# patched copy.
+# The spare bases' configurations: lock, design and bench, without mutants and
+# coverage, which the benches of the same sources run above. The top's reads
+# the ECO's patched copy.
 .PHONY: ci-sources ci-bench-metal ci-design-spare
 
 ci-design-spare: ci-sources
 	@$(call ci_step,$@,status=0; \
-	    signoff run signoff/rxdsp_tile_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/design_tile_spare || status=1; \
+	    signoff run signoff/rxdsp_tile_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/design_tile_spare & tile=$$!; \
 	    signoff run signoff/rxdsp_top_spare.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/design_top_spare || status=1; \
+	    wait $$tile || status=1; \
 	    exit $$status)
 
 endif

@@ -25,6 +25,19 @@ rxdsp_tile_1100,setup_slack_ns,0.020865
 rxdsp_tile_1100,synth_cells,15868
 rxdsp_tile_1100,timed_endpoints,13496
 rxdsp_tile_1100,wire_length_um,83583.1
+rxdsp_tile_spare,bench_symbols_per_cycle,13.474
+rxdsp_tile_spare,cell_area_um2,2788.6
+rxdsp_tile_spare,core_area_um2,4776.55
+rxdsp_tile_spare,die_area_um2,5097.9
+rxdsp_tile_spare,excepted_endpoints,0
+rxdsp_tile_spare,exceptions,4
+rxdsp_tile_spare,hold_slack_ns,0.008023
+rxdsp_tile_spare,period_ns,1
+rxdsp_tile_spare,power_mw,8.5707
+rxdsp_tile_spare,setup_slack_ns,0.027265
+rxdsp_tile_spare,synth_cells,15987
+rxdsp_tile_spare,timed_endpoints,13496
+rxdsp_tile_spare,wire_length_um,83672.5
 rxdsp_top,bench_symbols_per_cycle,13.474
 rxdsp_top,cell_area_um2,3218.51
 rxdsp_top,core_area_um2,138434
