@@ -117,6 +117,13 @@ fault-rtl-frozen-revision:
 	    tools/eco_rtl_equivalence.sh $(ECO_RELEASE) $(METAL_SOURCE) $(FAULTS)/revision/revision_on.patch \
 	    $(FAULTS)/revision/proof.log $(FAULTS)/revision/work,FAIL against the release RTL)
 
+# The metal copy's bench against mutants of the layout revision's two lines
+.PHONY: check-revision-mutants
+
+check-revision-mutants:
+	$(CHECKS_MAKE) metal-source
+	METAL_SOURCE=$(METAL_SOURCE) tests/faults/revision_mutants.sh $(BUILD)/revision_mutants
+
 # The spare checks on bad inputs. They damage the spare tile and its list, which
 # the start layouts of FAULT_TARGETS do not have, so they run on their own and
 # need SPARE_LIST_TILE with the spare tile as TILE_FINAL_DEF.
