@@ -155,9 +155,13 @@ SIGNOFF_SECOND := rxdsp_top_metal
 SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
 GRADE_MAKE := $(MAKE) GRADE=1100
 
+# The levels handed off are signed off with the release bars, which hold
+# every check of a plain run and leave nothing open
+SIGNOFF_RELEASE := rxdsp_tile_spare rxdsp_top_metal
+
 # Start a sign-off run in the background, its process number in pid_LEVEL
-start_signoff = signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 & \
-    pid_$(1)=$$!
+start_signoff = signoff run signoff/$(1).toml -j $(THREADS) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) \
+    --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 & pid_$(1)=$$!
 
 # Wait for a background run and add its name to the failed steps if it failed
 wait_signoff = if wait $$pid_$(1); then echo "signoff: $(1): $$(tail -n 1 $(SIGNOFF_OUT)/$(1).log)"; \
