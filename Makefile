@@ -194,13 +194,13 @@ signoff:
 
 # Small pictures of both routed levels from their final stage's drawings, and
 # the README's picture with the tile beside the top at one scale of height.
-# The top is the ECO's patched layout.
-readme-picture: $(ECO_TOP)/6_final.png $(TILE)/6_final.png
-	cp $(ECO_TOP)/6_final.png runs/top_route.png
+# The levels are those handed off: the spare tile and the metal-ECO'd top.
+readme-picture: $(METAL_TOP)/6_final.png $(SPARE_TILE)/6_final.png
+	cp $(METAL_TOP)/6_final.png runs/top_route.png
 	convert runs/top_route.png -resize 1000x runs/rxdsp_top_small.png
-	convert $(TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
-	convert \( $(TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
-	    \( $(ECO_TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
+	convert $(SPARE_TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
+	convert \( $(SPARE_TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
+	    \( $(METAL_TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
 
 # Small pictures of the 1.1 GHz grade's routed levels
 .PHONY: readme-picture-1100

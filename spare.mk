@@ -91,6 +91,10 @@ $(SPARE_TOP)/rxdsp_top.lef $(SPARE_TOP)/rxdsp_top_slow.lib $(SPARE_TOP)/rxdsp_to
 	    $(call run_layout,flow/top_views.tcl,$(SPARE_TOP)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
+# Picture of the routed spare tile
+$(SPARE_TILE)/%.png: $(SPARE_TILE)/%.odb flow/picture.tcl
+	DEF=$(SPARE_TILE)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
 # The spare levels' LEF views must equal the released ones byte for byte
 check-spare-lefs: $(SPARE_TILE)/rxdsp_tile.lef $(SPARE_TOP)/rxdsp_top.lef
 	@status=0; \
