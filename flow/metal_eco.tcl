@@ -30,6 +30,7 @@ foreach corner {slow fast} {
 read_constraints
 set_propagated_clock [all_clocks]
 eco_report_timing before_routing
+metal_check_new_paths before_routing
 
 # Route the changed nets below M8
 eco_destroy_changed_wires
@@ -42,6 +43,7 @@ metal_check_fill routing
 # Time the routed patch on extracted wires
 eco_extract_and_time
 eco_report_timing after_routing
+metal_check_new_paths after_routing
 
 # Join the supplies and report what changed
 global_connect

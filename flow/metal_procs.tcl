@@ -170,3 +170,16 @@ proc metal_write_used {file} {
     close $channel
     puts "metal: [llength $::metal_used] spares used, list in $file"
 }
+
+# Stop when a path through the used spares misses setup or hold, since a
+# metal-only change has no delay cell or resize to mend it with
+proc metal_check_new_paths {tag} {
+    foreach {kind scene} {max slow min fast} {
+        foreach path [find_timing_paths -path_delay $kind -scenes $scene -through [eco_new_pins] \
+                -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+            error [format "metal: %s: %s slack %.1f ps through the used spares to %s" $tag \
+                [dict get {max setup min hold} $kind] [expr {[$path slack] * 1e12}] [get_full_name [$path endpoint]]]
+        }
+    }
+    puts "metal: $tag: every path through the used spares meets setup and hold"
+}

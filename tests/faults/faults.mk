@@ -158,3 +158,12 @@ fault-floorplan-spare-clock:
 	@$(call expect_failure,$@,$(spare_list_named) && \
 	    $(damage_spares) spare_clock $(TILE_FINAL_DEF) $(FAULTS)/spare_clock.def && \
 	    $(CHECKS_MAKE) check-floorplan-tile FLOORPLAN_TILE_DEF=$(FAULTS)/spare_clock.def,spare flop .* has CLK on net)
+
+# The metal ECO's stage on a patch whose new path misses hold
+fault-metal-hold:
+	@$(call expect_failure,$@,mkdir -p $(FAULTS)/metal_hold/logs && \
+	    FLOW_LEVEL=top TILE_LEF=$(SPARE_TILE)/rxdsp_tile.lef TILE_LIB_SLOW=$(SPARE_TILE)/rxdsp_tile_slow.lib \
+	    TILE_LIB_FAST=$(SPARE_TILE)/rxdsp_tile_fast.lib TOP_FLOW_SDC=$(TOP_FLOW_SDC) RESULTS_DIR=$(FAULTS)/metal_hold \
+	    METAL_START=$(SPARE_TOP)/6_final.odb METAL_START_SPEF_PREFIX=$(SPARE_TOP)/6_final SPARE_LIST=$(SPARE_TOP)/spares.tsv \
+	    METAL_EDITS=tests/faults/metal_hold_edits.tcl \
+	    $(call run_layout,flow/metal_eco.tcl,$(FAULTS)/metal_hold/logs/6_metal.log),hold slack .* through the used spares)
