@@ -80,3 +80,31 @@ rxdsp_top_eco,setup_slack_ns,0.073984
 rxdsp_top_eco,synth_cells,12337
 rxdsp_top_eco,timed_endpoints,35934
 rxdsp_top_eco,wire_length_um,687687
+rxdsp_top_metal,bench_symbols_per_cycle,13.474
+rxdsp_top_metal,cell_area_um2,3252.78
+rxdsp_top_metal,core_area_um2,138434
+rxdsp_top_metal,die_area_um2,140692
+rxdsp_top_metal,excepted_endpoints,44
+rxdsp_top_metal,exceptions,8
+rxdsp_top_metal,hold_slack_ns,0.009278
+rxdsp_top_metal,max_delays_ns,1
+rxdsp_top_metal,period_ns,1
+rxdsp_top_metal,power_mw,228.514
+rxdsp_top_metal,setup_slack_ns,0.074349
+rxdsp_top_metal,synth_cells,12324
+rxdsp_top_metal,timed_endpoints,35934
+rxdsp_top_metal,wire_length_um,687665
+rxdsp_top_spare,bench_symbols_per_cycle,13.474
+rxdsp_top_spare,cell_area_um2,3252.78
+rxdsp_top_spare,core_area_um2,138434
+rxdsp_top_spare,die_area_um2,140692
+rxdsp_top_spare,excepted_endpoints,44
+rxdsp_top_spare,exceptions,8
+rxdsp_top_spare,hold_slack_ns,0.009278
+rxdsp_top_spare,max_delays_ns,1
+rxdsp_top_spare,period_ns,1
+rxdsp_top_spare,power_mw,228.514
+rxdsp_top_spare,setup_slack_ns,0.074349
+rxdsp_top_spare,synth_cells,12337
+rxdsp_top_spare,timed_endpoints,35934
+rxdsp_top_spare,wire_length_um,687634
