@@ -371,3 +371,86 @@ way before the grade's first layout. The sign-off runs named here are those of
        with the configuration.
      - CI steps ``ci-design-*-1100``, ``ci-early-*-1100`` and ``ci-budgets-1100``. The budget
        check fails on a spine budget of 600 ps against 545 (``make fault-tile-budgets``).
+
+Review of the spare cells and the metal-only ECO of release 1.4
+===============================================================
+
+Release 1.4 adds spare cells to release 1.0's routed tile and release 1.2's
+routed top, and makes a first metal-only ECO of the top with three of its
+spares (the records Spare cells, release 1.4 and Top metal ECO, release 1.4).
+The cases below were found while the release was planned and built, and each
+one changed the stage, the ECO or the checks. The sign-off runs named here are
+those of ``signoff/rxdsp_tile_spare.toml``, ``signoff/rxdsp_top_spare.toml``
+and ``signoff/rxdsp_top_metal.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Synthesis keeps ``u_axi.rdata_q[24]`` as a register that loads a constant and drives
+       ``s_axi_rdata[24]``. A spare flop in its place would leave a register of the same name
+       loading 0 on an INFO read where the RTL loads 1, so ``equiv`` and ``rtl`` fail. A spare
+       flop hung on the nearest ``axi_clk`` leaf could also land behind a coefficient clock
+       gate.
+     - high
+     - The register stays, with its clock leaf and its place in the scan chain. Only its D pin
+       moves, to a mux built from spares.
+     - The patched testbench's INFO read on the RTL (the metal copy's bench, 12 of 12 runs,
+       ``regmap`` reads 0x0110200B). ``gatesim``, ``equiv``, ``rtl`` and ``frozen`` of
+       ``rxdsp_top_metal``, run U29.
+   * - M2
+     - A tied spare flop reads as a flop on no chain, with an SE that does not follow
+       ``scan_en``, so the floorplan and scan check fails on every spare base.
+     - medium
+     - The check reads the spare list and accepts a listed flop only while its ``CLK`` and
+       ``SE`` stay on tie cells and its outputs are open.
+     - The floorplan and scan check passes on the spare tile and on the metal-ECO'd top with
+       the top's spare list (8 and 9 items, 26 and 28 spare flops tied off) and fails on a spare
+       flop clocked from a gated clock net (``make check-spare-faults``,
+       ``fault-floorplan-spare-clock``).
+   * - M3
+     - Release 1.2's restriction applied at fuzz 0 fails on the edited INFO line. Applied with
+       fuzz, the restricted copy still reads 0x0110200B and the freeze proof fails. A revision
+       put into the first copy would make the 1.1 GHz grade and the spare top, which read that
+       copy, fail their bench.
+     - medium
+     - A second copy of the sources with both patches, and a second restriction that turns
+       off the event bit and the revision. The first copy stays at release 1.2.
+     - ``make check-rtl-frozen``, both proofs, and ``make fault-rtl-frozen-revision``, which
+       fails with the revision left on. The bench of the first copy: ``rxdsp_top_eco`` in CI
+       (INFO reads 0x0010200B), ``rxdsp_top_spare`` (runs U27 and U29) and the grade's top in run
+       U21, whose sources are unchanged.
+   * - M4
+     - A decode from the AXI ports through ``read_fire`` into the D pin is a two-gate path from
+       an input with no minimum delay outside. Release 1.2's comparable new paths read
+       -33.4 ps and -11.2 ps of hold before repair, and a metal-only change cannot add delay
+       cells.
+     - high
+     - The INFO hit is taken from the D net of ``rdata_q[20]``, behind the slave's own decode.
+       The slave's cluster holds three delay cells, and the new paths are timed before
+       routing, so that a short path is seen while those cells can still be wired in.
+     - The new paths' hold before routing (+40.2 ps on the start's parasitics with the new
+       nets unwired) and after (+51.4 ps, extracted) in the stage's log, so no delay cell was
+       used. The stage stops on a miss through the used spares (``make fault-metal-hold``,
+       hold -55.2 ps). Sign-off slack of ``rxdsp_top_metal``, +74.3 ps and +9.3 ps in run U29.
+   * - M5
+     - Clusters at every second tile column leave the merge stage registers of the other
+       columns about 110 um from both clusters, beyond the 50 um reach.
+     - medium
+     - One cluster at every tile column, aimed at the pipeline's control registers within
+       that column.
+     - ``make check-spares`` on the spare top, worst control register 42.87 um of 50.
+   * - M6
+     - The pins of a ``dont_touch`` spare cannot be disconnected or connected. The database
+       stops the patch with ODB-0370 ("Attempt to disconnect term A of dont_touch instance").
+     - low
+     - ``metal_take_spare`` clears ``dont_touch`` on exactly the spares that the patch takes,
+       and refuses a spare that is not ``dont_touch``, since it may already be in use.
+     - The metal stage's log, three "dont_touch cleared" lines for ``spare_axi_nand0``,
+       ``spare_axi_inv0`` and ``spare_axi_nand1``. No run that shows the refusal is recorded.

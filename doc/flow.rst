@@ -275,6 +275,367 @@ tile ECO needs the tile's setup (``flow/setup.tcl``), its start database and a
 value for each setting that the stage reads (``hold_cells`` and
 ``extracted_hold_margin``) in their place.
 
+Spare cells
+===========
+
+Release 1.4 places clusters of unused cells, the spares, in release 1.0's
+routed tile and in release 1.2's routed top, so that a later fix of the logic
+can be made in metal and vias alone, on the base masks of these layouts. The
+two layouts with spares are the spare bases, ``build/spare/tile`` and
+``build/spare/top``. Every start cell keeps its place, its master and its
+wires, so the spare bases keep the closure of their releases and their LEF
+views. The 1.1 GHz grade has no spares, and ``make GRADE=1100`` refuses the
+spare targets.
+
+The cluster
+-----------
+
+A cluster holds what one small fix needs, in cell kinds that the design
+already uses, so that every spare has the timing and LVS models of cells that
+were signed off before:
+
+=======================  =====  ==============================================
+Cell                     Count  Serves
+=======================  =====  ==============================================
+``NAND2x1_ASAP7_75t_R``  2      any small function of a few inputs and their
+``NOR2x1_ASAP7_75t_R``   2      inversions, about eight gates in all
+``INVx1_ASAP7_75t_R``    3
+``AOI22x1_ASAP7_75t_L``  1
+``OAI22x1_ASAP7_75t_R``  1
+``XOR2x2_ASAP7_75t_R``   1
+``BUFx2_ASAP7_75t_R``    1
+``HB3xp67_ASAP7_75t_R``  3      hold repair of one register, about 25 ps a
+                                cell, the top's own hold cell
+``SDFHx1_ASAP7_75t_R``   2      a new register or a retimed one, in the
+                                design's scan flop
+``TIELOx1_ASAP7_75t_L``  1      the cluster's own low tie
+``TIEHIx1_ASAP7_75t_L``  1      the cluster's own high tie
+=======================  =====  ==============================================
+
+That makes 16 spares and two ties. Every input, the flops' ``CLK``, ``SE``,
+``SI`` and ``D`` included, is on the cluster's low net
+(``spare_<cluster>_lo``), and every output is left open. The high tie drives
+``spare_<cluster>_hi``, which has no load and is held ready for a fix that
+needs a one. The cells are named ``spare_<cluster>_<kind><n>``, for example
+``spare_axi_nand0``. Every spare and tie is ``dont_touch`` in the database, so
+that no later repair sizes, moves or removes it, and a fix clears
+``dont_touch`` on exactly the spares that it uses.
+
+The spare bases are held to two rules of the project:
+
+* The spares, ties not counted, make at least 1 % of the level's placed cells.
+  Fill, taps and the ties are left out of the count, and the spares are in it.
+* Every control register lies within 30 um (tile) or 50 um (top) of the
+  centre of a cluster, the mean of its cells' centres. A control register is
+  a register that is neither a datapath slice register of ``slices.tsv``, nor
+  a macro, nor a spare.
+
+Release 1.0's tile has 18,712 placed cells and release 1.2's top 19,197 (its
+19,169 own cells and the 28 macros), so the share asks for about 190 spares at
+each level, which is 12 clusters. The reach rule takes one more at the tile
+and two more at the top.
+
+Where clusters go
+-----------------
+
+Each cluster is aimed at a group of control registers found by name. The aim
+is the centroid of the group, or, for a cluster bound to a tile column, the
+middle of the group's extent within that column. A column spans its tile and
+half the 10 um channel on each side. The groups are set in
+``flow/spares_tile.cfg`` and ``flow/spares_top.cfg`` (``spare_clusters``),
+with the reach of the level (``spare_reach``).
+
+==============  ==============================================================
+Tile cluster    Registers queried
+==============  ==============================================================
+``control``     ``reset_n``, ``beat_first_q``, ``beat_valid_q``, ``coef_*``
+``shadow``      ``u_bank.*``
+``input``       ``u_input.*``, ``beat_data_q*``
+``rotation``    ``u_rotation.*``
+``ffe0``,       ``u_ffe_0.*`` and ``u_ffe_1.*``
+``ffe1``
+``strobes``     ``u_*.*_valid``, ``u_*.*_first``, ``u_*.*_apply``,
+                ``u_ffe_*.*_line*``
+``postfilter``  ``u_postfilter.*``
+``metric0``,    ``u_detector_<d>.u_branch_metric.*``
+``metric1``
+``survivor0``,  ``u_detector_<d>.u_add_compare_select.*``,
+``survivor1``   ``u_detector_<d>.step_q*``, ``u_detector_<d>.emit*``
+``packer``      ``u_packer.*``
+==============  ==============================================================
+
+==================  ==========================================================
+Top cluster         Registers queried
+==================  ==========================================================
+``axi``             ``u_axi.*``, ``u_clock_reset.*axi*``
+``loader``          ``u_coefficient_loader.*``
+``ring``            ``u_adc_capture.*``, ``u_beat_ring.*``,
+                    ``u_clock_reset.u_core_reset_sync.*``
+``dispatcher``      ``u_dispatcher.*``
+``column0`` to      ``u_merge.stage*.valid_q``, ``u_merge.stage*.tile_q*``,
+``column7``         ``u_broadcast.control_*``,
+                    ``u_clock_reset.column_reset_q*``, within the column of
+                    ``u_tile_0`` to ``u_tile_7``
+``broadcast2``      ``u_broadcast.control_*_q[2]*``
+``decision``        ``u_decision_buffer.*``, ``u_fec_output.*``
+==================  ==========================================================
+
+The top has one cluster at every tile column of the broadcast and merge
+pipeline. One at every second column would leave the merge stages of the
+other columns about one column pitch (110 um) from both neighbours. A merge
+stage's valid and tile registers lie up to 240 um apart along the spine, so
+the column clusters query the pipeline's control registers by place, not by
+stage. The broadcast control of the third stage lies between columns 2 and 3,
+and ``broadcast2`` gives it margin on the 50 um rule. ``column1`` ends up the
+nearest cluster of no register, and it still counts toward the share.
+
+The stage
+---------
+
+``flow/spares.tcl``, with the procedures of ``flow/spare_procs.tcl`` and
+``flow/eco_procs.tcl``, works on the routed start as follows:
+
+1. The start is read, and every cell and the wire of every routed net are
+   noted. Make first checks the start's DEF against the md5 of its release
+   (``flow/released_layouts.md5``), and it never builds a start again.
+2. The control registers are found, each cluster is aimed at its group, and
+   its cells and tie nets are made.
+3. The cells are placed in the free sites nearest their aims, and the fill
+   under each one is taken out. In each cluster the first flop goes nearest
+   the aim, the second nearest the first, and the gates nearest the middle of
+   the two flops. A flop takes only a gap of free sites where no routed M2
+   wire of the start crosses its M2 pins, because the router cannot reach a
+   pin under such a wire. No start cell moves. The placement is checked with
+   ``check_placement`` and not legalized, because with the start and the fill
+   locked the detailed placer counts the top as over full (DPL-0038).
+4. The tie nets are routed with the wire of every start net marked
+   ``FIXED``, so that the router leads the new wires round the start's wires
+   and never moves them. The wire types are restored after routing. A spare
+   whose pin is shut in (DRT-0073), or that takes part in a violation, moves
+   to free sites next to the rest of its cluster, never back to a site that a
+   spare left, and the route runs again, up to 40 routes.
+5. Every spare and tie is marked ``dont_touch``.
+6. The gaps round the clusters are filled again (``SPARE_FILLER_*``, the
+   flow's filler masters), the supplies are joined and the placement is
+   checked once more.
+7. The spare list ``spares.tsv`` is written, one row for each spare and tie
+   with its cluster, query, master, role and centre. The stage prints each
+   cluster's centre, its distance from the aim and its span, the spares by
+   kind, the share and the control register farthest from its nearest
+   cluster.
+8. The stage stops if a start cell moved, was removed or resized, if the
+   router left a violation, or if the wire of any start net changed.
+9. The layout is written, extracted and timed as the start's final stage
+   does.
+
+``make check-spare-lefs`` then holds the LEF view of each spare base to its
+start's byte for byte: release 1.0's tile LEF and release 1.2's top LEF. The
+top's stage reads the tile views that release 1.1's top was laid out with
+(``build/top/tile_views``), and the spare top's GDS holds the spare tile's
+GDS.
+
+====================  ========================================================
+Target                Result
+====================  ========================================================
+``spare-tile``        ``build/spare/tile/6_final.odb``, ``.def``, ``.v``, the
+                      SPEF of each corner, ``spares.tsv`` and ``slices.tsv``
+``gds-spare-tile``    ``build/spare/tile/rxdsp_tile.gds``
+``views-spare-tile``  ``rxdsp_tile.lef`` and the three Liberty views
+``spare-top``         the same files in ``build/spare/top``
+``gds-spare-top``     ``build/spare/top/rxdsp_top.gds``
+``views-spare-top``   ``rxdsp_top.lef``, ``rxdsp_top_slow.lib`` and
+                      ``rxdsp_top_fast.lib``
+``check-spare-lefs``  both LEF views against their starts, byte for byte
+``spare-report``      ``spare_compare.txt`` of each level, the start and final
+                      DEF compared by ``scripts/eco_compare.py``
+====================  ========================================================
+
+Checks of the spare bases
+-------------------------
+
+``make check-spares`` runs ``scripts/spare_check.py`` on both levels. It finds
+every listed cell placed in the DEF with its master and centre, and measures
+the share and the distance from every control register to its nearest
+cluster. It counts as a register every cell with a clock pin and a Q or QN
+output (flops and latches), and no clock gate. It joins the project's own
+checks once ``SPARE_LIST_TILE`` and ``SPARE_LIST_TOP`` name the two lists, as
+``own-checks-metal`` does.
+
+Given the spare list (``--spares``), the floorplan and scan check accepts a
+listed spare flop only while its ``CLK`` and ``SE`` are driven by a tie cell
+and its Q and QN are on no net, and leaves it out of the chains and of the
+flop count. It does not check ``SI`` and ``D``. Without the list, every spare
+flop fails the check as a flop on no chain. ``make check-spare-faults`` shows
+both checks failing on the spare tile: once without its ``rotation`` cluster,
+and once with a spare flop clocked from a gated clock net.
+
+The sign-off configurations ``signoff/rxdsp_tile_spare.toml`` and
+``signoff/rxdsp_top_spare.toml`` hold the placement, the clock tree, the
+ports, the pins, the pin order and the outline to the start (and at the top
+the M8, V8 and M9 wiring). They except ``spare_*_flop*``, because the clock
+tree comparison counts the spare flops as added sinks, though their clock
+pins sit on tie cells. The top's configuration reads the ECO's patched copy
+of the sources, as release 1.2 does.
+
+Metal-only ECO of the top
+=========================
+
+A metal-only ECO changes the function by wiring spares of a spare base. Every
+cell and fill cell keeps its master and its place, so only metal and vias
+below M8 change and the base masks are reused. Release 1.4 makes the first one
+on the top: INFO bits [31:24] hold the layout revision, 0x01 after this ECO,
+so INFO reads 0x0110200B (interface description, Registers). Four parts make
+up the ECO:
+
+==================================  ==========================================
+File                                Role
+==================================  ==========================================
+``eco/layout_revision.patch``       the change to the RTL, the testbench and
+                                    the interface description, applied by
+                                    ``make metal-source`` to a second copy of
+                                    the sources in ``build/metal/source``
+``eco/layout_revision.tcl``         the netlist patch: the same logic built
+                                    from spares of the nearest cluster and
+                                    nets found by name
+``flow/metal_eco.tcl``              the stage, with the procedures of
+                                    ``flow/metal_procs.tcl`` and
+                                    ``flow/eco_procs.tcl``
+``signoff/rxdsp_top_metal.toml``    the sign-off configuration, with a
+                                    ``[frozen]`` table against the spare top
+==================================  ==========================================
+
+A second copy of the sources
+----------------------------
+
+``make metal-source`` copies ``rtl``, ``tb`` and ``doc`` to
+``build/metal/source`` and applies release 1.2's patch and then the layout
+revision's patch, both without fuzz. The ECO's own copy in
+``build/eco/source`` stays at release 1.2, because three things read it that
+must keep release 1.2's function: the spare top's sign-off, the 1.1 GHz
+grade's top and release 1.2's proof of the freeze. Each copy has its own
+restriction. ``eco/layout_revision_disabled.patch`` ties the STATUS write
+decode low and leaves bit 2 of STATUS and the revision out of the reads, and
+``make check-rtl-frozen`` proves each restricted copy equal to release 1.1 at
+the top's ports. Release 1.2's restriction does not apply to the second copy,
+because its STATUS hunk's context holds the INFO line that the revision
+changes. ``make synth-metal`` synthesizes the second copy for the proofs.
+
+The netlist patch
+-----------------
+
+Synthesis keeps ``u_axi.rdata_q[24]`` as a register that loads 0 on every
+read. Its D net is the output of the AND2 that holds its value,
+``rdata_q[24] & ~read_fire`` (the hold gate). The D net of ``rdata_q[20]``
+carries the INFO hit whenever ``read_fire`` is high, because INFO is the only
+register that sets bit 20. The patch takes two NAND2 and an inverter from the
+cluster nearest the register and builds a mux in front of its D pin:
+
+===================  ===========  ===========================================
+Net                  Driver       Function
+===================  ===========  ===========================================
+``revision_load_n``  NAND2        ``~(read_fire & D of rdata_q[20])``
+``revision_hold_n``  INV          ``~(rdata_q[24] & ~read_fire)``, the hold
+                                  gate's output inverted
+``revision_d``       NAND2        ``read_fire ? INFO hit : rdata_q[24]``
+===================  ===========  ===========================================
+
+The register keeps its place, its clock leaf and its place in the scan chain.
+Only its D pin moves, and the hold gate now drives the inverter. The patch
+finds ``read_fire`` behind the hold gate's inverted copy of it, through
+buffers and inverters, and stops if the hold gate is not the AND2 that it
+expects.
+
+A patch uses these procedures:
+
+* ``metal_nearest_cluster NAME`` returns the cluster whose centre lies
+  nearest to a cell.
+* ``metal_take_spare CLUSTER ROLE`` takes an unused spare of a role (as in
+  ``spares.tsv``) from a cluster. It clears ``dont_touch`` on that spare alone
+  and frees its inputs from the tie net. It refuses a spare that is not
+  ``dont_touch``, since that one may already be in use.
+* ``metal_source_of NET INVERSIONS`` follows buffers, and the given number of
+  inverters, back from a net to its source.
+* ``eco_net``, ``eco_connect`` and ``eco_reconnect`` make the nets and move
+  the pins, as in a functional ECO.
+
+The stage
+---------
+
+1. The spare top is read, and every cell, every fill cell and the spare list
+   are noted.
+2. The router's incremental session is opened and the patch is sourced. The
+   stage checks that no start cell moved and that every fill cell is kept.
+3. The new paths are timed on the spare top's SPEF, in which the new nets have
+   no wire yet, so their hold is the least that routing can give them. A
+   path short of hold here must be mended in the netlist patch with the delay
+   cells of the same cluster, because a metal-only change can add no cell,
+   and the stage stops on a setup or hold miss through the used spares.
+4. The wires of nets that lost a pin are dropped, and the changed nets are
+   routed on M2 to M7, the top's signal layers. Cell places and fill are
+   checked again.
+5. The layout is extracted and the new paths are timed again, and the stage
+   stops on a miss as before. Both sets of figures are in
+   ``logs/6_metal.log``, and sign-off's slack check judges the whole layout.
+   ``make fault-metal-hold`` shows the stop on a patch that takes
+   ``s_axi_arvalid`` to ``rdata_q[24]`` through one spare inverter (hold
+   -55.2 ps before routing).
+6. The supplies are joined, the changes are reported (``eco_changes.txt``),
+   the spares used and left are listed (``spares_used.tsv``), and the layout
+   is written, extracted and timed as the final stage does. Make then runs the
+   mode timing of ``flow/top_timing.tcl`` in the functional constraints
+   (``logs/6_timing_func.log``), which skips registers without a clock, such
+   as the spare flops.
+
+======================================  ======================================
+What may change                         Checked by
+======================================  ======================================
+Wires and vias below M8                 the router's layers, sign-off
+                                        ``frozen`` (M8, V8 and M9 unchanged)
+Nothing else: every cell and fill       the stage after the patch and after
+cell keeps its master, place and        routing, ``make metal-report``
+orientation                             (``scripts/eco_compare.py`` against
+                                        the spare top, which fails on a moved,
+                                        removed or resized cell), sign-off
+                                        ``frozen`` (``base_layers``)
+Outline, pins, pin order, clock tree    sign-off ``frozen``
+The LEF view                            ``make handoff`` (``check-release-lef``
+                                        against release 1.2's top LEF)
+======================================  ======================================
+
+====================  ========================================================
+Target                Result
+====================  ========================================================
+``metal-source``      ``build/metal/source``, the second patched copy
+``synth-metal``       ``build/metal/synth.v``
+``metal-top``         ``build/metal/top/6_final.odb``, ``.def``, ``.v``, the
+                      SPEF of each corner and ``spares_used.tsv``
+``gds-metal``         ``build/metal/top/rxdsp_top.gds``, with the spare tile's
+                      GDS
+``views-metal``       ``rxdsp_top.lef``, ``rxdsp_top_slow.lib`` and
+                      ``rxdsp_top_fast.lib``
+``metal-report``      ``eco_compare.txt``, against the spare top
+``own-checks-metal``  the project's own checks on the spare tile under the
+                      metal-ECO'd top, ``check-spares`` among them
+====================  ========================================================
+
+A later metal-only ECO takes the spares that ``spares_used.tsv`` lists as
+free. Its netlist patch goes in ``METAL_EDITS`` in ``metal.mk``, and its
+start must then be the metal-ECO'd top rather than the spare top.
+
+Sign-off of release 1.4
+-----------------------
+
+``make signoff`` builds every released layout from the frozen sources (release
+1.0's tile, release 1.1's top, release 1.2's ECO'd top and the grade's two
+levels of release 1.3) and checks each DEF against its release
+(``make check-released-layouts``). A layout equal to its signed-off release
+byte for byte is not signed off again. It then builds the spare bases and the
+metal-only ECO, signs off ``rxdsp_tile_spare`` and ``rxdsp_top_spare`` side
+by side while the own checks of the grade run, and then ``rxdsp_top_metal``
+while the own checks of the spare tile under the metal-ECO'd top run
+(``own-checks-metal``). The two sets of own checks run one after the other,
+because both prove the RTL freeze in the same work folders.
+
 Speed grades
 ============
 
@@ -376,7 +737,9 @@ top and then on the grade (``own-checks-1100``, into ``build/checks_1100``),
 one after the other, because both prove the RTL freeze in the same work
 folders. Every step runs even when an earlier one fails, and the target names
 the failed steps at the end. In the clean build of release 1.3 the target
-took 1 h 37 min on 8 threads (run U21).
+took 1 h 37 min on 8 threads (run U21). From release 1.4 on, ``make signoff``
+checks these layouts against their releases and does not sign them off again
+(section Metal-only ECO of the top, Sign-off of release 1.4).
 
 Adding a grade
 --------------

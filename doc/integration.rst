@@ -9,6 +9,18 @@ and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M
 from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
 the ports and the registers are in the specification and the interface description.
 
+Release 1.4 (commit 1069f87, run U29) is release 1.2's top and release 1.0's tile with
+clusters of spare cells in free sites (section Spare cells), and a metal-only ECO of the top that
+sets INFO bits [31:24] to the layout revision, 0x01 (section Layout revision). No cell of
+release 1.0's tile or release 1.2's top moved, was removed or resized, so the outline, the pins,
+the power grid, the macros' places and the clock tree are those of release 1.2, and both LEF
+views are those releases' byte for byte. The timing views, the SPEF and the GDS are written again
+from the new layouts. The figures of the tables below that release 1.4 could move read the same
+as release 1.2's: setup +74.3 ps and hold +9.3 ps at the top, +27.3 ps and +8.0 ps at the tile,
+228.5 mW of workload power with the tiles, core skew 85.6 ps (slow) and 45.3 ps (fast), flat
+timing +20.0 ps and +8.5 ps in the functional mode. The own cells placed in the top are 19,421
+with the 252 spares and ties, and 18,946 in the tile with its 234.
+
 Release 1.2 (commit d203cf0, run U16) is release 1.1's layout with a functional ECO that adds
 STATUS bit 2, the overflow event bit, which firmware can clear (interface description, STATUS).
 The ECO adds 41 cells in free sites and moves, removes or resizes no cell of release 1.1, so the
@@ -652,6 +664,97 @@ The Liberty views of the release 1.1 layout (run V21) were compared with that la
 record Views against the layout). Port to register paths agreed within 0.005 ps and register
 to port paths read up to 0.53 ps less slack through the views at the top and up to 0.21 ps at
 the tile. The views of the clean build of commit 7961cbe were not compared.
+
+Layout revision
+===============
+
+INFO (0x088) bits [31:24] hold the layout revision. It reads 0x00 up to
+release 1.3 and 0x01 after release 1.4's metal-only change of the 1.0 GHz
+layout. Bits [23:0] keep their meaning, the build parameters, and a write to
+INFO is still answered SLVERR (interface description, Registers).
+
+=======================================  ===================  ==============
+Layout                                   Bits [31:24]         INFO
+=======================================  ===================  ==============
+Releases 1.0 to 1.2, 1.0 GHz             0x00                 0x0010200B
+Release 1.3, 1.1 GHz grade               0x00                 0x0010200B
+Release 1.4, 1.0 GHz, metal-only ECO     0x01                 0x0110200B
+=======================================  ===================  ==============
+
+Firmware that must tell metal revisions apart reads bits [31:24]. Firmware
+that checks the build parameters must compare bits [23:0] alone, because a
+metal revision changes the upper byte and nothing else. Note that the
+revision does not tell the grades apart, because the 1.1 GHz grade is a
+layout of its own and reads 0x00. The testbench of release 1.4's sources
+(``make metal-source``) expects 0x0110200B on every INFO read.
+
+Spare cells
+===========
+
+Release 1.4's layouts hold clusters of spare cells for later fixes made in
+metal and vias alone. The tile has 13 clusters and the top 14, each with 16
+spares (two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XOR2, a
+buffer, three HB3 delay cells and two scan flops) and its own TIELO and TIEHI
+cells. They went into release 1.0's tile and release 1.2's top in free sites,
+so no cell of those layouts moved and both LEF views are those releases' byte
+for byte. Every spare input is tied low and every spare output is open. The
+spare flops are on no clock and no scan chain, so the scan chains and their
+lengths (see Scan) are unchanged. Nothing of yours connects to a spare.
+``make handoff`` delivers the spare tile and the metal-ECO'd top and checks
+that their LEF views equal release 1.0's tile and release 1.2's top
+(``make check-release-lef``). The 1.1 GHz grade has no spares.
+
+The map below is taken from the stage's spare lists (``spares.tsv`` of each
+level, run K5 for the tile and K6 for the top in the record Spare cells,
+release 1.4). A centre is the mean of the centres of the cluster's 18 cells,
+in um from the south-west corner of the level's outline. For a tile in the
+south row, which is mirrored (MX), take y from the tile's north edge instead.
+No spare of the tile is used, in any of the sixteen tiles.
+
+=================  ===========================================  ======  ======  ====  ====
+Tile cluster       Registers it serves                          x (um)  y (um)  Used  Left
+=================  ===========================================  ======  ======  ====  ====
+``control``        ``reset_n``, beat and coefficient inputs     45.88   5.27    0     16
+``shadow``         coefficient bank (``u_bank``)                29.35   24.72   0     16
+``input``          ``u_input`` and ``beat_data_q``              39.80   6.46    0     16
+``rotation``       ``u_rotation``                               18.88   21.80   0     16
+``ffe0``           ``u_ffe_0``                                  42.18   34.22   0     16
+``ffe1``           ``u_ffe_1``                                  37.67   17.68   0     16
+``strobes``        valid, first, apply and FFE line strobes     48.75   23.76   0     16
+``postfilter``     ``u_postfilter``                             53.52   37.76   0     16
+``metric0``        branch metrics of ``u_detector_0``           67.51   32.97   0     16
+``metric1``        branch metrics of ``u_detector_1``           74.04   21.43   0     16
+``survivor0``      ACS, step and emit of ``u_detector_0``       85.01   31.00   0     16
+``survivor1``      ACS, step and emit of ``u_detector_1``       78.96   8.73    0     16
+``packer``         ``u_packer``                                 92.00   12.86   0     16
+=================  ===========================================  ======  ======  ====  ====
+
+=================  ===========================================  ======  ======  ====  ====
+Top cluster        Registers it serves                          x (um)  y (um)  Used  Left
+=================  ===========================================  ======  ======  ====  ====
+``axi``            AXI4-Lite slave, ``axi_clk`` registers of    9.86    68.81   3     13
+                   the clock and reset block
+``loader``         ``u_coefficient_loader``                     28.20   63.09   0     16
+``ring``           ADC capture, beat ring and core reset        164.14  64.33   0     16
+                   synchronizer
+``dispatcher``     ``u_dispatcher``                             203.68  69.87   0     16
+``column0``        broadcast and merge control, column 0        56.14   66.32   0     16
+``column1``        the same, column 1                           173.87  77.82   0     16
+``column2``        the same, column 2                           286.51  70.28   0     16
+``column3``        the same, column 3                           395.07  62.98   0     16
+``column4``        the same, column 4                           481.99  62.98   0     16
+``column5``        the same, column 5                           613.67  63.24   0     16
+``column6``        the same, column 6                           716.67  63.25   0     16
+``column7``        the same, column 7                           811.06  64.60   0     16
+``broadcast2``     broadcast control of the third stage         367.87  62.31   0     16
+``decision``       decision buffer and FEC output               861.66  80.54   0     16
+=================  ===========================================  ======  ======  ====  ====
+
+The three spares used at the top are ``spare_axi_nand0``, ``spare_axi_inv0``
+and ``spare_axi_nand1``, which make the layout revision's mux in front of
+``u_axi.rdata_q[24]``. The flow description gives the queries that place
+each cluster (section Spare cells) and the metal-only ECO (section Metal-only
+ECO of the top).
 
 Open points
 ===========

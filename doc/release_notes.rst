@@ -2,6 +2,117 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 is the block at commit 1069f87. It adds clusters of spare cells to release 1.0's
+routed tile and to release 1.2's routed top, so that later fixes can be made in metal and vias
+alone, and makes the first such fix on the top: INFO bits [31:24] now hold the layout revision,
+0x01, so INFO reads 0x0110200B. No cell of release 1.0's tile or of release 1.2's top moved, and
+both LEF views are those releases' byte for byte. The 1.1 GHz grade of release 1.3 is not
+changed. The layout figures below come from the working build (runs K5, K6 and N2, records
+Spare cells, release 1.4 and Top metal ECO, release 1.4), and the sign-off figures from one
+``make signoff`` of a fresh clone of the release commit (run U29).
+
+What changed
+------------
+
+- Each spare cluster holds two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XOR2,
+  a buffer, three HB3 delay cells and two scan flops, all of kinds that the design uses, with
+  its own TIELO and TIEHI cells. Every input is tied low, every output is open, and every spare
+  is ``dont_touch``. ``flow/spares.tcl`` places them in free sites near the control registers
+  and routes only the tie nets, with every start wire held fixed (``make spare-tile``,
+  ``make spare-top``). The tile has 13 clusters and the top 14, one of them at each tile
+  column of the broadcast and merge pipeline.
+- The metal-only ECO wires two NAND2 and an inverter of the AXI slave's cluster into a mux in
+  front of ``u_axi.rdata_q[24]``, which loads the INFO hit on a read. Only metal and vias below
+  M8 change, and no cell or fill cell was added, removed or moved (``make metal-top``,
+  ``flow/metal_eco.tcl``).
+- The change to the RTL, the testbench and the interface description is
+  ``eco/layout_revision.patch``, applied with release 1.2's patch to a second copy of the
+  sources (``make metal-source``). The ECO's copy stays at release 1.2 for the spare top, the
+  grade and release 1.2's proof of the freeze, and ``make check-rtl-frozen`` proves both
+  restricted copies equal to release 1.1.
+- New own checks: ``make check-spares`` holds each spare base to the share and reach rules,
+  and the floorplan and scan check accepts a listed spare flop only while it is tied off.
+  ``make check-spare-faults`` and ``make fault-rtl-frozen-revision`` show them failing.
+- ``make signoff`` builds every released layout and checks its DEF against its release, and
+  signs off only the new levels: ``rxdsp_tile_spare``, ``rxdsp_top_spare`` and
+  ``rxdsp_top_metal``. The own checks run on the grade and on the spare tile under the
+  metal-ECO'd top.
+- ``make handoff`` delivers the spare tile and the metal-ECO'd top and checks that their LEF
+  views equal release 1.0's tile and release 1.2's top.
+- CI adds the metal copy's bench and the spare configurations' lock, design and bench, and
+  runs its steps side by side. A fresh clone of the release commit passed 19 of 19 steps in
+  737 s (release 1.3's CI took 1,420 s for 16 steps).
+- The mode timing report skips registers without a clock, such as the spare flops.
+
+What is signed off
+------------------
+
+The sign-off of ``rxdsp_tile_spare``, ``rxdsp_top_spare`` and ``rxdsp_top_metal``, and the own
+checks of the spare tile under the metal-ECO'd top, are in run U29. The first sign-off of
+``rxdsp_tile_spare`` failed only ``frozen``, on the spare flops as added clock sinks, and
+``record`` (record Spare cells, release 1.4). The released layouts of releases 1.0 to 1.3 are
+checked against their DEFs and not signed off again.
+
+============================  ==============================  ==============================
+Item                          Release 1.4                     Release 1.2 layouts (U16)
+============================  ==============================  ==============================
+INFO                          0x0110200B                      0x0010200B
+Sign-off, tile                PASS, 29 checks, release bars   SIGNOFF PASS, 28 checks
+Sign-off, spare top           PASS, 31 checks                 --
+Sign-off, top                 PASS, 31 checks, release bars   SIGNOFF PASS, 31 checks
+Setup at SS / hold at FF,     +27.3 / +8.0 ps                 +27.3 / +8.0 ps
+tile
+Setup at SS / hold at FF,     +74.3 / +9.3 ps                 +74.3 / +9.3 ps
+top
+Flow's final report, tile     +20.0 / +8.5 ps (K5)            +20.0 / +8.5 ps
+Flow's final report, top      +68.7 / +13.4 ps (N2)           +68.7 / +13.4 ps
+Flat timing, func             setup +20.0 ps, hold +8.5 ps    setup +20.0 ps, hold +8.5 ps
+Static IR drop, top           0.72 % VDD, 0.94 % VSS          0.72 % VDD, 0.94 % VSS
+Workload power (TT)           228.5 mW, the tiles included    228.5 mW, the tiles included
+Core skew, slow and fast      85.6 and 45.3 ps                85.6 and 45.3 ps
+Own checks                    15 passed, and 15 on the grade  14 passed
+Spares, tile                  208 in 13 clusters, 1.10 %      --
+                              of the cells (K5)
+Spares, top                   224 in 14 clusters, 1.15 %      --
+                              of the cells (K6), 3 used (N2)
+Worst control register to a   tile 24.79 um of 30, top        --
+cluster                       42.87 um of 50
+Start cells moved, removed    0, 0, 0 at both levels and in   --
+or resized                    the metal ECO
+Metal ECO nets                3 added, 4 whose pins changed,  --
+                              0 moved by the router alone
+New paths of the ECO          setup +590.4 ps, hold +51.4 ps  --
+                              (extracted, N2)
+LEF views                     release 1.0's tile and release  --
+                              1.2's top, byte for byte
+============================  ==============================  ==============================
+
+The flow's final reports of the release 1.2 layouts are those in the working build, whose DEFs
+have the released md5.
+
+Known limits
+------------
+
+- The 1.1 GHz grade has no spares, so a fix of the grade needs a new layout.
+- The tile's 208 spares are not used by this ECO. A fix with them changes the tile's metal,
+  and so all sixteen instances of the tile in the top.
+- The sign-off command's mutant draw lands no mutant on the two new RTL lines, as release 1.2's
+  draw landed none on its own. The 8 bits of the revision, flipped by hand, were all caught by the
+  bench, and ``make check-revision-mutants`` mutates the new lines as a project target (10 of
+  10 caught in run U29's clone).
+- The floorplan check does not look at a spare flop's ``SI`` and ``D``, and no spare has been
+  simulated, since none drives a net.
+- The mode timing report was not run on the spare top, so the 0.1 ps more core clock span at
+  the slow corner (59.1 against 59.0 ps in the flow's mode timing) is not placed between the
+  spares and the ECO.
+- The change report of the spare stage and of the metal ECO counts every fill cell of the final
+  layout as added. The comparison of the DEFs (``make spare-report``, ``make metal-report``)
+  gives the true counts.
+- The open items of releases 1.0 to 1.3 still apply, and they stand in ``tb/pending``.
+
 Release 1.3
 ===========
 
