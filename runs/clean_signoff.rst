@@ -106,6 +106,82 @@ builds from its final tree, a fresh clone of commit c720f70 (README of release 1
 The DEF of both levels equals U7's byte for byte, and the command printed the same figures for
 both levels. The release bars were not applied again in this run.
 
+Release 1.4
+-----------
+
+Commit 1069f87, release 1.4, was cloned afresh into an empty folder and built the same way
+(``make signoff THREADS=8``, an empty ``HOME``, ``build/`` a link to an empty folder). The
+target now builds release 1.0's tile, release 1.1's top, release 1.2's ECO on it and the
+1.1 GHz grade's tile and top, and checks all five DEFs against their releases. A layout equal
+to a signed-off release is not signed off again, and the target says so. It then builds the
+spare bases and the metal-only ECO, signs off the spare tile (with the release bars) and the
+spare top side by side, beside the own checks of the grade, and then the metal-ECO'd top (with
+the release bars) beside the own checks of the spare tile under the metal top. It began at
+09:47 and ended at 11:22 (1 h 36 min, at most 17.1 GB in one process), and every step
+passed::
+
+   eco: build/top/6_final.def is release 1.1's routed top (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/tile/6_final.def is as released (md5 3527a90872e24e5111663a35e9b72762)
+   released: build/top/6_final.def is as released (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/eco/top/6_final.def is as released (md5 408f7ee6fc57147aa2d46873ab363fde)
+   released: build/tile_1100/6_final.def is as released (md5 a7ae009a7bb547581eb505e18fc6e836)
+   released: build/top_1100/6_final.def is as released (md5 3005648a0909aefb1a3751a99bf16533)
+   signoff: not signed off again, each layout equal to its signed-off release: rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
+   spare lefs: build/spare/tile/rxdsp_tile.lef equals build/tile/rxdsp_tile.lef
+   spare lefs: build/spare/top/rxdsp_top.lef equals build/eco/top/rxdsp_top.lef
+   signoff: rxdsp_tile_spare: SIGNOFF PASS rxdsp_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   signoff: rxdsp_top_spare: SIGNOFF PASS rxdsp_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: 15 passed, 0 failed
+   own-checks: 15 passed, 0 failed
+   signoff: rxdsp_top_metal: SIGNOFF PASS rxdsp_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: every step passed
+
+The spare tile's, the spare top's and the metal top's DEFs equal those of the working build's
+layouts K5, K6 and N2 byte for byte (c83fadb4..., 4855af74... and 4f9ecf92...). The verdict
+sections are in ``signoff/*_clean_1_4.txt`` and the own checks' result lines in
+``signoff/own_checks_metal_clean_1_4.txt`` and ``signoff/own_checks_1100_clean_1_4.txt``.
+This is run U29 of the run table. CI (``.ci/run``) on a fresh clone of the same commit, with an
+empty ``HOME``, passed 19 of 19 steps in 737 s; the clean build started while its benches ran.
+
+``make handoff`` in the same clone then wrote 31 files and a manifest for each grade in 8 s
+(``build/handoff`` from the spare tile and the metal-ECO'd top, ``build/handoff_1100`` from the
+grade's layouts, both manifests at commit 1069f87 with a clean tree), and compared the 1.0 GHz
+LEF views with those of release 1.0's tile and release 1.2's top (``make check-release-lef``)
+and the grade's with the 1.0 GHz ones::
+
+   lef_compare: build/tile/rxdsp_tile.lef against build/handoff/rxdsp_tile/rxdsp_tile.lef
+   lef_compare: size, pins, directions and pin shapes equal
+   lef_compare: build/eco/top/rxdsp_top.lef against build/handoff/rxdsp_top/rxdsp_top.lef
+   lef_compare: size, pins, directions and pin shapes equal
+
+The two 1.0 GHz LEF views are equal to the releases' byte for byte (``cmp``). ``make
+handoff-views`` and ``make GRADE=1100 handoff-views`` passed: through the spare tile's and the
+metal top's views every port to register path agrees with the layout within 0.005 ps, and every
+register to port path reads up to 0.53 ps less slack. ``make check-spare-faults`` then showed
+both spare checks failing on their bad inputs in the same clone (2 of 2), and
+``make check-revision-mutants`` caught 10 of 10 (728 s) mutants of the layout revision's RTL lines.
+
+The figures of the levels handed off, where they differ from release 1.2's:
+
+==========================================  ======================  ======================
+Figure                                      ``rxdsp_tile_spare``    ``rxdsp_top_metal``
+==========================================  ======================  ======================
+Setup at SS, worst over both modes          +27.3 ps                +74.3 ps
+Hold at FF, worst over both modes           +8.0 ps                 +9.3 ps
+Static IR drop, VDD and VSS                 0.19 %, 0.20 %          0.72 %, 0.94 %
+Workload power (TT)                         8.57 mW                 228.5 mW, tiles included
+Placed cells (own, without fill)            18,946                  19,421
+Cell area (own)                             2,788.6 um2             3,252.8 um2
+Mutants caught, all and control             26 of 30, 20 of 20      29 of 30, 19 of 20
+                                            (release bars: the
+                                            tile's own bench not
+                                            counted)
+Line and branch coverage                    100 %, 100 %            100 %, 100 %
+==========================================  ======================  ======================
+
+The spare top (``rxdsp_top_spare``) read the same slack, power and drop as the metal top, with
+a synthesized netlist of 12,337 cells against 12,324 of the second copy.
+
 Release 1.3
 -----------
 

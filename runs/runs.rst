@@ -113,6 +113,24 @@ U20   clean build of b18d1dd  own       --          --           --           --
 U21   clean build of 594f0db  sign-off  +27.9       0            +8.4         --         0      19,355
       (release 1.3), same               (sign-off)               (sign-off)
       DEFs as S1, S6
+U22   spare tile K5, copy     sign-off  +27.3       0            +8.0         --         0      18,946
+      of the working build              (sign-off)               (sign-off)
+U23   spare top K6,           sign-off  +74.3       0            +9.3         --         0      19,421
+      working build                     (sign-off)               (sign-off)
+U24   spare tile K5,          sign-off  +27.3       0            +8.0         --         0      18,946
+      ``--record``                      (sign-off)               (sign-off)
+U25   metal top N2,           grid      --          --           --           --         --     19,421
+      ``--record``
+U26   spare tile K5 and       sign-off  +27.3       0            +8.0         --         0      18,946
+      spare top K6                      (sign-off)               (sign-off)
+U27   spare top K6,           sign-off  +74.3       0            +9.3         --         0      19,421
+      ``--record``                      (sign-off)               (sign-off)
+U28   metal top N2,           slack     +74.3       0            +9.3         --         --     19,421
+      ``--record``, figure              (sign-off)               (sign-off)
+      checks only
+U29   clean build of 1069f87  sign-off  +74.3       0            +9.3         --         0      19,421
+      (release 1.4), same               (sign-off)               (sign-off)
+      DEFs as K5, K6, N2
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
@@ -152,6 +170,29 @@ by side, both failed ``check-rtl-frozen``: each proof of the freeze emptied the 
 that the other was using (``rm: cannot remove .../equivalence/eco_rxdsp_top``). Every other own
 check passed on both. U20 was stopped during the grade top's sign-off, and U21, at the commit
 that runs the own checks one after the other, is release 1.3's run (``clean_signoff.rst``).
+
+U22 to U29 are the sign-off runs of release 1.4, the spare bases and the metal-only ECO
+(``signoff/rxdsp_tile_spare.toml``, ``signoff/rxdsp_top_spare.toml``,
+``signoff/rxdsp_top_metal.toml``; records ``spares.rst`` with the spare stage's runs K1 to K6,
+and ``top_metal_eco.rst`` with the ECO's runs N1 and N2). Their cells count each level's own
+placed cells with the spares and ties, fill and taps aside. U22, on a copy of the spare tile,
+failed ``frozen``, whose clock tree comparison counted the 26 spare flops as added sinks, and
+``record``; the configurations then listed the spare flops under ``except``. U23 passed 29
+checks and failed ``levels`` and ``record``: the tile's runs had written their reports outside
+``build/signoff``, where the top's run looks for the tile's verdict on the same GDS, and its
+power left the tiles out (91.4 mW). U24 wrote the spare tile's rows of ``signoff.csv``: SIGNOFF
+PASS, 28 checks. U25 was stopped by the kernel for want of memory after ``grid``, with every
+check before it passed (``frozen``, ``equiv``, ``rtl``, ``gatesim`` and ``mutants`` among
+them), when a dry run of ``make signoff`` had started U26 beside it: make runs a recipe line
+that holds ``$(MAKE)`` even with ``-n``, and the target's recipe is one such line. U26 gave
+SIGNOFF PASS for the spare tile with the release bars (29 checks) and was stopped by hand during
+the spare top's sign-off. U27 wrote the spare top's rows: SIGNOFF PASS, 30 checks, 228.5 mW with
+the tiles. U28 wrote the metal top's rows with the checks that give figures alone (15 passed),
+because a whole run takes about 50 minutes. U29 is release 1.4's run: one ``make signoff`` of a
+fresh clone found the five released DEFs as released, gave SIGNOFF PASS for the spare tile and
+the metal top with the release bars (29 and 31 checks) and for the spare top (31 checks), and
+every own check passed on the grade and on the spare tile under the metal top
+(``clean_signoff.rst``).
 
 Release 1.1 runs of the top, all on release 1.0's RTL and tile. Cells are the top's own cells
 without macros, taps and fill, hold cells its ``hold*`` cells, and skew the flat core skew of
