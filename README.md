@@ -10,10 +10,61 @@ stream in ten SRAMs, broadcasts it to the tiles, gathers the decisions in two mo
 sends them to the FEC decoder in block order. Coefficients are written over AXI4-Lite. The
 block is hardened on ASAP7 at 1.0 GHz as two levels, the tile `rxdsp_tile` and the top
 `rxdsp_top`, and in a 1.1 GHz grade of both levels with the same function, outline and pins.
-
-![The routed tile (left) beside the routed top, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
+The 1.0 GHz levels carry spare cells, and the top has had a first metal-only ECO with them.
 
 ## Targets and results
+
+Release 1.4 adds spare cells to the 1.0 GHz block and makes a first metal-only ECO with them.
+A scripted stage put clusters of spare cells into release 1.0's routed tile and release 1.2's
+routed top in free sites, with no start cell moved, removed or resized, only the tie nets routed
+and both LEF views equal to the start's byte for byte (`doc/flow.rst`, section Spare cells,
+`runs/spares.rst`). The metal-only ECO then wires three of the top's spares into a mux in front
+of `u_axi.rdata_q[24]`, so that INFO bits [31:24] report the layout revision and INFO reads
+0x0110200B: only metal and vias below M8 change, and every cell and fill cell keeps its place
+(`doc/flow.rst`, section Metal-only ECO of the top, `runs/top_metal_eco.rst`). The RTL, bench
+and document change is a second patch (`eco/layout_revision.patch`), applied with release 1.2's
+to a second copy of the sources (`make metal-source`). The spare map and how firmware reads the
+revision are in `doc/integration.rst`. The 1.1 GHz grade is as released and has no spares.
+
+One `make signoff` of a fresh clone of the release commit 1069f87 built every released layout,
+found each DEF equal to its release (tile 1.0, top 1.1, ECO'd top 1.2 and the grade's two of
+1.3), and for that reason did not sign those off again; it built the spare bases and the
+metal-ECO'd top and gave SIGNOFF PASS for `rxdsp_tile_spare` and `rxdsp_top_metal` (both with
+the release bars) and for `rxdsp_top_spare`, with `frozen`, `equiv` and `rtl`, and every own
+check passed on the grade and on the spare tile under the metal-ECO'd top (run U29,
+`runs/clean_signoff.rst`, excerpts in `runs/signoff/*_1_4.txt`).
+
+![The spare tile (left) beside the metal-ECO'd top, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
+
+The targets of release 1.4, from run U29 unless the figure names one of the project's own
+checks (`make own-checks-metal`), which ran in the same `make signoff`:
+
+| Figure | Start (1.0 tile, 1.2 top) | 1.4 target | 1.4 (U29) | Result |
+|---|---|---|---|---|
+| Sign-off | tile and ECO'd top PASS (U16) | SIGNOFF PASS for `rxdsp_tile_spare`, `rxdsp_top_spare` and `rxdsp_top_metal` with `frozen`, `equiv` and `rtl`; every own check passes; `--release` PASS on `rxdsp_tile_spare` and `rxdsp_top_metal` | SIGNOFF PASS for `rxdsp_tile_spare` (29 checks) and `rxdsp_top_metal` (31), both with the release bars, and `rxdsp_top_spare` (31), each with `frozen`, `equiv` and `rtl`; own checks 15 of 15 on the spare tile under the metal top and 15 of 15 on the grade | met |
+| Start cells moved, removed, resized | - | 0 at both spare bases (fill aside); spares and ties added, reported by kind | 0, 0, 0 at both; tile 234 cells added (per cluster: 2 NAND2, 2 NOR2, 3 INV, AOI22, OAI22, XOR2, BUF, 3 HB3, 2 SDFH, TIELO, TIEHI; 13 clusters), top 252 (14 clusters); fill cells taken out where the spares went (tile 1,025, top 1,076) and 122 and 117 put back in the gaps; no start net rerouted (`make spare-report`) | met |
+| Spare share | 0 | at least 1 % of each level's placed cells | tile 208 of 18,920 (1.10 %), top 224 of 19,421 (1.15 %) (own spare check) | met |
+| Control register to nearest cluster | - | at most 30 um in the tile, 50 um in the top | tile 24.79 um (`beat_data_q[0]`), top 42.87 um (`u_clock_reset.u_core_reset_sync.second_q`) (own spare check) | met |
+| Setup at SS, hold at FF, both modes | tile +27.3 / +8.0 ps, top +74.3 / +9.3 ps | at least 0 at each level and flat; each spare base within 2 ps of its start | spare tile +27.3 / +8.0 ps, spare top +74.3 / +9.3 ps, metal top +74.3 / +9.3 ps; flat func +20.0 / +8.5 ps, shift +958.1 / +8.5 ps (own flat timing) | met |
+| Tile utilization | 58.2 % | 55 to 61 % of the fixed rows | 58.4 % of the rows without taps, 58.8 % with them, 2,807 um2 of cells (own floorplan check) | met |
+| LEF views | - | both levels equal to the start's byte for byte | equal (`make check-spare-lefs`, `make check-release-lef` in `make handoff`) | met |
+| Scan | 4 and 16 chains | same chains, lengths and order; shift simulation of every chain passes | 4 chains of 813 or 814 flops, 16 of 3,556 to 3,558, the traced chains equal to the start's; 26 and 28 spare flops tied off; shift simulation passes (own checks) | met |
+| Metal ECO cells added, removed, moved, resized | - | 0 each; nets rerouted reported, changed and moved apart | 0 each, fill included; 3 nets added, 4 rerouted whose pins changed, 0 moved by the router alone (`make metal-report`) | met |
+| INFO | 0x0010200B | 0x0110200B on the patched RTL and the final netlist; every other read as before; new logic's mutants caught; lines and branches 100 % on the patched copy | 0x0110200B in the bench on the RTL and in `gatesim` on the final netlist, every other read as before; 10 of 10 mutants of the new lines caught (`make check-revision-mutants`), the sign-off draw 29 of 30 and 19 of 20 with none on the new lines; lines 672 of 672, branches 248 of 248 | met |
+| New paths' hold at FF | - | at least 0, reported before and after the ECO | +40.2 ps before routing (new nets unwired), +51.4 ps routed and extracted (setup +622.5 and +590.4 ps); no delay cell used | met |
+| Workload power (TT, tiles included) | 228.5 mW | spare base at most 229.0 mW; metal ECO within 0.1 mW of its base | spare base 228.514 mW, metal top 228.514 mW | met |
+| Static IR drop | 0.19 / 0.20 %, 0.72 / 0.94 % | within 0.8 % and 2.2 % | tile 0.19 / 0.20 %, top 0.72 / 0.94 % | met |
+| Core skew, slow / fast | 85.6 / 45.3 ps | within 100 ps, reported against the start | 85.6 / 45.3 ps, as the start (own skew check) | met |
+| CI | 1,293 s | within 20 minutes | 19 of 19 steps in 737 s on a fresh clone of 1069f87 | met |
+
+What stays open: the 1.1 GHz grade has no spares, so a fix of the grade needs a new layout; the
+tile's 208 spares are not used by this ECO, and a fix with them would change all sixteen
+tiles' metal; the sign-off command's mutant draw puts no mutant on the two new RTL lines, which
+`make check-revision-mutants` mutates instead; the spare stage's and the metal ECO's own change
+reports count every fill cell as added (the DEF comparisons give the true counts). The open
+items of releases 1.0 to 1.3 stand in `tb/pending`, and the release notes list the rest.
+
+### Release 1.3
 
 Release 1.3 adds a 1.1 GHz grade: release 1.2's function laid out anew at a 909 ps core clock by
 the same stage scripts, with its own settings, constraints and build folders (`make GRADE=1100`,
@@ -123,13 +174,18 @@ reference as a pin rather than a number, and the top's size is over its plan.
 |---|---|
 | `make test` | the frozen top-level testbench (11 runs), the tile testbench and the random-start reset runs on the frozen RTL |
 | `make eco-source` | the copy of the sources with the ECO's patch in `build/eco/source`, whose `tb/run_all.sh` runs the patched testbench (12 runs) |
-| `make ci` | what CI runs: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the ECO's patched copy, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
+| `make metal-source` | the second copy, with the ECO's patch and the layout revision's (`eco/layout_revision.patch`), in `build/metal/source` |
+| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on both patched copies, the lock, design and bench of the spare configurations, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | release 1.1's top from synthesis to GDS, LEF and Liberty |
 | `make gds-eco views-eco eco-report` | the ECO on release 1.1's routed top, in `build/eco/top`, and its changes against the start |
 | `make GRADE=1100 views-tile gds-tile gds-top views-top` | the 1.1 GHz grade's tile and top, in `build/tile_1100` and `build/top_1100` |
-| `make signoff` | the tile, release 1.1's top, the ECO and the 1.1 GHz grade from a clean build, the check of the 1.0 GHz layouts against their releases, the sign-off command on the tile, the ECO'd top and the grade's tile and top, then the project's own checks on the ECO'd top and on the grade |
-| `make handoff` | the hand-off views of the tile and the ECO'd top in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest |
+| `make views-spare-tile gds-spare-tile views-spare-top gds-spare-top check-spare-lefs` | the spare bases in `build/spare/tile` and `build/spare/top`, from release 1.0's tile and release 1.2's top, and their LEF views against the starts' |
+| `make gds-metal views-metal metal-report` | the metal-only ECO on the spare top, in `build/metal/top`, and its changes against the spare top |
+| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top and grade, each checked against its release's DEF and not signed off again, then the spare bases and the metal-ECO'd top with the sign-off command (the release bars on the spare tile and the metal top), and the project's own checks on the grade and on the spare tile under the metal top |
+| `make handoff` | the hand-off views of the spare tile and the metal-ECO'd top in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest and a comparison of its LEF views |
+| `make own-checks-metal` | the project's own checks on the spare tile under the metal-ECO'd top, the spare checks among them, in `build/checks` |
+| `make check-spare-faults`, `make check-revision-mutants` | the spare checks on bad inputs, and the metal copy's testbench against mutants of the layout revision's RTL lines |
 | `make own-checks-1100` | the project's own checks on the 1.1 GHz grade's tile and top, its constraints and its hand-off, with their logs in `build/checks_1100` |
 | `make readme-picture`, `make readme-picture-1100` | the small pictures of the routed levels of each grade in `runs/` |
 
@@ -145,14 +201,17 @@ committed.
   resets, clocks and floorplan, with the main sizes and margins derived.
 - [doc/interface.rst](doc/interface.rst): every port and register of both levels. Release 1.2's
   STATUS bit 2 is described in the copy that `make eco-source` writes to `build/eco/source/doc/`
-  from [eco/status_event.patch](eco/status_event.patch), which changes the specification too.
+  from [eco/status_event.patch](eco/status_event.patch), which changes the specification too,
+  and release 1.4's layout revision in INFO in the copy that `make metal-source` writes to
+  `build/metal/source/doc/` from [eco/layout_revision.patch](eco/layout_revision.patch).
 - [doc/design_review.rst](doc/design_review.rst): the review of the plan and the test or run
   that covers each finding.
 - [doc/integration.rst](doc/integration.rst): placing the block in a chip, its clocks, port
-  budgets, resets, scan, power and hand-off views.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0, what is signed off
-  and the known limits.
+  budgets, resets, scan, power and hand-off views, the spare map and the layout revision.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.4 to 1.0, what is signed off and
+  the known limits.
 - [doc/flow.rst](doc/flow.rst) and [doc/top_floorplan.rst](doc/top_floorplan.rst): the
-  physical plans of the tile and the top, and the ECO stage with how to make the next ECO.
+  physical plans of the tile and the top, the ECO stage with how to make the next ECO, the spare
+  stage and the metal-only ECO.
 - [runs/runs.rst](runs/runs.rst): the table of runs and the records of the runs that decided
   something.
