@@ -197,6 +197,7 @@ check-scan-top:
 # Control outputs known after reset, on RTL and on the synthesized netlists.
 # A speed grade's top has release 1.2's function, from the ECO's patched copy.
 TOP_RTL_CHECKED ?= $(addprefix $(if $(GRADE),$(ECO_SOURCE)/),$(sort $(wildcard rtl/common/*.v rtl/tile/*.v rtl/top/*.v)))
+TOP_RTL_MODELS ?=
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -204,7 +205,7 @@ check-four-state-rtl:
 	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_RTL)' --out $(CHECKS)/four_state_tile_rtl --top rxdsp_tile \
 	    --model tb/models/asap7_cells.v four-state --rtl rtl/common/clock_gate.v $(sort $(wildcard rtl/tile/*.v))
 	$(PYTHON) scripts/sim_check.py --command '$(SIMULATE_RTL)' --out $(CHECKS)/four_state_top_rtl --top rxdsp_top \
-	    --model tb/models/asap7_cells.v --model tb/models/fakeregfile_128x64.v \
+	    --model tb/models/asap7_cells.v --model tb/models/fakeregfile_128x64.v $(addprefix --model ,$(TOP_RTL_MODELS)) \
 	    four-state --rtl $(TOP_RTL_CHECKED)
 
 check-four-state-netlist:

@@ -421,6 +421,28 @@ the same word at the same edge return the old word, and the design never relies 
 The macro has only a typical Liberty view and no GDS. Its timing is derated by 10 %, and
 every figure that rests on it (read access 218 ps, power about 5.4 mW) is an estimate.
 
+Gated memory clocks
+-------------------
+
+The Liberty view puts the macro's energy on its clock pins (1.345 pJ for each edge of
+``rclk`` and of ``wclk``), so a macro whose clocks run in every cycle draws about 5.4 mW
+whether it is used or not. The top ``rxdsp_top_lp`` therefore builds every SRAM from the
+wrapper ``sram_2p_128x64_gated``, which has a clock gate (ICGx4) in front of each clock pin.
+``rclk`` is enabled by the macro's read enable and ``wclk`` by its write enable, so each pin
+sees an edge only in a cycle that uses its port. The gates' ``SE`` pins are on ``scan_en``,
+so every gate is open while shifting. The enables come from registers, or from one gate
+after a register, and settle well before the gate's clock edge.
+
+The gates change no output, because the macro keeps its read data until the next read and
+ignores an edge with its enable low. That rests on the project's macro model: the read arc
+of the kit's Liberty view has no ``when`` condition, so the view itself does not state it.
+The function, the register map and INFO (0x0110200B) are those of release 1.4, and only
+the hand-off manifest tells the two 1.0 GHz tops apart.
+
+In the workload a ring SRAM is read in about 0.5 and written in about 0.42 of the cycles,
+and a decision SRAM is written and read in about 0.42 of them. Over the locked bench's
+workload, which starts and ends idle, each macro then draws 2.1 to 2.4 mW.
+
 Floorplan
 =========
 
@@ -506,8 +528,11 @@ Power
 The static IR drop must stay within 3 % per rail (the block implementation specification,
 section Targets). Because the drops of the two levels add, the limit is shared as 0.8 % in the
 tile and 2.2 % at the top. Each SRAM must count at least 3.5 mW. Its Liberty gives about
-5.4 mW with both clocks running at 1 GHz, so nothing is added unless clock gating brings the
-Liberty figure below 3.5 mW.
+5.4 mW with both clocks running at 1 GHz, so nothing is added to the released tops. In
+``rxdsp_top_lp`` the gated clocks bring each SRAM below 3.5 mW, so the sign-off adds one
+figure to every SRAM: 3.5 mW less the lowest SRAM's own power in the workload. The ring's
+SRAMs, which draw more, are then counted above 3.5 mW, which is on the safe side for the
+drop. The power figure of that top includes the addition.
 
 Speed grades
 ============

@@ -6,7 +6,8 @@ DAMAGE := $(PYTHON) tests/faults/damage.py
 FAULT_TARGETS := fault-floorplan-pin fault-floorplan-layer fault-floorplan-chain fault-floorplan-flop \
                  fault-floorplan-utilization fault-floorplan-channel fault-floorplan-orientation fault-placed-overlap fault-placed-supply fault-placed-query \
                  fault-placed-output fault-slices fault-vt fault-four-state fault-scan-broken fault-scan-gated \
-                 fault-sdc-slew fault-flat-spef fault-flat-setup fault-skew fault-rtl-frozen-revision
+                 fault-sdc-slew fault-flat-spef fault-flat-setup fault-skew fault-rtl-frozen-revision \
+                 fault-lp-rtl-wrong-port
 
 .PHONY: $(FAULT_TARGETS)
 
@@ -116,6 +117,15 @@ fault-rtl-frozen-revision:
 	    > $(FAULTS)/revision/revision_on.patch && \
 	    tools/eco_rtl_equivalence.sh $(ECO_RELEASE) $(METAL_SOURCE) $(FAULTS)/revision/revision_on.patch \
 	    $(FAULTS)/revision/proof.log $(FAULTS)/revision/work,FAIL against the release RTL)
+
+# The third copy with each read gate opened by the write enable
+fault-lp-rtl-wrong-port:
+	@$(call expect_failure,$@,$(CHECKS_MAKE) lp-source metal-source && rm -rf $(FAULTS)/wrong_port && \
+	    mkdir -p $(FAULTS)/wrong_port && cp -r $(LP_SOURCE)/rtl $(FAULTS)/wrong_port/ && \
+	    sed -i 's/ENA  (read_enable)/ENA  (write_enable)/' $(FAULTS)/wrong_port/rtl/top/sram_2p_128x64_gated.v && \
+	    [ $$(grep -c 'ENA  (write_enable)' $(FAULTS)/wrong_port/rtl/top/sram_2p_128x64_gated.v) -eq 2 ] && \
+	    tools/lp_rtl_equivalence.sh $(METAL_SOURCE) $(FAULTS)/wrong_port $(FAULTS)/wrong_port/proof.log \
+	    $(FAULTS)/wrong_port/work,differs from the second copy)
 
 # The metal copy's bench against mutants of the layout revision's two lines
 .PHONY: check-revision-mutants
