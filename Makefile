@@ -16,6 +16,16 @@ GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 TILE := $(BUILD)/tile$(GRADE_SUFFIX)
 TOP := $(BUILD)/top$(GRADE_SUFFIX)
+
+# Top variant: empty for the released tops, lp for the 1.0 GHz top with gated
+# SRAM clocks, which is synthesized from the third copy of the sources and
+# has its own settings and build folder
+VARIANT ?=
+LP ?= $(BUILD)/lp
+LP_SOURCE ?= $(LP)/source
+ifeq ($(VARIANT),lp)
+TOP := $(LP)/top
+endif
 TILE_SETTINGS := flow/tile$(GRADE_SUFFIX).cfg
 TILE_SETTINGS_FILES := $(sort flow/tile.cfg $(TILE_SETTINGS))
 export PLATFORM_DIR THREADS
@@ -115,8 +125,11 @@ include top.mk
 include eco.mk
 include spare.mk
 include metal.mk
+include lp.mk
+include lp_checks.mk
 include checks.mk
 include handoff.mk
+include lp_power.mk
 
 # The 1.0 GHz layouts must stay as released: release 1.0's tile, release 1.1's
 # top and release 1.2's ECO'd top
@@ -136,28 +149,28 @@ check-released-layouts:
 	done < <(grep -v '^#' $(RELEASED_LAYOUTS)); \
 	exit $$status
 
-# Sign-off from a clean build. Build release 1.0's tile, release 1.1's top,
-# the 1.2 ECO on it and the 1.1 GHz grade's two levels from the frozen
-# sources, and check each of their DEFs against its release: a layout equal
-# to a signed-off release byte for byte is not signed off again. Then build
-# the spare bases and the metal-only ECO, sign those off, and run the
-# project's own checks on every level handed off: the spare tile under the
-# metal-ECO'd top, and the grade. Every step runs even when an earlier one
-# fails, and the target fails at the end if any did.
+# Sign-off from a clean build. Build every released layout from the frozen
+# sources: release 1.0's tile, release 1.1's top, the 1.2 ECO on it, the 1.1
+# GHz grade's two levels, release 1.4's spare bases and its metal-ECO'd top.
+# Check each of their DEFs against its release: a layout equal to a
+# signed-off release byte for byte is not signed off again. Then build the
+# top with gated SRAM clocks and its spares, sign it off beside the spare
+# tile that it reads, run the project's own checks on both handed-off sets
+# (the spare tile under the new top, and the grade), and check the SRAM
+# clock pins' toggles in the new top's sign-off workload. Every step runs
+# even when an earlier one fails, and the target fails at the end if any did.
 #
-# A top's sign-off takes about 18 GB at its peak, so the two tops run one
-# after the other, each beside a set of own checks. The two sets of own
-# checks run one after the other, because both prove the RTL freeze in the
-# same work folders.
+# A top's sign-off takes about 18 GB at its peak. The two sets of own checks
+# run one after the other, because both prove the RTL freeze in the same work
+# folders.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_FIRST := rxdsp_tile_spare rxdsp_top_spare
-SIGNOFF_SECOND := rxdsp_top_metal
-SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100
+SIGNOFF_LEVELS := rxdsp_tile_spare rxdsp_top_lp
+SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_top_spare rxdsp_top_metal
 GRADE_MAKE := $(MAKE) GRADE=1100
 
 # The levels handed off are signed off with the release bars, which hold
 # every check of a plain run and leave nothing open
-SIGNOFF_RELEASE := rxdsp_tile_spare rxdsp_top_metal
+SIGNOFF_RELEASE := rxdsp_tile_spare rxdsp_top_lp
 
 # Start a sign-off run in the background, its process number in pid_LEVEL
 start_signoff = signoff run signoff/$(1).toml -j $(THREADS) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) \
@@ -175,32 +188,34 @@ signoff:
 	$(MAKE) gds-eco views-eco synth-eco eco-report || failed="$$failed eco-build"; \
 	$(GRADE_MAKE) views-tile gds-tile || failed="$$failed tile-1100-build"; \
 	$(GRADE_MAKE) gds-top views-top || failed="$$failed top-1100-build"; \
-	if $(MAKE) check-released-layouts; then \
-	    echo "signoff: not signed off again, each layout equal to its signed-off release: $(SIGNOFF_RELEASED)"; \
-	else failed="$$failed released-layouts"; fi; \
 	$(MAKE) views-spare-tile gds-spare-tile || failed="$$failed spare-tile-build"; \
 	$(MAKE) views-spare-top gds-spare-top check-spare-lefs || failed="$$failed spare-top-build"; \
 	$(MAKE) metal-source synth-metal views-metal gds-metal metal-report || failed="$$failed metal-build"; \
+	if $(MAKE) check-released-layouts; then \
+	    echo "signoff: not signed off again, each layout equal to its signed-off release: $(SIGNOFF_RELEASED)"; \
+	else failed="$$failed released-layouts"; fi; \
+	$(MAKE) lp-source lp-top gds-lp views-lp lp-report check-lp-lef || failed="$$failed lp-build"; \
 	mkdir -p $(SIGNOFF_OUT); \
-	$(foreach level,$(SIGNOFF_FIRST),$(call start_signoff,$(level)); ) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call start_signoff,$(level)); ) \
 	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
-	$(foreach level,$(SIGNOFF_FIRST),$(call wait_signoff,$(level)); ) \
-	$(call start_signoff,$(SIGNOFF_SECOND)); \
-	$(MAKE) own-checks-metal > $(SIGNOFF_OUT)/own_checks_metal.log 2>&1 || failed="$$failed own-checks-metal"; \
-	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_metal.log; \
-	$(call wait_signoff,$(SIGNOFF_SECOND)); \
+	$(MAKE) own-checks-lp > $(SIGNOFF_OUT)/own_checks_lp.log 2>&1 || failed="$$failed own-checks-lp"; \
+	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_lp.log; \
+	$(foreach level,$(SIGNOFF_LEVELS),$(call wait_signoff,$(level)); ) \
+	$(MAKE) check-sram-toggles sram-power || failed="$$failed lp-power-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # Small pictures of both routed levels from their final stage's drawings, and
 # the README's picture with the tile beside the top at one scale of height.
-# The levels are those handed off: the spare tile and the metal-ECO'd top.
-readme-picture: $(METAL_TOP)/6_final.png $(SPARE_TILE)/6_final.png
-	cp $(METAL_TOP)/6_final.png runs/top_route.png
+# The levels are those handed off: the spare tile and the top with gated
+# SRAM clocks.
+readme-picture: $(SPARE_TILE)/6_final.png
+	$(MAKE) VARIANT=lp $(LP_SPARE)/6_final.png
+	cp $(LP_SPARE)/6_final.png runs/top_route.png
 	convert runs/top_route.png -resize 1000x runs/rxdsp_top_small.png
 	convert $(SPARE_TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
 	convert \( $(SPARE_TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
-	    \( $(METAL_TOP)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
+	    \( $(LP_SPARE)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
 
 # Small pictures of the 1.1 GHz grade's routed levels
 .PHONY: readme-picture-1100

@@ -2,11 +2,11 @@
 
 .PHONY: handoff handoff-1100 handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
 
-# The 1.0 GHz hand-off is the spare tile under the metal-ECO'd top. A speed
-# grade's levels are its own routed layouts, and its hand-off has folders of
-# its own.
+# The 1.0 GHz hand-off is the spare tile under the top with gated SRAM
+# clocks and its spares. A speed grade's levels are its own routed layouts,
+# and its hand-off has folders of its own.
 LAYOUT_TILE ?= $(if $(GRADE),$(TILE),$(SPARE_TILE))
-LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(METAL_TOP))
+LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(LP_SPARE))
 LAYOUT_TILE_VIEWS ?= $(if $(GRADE),$(TILE_COPY),$(SPARE_TILE))
 
 HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
@@ -31,7 +31,7 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, rxdsp_top.gds rxdsp_top.lef \
 
 HANDOFF_SDC_FILES := $(filter %.sdc,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
-handoff: $(HANDOFF)/manifest.csv $(if $(GRADE),,check-release-lef handoff-1100 check-grade-lef)
+handoff: $(if $(GRADE),,lp-layout) $(HANDOFF)/manifest.csv $(if $(GRADE),,check-release-lef handoff-1100 check-grade-lef)
 handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff-sdc: $(HANDOFF_SDC_FILES)

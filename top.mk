@@ -8,7 +8,7 @@ TOP_SDC := $(sort constraints/rxdsp_top.sdc $(foreach mode,flow func shift views
 TOP_FLOW_SDC ?= constraints/rxdsp_top$(GRADE_SUFFIX)_flow.sdc
 TOP_FUNC_SDC := constraints/rxdsp_top$(GRADE_SUFFIX)_func.sdc
 TOP_VIEWS_SDC := constraints/rxdsp_top$(GRADE_SUFFIX)_views.sdc
-TOP_SETTINGS := flow/top$(GRADE_SUFFIX).cfg
+TOP_SETTINGS := $(if $(filter lp,$(VARIANT)),flow/top_lp.cfg,flow/top$(GRADE_SUFFIX).cfg)
 TOP_FLOW_SETUP := $(FLOW_SETUP) $(sort flow/top.cfg $(TOP_SETTINGS)) flow/top_setup.tcl
 
 # A speed grade's top has release 1.2's function: it is synthesized from the
@@ -18,15 +18,23 @@ ECO_SOURCE ?= $(ECO)/source
 TOP_SYNTH_RTL := $(if $(GRADE),$(addprefix $(ECO_SOURCE)/,$(TOP_RTL)),$(TOP_RTL))
 TOP_SYNTH_SOURCE := $(if $(GRADE),$(ECO_SOURCE)/.patched)
 
+# The top with gated SRAM clocks is synthesized from the third copy, which
+# adds the gated wrapper
+ifeq ($(VARIANT),lp)
+TOP_SYNTH_RTL := $(addprefix $(LP_SOURCE)/,$(TOP_RTL)) $(LP_SOURCE)/rtl/top/sram_2p_128x64_gated.v
+TOP_SYNTH_SOURCE := $(LP_SOURCE)/.patched
+endif
+
 # A grade's top copies its pins from release 1.2's routed top. Every layout
 # session of the grade reads its settings, which name the file.
-TOP_PIN_REFERENCE := $(if $(GRADE),$(ECO)/top/6_final.def)
+TOP_PIN_REFERENCE := $(if $(GRADE)$(VARIANT),$(ECO)/top/6_final.def)
 export PIN_REFERENCE_DEF := $(TOP_PIN_REFERENCE)
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The top reads the tile's own views. TILE_VIEWS=$(TOP)/provisional takes an
 # abstract of an earlier tile checkpoint instead, while the tile is not done.
-TILE_VIEWS ?= $(TILE)
+TILE_VIEWS ?= $(if $(filter lp,$(VARIANT)),$(BUILD)/spare/tile,$(TILE))
+TOP_TILE_GDS ?= $(if $(filter lp,$(VARIANT)),$(BUILD)/spare/tile,$(TILE))/rxdsp_tile.gds
 TILE_ABSTRACT_FROM ?= 4_cts
 TILE_COPY := $(TOP)/tile_views
 TOP_TILE_VIEWS := $(TILE_COPY)/rxdsp_tile.lef $(TILE_COPY)/rxdsp_tile_slow.lib $(TILE_COPY)/rxdsp_tile_fast.lib
@@ -101,7 +109,8 @@ $(TOP)/3_slices.odb: $(TOP)/2_pdn.odb $(call stamp,$(TOP)/stamps/slices,flow/top
 $(TOP)/3_place.odb: $(TOP)/3_slices.odb $(call stamp,$(TOP)/stamps/place,flow/top_place.tcl flow/top_scan_stitch.tcl)
 	$(call run_layout,flow/top_place.tcl,$(TOP)/logs/3_place.log)
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl flow/top.cfg $(HOLD_HOOK_TOP))
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call stamp,$(TOP)/stamps/cts,flow/top_cts.tcl flow/top.cfg $(HOLD_HOOK_TOP) \
+        $(if $(filter lp,$(VARIANT)),flow/sram_gates.tcl flow/sram_lead_reference.tsv $(TOP_SETTINGS)))
 	$(call run_layout,flow/top_cts.tcl,$(TOP)/logs/4_cts.log)
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(call stamp,$(TOP)/stamps/route,flow/top_route.tcl $(HOLD_HOOK_TOP) $(ROUTED_HOOK_TOP) $(SETUP_HOOK_TOP))
@@ -123,9 +132,9 @@ $(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib &: \
 	done
 
 # GDS: the kit's cells, the tile's own GDS and the empty SRAM cell
-$(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TILE)/rxdsp_tile.gds $(TILE_COPY)/rxdsp_tile.lef flow/top_gds.py
+$(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TOP_TILE_GDS) $(TILE_COPY)/rxdsp_tile.lef flow/top_gds.py
 	klayout -zz -r flow/top_gds.py -rd def_file=$(TOP)/6_final.def -rd gds_file=$@ \
-	    -rd platform_dir=$(PLATFORM_DIR) -rd tile_lef=$(TILE_COPY)/rxdsp_tile.lef -rd tile_gds=$(TILE)/rxdsp_tile.gds
+	    -rd platform_dir=$(PLATFORM_DIR) -rd tile_lef=$(TILE_COPY)/rxdsp_tile.lef -rd tile_gds=$(TOP_TILE_GDS)
 
 # Static drop of a placed stage, with the bumps of flow/top.cfg
 IR_STAGE ?= 3_place

@@ -46,6 +46,42 @@ foreach {cluster patterns column} $spare_clusters {
         low [eco_net spare_${cluster}_lo] high [eco_net spare_${cluster}_hi]]
 }
 
+# Where the settings give spare_cover, aim one more cluster at each control
+# register that lies farther than that from every aim, the farthest first.
+# A column's cluster aims at the middle of its registers, so a register at
+# the column's edge can lie over 50 um from it.
+if {[info exists spare_cover]} {
+    set extra 0
+    while 1 {
+        set worst ""
+        foreach register $registers {
+            lassign $register name x y
+            set nearest ""
+            dict for {cluster fields} $clusters {
+                lassign [dict get $fields aim] aim_x aim_y
+                set distance [expr {hypot($x - [ord::dbu_to_microns $aim_x], $y - [ord::dbu_to_microns $aim_y])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $spare_cover && ($worst eq "" || $nearest > [lindex $worst 0])} {
+                set worst [list $nearest $name $x $y]
+            }
+        }
+        if {$worst eq ""} {
+            break
+        }
+        lassign $worst distance name x y
+        set cluster reach$extra
+        puts [format "spares: cluster %-11s aims at %7.2f %6.2f um, at %s, %.1f um from every other aim" \
+            $cluster $x $y $name $distance]
+        dict set clusters $cluster [dict create group "reach of $name" cells {} \
+            aim [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]] \
+            low [eco_net spare_${cluster}_lo] high [eco_net spare_${cluster}_hi]]
+        incr extra
+    }
+}
+
 # Make the cells: every input tied low, the flops' clock and scan pins too,
 # and every output left open. A cluster serves a fix of about eight gates and
 # the hold repair of one register, with kinds the design already uses: the

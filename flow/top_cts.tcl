@@ -7,16 +7,33 @@ set block [ord::get_db_block]
 # Take the SRAM clock pins off the clock net. The tree builder would put
 # them on the tree of the macros, ahead of the registers that drive and
 # read them, which costs hold buffers on every SRAM input.
+# With gated SRAM clocks each pin stays on its gate, and the gates come off
+# the clock net instead.
+set sram_gated [expr {[info exists sram_gated_clocks] && $sram_gated_clocks}]
 set sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
         continue
     }
     foreach term {rclk wclk} {
         set iterm [$inst findITerm $term]
+        if {$sram_gated} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                error "cts: [$inst getName]/$term is not driven by a clock gate"
+            }
+            set gate [$driver getInst]
+            dict set sram_gates [$gate getName] [list $inst $term]
+            [$gate findITerm CLK] disconnect
+            continue
+        }
         lappend sram_clock_pins $iterm
         $iterm disconnect
     }
+}
+if {$sram_gated && [dict size $sram_gates] != 24} {
+    error "cts: [dict size $sram_gates] SRAM clock gates, expected 24"
 }
 
 # Build the tree. The tiles are sinks with their own insertion delay,
@@ -93,6 +110,17 @@ foreach inst [$block getInsts] {
             break
         }
         set parent [[[$upper getInst] findITerm A] getNet]
+    }
+    if {$sram_gated} {
+        foreach term {rclk wclk} {
+            set gate [[[[$inst findITerm $term] getNet] getFirstOutput] getInst]
+            [$gate findITerm CLK] connect $parent
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            set gate_leaf([$gate getName]) $leaf
+            puts "cts: [$inst getName]/$term gated by [$gate getName] from [$parent getName]"
+        }
+        continue
     }
     set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$name]
@@ -215,6 +243,9 @@ estimate_parasitics -placement
 # ahead of the top's clk registers. The lead relieves the hold of the
 # SRAMs' write data; the levels of the tree lie 25 to 45 ps apart.
 set sram_target [expr {[lindex [register_arrivals clk] 1] - $sram_lead}]
+if {$sram_gated} {
+    source $flow_dir/sram_gates.tcl
+}
 foreach inst [array names sram_leaf] {
     set buffer [[[$inst findITerm rclk] getNet] getFirstOutput]
     set buffer [$buffer getInst]
