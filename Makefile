@@ -160,11 +160,12 @@ check-released-layouts:
 # clock pins' toggles in the new top's sign-off workload. Every step runs
 # even when an earlier one fails, and the target fails at the end if any did.
 #
-# A top's sign-off takes about 18 GB at its peak. The two sets of own checks
-# run one after the other, because both prove the RTL freeze in the same work
-# folders.
+# The top's sign-off reads the tile's run for the tile's power and the
+# levels check, so the tile is signed off first, beside the grade's own
+# checks, and the top after it, beside the new top's own checks. The two
+# sets of own checks run one after the other, because both prove the RTL
+# freeze in the same work folders.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_LEVELS := rxdsp_tile_spare rxdsp_top_lp
 SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_top_spare rxdsp_top_metal
 GRADE_MAKE := $(MAKE) GRADE=1100
 
@@ -196,11 +197,13 @@ signoff:
 	else failed="$$failed released-layouts"; fi; \
 	$(MAKE) lp-source lp-top gds-lp views-lp lp-report check-lp-lef || failed="$$failed lp-build"; \
 	mkdir -p $(SIGNOFF_OUT); \
-	$(foreach level,$(SIGNOFF_LEVELS),$(call start_signoff,$(level)); ) \
+	$(call start_signoff,rxdsp_tile_spare); \
 	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
+	$(call wait_signoff,rxdsp_tile_spare); \
+	$(call start_signoff,rxdsp_top_lp); \
 	$(MAKE) own-checks-lp > $(SIGNOFF_OUT)/own_checks_lp.log 2>&1 || failed="$$failed own-checks-lp"; \
 	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_lp.log; \
-	$(foreach level,$(SIGNOFF_LEVELS),$(call wait_signoff,$(level)); ) \
+	$(call wait_signoff,rxdsp_top_lp); \
 	$(MAKE) check-sram-toggles sram-power || failed="$$failed lp-power-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
