@@ -42,9 +42,9 @@ sram-lead-reference:
 
 # The top's layout runs through top.mk's stages with VARIANT=lp, into
 # $(LP)/top. Its spare clusters then go in as on the released top, into
-# $(LP_SPARE), which is the layout handed off and signed off. The settings
-# here are private, and the released reference layout is read but never
-# made, so that no released layout is ever built with these settings.
+# $(LP_SPARE), which is the layout handed off and signed off. The released
+# reference layout is read but never made here, so that no released layout
+# is ever built with these settings.
 LP_SPARE := $(LP)/spare
 LP_TARGETS := lp-top gds-lp views-lp lp-report check-lp-lef sram-arrival-lp
 SRAM_ARRIVAL_REFERENCE ?= $(METAL_TOP)
@@ -58,21 +58,20 @@ gds-lp: $(LP_SPARE)/rxdsp_top.gds
 views-lp: $(LP_SPARE)/rxdsp_top.lef $(LP_SPARE)/rxdsp_top_slow.lib $(LP_SPARE)/rxdsp_top_fast.lib
 lp-report: $(LP_SPARE)/spare_compare.txt $(LP_SPARE)/sram_arrival.txt
 
-$(LP_SPARE)/%: private export TILE_LEF := $(TILE_COPY)/rxdsp_tile.lef
-$(LP_SPARE)/%: private export TILE_LIB_SLOW := $(TILE_COPY)/rxdsp_tile_slow.lib
-$(LP_SPARE)/%: private export TILE_LIB_FAST := $(TILE_COPY)/rxdsp_tile_fast.lib
-$(LP_SPARE)/%: private export FLOW_LEVEL := top
-$(LP_SPARE)/%: private export FLOW_SETTINGS := $(TOP_SETTINGS)
-$(LP_SPARE)/%: private export TOP_FLOW_SDC := $(TOP_FLOW_SDC)
+# The stages' settings go on each command line, so that no prerequisite
+# inherits them
+LP_ENV := TILE_LEF=$(TILE_COPY)/rxdsp_tile.lef TILE_LIB_SLOW=$(TILE_COPY)/rxdsp_tile_slow.lib \
+    TILE_LIB_FAST=$(TILE_COPY)/rxdsp_tile_fast.lib FLOW_LEVEL=top FLOW_SETTINGS=$(TOP_SETTINGS) \
+    TOP_FLOW_SDC=$(TOP_FLOW_SDC) PIN_REFERENCE_DEF=$(TOP_PIN_REFERENCE)
 
 # Spare clusters on the routed top
 $(LP_SPARE)/6_final.odb: $(TOP)/6_final.odb $(call stamp,$(LP)/stamps/spares,$(SPARE_SCRIPTS) flow/spares_top.cfg \
         $(TOP_FLOW_SETUP) flow/top_report.tcl $(TOP_FLOW_SDC))
 	mkdir -p $(LP_SPARE)/logs
 	cp $(TOP)/slices.tsv $(LP_SPARE)/slices.tsv
-	RESULTS_DIR=$(LP_SPARE) SPARE_START=$(TOP)/6_final.odb \
+	$(LP_ENV) RESULTS_DIR=$(LP_SPARE) SPARE_START=$(TOP)/6_final.odb \
 	$(call run_layout,flow/spares.tcl,$(LP_SPARE)/logs/6_spares.log)
-	RESULTS_DIR=$(LP_SPARE) TIMING_SDC=$(TOP_FUNC_SDC) \
+	$(LP_ENV) RESULTS_DIR=$(LP_SPARE) TIMING_SDC=$(TOP_FUNC_SDC) \
 	$(call run_layout,flow/top_timing.tcl,$(LP_SPARE)/logs/6_timing_func.log)
 
 # GDS with the spare tile's GDS
@@ -85,7 +84,7 @@ $(LP_SPARE)/rxdsp_top.gds: $(LP_SPARE)/6_final.odb $(TOP_TILE_GDS) $(call stamp,
 $(LP_SPARE)/rxdsp_top.lef $(LP_SPARE)/rxdsp_top_slow.lib $(LP_SPARE)/rxdsp_top_fast.lib &: \
         $(LP_SPARE)/6_final.odb $(call stamp,$(LP)/stamps/views,flow/top_views.tcl $(TOP_VIEWS_SDC) constraints/rxdsp_top.sdc)
 	for corner in slow fast; do \
-	    RESULTS_DIR=$(LP_SPARE) VIEW_CORNER=$$corner VIEWS_SDC=$(TOP_VIEWS_SDC) \
+	    $(LP_ENV) RESULTS_DIR=$(LP_SPARE) VIEW_CORNER=$$corner VIEWS_SDC=$(TOP_VIEWS_SDC) \
 	    $(call run_layout,flow/top_views.tcl,$(LP_SPARE)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
@@ -95,9 +94,10 @@ $(LP_SPARE)/spare_compare.txt: $(LP_SPARE)/6_final.odb scripts/eco_compare.py
 	mv $@.part $@
 
 # SRAM clock pin arrivals on the top's own clk registers at both corners,
-# beside release 1.4's
+# beside release 1.4's, and each pin's transition against 227 ps, the
+# largest clock transition of the macro's tables
 $(LP_SPARE)/sram_arrival.tsv: $(LP_SPARE)/6_final.odb flow/sram_arrival.tcl
-	RESULTS_DIR=$(LP_SPARE) TIMING_SDC=$(TOP_FUNC_SDC) ARRIVAL_REPORT=$@.part \
+	$(LP_ENV) RESULTS_DIR=$(LP_SPARE) TIMING_SDC=$(TOP_FUNC_SDC) ARRIVAL_REPORT=$@.part \
 	$(call run_layout,flow/sram_arrival.tcl,$(LP_SPARE)/logs/sram_arrival.log)
 	mv $@.part $@
 
@@ -107,13 +107,13 @@ $(LP)/reference_arrival.tsv: flow/sram_arrival.tcl
 	mkdir -p $(LP)/logs
 	RESULTS_DIR=$(SRAM_ARRIVAL_REFERENCE) TIMING_SDC=$(TOP_FUNC_SDC) ARRIVAL_REPORT=$@.part \
 	TILE_LEF=$(BUILD)/spare/tile/rxdsp_tile.lef TILE_LIB_SLOW=$(BUILD)/spare/tile/rxdsp_tile_slow.lib \
-	TILE_LIB_FAST=$(BUILD)/spare/tile/rxdsp_tile_fast.lib FLOW_LEVEL=top \
+	TILE_LIB_FAST=$(BUILD)/spare/tile/rxdsp_tile_fast.lib FLOW_LEVEL=top TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
 	$(call run_layout,flow/sram_arrival.tcl,$(LP)/logs/reference_arrival.log)
 	mv $@.part $@
 
 $(LP_SPARE)/sram_arrival.txt: $(LP_SPARE)/sram_arrival.tsv $(LP)/reference_arrival.tsv scripts/sram_arrival_compare.py
 	$(PYTHON) scripts/sram_arrival_compare.py --reference $(LP)/reference_arrival.tsv --final $(LP_SPARE)/sram_arrival.tsv \
-	    --slow-ps 10 --fast-ps 15 | tee $@.part
+	    --slow-ps 10 --fast-ps 15 --slew-ps 227 | tee $@.part
 	mv $@.part $@
 
 sram-arrival-lp: $(LP_SPARE)/sram_arrival.txt
@@ -183,4 +183,30 @@ fault-sram-arrival:
 	    awk -F '\t' -v OFS='\t' '$$1 == "u_decision_buffer.u_low.u_macro/wclk" && $$2 == "slow" { $$5 += 12.0 } { print }' \
 	    $(LP_SPARE)/sram_arrival.tsv > $(FAULTS)/sram_arrival/damaged.tsv && \
 	    $(PYTHON) scripts/sram_arrival_compare.py --reference $(LP)/reference_arrival.tsv \
-	    --final $(FAULTS)/sram_arrival/damaged.tsv --slow-ps 10 --fast-ps 15,u_low.u_macro/wclk .*beyond 10 ps)
+	    --final $(FAULTS)/sram_arrival/damaged.tsv --slow-ps 10 --fast-ps 15 --slew-ps 227,u_low.u_macro/wclk .*beyond 10 ps)
+
+# Give one pin a fast-corner transition beyond the macro's tables in a copy of
+# the report and expect the comparison to fail on that pin
+.PHONY: fault-sram-transition
+
+fault-sram-transition:
+	@$(call expect_failure,$@,mkdir -p $(FAULTS)/sram_transition && \
+	    awk -F '\t' -v OFS='\t' '$$1 == "u_beat_ring.bank[2].u_odd.u_macro/rclk" && $$2 == "fast" { $$6 = 240.0 } { print }' \
+	    $(LP_SPARE)/sram_arrival.tsv > $(FAULTS)/sram_transition/damaged.tsv && \
+	    $(PYTHON) scripts/sram_arrival_compare.py --reference $(LP)/reference_arrival.tsv \
+	    --final $(FAULTS)/sram_transition/damaged.tsv --slow-ps 10 --fast-ps 15 --slew-ps 227,u_odd.u_macro/rclk has a transition of 240.0 ps)
+
+# The new top's checks on bad inputs, one after the other, going on past a
+# failure. The toggle fault runs the sign-off's power step (about 5 minutes)
+# and the proof fault about 5 minutes more.
+LP_FAULTS := fault-sram-arrival fault-sram-transition fault-sram-gate-scan fault-sram-toggle fault-lp-rtl-wrong-port
+
+.PHONY: check-lp-faults
+
+check-lp-faults:
+	@passed=0; failed=0; \
+	for fault in $(LP_FAULTS); do \
+	    if $(MAKE) --no-print-directory $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-lp-faults: $$passed failed as expected, $$failed did not"; \
+	[ $$failed -eq 0 ]

@@ -26,11 +26,20 @@ proc clock_arrival {pin scene} {
     return [expr {($early + $late) / 2}]
 }
 
+# Rising transition at a pin at one corner, the larger of early and late
+proc pin_slew {pin scene} {
+    with_output_to_variable text [list report_slews -scenes $scene $pin]
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "arrival: no rising transition at [get_full_name $pin]"
+    }
+    return [expr {max($early, $late)}]
+}
+
 # Lead of each SRAM clock pin on the mean of the top's own clk registers, as
 # the clock tree stage aims it. Tiles, SRAMs, spare flops and the divider,
 # which is clocked early on purpose, are left out of the mean.
 set output [open $env(ARRIVAL_REPORT) w]
-puts $output "pin\tcorner\tarrival_ps\tregister_mean_ps\tlead_ps"
+puts $output "pin\tcorner\tarrival_ps\tregister_mean_ps\tlead_ps\tslew_ps"
 foreach scene {slow fast} {
     set values {}
     foreach pin [all_registers -clock clk -clock_pins] {
@@ -58,8 +67,10 @@ foreach scene {slow fast} {
     }
     foreach name $pins {
         set arrival [clock_arrival [get_pins $name] $scene]
-        puts $output [format "%s\t%s\t%.1f\t%.1f\t%.1f" $name $scene $arrival $mean [expr {$mean - $arrival}]]
-        puts [format "arrival: %-44s %s %7.1f ps, lead %6.1f ps" $name $scene $arrival [expr {$mean - $arrival}]]
+        set slew [pin_slew [get_pins $name] $scene]
+        puts $output [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $name $scene $arrival $mean [expr {$mean - $arrival}] $slew]
+        puts [format "arrival: %-44s %s %7.1f ps, lead %6.1f ps, transition %5.1f ps" $name $scene $arrival \
+            [expr {$mean - $arrival}] $slew]
     }
 }
 close $output

@@ -15,7 +15,8 @@ def read_leads(path):
         sys.exit(f"sram arrival: FAIL, cannot read {path}: {error}")
     for row in rows:
         try:
-            leads[(row["pin"], row["corner"])] = (float(row["arrival_ps"]), float(row["lead_ps"]))
+            leads[(row["pin"], row["corner"])] = (float(row["arrival_ps"]), float(row["lead_ps"]),
+                                                  float(row["slew_ps"]))
         except (KeyError, TypeError, ValueError):
             sys.exit(f"sram arrival: FAIL, unreadable line in {path}: {row}")
     return leads
@@ -27,6 +28,7 @@ def main():
     parser.add_argument("--final", required=True)
     parser.add_argument("--slow-ps", type=float, required=True)
     parser.add_argument("--fast-ps", type=float, required=True)
+    parser.add_argument("--slew-ps", type=float, required=True, help="largest transition allowed at a pin of the final top")
     args = parser.parse_args()
 
     reference = read_leads(args.reference)
@@ -57,10 +59,20 @@ def main():
             print(f"{pin:44} {corner:6} {old:10.1f} {new:8.1f} {change:8.1f}{mark}")
     for corner in ("slow", "fast"):
         print(f"sram arrival: largest change {worst[corner]:.1f} ps at the {corner} corner, limit {limits[corner]:.0f} ps")
+
+    # Transition at each pin of the final top
+    for corner in ("slow", "fast"):
+        slews = [(final[(pin, corner)][2], pin) for pin in pins if (pin, corner) in final]
+        slew, pin = max(slews)
+        print(f"sram arrival: largest transition {slew:.1f} ps at the {corner} corner ({pin}), limit {args.slew_ps:.0f} ps")
+        for value, name in slews:
+            if value > args.slew_ps:
+                print(f"sram arrival: {name} has a transition of {value:.1f} ps at the {corner} corner, beyond {args.slew_ps:.0f} ps")
+                failures += 1
     if failures:
         print(f"sram arrival: FAIL, {failures} pin leads off")
         return 1
-    print("sram arrival: PASS, every SRAM clock pin within its limit of the reference at both corners")
+    print("sram arrival: PASS, every SRAM clock pin within its limit of the reference and its transition limit at both corners")
     return 0
 
 
