@@ -80,6 +80,20 @@ rxdsp_top_eco,setup_slack_ns,0.073984
 rxdsp_top_eco,synth_cells,12337
 rxdsp_top_eco,timed_endpoints,35934
 rxdsp_top_eco,wire_length_um,687687
+rxdsp_top_lp,bench_symbols_per_cycle,13.474
+rxdsp_top_lp,cell_area_um2,3267.25
+rxdsp_top_lp,core_area_um2,138434
+rxdsp_top_lp,die_area_um2,140692
+rxdsp_top_lp,excepted_endpoints,44
+rxdsp_top_lp,exceptions,8
+rxdsp_top_lp,hold_slack_ns,0.00912
+rxdsp_top_lp,max_delays_ns,1
+rxdsp_top_lp,period_ns,1
+rxdsp_top_lp,power_mw,205.914
+rxdsp_top_lp,setup_slack_ns,0.101346
+rxdsp_top_lp,synth_cells,12343
+rxdsp_top_lp,timed_endpoints,35982
+rxdsp_top_lp,wire_length_um,688104
 rxdsp_top_metal,bench_symbols_per_cycle,13.474
 rxdsp_top_metal,cell_area_um2,3252.78
 rxdsp_top_metal,core_area_um2,138434
