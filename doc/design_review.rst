@@ -454,3 +454,77 @@ and ``signoff/rxdsp_top_metal.toml``.
        and refuses a spare that is not ``dont_touch``, since it may already be in use.
      - The metal stage's log, three "dont_touch cleared" lines for ``spare_axi_nand0``,
        ``spare_axi_inv0`` and ``spare_axi_nand1``. No run that shows the refusal is recorded.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out a new 1.0 GHz top, ``rxdsp_top_lp``, with a clock gate in
+front of each SRAM clock pin (record Top with gated SRAM clocks, release 1.5).
+The cases below were found while the release was planned, and each one
+changed the wrapper, the clock tree stage, the sign-off configuration or the
+proof. The sign-off runs named here are those of
+``signoff/rxdsp_top_lp.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The top's clock tree stage disconnects ``rclk`` and ``wclk`` of every SRAM and hangs
+       both on one buffer tapped from the ungated tree. Run unchanged on the new top, it leaves
+       the 24 gates driving nothing, every pin toggles in every cycle, and ``equiv`` fails on
+       the macros' clock sources.
+     - high
+     - Under ``sram_gated_clocks`` (set in ``flow/top_lp.cfg`` alone) the stage leaves each pin
+       on its gate, takes the gates' clock inputs off the net before the tree is built and
+       hangs each gate on the released top's early branch. The released tops' layouts are
+       unchanged.
+     - The clock tree stage's log (24 "gated by" lines, and the stage stops unless each pin has
+       a gate of its own). ``equiv`` of ``rxdsp_top_lp``, run U31. ``make check-sram-toggles``:
+       24 of 24 pins toggle at their enable's rate (ratio 1.000), and it fails on a gate whose
+       enable is tied high (``make fault-sram-toggle``). ``make check-released-layouts``.
+   * - W2
+     - An ``ICGx1`` at 25 fF gives about 357 ps of transition at SS against the library's
+       320 ps and the macro's 227 ps clock-slew table, and its delay scales 2.35 times from FF
+       to SS against the tree's 1.7, so no tap matches release 1.4's arrival at both corners.
+     - high
+     - The wrapper uses ``ICGx4`` (about 73 ps at SS into 27 fF). The stage chooses each gate's
+       level and cell among ``ICGx4`` and ``ICGx5`` in three flavors, aiming at the released
+       top's lead.
+     - Sign-off ``electrical`` and ``clocks`` of ``rxdsp_top_lp``, run U31. Each pin's lead at
+       both corners beside release 1.4's (``make VARIANT=lp lp-report``): within 9.4 ps at the
+       slow corner and 9.4 ps at the fast one, limits 10 and 15 ps; ``make fault-sram-arrival``
+       shows the comparison failing.
+   * - W3
+     - The sign-off adds one power figure to every instance of a macro. A figure taken from the
+       ring leaves the decision SRAMs below 3.5 mW in the static drop.
+     - medium
+     - ``macro_mw`` is 3.5 mW less the lowest SRAM's own power in the sign-off's instance
+       table (decision high, 2.104 mW), 1.396 mW. The ring's SRAMs are then counted up to
+       0.28 mW above 3.5 mW, which the specification states.
+     - ``make sram-power`` on run U31: every SRAM at 3.5 mW or more in the drop, the figure
+       equal to 3.5 mW less the lowest own power.
+   * - W4
+     - A ``scan_en`` port on the shared wrapper changes the black box of the freeze proofs of
+       releases 1.2 and 1.4, so they stop and ``make signoff`` fails.
+     - high
+     - A new wrapper and its ``scan_en`` wiring come in by a third patch
+       (``eco/clock_gated_memories.patch``) to a third copy of the sources. ``rtl/common`` and
+       the released modules are unchanged.
+     - ``make check-rtl-frozen`` with the third copy present (own checks of the new top), and
+       the released DEFs' md5 (``make check-released-layouts``).
+   * - W5
+     - A proof with the wrapper as a black box and clock pulses not compared passes without
+       seeing a gate.
+     - high
+     - ``make check-lp-rtl`` loads the macro model on both sides, keeps only the tile as a
+       black box, stops unless it counts two gates per macro, and takes the gates as enables.
+       The specification states that an edge with the enable low doing nothing rests on the
+       project's macro model, because the kit's Liberty read arc has no ``when``.
+     - ``make check-lp-rtl`` (equivalent, 81 s) and ``make fault-lp-rtl-wrong-port``, which
+       opens every read gate with the write enable and fails with 704 differing points.

@@ -9,6 +9,14 @@ and twelve 128 x 64 SRAMs. You place it as a single macro, feed it at bumps on M
 from the chip's ``clk`` tree and connect its ports at the west and east edges. The function,
 the ports and the registers are in the specification and the interface description.
 
+Release 1.5 hands off a new 1.0 GHz top, ``rxdsp_top_lp``, in place of release 1.4's
+metal-ECO'd top. It has release 1.4's function (INFO reads 0x0110200B), pins and LEF view, and
+release 1.4's spare tile, and it was laid out anew with a clock gate in front of each SRAM clock
+pin, so that each pin sees an edge only in a cycle that uses its port (section The two 1.0 GHz
+tops). The workload power falls from 228.5 mW to 205.9 mW with the sign-off's addition for the
+static drop, or 189.2 mW without it. Setup is +101.3 ps and hold +9.1 ps at the top (sign-off
+run U31). Nothing that you connect changes.
+
 Release 1.4 (commit 1069f87, run U29) is release 1.2's top and release 1.0's tile with
 clusters of spare cells in free sites (section Spare cells), and a metal-only ECO of the top that
 sets INFO bits [31:24] to the layout revision, 0x01 (section Layout revision). No cell of
@@ -101,6 +109,41 @@ the 1,818 ps period. The 1.1 GHz grade's hand-off SDCs (``build/handoff_1100``) 
 grade together, never mixed, because the Liberty views of each grade are timed against that
 grade's own layout. The rest of this guide gives the 1.0 GHz figures unless a table names the
 1.1 GHz grade.
+
+The two 1.0 GHz tops
+====================
+
+Two 1.0 GHz tops share the same LEF view, function and registers. Take the one that your
+hand-off names, with its own timing views, SPEF and GDS, and never mix their files.
+
+=========================================  ===========================  ===========================
+Item                                       Release 1.4, metal ECO       Release 1.5, gated SRAMs
+=========================================  ===========================  ===========================
+Sign-off configuration                     ``rxdsp_top_metal``          ``rxdsp_top_lp``
+Layout in the build, DEF md5               ``metal/top``, 4f9ecf92...   ``lp/spare``
+Hand-off manifest's top layout             ``metal/top``                ``lp/spare``
+SRAM clock pins                            both pins of an SRAM on one  each pin on its own gate
+                                           ``BUFx16f``, every cycle     (``ICGx4`` or ``ICGx5``)
+Clock gates in the top                     33                           57
+INFO                                       0x0110200B                   0x0110200B
+Spare clusters in the top                  14 (224 spares)              19 (304 spares)
+Workload power, with the addition          228.5 mW                     205.9 mW
+Twelve SRAMs' own power                    66.4 mW                      27.5 mW
+Setup at SS / hold at FF                   +74.3 / +9.3 ps              +101.3 / +9.1 ps
+Core skew, slow / fast                     85.6 / 45.3 ps               78.8 / 57.7 ps
+Static drop, VDD / VSS                     0.72 / 0.94 %                0.63 / 0.75 %
+=========================================  ===========================  ===========================
+
+Firmware cannot tell them apart, because INFO is the same. The hand-off manifest names the
+layout folder that its files came from, and the GDS and the Liberty views differ. The figures
+of release 1.5 come from sign-off run U31 and the project's own checks on the same layout, those
+of release 1.4 from run U29.
+
+The gates are open while ``scan_en`` is high, so scan shifts the SRAMs' clocks as before. In
+mission mode an SRAM pin is clocked only with its enable, and its read data holds until the
+next read (specification, section Gated memory clocks). Each pin's clock arrives within 9.4 ps
+of release 1.4's, measured against the top's own ``clk`` registers at both corners, so the
+SRAMs' input hold and read paths keep their margins.
 
 Placement
 =========
@@ -573,6 +616,29 @@ Block                        228.5 mW      231.0 mW      sign-off run U9
 
 The activity comes from a simulation without cell delays, so glitch power is left out.
 
+In ``rxdsp_top_lp`` each SRAM draws its own power only in the cycles that use its ports. The
+static drop must count 3.5 mW for every SRAM, so sign-off adds 1.396 mW to each, which is
+3.5 mW less the lowest SRAM's own power. The ring's SRAMs are then counted up to 3.78 mW,
+above their own power, which is on the safe side for the drop. The table gives the figures of
+sign-off run U31 (``make sram-power``; the whole split by unit and class is in the record
+Workload power by unit and class).
+
+=============================  ============  =============  ==========  ==================
+SRAM                           Own power     Read rate      Write rate  Counted in the drop
+=============================  ============  =============  ==========  ==================
+Ring, even beat (five)         2.259 to      0.414          0.368       3.655 to 3.669 mW
+                               2.273 mW
+Ring, odd beat (five)          2.376 to      0.460          0.368       3.772 to 3.775 mW
+                               2.379 mW
+Decision, tiles 8 to 15        2.104 mW      0.365          0.368       3.500 mW
+Decision, tiles 0 to 7         2.119 mW      0.368          0.368       3.515 mW
+Twelve SRAMs                   27.461 mW                                44.213 mW
+Block, sign-off figure                                                  205.914 mW
+=============================  ============  =============  ==========  ==================
+
+The rates are the share of the workload's cycles in which the port's enable is high. The
+workload starts and ends idle, so a steady stream gives somewhat higher rates and power.
+
 SRAM estimates
 --------------
 
@@ -586,6 +652,10 @@ Hand-off views
 
 ``make handoff`` copies and writes the views into ``build/handoff/rxdsp_top`` and
 ``build/handoff/rxdsp_tile``, with a manifest that records the commit and the state of the tree.
+From release 1.5 the 1.0 GHz set holds release 1.4's spare tile and the top with gated SRAM
+clocks (``build/lp/spare``), whose manifest names that layout folder, and ``make handoff``
+checks both LEF views against release 1.0's tile and release 1.2's top byte for byte. The
+1.1 GHz set in ``build/handoff_1100`` is as released.
 This guide describes the set that it writes from the release 1.1 layout (run V21) at commit
 776cb75. The set of release 1.0, written in the clean build of commit 7961cbe, and its manifest
 are described in the hand-off build record. A set written from another layout needs the figures

@@ -2,6 +2,82 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 hands off a new 1.0 GHz top, ``rxdsp_top_lp``, in place of release 1.4's
+metal-ECO'd top. Each SRAM clock pin now sits behind its own clock gate, enabled by its port's
+enable, so the twelve SRAMs draw 27.5 mW in the workload instead of 66.4 mW. The function, the
+register map, INFO (0x0110200B), the pins and the LEF view are release 1.4's, and the tile is
+release 1.4's spare tile. The 1.1 GHz grade, the spare bases and the metal-ECO'd top are as
+released and rebuild byte for byte. The layout figures come from the working build (runs L2 to
+L5, record Top with gated SRAM clocks, release 1.5) and the sign-off figures from run U31.
+
+What changed
+------------
+
+- ``eco/clock_gated_memories.patch`` adds the wrapper ``sram_2p_128x64_gated``, with an
+  ``ICGx4`` in front of ``rclk`` on the read enable and one in front of ``wclk`` on the write
+  enable, both with ``SE`` on ``scan_en``, and wires ``scan_en`` to the ring and the decision
+  buffer. ``make lp-source`` applies it after release 1.2's and release 1.4's patches to a
+  third copy of the sources. ``rtl/common`` and every released module are unchanged.
+- ``make check-lp-rtl`` proves the third copy equal to the second at the top's ports, with the
+  macro model loaded and the gates taken as enables. ``make fault-lp-rtl-wrong-port`` shows it
+  failing on gates opened by the wrong port.
+- The top is laid out anew by the released stage scripts with ``VARIANT=lp``, with release 1.2's
+  pins. The clock tree stage, under ``sram_gated_clocks``, keeps each pin on its gate and hangs
+  the gate where the released top hung the SRAM's buffer, at the level and with the gate cell
+  (``ICGx4`` or ``ICGx5``, three flavors) that bring the pin nearest release 1.4's lead. The
+  spare stage then adds release 1.4's clusters and five more where a control register lay
+  beyond 40 um of every aim (``spare_cover``).
+- ``signoff/rxdsp_top_lp.toml`` adds 1.396 mW to each SRAM for the static drop, which is
+  3.5 mW less the lowest SRAM's own power, so every SRAM counts at least 3.5 mW. The ring's
+  SRAMs are over-counted by up to 0.28 mW.
+- New own checks: ``make check-sram-toggles`` (each pin's edges against its enable, and each
+  gate's ``SE`` on ``scan_en``), the pin arrival and transition report against release 1.4
+  (``make VARIANT=lp lp-report``), ``make check-lp-lef`` and ``make sram-power``. Their faults
+  run in ``make check-lp-faults``.
+- ``make signoff`` checks eight released DEFs by md5 (the spare bases and the metal top
+  among them), signs off the spare tile and then the new top with the release bars, runs the
+  own checks on the grade and on the spare tile under the new top, and checks the SRAM pins'
+  toggles in the new top's sign-off workload. ``make handoff`` delivers the spare tile and the
+  new top.
+- CI adds the new top's lock, design and bench with coverage and mutants on the third copy.
+
+Targets
+-------
+
+=============================================  ========================  ==========================
+Figure                                         Release 1.4 metal top     Release 1.5 (U31)
+=============================================  ========================  ==========================
+Sign-off                                       SIGNOFF PASS (U29)        SIGNOFF PASS, 29 checks,
+                                                                         ``equiv`` and ``rtl``
+Workload power, tiles and SRAM addition        228.5 mW                  205.9 mW (at most 210)
+SRAMs' own power                               66.4 mW                   27.5 mW (at most 32)
+SRAM clock pin edges                           every cycle               only in enabled cycles,
+                                                                         ratio 1.000 on all 24
+Setup at SS / hold at FF, top                  +74.3 / +9.3 ps           +101.3 / +9.1 ps
+Flat func, setup / hold                        +20.0 / +8.5 ps           +20.0 / +8.5 ps
+SRAM pin lead change, slow / fast              --                        9.4 / 9.4 ps (10 / 15)
+Hold cells in the top                          2,252                     2,217 (at most 2,365)
+SRAM pin transitions, slow corner              --                        44.8 to 77.4 ps
+LEF view                                       release 1.2's             equal byte for byte
+Spares                                         224, 1.15 %, 42.87 um     304, 1.56 %, 40.75 um
+Static drop, VDD / VSS                         0.72 / 0.94 %             0.63 / 0.75 %
+Core skew, slow / fast                         85.6 / 45.3 ps            78.8 / 57.7 ps
+SLVT share with the tiles                      6.3 %                     6.2 %
+=============================================  ========================  ==========================
+
+Known limits
+------------
+
+- The proof takes the gates as enables. That an SRAM edge with its enable low does nothing rests
+  on the project's macro model, because the kit's Liberty read arc has no ``when``.
+- The SRAM figures rest on a macro with a typical view only and no layout, as before. The
+  workload starts and ends idle, so a steady stream draws somewhat more.
+- The slow corner's largest lead change (9.4 ps, ring 4's odd read pin) leaves 0.6 ps to its
+  limit. ``sram_lead_correction`` can shift that pin's aim in a later layout.
+
 Release 1.4
 ===========
 

@@ -220,6 +220,8 @@ estimated wires:
   that clocks the SRAM nearest to 15 ps ahead of the top's ``clk`` registers. The lead relieves
   the hold of the write data, whose ADC capture registers stand beside the pins. A register
   behind a clock gate or on ``axi_clk`` is never taken, because the SRAM would get its clock.
+  In ``rxdsp_top_lp`` each pin keeps its own clock gate instead, and the gate takes the
+  buffer's place, level and aim (flow description, section Top with gated SRAM clocks).
 - The coefficient snapshot. Its clock gate drives 256 registers through a tree of its own,
   which the tree builder balances only roughly. The gate is lifted up the tree above it while
   that brings those registers nearer to 15 ps ahead of the other ``clk`` registers. Gates of

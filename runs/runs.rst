@@ -131,6 +131,10 @@ U28   metal top N2,           slack     +74.3       0            +9.3         --
 U29   clean build of 1069f87  sign-off  +74.3       0            +9.3         --         0      19,421
       (release 1.4), same               (sign-off)               (sign-off)
       DEFs as K5, K6, N2
+U30   spare tile K5 again,    sign-off  +27.3       0            +8.0         --         0      18,946
+      ``--release``                     (sign-off)               (sign-off)
+U31   gated top L3,           sign-off  +101.3      0            +9.1         --         0      19,509
+      ``--record``                      (sign-off)               (sign-off)
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
@@ -193,6 +197,32 @@ fresh clone found the five released DEFs as released, gave SIGNOFF PASS for the 
 the metal top with the release bars (29 and 31 checks) and for the spare top (31 checks), and
 every own check passed on the grade and on the spare tile under the metal top
 (``clean_signoff.rst``).
+
+U30 and U31 are the sign-off runs of release 1.5, the top with gated SRAM clocks
+(``signoff/rxdsp_top_lp.toml``, record ``top_lp.rst`` with the layout runs L1 to L5 and the
+power run P1). U30 signed off the spare tile again, because L3 had written its GDS again, so
+that the new top's run reads a tile verdict on the same file. A first run of the new top, started
+beside U30, was stopped once it had reached its power check before the tile's report existed.
+U31 wrote the new top's rows of ``signoff.csv``: SIGNOFF PASS, 29 checks, 205.9 mW with the tiles
+and the SRAM addition.
+
+Release 1.5 layout runs of the top with gated SRAM clocks (record ``top_lp.rst``). Setup and
+hold are the flow's final timing in the functional mode on extracted wires, cells the top's own
+placed cells with the spares and ties, and the SRAM lead change the largest change of any SRAM
+clock pin's lead against release 1.4's metal top at the slow and fast corners.
+
+===  ==============================  =======  =====  =======  =====  ===========  ==============
+Run  Change                          Setup    Hold   Cells    Hold   SRAM lead    Spares, worst
+                                     (ps)     (ps)            cells  change (ps)  register
+===  ==============================  =======  =====  =======  =====  ===========  ==============
+L1   first layout, ``VARIANT=lp``    stopped in the clock tree stage (a variable's name)
+L2   gate loop mended                +90.1    +11.4  19,419   2,217  9.4 / 9.4    224, 53.17 um
+L3   ``spare_cover`` 40 um           +90.1    +11.4  19,509   2,217  9.4 / 9.4    304, 40.75 um
+L4   released spare and metal tops   as released (md5)
+     rebuilt alone
+L5   L3 rebuilt after a document     netlist and DEFs equal to L3's (md5)
+     change
+===  ==============================  =======  =====  =======  =====  ===========  ==============
 
 Release 1.1 runs of the top, all on release 1.0's RTL and tile. Cells are the top's own cells
 without macros, taps and fill, hold cells its ``hold*`` cells, and skew the flat core skew of
