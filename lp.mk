@@ -128,7 +128,7 @@ check-lp-lef: $(LP_SPARE)/rxdsp_top.lef
 	fi
 
 $(LP_SPARE)/%.png: $(LP_SPARE)/%.odb flow/top_image.tcl
-	IMAGE_DEF=$(LP_SPARE)/$*.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_image.tcl
+	$(LP_ENV) IMAGE_DEF=$(LP_SPARE)/$*.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_image.tcl
 
 else
 
