@@ -11,7 +11,9 @@ enable, so the twelve SRAMs draw 27.5 mW in the workload instead of 66.4 mW. The
 register map, INFO (0x0110200B), the pins and the LEF view are release 1.4's, and the tile is
 release 1.4's spare tile. The 1.1 GHz grade, the spare bases and the metal-ECO'd top are as
 released and rebuild byte for byte. The layout figures come from the working build (runs L2 to
-L5, record Top with gated SRAM clocks, release 1.5) and the sign-off figures from run U31.
+L5, record Top with gated SRAM clocks, release 1.5), and the sign-off figures from one
+``make signoff`` of a fresh clone of the release commit 10c9d76 (run U32), which built the same
+layout byte for byte and gave the figures of the working build's run U31.
 
 What changed
 ------------
@@ -48,10 +50,11 @@ Targets
 -------
 
 =============================================  ========================  ==========================
-Figure                                         Release 1.4 metal top     Release 1.5 (U31)
+Figure                                         Release 1.4 metal top     Release 1.5 (U32)
 =============================================  ========================  ==========================
-Sign-off                                       SIGNOFF PASS (U29)        SIGNOFF PASS, 29 checks,
-                                                                         ``equiv`` and ``rtl``
+Sign-off                                       SIGNOFF PASS (U29)        SIGNOFF PASS, 30 checks,
+                                                                         release bars, ``equiv``
+                                                                         and ``rtl``
 Workload power, tiles and SRAM addition        228.5 mW                  205.9 mW (at most 210)
 SRAMs' own power                               66.4 mW                   27.5 mW (at most 32)
 SRAM clock pin edges                           every cycle               only in enabled cycles,

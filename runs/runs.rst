@@ -135,6 +135,9 @@ U30   spare tile K5 again,    sign-off  +27.3       0            +8.0         --
       ``--release``                     (sign-off)               (sign-off)
 U31   gated top L3,           sign-off  +101.3      0            +9.1         --         0      19,509
       ``--record``                      (sign-off)               (sign-off)
+U32   clean build of 10c9d76  sign-off  +101.3      0            +9.1         --         0      19,509
+      (release 1.5), same               (sign-off)               (sign-off)
+      DEFs as L3
 ====  ======================  ========  ==========  ===========  ===========  =========  =====  ===========
 
 Top records: ``top_place.rst`` (U1), ``top_power_grid.rst``,
@@ -198,13 +201,17 @@ the metal top with the release bars (29 and 31 checks) and for the spare top (31
 every own check passed on the grade and on the spare tile under the metal top
 (``clean_signoff.rst``).
 
-U30 and U31 are the sign-off runs of release 1.5, the top with gated SRAM clocks
+U30 to U32 are the sign-off runs of release 1.5, the top with gated SRAM clocks
 (``signoff/rxdsp_top_lp.toml``, record ``top_lp.rst`` with the layout runs L1 to L5 and the
 power run P1). U30 signed off the spare tile again, because L3 had written its GDS again, so
 that the new top's run reads a tile verdict on the same file. A first run of the new top, started
 beside U30, was stopped once it had reached its power check before the tile's report existed.
 U31 wrote the new top's rows of ``signoff.csv``: SIGNOFF PASS, 29 checks, 205.9 mW with the tiles
-and the SRAM addition.
+and the SRAM addition. U32 is release 1.5's run: one ``make signoff`` of a fresh clone found the
+eight released DEFs as released, built the new top equal to L3 byte for byte, gave SIGNOFF PASS
+for the spare tile and the new top with the release bars (29 and 30 checks, ``record`` passed),
+and every own check passed on the grade and on the spare tile under the new top
+(``clean_signoff.rst``).
 
 Release 1.5 layout runs of the top with gated SRAM clocks (record ``top_lp.rst``). Setup and
 hold are the flow's final timing in the functional mode on extracted wires, cells the top's own

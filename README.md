@@ -10,9 +10,70 @@ stream in ten SRAMs, broadcasts it to the tiles, gathers the decisions in two mo
 sends them to the FEC decoder in block order. Coefficients are written over AXI4-Lite. The
 block is hardened on ASAP7 at 1.0 GHz as two levels, the tile `rxdsp_tile` and the top
 `rxdsp_top`, and in a 1.1 GHz grade of both levels with the same function, outline and pins.
-The 1.0 GHz levels carry spare cells, and the top has had a first metal-only ECO with them.
+The 1.0 GHz levels carry spare cells, and the 1.0 GHz top handed off since release 1.5 clocks
+each SRAM port only in the cycles that use it.
 
 ## Targets and results
+
+Release 1.5 hands off a new 1.0 GHz top, `rxdsp_top_lp`, in place of release 1.4's metal-ECO'd
+top. A clock gate (`ICGx4`) stands in front of each of the 24 SRAM clock pins, enabled by its
+port's enable and opened by `scan_en` while shifting, so each pin sees an edge only in a cycle
+that uses it (`doc/specification.rst`, section Gated memory clocks). The change is a third
+patch, `eco/clock_gated_memories.patch`, applied after release 1.4's two to a third copy of the
+sources (`make lp-source`); `rtl/common` and every released module are unchanged, and a proof
+with the macro model loaded shows the third copy equal to the second (`make check-lp-rtl`). The
+top was laid out anew by the released stage scripts (`make VARIANT=lp`), with release 1.2's pins,
+release 1.4's spare tile and spare clusters from the start. Its clock tree stage keeps each pin
+on its gate and hangs the gate where the released top hung the SRAM's buffer, at the level and
+with the gate cell that bring the pin's arrival nearest release 1.4's (`doc/flow.rst`, section
+Top with gated SRAM clocks, `runs/top_lp.rst`). The function, the registers, INFO (0x0110200B)
+and the LEF view are release 1.4's; `doc/integration.rst` tells the two 1.0 GHz tops apart.
+
+One `make signoff` of a fresh clone of the release commit 10c9d76 built every released layout
+and found each of the eight DEFs equal to its release (tile 1.0, top 1.1, ECO'd top 1.2, the
+grade's two of 1.3, and the spare tile, spare top and metal top of 1.4), and for that reason did
+not sign those off again; it built the new top with its spares, equal byte for byte to the
+working build's layout, gave SIGNOFF PASS with the release bars for `rxdsp_tile_spare` and
+`rxdsp_top_lp` (`equiv` and `rtl` among the new top's 30 checks), passed every own check on the
+grade and on the spare tile under the new top, and found every SRAM clock pin toggling at its
+enable's rate in the sign-off workload (run U32, `runs/clean_signoff.rst`, excerpts in
+`runs/signoff/*_1_5.txt`).
+
+![The spare tile (left) beside the top with gated SRAM clocks, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
+
+The targets of release 1.5, from the sign-off of the clean build (run U32) unless the figure
+names one of the project's own checks or reports, which ran in the same clone:
+
+| Figure | Start (1.4 metal top, U29) | 1.5 target | 1.5 (U32) | Result |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS `rxdsp_top_metal` | SIGNOFF PASS for `rxdsp_top_lp` with `equiv` and `rtl`; `--release` PASS; every own check passes; released DEFs equal by md5 | SIGNOFF PASS for `rxdsp_top_lp` (30 checks) and `rxdsp_tile_spare` (29), both with the release bars, `equiv` and `rtl` passed; own checks 15 of 15 on the spare tile under the new top and 15 of 15 on the grade, and the new top's arrival report, LEF check and proof; the eight released DEFs as released | met |
+| Workload power (TT, tiles and SRAM addition included) | 228.5 mW | at most 210 mW | 205.9 mW (189.2 mW without the addition) | met |
+| SRAMs' own power, without the addition | 66.4 mW | at most 32 mW for the twelve | 27.461 mW, 2.104 to 2.379 mW each, with read rates 0.365 to 0.460 and write rates 0.368 (`make sram-power`, `runs/top_lp_sram_power.rst`) | met |
+| SRAM clock pin toggles | every cycle | only in enabled cycles (own check) | all 24 pins at their enable's rate, ratio 1.000, each on its own gate with `SE` on `scan_en` (`make check-sram-toggles`); fails on a gate tied high (`make fault-sram-toggle`) | met |
+| Setup at SS, hold at FF, both modes | +74.3 / +9.3 ps; flat +20.0 / +8.5 ps | at least 0 at the top and flat | +101.3 / +9.1 ps; flat func +20.0 / +8.5 ps, shift +962.0 / +8.5 ps (own flat timing) | met |
+| SRAM pin arrival against the top's registers | release 1.4's | within 10 ps at SS and 15 ps at FF of release 1.4's, per macro | at most 9.4 ps at SS and 9.4 ps at FF, per pin (`make VARIANT=lp lp-report`, `runs/top_lp_sram_arrival.txt`) | met |
+| Hold cells in the top | 2,252 | at most 2,365 | 2,217 (`make VARIANT=lp buffer-breakdown-top`, layout L3) | met |
+| Clock gate pins | - | no transition, capacitance or clock-slew violation | sign-off `electrical` 13 of 13 and `clocks` 13 of 13; SRAM pins 44.8 to 77.4 ps at SS against 320 ps and the macro's 227 ps | met |
+| LEF view | release 1.2's | equal byte for byte | equal (`make check-lp-lef`, `make handoff`) | met |
+| Scan | 16 chains | 16 chains, the gates open in shift, shift simulation of every chain passes | 16 chains, shift simulation of every chain passes (own scan check); every gate's `SE` on `scan_en` (toggle check, fails on an `SE` tied low) | met |
+| Spares | 224, 1.15 % | at least 1 % of placed cells; control registers within 50 um of a cluster | 304 spares in 19 clusters, 1.56 % of 19,499; worst control register 40.75 um (own spare check) | met |
+| Static IR drop, top | 0.72 / 0.94 % | within 2.2 % with at least 3.5 mW for every SRAM | 0.63 / 0.75 %, each SRAM counted at 3.500 to 3.775 mW (1.396 mW added to each) | met |
+| Core skew, slow / fast | 85.6 / 45.3 ps | within 100 ps, reported against the start | 78.8 / 57.7 ps (own skew check) | met |
+| SLVT share | 6.3 % with tiles | at most 32 % | top 0.2 %, 6.2 % with the tiles (own Vt check) | met |
+| CI | 737 s | within 20 minutes | 20 of 20 steps in 809 s on a fresh clone of b8e3611 | met |
+
+What stays open: the proof of the third copy takes the clock gates as enables, which the
+equivalence checker names among what it assumes, and that a gated edge with its enable low
+does nothing rests on the project's macro model, because the kit's Liberty read arc has no
+`when`; the largest SRAM lead change at the slow corner (9.4 ps, ring 4's odd read pin) leaves
+0.6 ps to its limit; the sign-off's SRAM addition counts the ring's SRAMs up to 0.28 mW above
+3.5 mW in the static drop, on the safe side; the workload starts and ends idle, so a steady
+stream draws somewhat more than these rates give; the new top's fault demonstrations
+(`make check-lp-faults`) run after `make signoff`, not inside it. The 1.1 GHz grade and release
+1.4's metal top keep their ungated SRAM clocks, the grade has no spares and the tile's spares
+are unused. The open items of releases 1.0 to 1.4 stand in `tb/pending` and the release notes.
+
+### Release 1.4
 
 Release 1.4 adds spare cells to the 1.0 GHz block and makes a first metal-only ECO with them.
 A scripted stage put clusters of spare cells into release 1.0's routed tile and release 1.2's
@@ -33,8 +94,6 @@ metal-ECO'd top and gave SIGNOFF PASS for `rxdsp_tile_spare` and `rxdsp_top_meta
 the release bars) and for `rxdsp_top_spare`, with `frozen`, `equiv` and `rtl`, and every own
 check passed on the grade and on the spare tile under the metal-ECO'd top (run U29,
 `runs/clean_signoff.rst`, excerpts in `runs/signoff/*_1_4.txt`).
-
-![The spare tile (left) beside the metal-ECO'd top, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
 
 The targets of release 1.4, from run U29 unless the figure names one of the project's own
 checks (`make own-checks-metal`), which ran in the same `make signoff`:
@@ -175,19 +234,24 @@ reference as a pin rather than a number, and the top's size is over its plan.
 | `make test` | the frozen top-level testbench (11 runs), the tile testbench and the random-start reset runs on the frozen RTL |
 | `make eco-source` | the copy of the sources with the ECO's patch in `build/eco/source`, whose `tb/run_all.sh` runs the patched testbench (12 runs) |
 | `make metal-source` | the second copy, with the ECO's patch and the layout revision's (`eco/layout_revision.patch`), in `build/metal/source` |
-| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on both patched copies, the lock, design and bench of the spare configurations, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
+| `make lp-source` | the third copy, with both patches and the gated SRAM clocks' (`eco/clock_gated_memories.patch`), in `build/lp/source` |
+| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the three patched copies, the lock, design and bench of the spare configurations, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | release 1.1's top from synthesis to GDS, LEF and Liberty |
 | `make gds-eco views-eco eco-report` | the ECO on release 1.1's routed top, in `build/eco/top`, and its changes against the start |
 | `make GRADE=1100 views-tile gds-tile gds-top views-top` | the 1.1 GHz grade's tile and top, in `build/tile_1100` and `build/top_1100` |
 | `make views-spare-tile gds-spare-tile views-spare-top gds-spare-top check-spare-lefs` | the spare bases in `build/spare/tile` and `build/spare/top`, from release 1.0's tile and release 1.2's top, and their LEF views against the starts' |
 | `make gds-metal views-metal metal-report` | the metal-only ECO on the spare top, in `build/metal/top`, and its changes against the spare top |
-| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top and grade, each checked against its release's DEF and not signed off again, then the spare bases and the metal-ECO'd top with the sign-off command (the release bars on the spare tile and the metal top), and the project's own checks on the grade and on the spare tile under the metal top |
-| `make handoff` | the hand-off views of the spare tile and the metal-ECO'd top in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest and a comparison of its LEF views |
+| `make VARIANT=lp lp-top gds-lp views-lp lp-report check-lp-lef` | the top with gated SRAM clocks from the third copy, in `build/lp/top`, with its spares in `build/lp/spare`, its GDS and views, the SRAM pins' arrivals and transitions against release 1.4's metal top, and its LEF view against release 1.2's |
+| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top, grade, spare bases and metal-ECO'd top, each checked against its release's DEF and not signed off again, then the top with gated SRAM clocks; the spare tile and then that top with the sign-off command and the release bars, the project's own checks on the grade and on the spare tile under the new top, and the SRAM pins' toggles and power in the new top's sign-off workload |
+| `make handoff` | the hand-off views of the spare tile and the top with gated SRAM clocks in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest and a comparison of its LEF views |
+| `make own-checks-lp` | the project's own checks on the spare tile under the top with gated SRAM clocks, the spare checks, the pin arrival report, the LEF check and the third copy's proof among them, in `build/checks` |
+| `make check-sram-toggles`, `make sram-power`, `make power-breakdown` | each SRAM pin's edges against its enable, each SRAM's own power with its rates, and the workload power by unit and class, from the sign-off runs |
+| `make check-lp-faults` | the new top's checks on bad inputs: pin arrival and transition, a gate closed in shift, a gate enabled high (through the sign-off's power step) and the proof on a gate enabled by the wrong port |
 | `make own-checks-metal` | the project's own checks on the spare tile under the metal-ECO'd top, the spare checks among them, in `build/checks` |
 | `make check-spare-faults`, `make check-revision-mutants` | the spare checks on bad inputs, and the metal copy's testbench against mutants of the layout revision's RTL lines |
 | `make own-checks-1100` | the project's own checks on the 1.1 GHz grade's tile and top, its constraints and its hand-off, with their logs in `build/checks_1100` |
-| `make readme-picture`, `make readme-picture-1100` | the small pictures of the routed levels of each grade in `runs/` |
+| `make readme-picture`, `make readme-picture-1100` | the small pictures of the routed levels handed off at each grade in `runs/` |
 
 The project needs the sign-off command `signoff`, which holds the locked limits of both levels
 (`signoff/*.limits.toml`), OpenROAD, KLayout, Verilator and Python 3.11 with NumPy. The
@@ -208,10 +272,10 @@ committed.
   that covers each finding.
 - [doc/integration.rst](doc/integration.rst): placing the block in a chip, its clocks, port
   budgets, resets, scan, power and hand-off views, the spare map and the layout revision.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.4 to 1.0, what is signed off and
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5 to 1.0, what is signed off and
   the known limits.
 - [doc/flow.rst](doc/flow.rst) and [doc/top_floorplan.rst](doc/top_floorplan.rst): the
   physical plans of the tile and the top, the ECO stage with how to make the next ECO, the spare
-  stage and the metal-only ECO.
+  stage, the metal-only ECO and the top with gated SRAM clocks.
 - [runs/runs.rst](runs/runs.rst): the table of runs and the records of the runs that decided
   something.
