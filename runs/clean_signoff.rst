@@ -378,3 +378,56 @@ Flat timing                     func: setup +20.0 ps slow, hold +8.5 ps fast;
 Core skew, 56,915 clock pins    85.2 ps slow, 45.3 ps fast
 ==============================  =============================================================
 
+Release 1.5
+-----------
+
+Commit 10c9d76, release 1.5, was cloned afresh into an empty folder and built the same way
+(``make signoff THREADS=8``, an empty ``HOME``, ``build/`` a link to an empty folder). The
+target builds every released layout, now with release 1.4's spare tile, spare top and metal top
+among them, and checks all eight DEFs against their releases. It then builds the top with gated
+SRAM clocks from the third copy of the sources with its spares, signs off the spare tile (with
+the release bars) beside the grade's own checks, then the new top (with the release bars)
+beside the own checks of the spare tile under the new top, and checks the SRAM pins' toggles and
+power in the new top's sign-off workload. It began at 14:01 and ended at 15:03 (1 h 02 min, at
+most 14.4 GB in one process), and every step passed::
+
+   released: build/tile/6_final.def is as released (md5 3527a90872e24e5111663a35e9b72762)
+   released: build/top/6_final.def is as released (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/eco/top/6_final.def is as released (md5 408f7ee6fc57147aa2d46873ab363fde)
+   released: build/tile_1100/6_final.def is as released (md5 a7ae009a7bb547581eb505e18fc6e836)
+   released: build/top_1100/6_final.def is as released (md5 3005648a0909aefb1a3751a99bf16533)
+   released: build/spare/tile/6_final.def is as released (md5 c83fadb4baaae4a41273484612451e56)
+   released: build/spare/top/6_final.def is as released (md5 4855af74dae6eba97f7dac127932382c)
+   released: build/metal/top/6_final.def is as released (md5 4f9ecf92e28259d2132ab158ff680d4e)
+   signoff: not signed off again, each layout equal to its signed-off release: rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_top_spare rxdsp_top_metal
+   lp lef: build/lp/spare/rxdsp_top.lef equals build/eco/top/rxdsp_top.lef
+   signoff: rxdsp_tile_spare: SIGNOFF PASS rxdsp_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   own-checks: 15 passed, 0 failed
+   own-checks: 15 passed, 0 failed
+   signoff: rxdsp_top_lp: SIGNOFF PASS rxdsp_top_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   sram_toggle_check: PASS, 24 clock pins each gated by its own enable within 1%, every gate's SE on scan_en
+   sram_power: PASS, every SRAM counts at least 3.5 mW
+   signoff: every step passed
+
+The new top's DEFs equal those of the working build's layout L3 byte for byte
+(``lp/top`` e18a46f6..., ``lp/spare`` 8913d9d5...), its ``record`` check passed against the
+figures of run U31, and the own checks of the new top also passed the SRAM pin arrival report
+(9.4 ps at most at either corner), the LEF check and the third copy's proof (85 s). The verdict
+sections are in ``signoff/*_clean_1_5.txt`` and the own checks' result lines in
+``signoff/own_checks_lp_clean_1_5.txt`` and ``signoff/own_checks_1100_clean_1_5.txt``. This is
+run U32 of the run table. CI (``.ci/run``) on a fresh clone of b8e3611, whose code is the
+release's, with an empty ``HOME``, passed 20 of 20 steps in 809 s just before.
+
+``make handoff`` in the same clone then wrote 31 files and a manifest for each grade in 8 s
+(``build/handoff`` from the spare tile and the new top, ``build/handoff_1100`` from the grade's
+layouts, both manifests at commit 10c9d76 with a clean tree), and found both 1.0 GHz LEF views
+equal to release 1.0's tile and release 1.2's top and the grade's equal to them. ``make
+handoff-views`` and ``make GRADE=1100 handoff-views`` passed: through the new top's views every
+port to register path agrees with the layout within 0.004 ps, and every register to port path
+reads up to 0.52 ps less slack. ``make check-lp-faults`` then showed the new top's five
+checks failing on their bad inputs in the same clone (5 of 5): the arrival and transition
+comparisons on damaged reports, the toggle check on a gate whose ``SE`` is tied low and on a
+gate whose enable is tied high through the sign-off's power step, and the third copy's proof on
+read gates opened by the write enable. ``make check-spare-faults`` passed 2 of 2 as in release
+1.4, and ``make sram-power power-breakdown`` gave the tables of ``top_lp_sram_power.rst`` and
+``power_breakdown.rst`` again, every class sum equal to the run's figure.
