@@ -130,6 +130,7 @@ include lp_checks.mk
 include checks.mk
 include handoff.mk
 include lp_power.mk
+include link_gate.mk
 
 # The 1.0 GHz layouts must stay as released: release 1.0's tile, release 1.1's
 # top and release 1.2's ECO'd top

@@ -135,6 +135,19 @@ Chain    Flops
 3        814
 =======  ======
 
+The chain tracer of the floorplan check and the shift simulation follows a
+link from a flop's QN to the next SI through buffers, hold cells and
+inverters. It also passes a two-input AND (AND2x2, AND2x4 or AND2x6 in any
+threshold voltage) whose other input follows ``scan_en`` through buffers or
+pairs of inverters, because a link may be gated in functional mode so that the
+hold cells after the gate stay still while ``scan_en`` is low. Any other
+two-input cell on a link, or an AND whose other input is on ``test_mode``, a
+tie, a functional net or ``scan_en`` inverted, breaks the chain, and the check
+names the gate and that net. You can see both cases on a copy of the routed
+tile with ``make check-link-gate`` and ``make fault-link-gate-net``, and on its
+netlist with ``make check-link-gate-shift`` and
+``make fault-link-gate-shift-net``.
+
 Clock tree and routing
 ----------------------
 

@@ -776,6 +776,7 @@ def read_spares(path):
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LINK_GATE = re.compile(r"^AND2x[246]_ASAP7_75t_(R|L|SL)$")
 PORT = "PORT"
 
 
@@ -907,36 +908,75 @@ class Chain:
     inverted: bool = False
 
 
-def _next_scan_input(graph, net, library, modules, allowed_ports):
-    # Walk through buffers and inverters to the one scan input that this net feeds.
+def _next_scan_input(graph, net, library, modules, allowed_ports, follows, port):
+    # Walk through buffers, inverters and gates held open by scan_en to the one scan input that this
+    # net feeds. A walk past any other two-input gate goes on through buffers and inverters only,
+    # to name that gate if a scan input lies behind it.
     found = []
-    stack = [(net, False)]
+    refused = []
+    stack = [(net, False, None)]
     seen = set()
     while stack:
-        current, inverted = stack.pop()
-        if current in seen:
+        current, inverted, refusal = stack.pop()
+        if (current, refusal) in seen:
             continue
-        seen.add(current)
+        seen.add((current, refusal))
         for instance, pin in graph.loads.get(current, []):
+            target = None
             if instance == PORT:
                 if pin in allowed_ports:
-                    found.append((PORT, pin, inverted))
+                    target = (PORT, pin, inverted)
+            else:
+                kind = role(graph.cells[instance], library, modules)
+                if kind in ("buffer", "inverter") and pin == "A":
+                    output = graph.pin_net.get((instance, "Y"))
+                    if output is not None:
+                        stack.append((output, inverted ^ (kind == "inverter"), refusal))
+                elif kind == "scan_flop" and pin == "SI":
+                    target = (instance, pin, inverted)
+                elif kind == "block" and pin.startswith("scan_in["):
+                    target = (instance, pin, inverted)
+                elif kind == "logic" and refusal is None:
+                    gate = _link_gate(graph, library, instance, pin, follows, port)
+                    if gate is not None and gate[0] is not None:
+                        stack.append((gate[0], inverted, gate[1]))
+            if target is None:
                 continue
-            kind = role(graph.cells[instance], library, modules)
-            if kind in ("buffer", "inverter") and pin == "A":
-                output = graph.pin_net.get((instance, "Y"))
-                if output is not None:
-                    stack.append((output, inverted ^ (kind == "inverter")))
-            elif kind == "scan_flop" and pin == "SI":
-                found.append((instance, pin, inverted))
-            elif kind == "block" and pin.startswith("scan_in["):
-                found.append((instance, pin, inverted))
-    return found
+            if refusal is None:
+                found.append(target)
+            else:
+                refused.append((target, refusal))
+    return found, refused
 
 
-def trace_chains(graph, library, count, modules=None, block_chains=None):
+def _link_gate(graph, library, instance, pin, follows, port):
+    # Give a two-input gate's output net and, unless scan_en holds it open, why not
+    cell = graph.cells[instance]
+    pins = library.macros[cell].pins
+    inputs = sorted(name for name, item in pins.items() if item.direction == "INPUT" and item.use == "SIGNAL")
+    outputs = [name for name, item in pins.items() if item.direction == "OUTPUT" and item.use == "SIGNAL"]
+    if len(inputs) != 2 or len(outputs) != 1 or pin not in inputs:
+        return None
+    other = inputs[1 - inputs.index(pin)]
+    other_net = graph.pin_net.get((instance, other))
+    output = graph.pin_net.get((instance, outputs[0]))
+    if not LINK_GATE.match(cell):
+        return output, f"{instance} ({cell}), no AND link gate, with its other input {other} on net {other_net}"
+    if other_net is None:
+        return output, f"link gate {instance} ({cell}) with its other input {other} unconnected"
+    where = f"link gate {instance} ({cell}) with its other input {other} on net {other_net}"
+    result = follows(other_net)
+    if result is True:
+        return output, f"{where}, which is {port} inverted"
+    if result is not False:
+        return output, f"{where}, which does not follow {port} ({result})"
+    return output, None
+
+
+def trace_chains(graph, library, count, modules=None, block_chains=None, port="scan_en"):
     # block_chains maps a block cell to {scan_in bit: (scan_out bit, length, inverted)}.
     block_chains = block_chains or {}
+    follows = port_follower(graph, library, modules, port)
     outputs = {f"scan_out[{index}]" for index in range(count)}
     chains = []
     problems = []
@@ -950,10 +990,16 @@ def trace_chains(graph, library, count, modules=None, block_chains=None):
         net = start
         visited = set()
         while True:
-            found = _next_scan_input(graph, net, library, modules, outputs)
+            found, refused = _next_scan_input(graph, net, library, modules, outputs, follows, port)
+            for (instance, pin, _), refusal in refused:
+                if found:
+                    problems.append(f"chain {index}: net {net} also reaches {instance}/{pin} through {refusal}")
+                else:
+                    problems.append(f"chain {index}: broken after {chain.length} flops at {refusal}")
             if not found:
-                problems.append(f"chain {index}: broken after {chain.length} flops "
-                                f"(net {net} reaches no scan input or scan output)")
+                if not refused:
+                    problems.append(f"chain {index}: broken after {chain.length} flops "
+                                    f"(net {net} reaches no scan input or scan output)")
                 break
             if len(found) > 1:
                 names = ", ".join(f"{item[0]}/{item[1]}" for item in found[:4])
@@ -995,9 +1041,9 @@ def trace_chains(graph, library, count, modules=None, block_chains=None):
     return chains, problems
 
 
-def scan_enable_problems(graph, library, modules=None, port="scan_en", exempt=()):
-    # Every SE pin must follow the scan_en port through buffers and pairs of inverters.
-    problems = []
+def port_follower(graph, library, modules=None, port="scan_en"):
+    # Return a judge of nets against the port through buffers and inverters. It gives False where
+    # a net follows the port, True where it follows it inverted, and otherwise the reason.
     parity = {}
 
     def from_port(net):
@@ -1034,6 +1080,13 @@ def scan_enable_problems(graph, library, modules=None, port="scan_en", exempt=()
             parity[item] = result ^ inverted ^ before if isinstance(result, bool) else result
         return parity[trail[0][0]] if trail else result
 
+    return from_port
+
+
+def scan_enable_problems(graph, library, modules=None, port="scan_en", exempt=()):
+    # Every SE pin must follow the scan_en port through buffers and pairs of inverters.
+    problems = []
+    from_port = port_follower(graph, library, modules, port)
     for instance, cell in graph.cells.items():
         if instance in exempt:
             continue
