@@ -27,6 +27,17 @@ ifeq ($(VARIANT),lp)
 TOP := $(LP)/top
 endif
 TILE_SETTINGS := flow/tile$(GRADE_SUFFIX).cfg
+
+# Tile variant: lp2 for the 1.0 GHz tile whose port register is loaded only in
+# its own slot, synthesized from the fourth copy of the sources into its own
+# build folder, with its own settings
+LP2 ?= $(BUILD)/lp2
+LP2_SOURCE ?= $(LP2)/source
+LP2_PATCH ?= eco/tile_port_gate.patch
+ifeq ($(VARIANT),lp2)
+TILE := $(LP2)/tile
+TILE_SETTINGS := flow/tile_lp.cfg
+endif
 TILE_SETTINGS_FILES := $(sort flow/tile.cfg $(TILE_SETTINGS))
 export PLATFORM_DIR THREADS
 
@@ -59,10 +70,18 @@ TILE_FUNC_SDC := constraints/rxdsp_tile$(GRADE_SUFFIX)_func.sdc
 
 synth-tile: $(TILE)/synth.v
 
-$(TILE)/synth.v: $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk)
+# The tile variant reads the fourth copy, whose RTL follows from the sources and
+# the four patches alone, so a copy made again for a document does not
+# synthesize the tile again
+TILE_SYNTH_RTL := $(if $(filter lp2,$(VARIANT)),$(addprefix $(LP2_SOURCE)/,$(TILE_RTL)),$(TILE_RTL))
+TILE_SYNTH_INPUTS := $(if $(filter lp2,$(VARIANT)),eco/status_event.patch eco/layout_revision.patch \
+    eco/clock_gated_memories.patch $(LP2_PATCH))
+
+$(TILE)/synth.v: $(call stamp,$(TILE)/stamps/synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk $(TILE_SYNTH_INPUTS)) \
+        | $(if $(filter lp2,$(VARIANT)),$(LP2_SOURCE)/.patched)
 	mkdir -p $(TILE)/logs
 	SYNTH_TOP=rxdsp_tile SYNTH_OUT=$(TILE) SYNTH_SDC=$(TILE_FLOW_SDC) \
-	SYNTH_RTL="$(TILE_RTL)" $(call run_synthesis,$(TILE)/logs/synth.log)
+	SYNTH_RTL="$(TILE_SYNTH_RTL)" $(call run_synthesis,$(TILE)/logs/synth.log)
 
 # Tile layout, one checkpoint per stage
 $(TILE)/%.odb: export FLOW_LEVEL := tile
@@ -127,6 +146,8 @@ include spare.mk
 include metal.mk
 include lp.mk
 include lp_checks.mk
+include lp2.mk
+include lp2_checks.mk
 include checks.mk
 include handoff.mk
 include lp_power.mk
@@ -167,12 +188,13 @@ check-released-layouts:
 # sets of own checks run one after the other, because both prove the RTL
 # freeze in the same work folders.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_top_spare rxdsp_top_metal
+SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_tile_spare rxdsp_top_spare rxdsp_top_metal \
+    rxdsp_top_lp
 GRADE_MAKE := $(MAKE) GRADE=1100
 
 # The levels handed off are signed off with the release bars, which hold
 # every check of a plain run and leave nothing open
-SIGNOFF_RELEASE := rxdsp_tile_spare rxdsp_top_lp
+SIGNOFF_RELEASE := rxdsp_tile_lp rxdsp_top_lp2
 
 # Start a sign-off run in the background, its process number in pid_LEVEL
 start_signoff = signoff run signoff/$(1).toml -j $(THREADS) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) \
@@ -193,19 +215,21 @@ signoff:
 	$(MAKE) views-spare-tile gds-spare-tile || failed="$$failed spare-tile-build"; \
 	$(MAKE) views-spare-top gds-spare-top check-spare-lefs || failed="$$failed spare-top-build"; \
 	$(MAKE) metal-source synth-metal views-metal gds-metal metal-report || failed="$$failed metal-build"; \
+	$(MAKE) lp-source lp-top gds-lp views-lp lp-report check-lp-lef || failed="$$failed lp-build"; \
 	if $(MAKE) check-released-layouts; then \
 	    echo "signoff: not signed off again, each layout equal to its signed-off release: $(SIGNOFF_RELEASED)"; \
 	else failed="$$failed released-layouts"; fi; \
-	$(MAKE) lp-source lp-top gds-lp views-lp lp-report check-lp-lef || failed="$$failed lp-build"; \
+	$(MAKE) lp2-source lp2-tile gds-lp2 views-lp2 lp2-report check-lp2-lef gds-lp2-top || failed="$$failed lp2-build"; \
 	mkdir -p $(SIGNOFF_OUT); \
-	$(call start_signoff,rxdsp_tile_spare); \
+	$(call start_signoff,rxdsp_tile_lp); \
 	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
-	$(call wait_signoff,rxdsp_tile_spare); \
-	$(call start_signoff,rxdsp_top_lp); \
-	$(MAKE) own-checks-lp > $(SIGNOFF_OUT)/own_checks_lp.log 2>&1 || failed="$$failed own-checks-lp"; \
-	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_lp.log; \
-	$(call wait_signoff,rxdsp_top_lp); \
-	$(MAKE) check-sram-toggles sram-power || failed="$$failed lp-power-checks"; \
+	$(call wait_signoff,rxdsp_tile_lp); \
+	$(call start_signoff,rxdsp_top_lp2); \
+	$(MAKE) own-checks-lp2 > $(SIGNOFF_OUT)/own_checks_lp2.log 2>&1 || failed="$$failed own-checks-lp2"; \
+	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_lp2.log; \
+	$(call wait_signoff,rxdsp_top_lp2); \
+	$(MAKE) check-tile-gate-toggles check-tile-lp-views || failed="$$failed lp2-tile-checks"; \
+	$(MAKE) sram-power POWER_TOP_RUN=$(SIGNOFF_OUT)/rxdsp_top_lp2 || failed="$$failed lp2-sram-power"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

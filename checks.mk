@@ -296,14 +296,14 @@ CI_GRADE_CHECKS ?= lock,design
 CI_SPARE_CHECKS ?= lock,design,bench
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
-CI_STEPS := ci-bench-top ci-bench-eco ci-bench-metal ci-bench-lp ci-bench-tile ci-sources ci-place-tile ci-synth-top ci-random-start \
+CI_STEPS := ci-bench-top ci-bench-eco ci-bench-metal ci-bench-lp ci-bench-lp2 ci-bench-tile ci-sources ci-place-tile ci-synth-top ci-random-start \
             ci-placed-tile ci-equivalence-tile ci-early-tile ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 \
-            ci-early-tile-1100 ci-early-top-1100 ci-budgets-1100 ci-design-spare
+            ci-early-tile-1100 ci-early-top-1100 ci-budgets-1100 ci-design-spare ci-design-tile-lp
 
-# Steps run side by side, the five benches first, because a top's bench is
+# Steps run side by side, the six benches first, because a top's bench is
 # the longest step. A bench's mutant check runs one proof process for each
 # core it is given, of up to 0.8 GB each, so each bench gets CI_BENCH_CORES
-# cores to keep five benches within the machine's memory.
+# cores to keep six benches within the machine's memory.
 CI_JOBS ?= 8
 CI_BENCH_CORES ?= 6
 
@@ -328,10 +328,10 @@ ci-bench-tile:
 ci-bench-top:
 	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench_top)
 
-# The three patched copies of the sources, written once before the steps that
+# The four patched copies of the sources, written once before the steps that
 # read them, because each make of a copy first empties its folder
 ci-sources:
-	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source metal-source lp-source)
+	@$(call ci_step,$@,$(CHECKS_MAKE) eco-source metal-source lp-source lp2-source)
 
 # The ECO's patched copy and the metal ECO's second copy, each with its own bench
 ci-bench-eco: ci-sources
@@ -394,7 +394,7 @@ ci-early-top-1100: ci-synth-top
 # The spare bases' configurations: lock, design and bench, without mutants and
 # coverage, which the benches of the same sources run above. The top's reads
 # the ECO's patched copy.
-.PHONY: ci-sources ci-bench-metal ci-bench-lp ci-design-spare
+.PHONY: ci-sources ci-bench-metal ci-bench-lp ci-design-spare ci-bench-lp2 ci-design-tile-lp
 
 ci-design-spare: ci-sources
 	@$(call ci_step,$@,status=0; \
@@ -403,4 +403,14 @@ ci-design-spare: ci-sources
 	    wait $$tile || status=1; \
 	    exit $$status)
 
+# The fourth copy's bench under the gated top with the new tile, and the new
+# tile's own configuration
+ci-bench-lp2: ci-sources
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top_lp2.toml -j $(CI_BENCH_CORES) --only $(CI_BENCH_CHECKS) \
+	    --out $(CI_OUT)/bench_lp2)
+
+ci-design-tile-lp: ci-sources
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_lp.toml --only $(CI_SPARE_CHECKS) --out $(CI_OUT)/design_tile_lp)
+
 endif
+

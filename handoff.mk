@@ -2,12 +2,15 @@
 
 .PHONY: handoff handoff-1100 handoff-tile handoff-top handoff-sdc check-handoff-sdc handoff-views
 
-# The 1.0 GHz hand-off is the spare tile under the top with gated SRAM
-# clocks and its spares. A speed grade's levels are its own routed layouts,
-# and its hand-off has folders of its own.
-LAYOUT_TILE ?= $(if $(GRADE),$(TILE),$(SPARE_TILE))
+# The 1.0 GHz hand-off is the tile with gated registers under the top with
+# gated SRAM clocks and its spares, whose GDS then holds the new tile's.
+# make handoff-lp writes release 1.5's set, with the spare tile, into its own
+# folders. A speed grade's levels are its own routed layouts, and its
+# hand-off has folders of its own.
+LAYOUT_TILE ?= $(if $(GRADE),$(TILE),$(LP2_SPARE))
 LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(LP_SPARE))
-LAYOUT_TILE_VIEWS ?= $(if $(GRADE),$(TILE_COPY),$(SPARE_TILE))
+LAYOUT_TILE_VIEWS ?= $(if $(GRADE),$(TILE_COPY),$(LAYOUT_TILE))
+LAYOUT_TOP_GDS ?= $(if $(GRADE),$(TOP),$(LP2_TOP))/rxdsp_top.gds
 
 HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK ?= $(BUILD)/handoff_work$(GRADE_SUFFIX)
@@ -31,7 +34,7 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, rxdsp_top.gds rxdsp_top.lef \
 
 HANDOFF_SDC_FILES := $(filter %.sdc,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
-handoff: $(if $(GRADE),,lp-layout) $(HANDOFF)/manifest.csv $(if $(GRADE),,check-release-lef handoff-1100 check-grade-lef)
+handoff: $(if $(GRADE),,lp-layout lp2-layout) $(HANDOFF)/manifest.csv $(if $(GRADE),,check-release-lef handoff-1100 check-grade-lef)
 handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff-sdc: $(HANDOFF_SDC_FILES)
@@ -39,6 +42,14 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # The 1.1 GHz grade's hand-off, beside the 1.0 GHz one
 handoff-1100:
 	$(MAKE) --no-print-directory handoff GRADE=1100
+
+# Release 1.5's 1.0 GHz hand-off, the spare tile under the gated top
+.PHONY: handoff-lp
+
+handoff-lp:
+	$(MAKE) --no-print-directory lp-layout
+	$(MAKE) --no-print-directory $(BUILD)/handoff_lp/manifest.csv check-release-lef HANDOFF=$(BUILD)/handoff_lp \
+	    HANDOFF_WORK=$(BUILD)/handoff_work_lp LAYOUT_TILE=$(SPARE_TILE) LAYOUT_TOP_GDS=$(LP_SPARE)/rxdsp_top.gds
 
 # The grade's LEF views against the 1.0 GHz ones: size, pins and pin shapes
 # must be equal, and the differences are printed
@@ -97,7 +108,7 @@ $(HANDOFF_TILE)/slices.tsv: $(LAYOUT_TILE)/6_final.odb
 	cp $(LAYOUT_TILE)/slices.tsv $@
 
 # Top files as the flow wrote them; the GDS holds the tiles' own
-$(HANDOFF_TOP)/rxdsp_top.gds: $(LAYOUT_TOP)/rxdsp_top.gds
+$(HANDOFF_TOP)/rxdsp_top.gds: $(LAYOUT_TOP_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 

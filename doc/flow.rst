@@ -863,3 +863,89 @@ The settings that these targets give the stages are private to their own
 targets. The arrival report reads release 1.4's metal top but never builds it,
 because a released layout made through these targets would inherit the new
 top's settings (run L3 in ``runs/top_lp.rst``).
+
+Tile with gated registers
+=========================
+
+Release 1.6 lays out a new 1.0 GHz tile, ``rxdsp_tile_lp``, whose port
+register, coefficient port, level tables and decision word load only in the
+cycles that use them (specification, section Gated tile registers). It keeps
+release 1.0's outline, pins and LEF, and it drops into release 1.5's routed
+top, which is kept as it is. The tile's stage scripts build it, with
+``VARIANT=lp2`` on make's command line:
+
+==================================  ==========================================
+File                                Role
+==================================  ==========================================
+``eco/tile_port_gate.patch``        the five gates, applied by
+                                    ``make lp2-source`` after the three
+                                    released patches to a fourth copy of the
+                                    sources in ``build/lp2/source``
+``flow/tile_lp.cfg``                the tile's settings with release 1.0's
+                                    core, the hold buffer swap and the clock
+                                    tree's clusters
+``flow/tile_insertion.tcl``         the register arrivals and port slacks of a
+                                    stage at both corners
+``scripts/insertion_compare.py``    those figures against release 1.0's tile
+                                    at the same stage
+``signoff/rxdsp_tile_lp.toml``      the tile's sign-off configuration
+``signoff/rxdsp_top_lp2.toml``      release 1.5's top with the new tile
+==================================  ==========================================
+
+The core is fixed at release 1.0's 1,810 sites by 181 rows, and the pin script
+places the pins from the core, so the routed tile's LEF equals release 1.0's
+byte for byte. The synthesis stamp covers the sources and the four patches, so
+a copy made again for a document change does not start the tile again.
+
+Hold buffers
+------------
+
+With ``hold_cell_swap`` set, the clock tree stage swaps every hold cell, and the
+port buffers of the ports in ``hold_swap_ports`` (``beat_data`` and
+``dac_in_data``), from ``BUFx2``, ``BUFx3`` or ``BUFx4`` to ``HB1xp67`` of the
+same threshold voltage after hold repair, and repairs hold again. ``HB1xp67``
+has about the delay of ``BUFx2`` at every corner for 57 % of its power per
+transition, and these cells switch in every cycle with the broadcast and the
+pass-through. The second repair adds about a hundred ``BUFx2`` where a swapped
+cell drives a long wire and ends a few picoseconds short. The platform bars the
+``xp`` cells from repair, so no later stage chooses ``HB1xp67`` by itself.
+
+Clock tree
+----------
+
+The five new gates add gated groups to the tree. With release 1.0's settings
+the tree builder put the registers about 5 ps later at the slow corner than in
+release 1.0's tile, and the top's skew and flat hold were closed against that
+tile. ``clock_tree_options`` gives the builder leaf clusters of at most 30
+sinks, which brings the earliest, mean and latest register arrival within 5 ps
+of release 1.0's at both corners, for about 40 more leaf buffers. Most of the
+leaf buffers under the new gates switch only with their gate.
+
+``make lp2-insertion`` measures the register arrivals and the worst setup and
+hold slack of each port group at the clock tree stage and on the routed tile
+with spares, and compares them with release 1.0's tile at the same stage,
+which it reads but never builds. The arrivals must stay within 5 ps. The port
+slacks are reported: they move with the enables that now reach the new gates
+and with each group's place in the tree, and the views' arcs are compared with
+release 1.0's by ``make check-tile-lp-views``.
+
+======================  ======================================================
+Target                  Result
+======================  ======================================================
+``lever-budget``        each power lever priced on the spare tile's sign-off
+                        run, ``runs/tile_lp_levers.tsv``
+``lp2-source``          the fourth copy of the sources
+``lp2-tile``            ``build/lp2/tile`` (stages) and ``build/lp2/spare``
+``gds-lp2``             ``build/lp2/spare/rxdsp_tile.gds``
+``views-lp2``           LEF and timing views, one session a corner
+``lp2-report``          ``spare_compare.txt``, the spare stage against the
+                        routed tile
+``lp2-insertion``       the arrivals and port slacks against release 1.0's
+``check-lp2-lef``       the LEF view against release 1.0's, byte for byte
+``gds-lp2-top``         release 1.5's top with the new tile's GDS,
+                        ``build/lp2/top/rxdsp_top.gds``
+``check-lp2-rtl``       the fourth copy's tile against release 1.0's, a
+                        sequential proof at the tile's ports
+``own-checks-lp2``      the project's own checks on the new tile under the
+                        gated top
+======================  ======================================================

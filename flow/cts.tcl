@@ -6,7 +6,8 @@ load_checkpoint 3_place
 # Build the tree from LVT buffers. The skew bound keeps the port registers
 # within 30 ps of the mean arrival, which the port budgets count from.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
+set tree_options [expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Read the constraints again against the built tree
@@ -19,6 +20,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Swap the hold cells, and the buffers of the named data ports, for hold
+# buffers of the same Vt. Their delay is within a few percent of BUFx2's at
+# every corner for about 40 % less power, and hold is repaired again after.
+if {[info exists hold_cell_swap]} {
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^BUFx(2|3|4)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor]} {
+            continue
+        }
+        set port [lindex [split [string map {\\ {}} [[[$inst findITerm A] getNet] getName]] {[}] 0]
+        if {[string match hold* $name] || ([string match input* $name] && $port in $hold_swap_ports)} {
+            $inst swapMaster [[ord::get_db] findMaster ${hold_cell_swap}_ASAP7_75t_$flavor]
+            incr swapped
+        }
+    }
+    puts "cts: $swapped hold cells and port buffers swapped to $hold_cell_swap"
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
