@@ -152,6 +152,7 @@ include checks.mk
 include handoff.mk
 include lp_power.mk
 include link_gate.mk
+include lp2_power.mk
 
 # The 1.0 GHz layouts must stay as released: release 1.0's tile, release 1.1's
 # top and release 1.2's ECO'd top

@@ -868,16 +868,16 @@ Tile with gated registers
 =========================
 
 Release 1.6 lays out a new 1.0 GHz tile, ``rxdsp_tile_lp``, whose port
-register, coefficient port, level tables and decision word load only in the
-cycles that use them (specification, section Gated tile registers). It keeps
-release 1.0's outline, pins and LEF, and it drops into release 1.5's routed
-top, which is kept as it is. The tile's stage scripts build it, with
-``VARIANT=lp2`` on make's command line:
+register, level tables and decision word are clocked only in the cycles that
+load them (specification, section Gated tile registers). It keeps release
+1.0's outline, pins and LEF, and it drops into release 1.5's routed top, which
+is kept as it is. The tile's stage scripts build it, with ``VARIANT=lp2`` on
+make's command line:
 
 ==================================  ==========================================
 File                                Role
 ==================================  ==========================================
-``eco/tile_port_gate.patch``        the five gates, applied by
+``eco/tile_port_gate.patch``        the seven gates, applied by
                                     ``make lp2-source`` after the three
                                     released patches to a fourth copy of the
                                     sources in ``build/lp2/source``
@@ -900,52 +900,65 @@ a copy made again for a document change does not start the tile again.
 Hold buffers
 ------------
 
-With ``hold_cell_swap`` set, the clock tree stage swaps every hold cell, and the
-port buffers of the ports in ``hold_swap_ports`` (``beat_data`` and
-``dac_in_data``), from ``BUFx2``, ``BUFx3`` or ``BUFx4`` to ``HB1xp67`` of the
-same threshold voltage after hold repair, and repairs hold again. ``HB1xp67``
-has about the delay of ``BUFx2`` at every corner for 57 % of its power per
-transition, and these cells switch in every cycle with the broadcast and the
-pass-through. The second repair adds about a hundred ``BUFx2`` where a swapped
-cell drives a long wire and ends a few picoseconds short. The platform bars the
-``xp`` cells from repair, so no later stage chooses ``HB1xp67`` by itself.
+With ``hold_cell_swap`` set, the clock tree stage swaps every hold cell from
+``BUFx2`` or ``BUFx4`` to ``HB1xp67`` of the same threshold voltage after hold
+repair, and repairs hold again. ``HB1xp67`` has about the delay of ``BUFx2``
+at every corner for 57 % of its power per transition, and most hold cells
+delay the beat and pass-through inputs, which switch in every cycle. A chain
+of ``HB1xp67`` is a little faster than one of ``BUFx2``, because each cell
+loads the one before it less, so the second repair adds about 150 cells. The
+platform bars the ``xp`` cells from repair, so no later stage chooses
+``HB1xp67`` by itself. The port buffers stay ``BUFx2``: as ``HB1xp67`` they
+moved the beat inputs' setup arc by 45 ps at the slow corner.
 
 Clock tree
 ----------
 
-The five new gates add gated groups to the tree. With release 1.0's settings
-the tree builder put the registers about 5 ps later at the slow corner than in
-release 1.0's tile, and the top's skew and flat hold were closed against that
-tile. ``clock_tree_options`` gives the builder leaf clusters of at most 30
-sinks, which brings the earliest, mean and latest register arrival within 5 ps
-of release 1.0's at both corners, for about 40 more leaf buffers. Most of the
-leaf buffers under the new gates switch only with their gate.
+The new gates add gated groups to the tree. A single gate for the 288-bit port
+register sat at the middle of the pin edge with a branch below it of about
+110 ps, and the tree builder then put every register 15 to 18 ps later at the
+slow corner than in release 1.0's tile, against which the top's skew and flat
+hold were closed. With four gates, one for each quarter of the edge, the
+branches are about 70 ps deep, as under the input stage's gate.
+``clock_tree_options`` gives the builder leaf clusters of at most 20 sinks,
+which brings the earliest, mean and latest register arrival within 5 ps of
+release 1.0's at both corners. Clusters of 30 missed by 0.3 ps and clusters of
+40 by 8 ps. The tree then has about 190 buffers against release 1.0's 103,
+and draws less, because the leaves drive shorter wires and the buffers under
+the gates switch only with them.
 
 ``make lp2-insertion`` measures the register arrivals and the worst setup and
 hold slack of each port group at the clock tree stage and on the routed tile
 with spares, and compares them with release 1.0's tile at the same stage,
 which it reads but never builds. The arrivals must stay within 5 ps. The port
-slacks are reported: they move with the enables that now reach the new gates
-and with each group's place in the tree, and the views' arcs are compared with
-release 1.0's by ``make check-tile-lp-views``.
+slacks are reported, and ``make check-tile-lp-views`` compares the views'
+arcs with release 1.0's for each port group.
 
-======================  ======================================================
-Target                  Result
-======================  ======================================================
-``lever-budget``        each power lever priced on the spare tile's sign-off
-                        run, ``runs/tile_lp_levers.tsv``
-``lp2-source``          the fourth copy of the sources
-``lp2-tile``            ``build/lp2/tile`` (stages) and ``build/lp2/spare``
-``gds-lp2``             ``build/lp2/spare/rxdsp_tile.gds``
-``views-lp2``           LEF and timing views, one session a corner
-``lp2-report``          ``spare_compare.txt``, the spare stage against the
-                        routed tile
-``lp2-insertion``       the arrivals and port slacks against release 1.0's
-``check-lp2-lef``       the LEF view against release 1.0's, byte for byte
-``gds-lp2-top``         release 1.5's top with the new tile's GDS,
-                        ``build/lp2/top/rxdsp_top.gds``
-``check-lp2-rtl``       the fourth copy's tile against release 1.0's, a
-                        sequential proof at the tile's ports
-``own-checks-lp2``      the project's own checks on the new tile under the
-                        gated top
-======================  ======================================================
+============================  ==================================================
+Target                        Result
+============================  ==================================================
+``lever-budget``              each power lever priced on the spare tile's sign-
+                              off run, ``runs/tile_lp_levers.tsv``
+``lp2-source``                the fourth copy of the sources
+``lp2-tile``                  ``build/lp2/tile`` (stages) and
+                              ``build/lp2/spare``
+``gds-lp2``                   ``build/lp2/spare/rxdsp_tile.gds``
+``views-lp2``                 LEF and timing views, one session a corner
+``lp2-report``                ``spare_compare.txt``, the spare stage against the
+                              routed tile
+``lp2-insertion``             the arrivals and port slacks against release 1.0's
+``check-lp2-lef``             the LEF view against release 1.0's, byte for byte
+``gds-lp2-top``               release 1.5's top with the new tile's GDS,
+                              ``build/lp2/top/rxdsp_top.gds``
+``check-lp2-rtl``             the fourth copy's tile against release 1.0's, a
+                              sequential proof at the tile's ports
+``own-checks-lp2``            the project's own checks on the new tile under the
+                              gated top
+``check-tile-gate-toggles``   each new gate's clock in the sign-off workload
+                              against its enable, and its registers, clock and
+                              test enable
+``check-tile-lp-views``       the views' arcs of each port group against release
+                              1.0's
+``lever-measure``             each lever's cells in the two tiles' sign-off
+                              runs, ``runs/tile_lp_lever_measure.tsv``
+============================  ==================================================

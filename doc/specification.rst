@@ -446,33 +446,34 @@ workload, which starts and ends idle, each macro then draws 2.1 to 2.4 mW.
 Gated tile registers
 --------------------
 
-The tile ``rxdsp_tile_lp`` clocks four groups of registers only in the cycles in which they
-take a value. Each group has its own clock gate behind the wrapper, with ``scan_en`` or
-``test_mode`` as its test enable like the tile's other gates, so every group shifts and
+The tile ``rxdsp_tile_lp`` clocks three groups of registers only in the cycles in which they
+take a value. Each group has its own clock gates behind the wrapper, with ``scan_en`` or
+``test_mode`` as their test enable like the tile's other gates, so every group shifts and
 captures as before in test.
 
 ====================================  ========  ============================  =====================
 Registers                             Bits      Gate enable                   Loads in the workload
 ====================================  ========  ============================  =====================
-``beat_data_q``                       288       ``beat_valid`` at the port    5.5 % of cycles
-``coef_index_q``, ``coef_value_q``    13        ``coef_write`` at the port    never
+``beat_data_q``, four gates of 72     288       ``beat_valid`` at the port    5.5 % of cycles
 ``level_q`` of each detector          2 x 128   ``take_alpha`` or reset       reset and applies
 ``word_q`` of the packer              64        ``word_done``                 4.6 % of cycles
 ====================================  ========  ============================  =====================
 
 The function at the tile's ports is release 1.0's, cycle for cycle. The port register is read
 only by the input stage's gated copy, which loads one cycle after ``beat_valid``, when the port
-register holds that beat. The coefficient bank reads the index and value only in the cycle
-after ``coef_write``. The level tables and the decision word had these enables in their RTL
-already, so their gates replace a hold multiplexer. The input stage keeps its own copy of the
-beat, because with beats sixteen cycles apart it emits the previous beat's last symbol at the
-edge at which the port register has already taken the next beat.
+register holds that beat. The port register loaded in every cycle before, so an open gate in
+test gives the same load. The level tables and the decision word keep their enables in the
+register as well, so an open gate in test changes nothing. The input stage keeps its own copy
+of the beat, because with beats sixteen cycles apart it emits the previous beat's last symbol
+at the edge at which the port register has already taken the next beat. Each quarter of the
+port register has its own gate, so that no gate's branch of the clock tree spans the whole
+pin edge.
 
-The tile's hold cells and the port buffers of ``beat_data`` and ``dac_in_data``, which switch
-with the broadcast and the pass-through in every cycle, are ``HB1xp67`` cells of the same
-threshold voltage. Their delay is within 6 % of ``BUFx2``'s at every corner for 57 % of its
-power. The scan links are not gated. Their hold cells draw 0.019 mW in the released tile, less
-than an AND gate on each link would draw from the flops' switching outputs.
+The tile's hold cells, most of which delay ``beat_data`` and ``dac_in_data`` and switch with
+the broadcast and the pass-through in every cycle, are ``HB1xp67`` cells of the same threshold
+voltage. Their delay is within 6 % of ``BUFx2``'s at every corner for 57 % of its power. The
+scan links are not gated. Their hold cells draw 0.019 mW in the released tile, less than an AND
+gate on each link would draw from the flops' switching outputs.
 
 Floorplan
 =========

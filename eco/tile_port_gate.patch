@@ -1,5 +1,5 @@
-Tile power recovery: the port register, the coefficient port, the detectors' level tables and the decision word
-loaded only when they take a value, each through a clock gate that scan_en or test_mode opens
+Tile power recovery: the port register, the detectors' level tables and the decision word clocked only
+when they take a value, each through clock gates that scan_en or test_mode opens
 
 diff -ruN a/rtl/tile/branch_metric.v b/rtl/tile/branch_metric.v
 --- a/rtl/tile/branch_metric.v
@@ -12,11 +12,12 @@ diff -ruN a/rtl/tile/branch_metric.v b/rtl/tile/branch_metric.v
    input         in_valid,
    input         in_first,
    input         in_apply,
-@@ -16,6 +17,16 @@
+@@ -16,6 +17,17 @@
    wire signed [7:0] alpha = alpha_pending;
    wire              take_alpha = in_valid & in_first & in_apply;
  
 +  // Clock the level table only when it loads
++  // The enable stays in the register too, so an open gate in test changes nothing.
 +  wire level_clk;
 +
 +  clock_gate u_level_gate (
@@ -29,7 +30,7 @@ diff -ruN a/rtl/tile/branch_metric.v b/rtl/tile/branch_metric.v
    reg        sample_valid_q;
    reg        sample_first_q;
    reg [7:0]  sample_q;
-@@ -60,10 +71,10 @@
+@@ -60,7 +72,7 @@
  
          // Load the expected level with a new post-filter tap
          // The table is the active copy of A, so it resets to the levels for A = 0.
@@ -37,11 +38,7 @@ diff -ruN a/rtl/tile/branch_metric.v b/rtl/tile/branch_metric.v
 +        always @(posedge level_clk) begin
            if (!rst_n)
              level_q <= LEVEL_CURR;
--          else if (take_alpha)
-+          else
-             level_q <= expected;
-         end
- 
+           else if (take_alpha)
 diff -ruN a/rtl/tile/decision_packer.v b/rtl/tile/decision_packer.v
 --- a/rtl/tile/decision_packer.v
 +++ b/rtl/tile/decision_packer.v
@@ -53,14 +50,12 @@ diff -ruN a/rtl/tile/decision_packer.v b/rtl/tile/decision_packer.v
    input         in_valid,
    input         in_first,
    input  [1:0]  code0,
-@@ -41,10 +42,17 @@
+@@ -41,7 +42,17 @@
    end
  
    // Hold the finished word on the output
 -  always @(posedge clk) begin
--    if (word_done)
--      word_q <= {code1, shift1_q, code0, shift0_q};
--  end
++  // The enable stays in the register too, so an open gate in test changes nothing.
 +  wire word_clk;
 +
 +  clock_gate u_word_gate (
@@ -70,67 +65,63 @@ diff -ruN a/rtl/tile/decision_packer.v b/rtl/tile/decision_packer.v
 +    .gated_clk   (word_clk)
 +  );
 +
-+  always @(posedge word_clk)
-+    word_q <= {code1, shift1_q, code0, shift0_q};
- 
-   // Pulse valid in the tile's own phase
-   // The load happens one cycle early because the valid pulse itself must fall on DEC_PHASE.
++  always @(posedge word_clk) begin
+     if (word_done)
+       word_q <= {code1, shift1_q, code0, shift0_q};
+   end
 diff -ruN a/rtl/tile/rxdsp_tile.v b/rtl/tile/rxdsp_tile.v
 --- a/rtl/tile/rxdsp_tile.v
 +++ b/rtl/tile/rxdsp_tile.v
-@@ -45,12 +45,8 @@
-   reg [7:0]   coef_value_q;
-   reg         coef_apply_q;
+@@ -37,7 +37,10 @@
  
--  always @(posedge clk) begin
-+  always @(posedge clk)
-     reset_n <= rst_n;
--    beat_data_q <= beat_data;
--    coef_index_q <= coef_index;
--    coef_value_q <= coef_value;
--  end
+   // Register the ports
+   reg         reset_n;
++  // The port register is loaded by quarters, each behind its own gate
++  // verilator lint_off MULTIDRIVEN
+   reg [287:0] beat_data_q;
++  // verilator lint_on MULTIDRIVEN
+   reg         beat_valid_q;
+   reg         beat_first_q;
+   reg         coef_write_q;
+@@ -47,7 +50,6 @@
  
    always @(posedge clk) begin
-     if (!reset_n) begin
-@@ -69,6 +65,37 @@
+     reset_n <= rst_n;
+-    beat_data_q <= beat_data;
+     coef_index_q <= coef_index;
+     coef_value_q <= coef_value;
+   end
+@@ -69,6 +71,29 @@
    // Open every clock gate in test
    wire gate_test = scan_en | test_mode;
  
 +  // Load the beat port only with a beat
 +  // The input stage keeps its own gated copy of the beat, because it emits the
 +  // last symbol of a beat at the edge at which this register takes the next.
-+  wire beat_port_clk;
++  // Each quarter has its own gate, so that a gate's branch of the clock tree
++  // spans a quarter of the pin edge.
++  genvar quarter;
 +
-+  clock_gate u_beat_port_gate (
-+    .clk         (clk),
-+    .enable      (beat_valid),
-+    .test_enable (gate_test),
-+    .gated_clk   (beat_port_clk)
-+  );
++  generate
++    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_beat_port
++      wire beat_port_clk;
 +
-+  always @(posedge beat_port_clk)
-+    beat_data_q <= beat_data;
++      clock_gate u_gate (
++        .clk         (clk),
++        .enable      (beat_valid),
++        .test_enable (gate_test),
++        .gated_clk   (beat_port_clk)
++      );
 +
-+  // Load the coefficient port only with a write
-+  // The bank reads the index and value only in the cycle after coef_write.
-+  wire coef_port_clk;
-+
-+  clock_gate u_coef_port_gate (
-+    .clk         (clk),
-+    .enable      (coef_write),
-+    .test_enable (gate_test),
-+    .gated_clk   (coef_port_clk)
-+  );
-+
-+  always @(posedge coef_port_clk) begin
-+    coef_index_q <= coef_index;
-+    coef_value_q <= coef_value;
-+  end
++      always @(posedge beat_port_clk)
++        beat_data_q[72*quarter +: 72] <= beat_data[72*quarter +: 72];
++    end
++  endgenerate
 +
    assign scan_out = 4'b0000;
  
    // Pending coefficients
-@@ -218,6 +245,7 @@
+@@ -218,6 +243,7 @@
    viterbi_detector u_detector_0 (
      .clk           (clk),
      .rst_n         (reset_n),
@@ -138,7 +129,7 @@ diff -ruN a/rtl/tile/rxdsp_tile.v b/rtl/tile/rxdsp_tile.v
      .in_valid      (filtered_valid),
      .in_first      (filtered_first),
      .in_apply      (filtered_apply),
-@@ -231,6 +259,7 @@
+@@ -231,6 +257,7 @@
    viterbi_detector u_detector_1 (
      .clk           (clk),
      .rst_n         (reset_n),
@@ -146,14 +137,10 @@ diff -ruN a/rtl/tile/rxdsp_tile.v b/rtl/tile/rxdsp_tile.v
      .in_valid      (filtered_valid),
      .in_first      (filtered_first),
      .in_apply      (filtered_apply),
-@@ -243,8 +272,9 @@
- 
-   // Decision words
+@@ -245,6 +272,7 @@
    decision_packer u_packer (
--    .clk       (clk),
--    .rst_n     (reset_n),
-+    .clk         (clk),
-+    .rst_n       (reset_n),
+     .clk       (clk),
+     .rst_n     (reset_n),
 +    .test_enable (gate_test),
      .in_valid  (decided_valid),
      .in_first  (decided_first),

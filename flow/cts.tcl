@@ -21,23 +21,19 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# Swap the hold cells, and the buffers of the named data ports, for hold
-# buffers of the same Vt. Their delay is within a few percent of BUFx2's at
-# every corner for about 40 % less power, and hold is repaired again after.
+# Swap the hold cells for hold buffers of the same Vt. Their delay is within a
+# few percent of BUFx2's at every corner for about 40 % less power, and hold is
+# repaired again after, because a chain of them is a little faster.
 if {[info exists hold_cell_swap]} {
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![regexp {^BUFx(2|3|4)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor]} {
-            continue
-        }
-        set port [lindex [split [string map {\\ {}} [[[$inst findITerm A] getNet] getName]] {[}] 0]
-        if {[string match hold* $name] || ([string match input* $name] && $port in $hold_swap_ports)} {
+        if {[string match hold* [$inst getName]] &&
+            [regexp {^BUFx(2|4)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor]} {
             $inst swapMaster [[ord::get_db] findMaster ${hold_cell_swap}_ASAP7_75t_$flavor]
             incr swapped
         }
     }
-    puts "cts: $swapped hold cells and port buffers swapped to $hold_cell_swap"
+    puts "cts: $swapped hold cells swapped to $hold_cell_swap"
     estimate_parasitics -placement
     repair_timing -hold -hold_margin $hold_margin
 }
