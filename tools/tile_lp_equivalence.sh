@@ -1,5 +1,5 @@
 #!/bin/bash
-# Gated beat port register against release 1.0's tile
+# Gated tile registers against release 1.0's tile
 
 # Usage: tools/tile_lp_equivalence.sh RELEASE FOURTH LOG [WORK]
 # RELEASE and FOURTH are source trees with rtl/ in them (the repository and
@@ -12,39 +12,54 @@ log=$3
 top=rxdsp_tile
 threads=${THREADS:-4}
 
-# Box the units behind the input stage
-# The whole tile against the release ended without an answer after 600 s.
-boxes="coefficient_bank stokes_rotation feed_forward_equalizer crosstalk_postfilter viterbi_detector decision_packer"
+# Report each step here and in the log, which also collects the checker's logs
+log=$(realpath -m "$log")
+mkdir -p "$(dirname "$log")"
+: > "$log"
+say() {
+    echo "tile lp equivalence: $*" | tee -a "$log"
+}
 
-echo "tile lp equivalence: proves the fourth copy's $top (gated beat port register) equal to release 1.0's at its ports,"
-echo "tile lp equivalence: from two ticks of reset with scan_en and test_mode low, clock gates taken as enables"
+# Units with a gate of their own, proved alone, and the boxes that stay alike
+# The whole tile against the release ended without an answer after 600 s.
+units="viterbi_detector decision_packer"
+declare -A unit_gates=([viterbi_detector]='u_branch_metric\.u_level_gate' [decision_packer]='u_word_gate')
+alike="stokes_rotation feed_forward_equalizer crosstalk_postfilter"
+boxes="$alike $units"
+
+say "proves the fourth copy's $top (gated beat port register, level tables and decision word)"
+say "equal to release 1.0's at its ports from two ticks of reset with scan_en and test_mode low,"
+say "and each of $units equal to the release's from any power-up with test_enable low"
 
 for side in release fourth; do
     if [ ! -f "${!side}/rtl/tile/$top.v" ] || [ ! -f "${!side}/rtl/common/clock_gate.v" ]; then
-        echo "tile lp equivalence: FAIL, no tile RTL in ${!side}"
+        say "FAIL, no tile RTL in ${!side}"
         exit 2
     fi
 done
 
-# Check that the boxed units are the same text on both sides
-# Only the tile's own file and the input stage may differ, since the proof
-# sees the other units at their pins alone.
-unchanged=$(cd "$release/rtl/tile" && ls *.v | grep -vx -e "$top.v" -e tile_input.v)
-if [ "$unchanged" != "$(cd "$fourth/rtl/tile" && ls *.v | grep -vx -e "$top.v" -e tile_input.v)" ]; then
-    echo "tile lp equivalence: FAIL, the two copies have different files in rtl/tile"
+# Check that the files of the boxes that no proof reads are alike
+# The tile's proof reads rxdsp_tile, tile_input and coefficient_bank in full,
+# and each unit's proof reads the unit with every module below it.
+proved="$top.v tile_input.v coefficient_bank.v viterbi_detector.v branch_metric.v add_compare_select.v
+        survivor_exchange.v decision_packer.v"
+listing=$(cd "$release/rtl/tile" && ls *.v)
+if [ "$listing" != "$(cd "$fourth/rtl/tile" && ls *.v)" ]; then
+    say "FAIL, the two copies have different files in rtl/tile"
     exit 1
 fi
-for file in $unchanged; do
+unread=$(echo "$listing" | grep -vxF "$(echo $proved | tr ' ' '\n')")
+for file in $unread; do
     if ! cmp -s "$release/rtl/tile/$file" "$fourth/rtl/tile/$file"; then
-        echo "tile lp equivalence: FAIL, rtl/tile/$file differs, and its unit is a black box"
+        say "FAIL, rtl/tile/$file differs, and its unit is a black box"
         exit 1
     fi
 done
-echo "tile lp equivalence: $(echo $unchanged | wc -w) unit files alike on both sides; black boxes: $boxes"
+say "$(echo $unread | wc -w) unit files alike on both sides ($(echo $unread)); black boxes: $boxes"
 
 work=$(realpath -m "${4:-build/equivalence/lp2_$top}")
 rm -rf "$work"
-mkdir -p "$work/inputs"
+mkdir -p "$work/inputs" "$work/golden"
 
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 libs=""
@@ -56,90 +71,78 @@ for flavor in L R SL; do
     done
 done
 lib_options=$(for lib in $libs; do echo --lib $lib; done)
-box_options=$(for box in $boxes; do echo --blackbox $box; done)
+lib_list=$(echo $libs | sed "s/ /', '/g; s/^/'/; s/$/'/")
 
 rtl_files() {
     echo "$1/rtl/common/clock_gate.v" $(ls "$1"/rtl/tile/*.v | sort)
 }
 
-# Write a reference of each side
-for side in release fourth; do
-    echo "tile lp equivalence: reference of the $side tile from ${!side}"
-    if ! timeout 60 gatesyn ref --top "$top" $lib_options $box_options --boxes-by-parameters \
-            -o "$work/inputs/$side.v" --findings "$work/inputs/$side.findings" --threads "$threads" \
-            $(rtl_files "${!side}") > "$work/ref_$side.log" 2>&1; then
-        tail -n 5 "$work/ref_$side.log"
-        echo "tile lp equivalence: FAIL, no reference of the $side tile (log $work/ref_$side.log)"
+# Write a reference of one side
+# Arguments: name, top, black boxes, sources
+reference() {
+    local name=$1 design=$2 blackboxes=$3
+    shift 3
+    if ! timeout 60 gatesyn ref --top "$design" $lib_options $(for box in $blackboxes; do echo --blackbox $box; done) \
+            --boxes-by-parameters -o "$work/inputs/$name.v" --findings "$work/inputs/$name.findings" \
+            --threads "$threads" "$@" > "$work/ref_$name.log" 2>&1; then
+        tail -n 5 "$work/ref_$name.log"
+        say "FAIL, no reference $name (log $work/ref_$name.log)"
         exit 1
     fi
-done
-if ! cmp -s "$work/inputs/release.v.boxes" "$work/inputs/fourth.v.boxes"; then
-    echo "tile lp equivalence: FAIL, the two sides have different black boxes"
-    exit 1
-fi
+}
 
-# Count the clock gates left outside the boxes
-for side in release fourth; do
-    gates=$(grep -Ec '^ *ICG[A-Za-z0-9_]* ' "$work/inputs/$side.v")
-    echo "tile lp equivalence: $gates clock gates in the $side tile outside the boxes"
-done
-if ! grep -q '^ *ICG[A-Za-z0-9_]* .*u_beat_port_gate\.' "$work/inputs/fourth.v"; then
-    echo "tile lp equivalence: FAIL, the fourth copy has no gate u_beat_port_gate"
-    exit 1
-fi
+# Synthesize one module of the fourth copy, keeping its registers by name
+# Arguments: name, top, black boxes
+synthesize() {
+    local name=$1 design=$2 blackboxes=$3
+    {
+        echo "set_thread_count $threads"
+        for lib in $libs; do echo "read_liberty $lib"; done
+        echo "set_register_policy keep"
+        echo "set_keep_registers"
+        echo "set_design_rules -same_polarity"
+        echo "read_rtl -top $design -boxes_by_parameters $(for box in $blackboxes; do echo -n "-blackbox $box "; done)$(rtl_files "$fourth")"
+        echo "synthesize -stages $work/stages_$name"
+        echo "write_netlist $work/inputs/$name.v"
+    } > "$work/synth_$name.tcl"
+    if ! timeout 120 gatesyn "$work/synth_$name.tcl" > "$work/synth_$name.log" 2>&1; then
+        tail -n 5 "$work/synth_$name.log"
+        say "FAIL, synthesis of $design stopped (log $work/synth_$name.log)"
+        exit 1
+    fi
+    grep 'FLOW-040' "$work/synth_$name.log" | sed "s/^/tile lp equivalence: $design: /" | tee -a "$log"
+}
 
-# Synthesize the fourth copy, keeping its registers by name
-echo "tile lp equivalence: netlist of the fourth copy"
-{
-    echo "set_thread_count $threads"
-    for lib in $libs; do echo "read_liberty $lib"; done
-    echo "set_register_policy keep"
-    echo "set_keep_registers"
-    echo "set_design_rules -same_polarity"
-    echo "read_rtl -top $top -boxes_by_parameters $(for box in $boxes; do echo -n "-blackbox $box "; done)$(rtl_files "$fourth")"
-    echo "synthesize -stages $work/stages"
-    echo "write_netlist $work/inputs/net.v"
-} > "$work/synth.tcl"
-if ! timeout 120 gatesyn "$work/synth.tcl" > "$work/synth.log" 2>&1; then
-    tail -n 5 "$work/synth.log"
-    echo "tile lp equivalence: FAIL, synthesis stopped (log $work/synth.log)"
-    exit 1
-fi
-grep 'FLOW-040' "$work/synth.log" | sed 's/^/tile lp equivalence: /'
+# Count the clock gates of a reference, and those of each named group
+# Arguments: file, what it is, then pairs of instance pattern and count
+gates() {
+    local file=$1 what=$2 found
+    shift 2
+    say "$(grep -Ec '^ *ICG[A-Za-z0-9_]* ' "$file") clock gates in $what"
+    while [ $# -gt 1 ]; do
+        found=$(grep -Ec "^ *ICG[A-Za-z0-9_]* \\\\?$1\\.u_icg " "$file")
+        if [ "$found" -ne "$2" ]; then
+            say "FAIL, $what has $found gates $1, where $2 are expected"
+            exit 1
+        fi
+        shift 2
+    done
+}
 
-# Prove the netlist against its own RTL, then against the release
-# The second proof is sequential, because beat_data_q now holds a beat for
-# sixteen cycles where the release's takes the port at every edge. It holds
-# rst_n low for two ticks, the least at which reset_n clears beat_valid_q,
-# and compares the ports from then on. Registers that no reset sets may power
-# up in any state in the fourth copy, and the release takes whichever
-# power-up matches it. With scan_en and test_mode free the proof fails,
-# because a test pin that rises between beats opens the input stage's gate
-# onto a port register that kept its last beat.
-log=$(realpath -m "$log")
-mkdir -p "$(dirname "$log")"
-: > "$log"
-cd "$work"
-for side in fourth release; do
-    budget=120
-    [ $side = release ] && budget=300
+# Run one proof, with only exit 0 passing
+# Arguments: name, golden, candidate, golden top, candidate top, what the
+# golden is, wall budget, job lines
+prove() {
+    local name=$1 golden=$2 candidate=$3 golden_top=$4 candidate_top=$5 what=$6 budget=$7
+    shift 7
     {
         echo "input_paths:"
-        echo "  - ['inputs/$side.v', 'inputs/$side.v.boxes']"
-        echo "  - ['inputs/net.v', 'inputs/$side.v.boxes']"
-        echo "verilog_design1_top: '$top'"
-        echo "verilog_design2_top: '$top'"
-        echo "liberty_files: [$(echo $libs | sed "s/ /', '/g; s/^/'/; s/$/'/")]"
-        if [ $side = fourth ]; then
-            echo "mode: strict"
-        else
-            echo "mode: reset"
-            echo "reset: {rst_n: 0}"
-            echo "reset_cycles: 2"
-            echo "constants: {scan_en: 0, test_mode: 0}"
-            echo "unset_registers: fixed"
-        fi
-        echo "registers: free"
+        echo "  - ['inputs/$golden.v', 'inputs/$golden.v.boxes']"
+        echo "  - ['inputs/$candidate.v', 'inputs/$golden.v.boxes']"
+        echo "verilog_design1_top: '$golden_top'"
+        echo "verilog_design2_top: '$candidate_top'"
+        echo "liberty_files: [$lib_list]"
+        printf '%s\n' "$@"
         echo "golden_x: free"
         echo "coarse_cells: true"
         echo "clock_gates: as_enables"
@@ -147,29 +150,124 @@ for side in fourth release; do
         echo "threads: $threads"
         echo "budget_wall_s: $budget"
         echo "budget_rss_gb: 8"
-        echo "report_json: report_$side.json"
-    } > "job_$side.yaml"
-    echo "tile lp equivalence: netlist against the $side tile's RTL"
-    timeout $((budget + 60)) eqcheck --config "job_$side.yaml" > "$side.log" 2>&1
-    code=$?
-    cat "$side.log" >> "$log"
-    grep 'Verdict:' "$side.log" | sed 's/^.*Verdict:/tile lp equivalence: verdict:/' || tail -n 3 "$side.log"
+        echo "report_json: report_$name.json"
+    } > "$work/job_$name.yaml"
+    say "netlist against $what"
+    (cd "$work" && timeout $((budget + 60)) eqcheck --config "job_$name.yaml" > "$name.log" 2>&1)
+    local code=$?
+    cat "$work/$name.log" >> "$log"
+    grep 'Verdict:' "$work/$name.log" | sed 's/^.*Verdict:/tile lp equivalence: verdict:/' | tee -a "$log" ||
+        tail -n 3 "$work/$name.log"
     case $code in
         0) ;;
-        1) why=$(grep -o '"why": *"[^"]*"' "report_$side.json" | cut -d'"' -f4)
-           kind=$(grep -o '"difference_kind": *"[^"]*"' "report_$side.json" | cut -d'"' -f4)
+        1) local why kind
+           why=$(grep -o '"why": *"[^"]*"' "$work/report_$name.json" | cut -d'"' -f4)
+           kind=$(grep -o '"difference_kind": *"[^"]*"' "$work/report_$name.json" | cut -d'"' -f4)
            if [ "$kind" = refuted ]; then
-               echo "tile lp equivalence: FAIL, counterexample against the $side tile: $why (exit 1, log $work/$side.log)"
+               say "FAIL, counterexample against $what: $why (exit 1, log $work/$name.log)"
            else
-               echo "tile lp equivalence: FAIL, the netlist differs from the $side tile's RTL with no replayed trace ($kind, exit 1, log $work/$side.log)"
+               say "FAIL, the netlist differs from $what with no replayed trace ($kind, exit 1, log $work/$name.log)"
            fi
            exit 1 ;;
-        2) echo "tile lp equivalence: FAIL, no answer against the $side tile's RTL (exit 2, log $work/$side.log)"
+        2) say "FAIL, no answer against $what (exit 2, log $work/$name.log)"
            exit 1 ;;
-        124) echo "tile lp equivalence: FAIL, out of time against the $side tile's RTL (log $work/$side.log)"
+        124) say "FAIL, out of time against $what (log $work/$name.log)"
            exit 1 ;;
-        *) echo "tile lp equivalence: FAIL, the check did not run against the $side tile's RTL (exit $code, log $work/$side.log)"
+        *) say "FAIL, the check did not run against $what (exit $code, log $work/$name.log)"
            exit 1 ;;
     esac
+}
+
+# Tie the new test_enable pin of the units in a copy of the release tile
+# The release's instances lack the pin, which the reference would leave as x.
+# Tied low in the golden, the pin is compared like any other box pin, so the
+# proof shows that the fourth copy drives it low whenever scan_en and
+# test_mode are low. The golden reads the units' port lists alone.
+awk -v units="$units" '
+    BEGIN { count = split(units, list, " "); for (i = 1; i <= count; i++) unit[list[i]] = 1 }
+    $1 in unit && $2 ~ /^u_/ { inside = 1 }
+    { print }
+    inside && /\.rst_n *\(/ { pad = $0; sub(/\..*/, "", pad); print pad ".test_enable (1'"'"'b0),"; inside = 0 }
+' "$release/rtl/tile/$top.v" > "$work/golden/$top.v"
+tied=$(diff "$release/rtl/tile/$top.v" "$work/golden/$top.v" | grep -c "^> .*\.test_enable (1'b0),")
+instances=$(grep -Ec "^ *($(echo $units | tr ' ' '|')) u_" "$fourth/rtl/tile/$top.v")
+say "test_enable tied low on $tied unit instances of the release tile"
+if [ "$tied" -eq 0 ] || [ "$tied" -ne "$instances" ]; then
+    say "FAIL, tied $tied pins for $instances instances of $units in the fourth copy"
+    exit 1
+fi
+for unit in $units; do
+    { sed -n "/^module $unit (/,/);/p" "$fourth/rtl/tile/$unit.v"; echo "endmodule"; } > "$work/golden/${unit}_pins.v"
 done
-echo "tile lp equivalence: PASS, the fourth copy's $top equals release 1.0's at its ports ($SECONDS s)"
+golden_files="$release/rtl/common/clock_gate.v $work/golden/$top.v"
+for file in $(cd "$release/rtl/tile" && ls *.v | grep -vx "$top.v"); do
+    if [ -f "$work/golden/${file%.v}_pins.v" ]; then
+        golden_files="$golden_files $work/golden/${file%.v}_pins.v"
+    else
+        golden_files="$golden_files $release/rtl/tile/$file"
+    fi
+done
+
+# Write a reference of each tile
+say "reference of the release tile from $release, test_enable of $units tied low"
+reference release "$top" "$boxes" $golden_files
+say "reference of the fourth tile from $fourth"
+reference fourth "$top" "$boxes" $(rtl_files "$fourth")
+if ! cmp -s "$work/inputs/release.v.boxes" "$work/inputs/fourth.v.boxes"; then
+    say "FAIL, the two sides have different black boxes"
+    exit 1
+fi
+gates "$work/inputs/release.v" "the release tile outside the boxes"
+gates "$work/inputs/fourth.v" "the fourth tile outside the boxes" 'g_beat_port\[[0-3]\]\.u_gate' 4
+
+# Prove the tile's netlist against its own RTL, then against the release
+# The second proof is sequential, because beat_data_q now holds a beat for
+# sixteen cycles where the release's takes the port at every edge. The
+# coefficient bank is read in full rather than boxed, which adds about a
+# second, so that the bank's pins need no comparison. The proof holds
+# rst_n low for two ticks, the least at which reset_n clears beat_valid_q,
+# and compares the ports from then on and the box pins at every tick.
+# Registers that no reset sets may power up in any state in the fourth copy,
+# and the release takes whichever power-up matches it. With scan_en and
+# test_mode free the proof fails, because a test pin that rises between beats
+# opens the input stage's gate onto a port register that kept its last beat.
+say "netlist of the fourth tile"
+synthesize net "$top" "$boxes"
+prove fourth fourth net "$top" "$top" "the fourth tile's RTL" 120 \
+    "mode: strict" "registers: free"
+prove release release net "$top" "$top" "the release tile" 300 \
+    "mode: reset" "reset: {rst_n: 0}" "reset_cycles: 2" "constants: {scan_en: 0, test_mode: 0}" \
+    "unset_registers: fixed" "registers: free"
+
+# Prove each unit's netlist against its own RTL, then against the release's
+# The release's module is wrapped in the fourth copy's port list, since the
+# checker refuses a candidate port that the golden lacks, and the wrapper
+# leaves test_enable unread. Both proofs start from any power-up with any
+# inputs, so they hold whatever the tile drives into the unit, reset included.
+# With registers paired the checker gave no answer, because the level gate
+# and some of the release's registers had no partner.
+for unit in $units; do
+    {
+        echo "// Release $unit under the fourth copy's pins"
+        sed -n "/^module $unit (/,/);/p" "$fourth/rtl/tile/$unit.v" | sed "s/^module $unit (/module ${unit}_release (/"
+        echo
+        echo "  $unit u_release (.*);"
+        echo
+        echo "endmodule"
+    } > "$work/golden/${unit}_release.v"
+    say "references of the release and fourth $unit"
+    reference "release_$unit" "${unit}_release" "" $(rtl_files "$release") "$work/golden/${unit}_release.v"
+    reference "fourth_$unit" "$unit" "" $(rtl_files "$fourth")
+    gates "$work/inputs/fourth_$unit.v" "the fourth $unit" "${unit_gates[$unit]}" 1
+    say "netlist of the fourth $unit"
+    synthesize "net_$unit" "$unit" ""
+    prove "fourth_$unit" "fourth_$unit" "net_$unit" "$unit" "$unit" "the fourth $unit's RTL" 120 \
+        "mode: strict" "registers: free"
+    prove "release_$unit" "release_$unit" "net_$unit" "${unit}_release" "$unit" "the release $unit" 120 \
+        "mode: strict" "registers: free" "constants: {test_enable: 0}"
+done
+
+say "PASS, the fourth copy's $top equals release 1.0's at its ports after two ticks of rst_n low" \
+    "with scan_en=0 and test_mode=0, and its $(echo $units | sed 's/ / and /') equal the release's from any power-up" \
+    "with test_enable=0, assuming clock gates as enables, coarse cells in the references and black boxes" \
+    "compared at their pins ($(echo $boxes | sed 's/ /, /g')) ($SECONDS s)"
