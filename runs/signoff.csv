@@ -25,6 +25,19 @@ rxdsp_tile_1100,setup_slack_ns,0.020865
 rxdsp_tile_1100,synth_cells,15868
 rxdsp_tile_1100,timed_endpoints,13496
 rxdsp_tile_1100,wire_length_um,83583.1
+rxdsp_tile_lp,bench_symbols_per_cycle,13.474
+rxdsp_tile_lp,cell_area_um2,2763.04
+rxdsp_tile_lp,core_area_um2,4776.55
+rxdsp_tile_lp,die_area_um2,5097.9
+rxdsp_tile_lp,excepted_endpoints,0
+rxdsp_tile_lp,exceptions,4
+rxdsp_tile_lp,hold_slack_ns,0.009356
+rxdsp_tile_lp,period_ns,1
+rxdsp_tile_lp,power_mw,7.26422
+rxdsp_tile_lp,setup_slack_ns,0.024591
+rxdsp_tile_lp,synth_cells,16001
+rxdsp_tile_lp,timed_endpoints,13510
+rxdsp_tile_lp,wire_length_um,82833.8
 rxdsp_tile_spare,bench_symbols_per_cycle,13.474
 rxdsp_tile_spare,cell_area_um2,2788.6
 rxdsp_tile_spare,core_area_um2,4776.55
@@ -94,6 +107,20 @@ rxdsp_top_lp,setup_slack_ns,0.101346
 rxdsp_top_lp,synth_cells,12343
 rxdsp_top_lp,timed_endpoints,35982
 rxdsp_top_lp,wire_length_um,688104
+rxdsp_top_lp2,bench_symbols_per_cycle,13.474
+rxdsp_top_lp2,cell_area_um2,3267.25
+rxdsp_top_lp2,core_area_um2,138434
+rxdsp_top_lp2,die_area_um2,140692
+rxdsp_top_lp2,excepted_endpoints,44
+rxdsp_top_lp2,exceptions,8
+rxdsp_top_lp2,hold_slack_ns,0.00912
+rxdsp_top_lp2,max_delays_ns,1
+rxdsp_top_lp2,period_ns,1
+rxdsp_top_lp2,power_mw,184.972
+rxdsp_top_lp2,setup_slack_ns,0.079341
+rxdsp_top_lp2,synth_cells,12343
+rxdsp_top_lp2,timed_endpoints,35982
+rxdsp_top_lp2,wire_length_um,688104
 rxdsp_top_metal,bench_symbols_per_cycle,13.474
 rxdsp_top_metal,cell_area_um2,3252.78
 rxdsp_top_metal,core_area_um2,138434
