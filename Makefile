@@ -237,14 +237,15 @@ signoff:
 
 # Small pictures of both routed levels from their final stage's drawings, and
 # the README's picture with the tile beside the top at one scale of height.
-# The levels are those handed off: the spare tile and the top with gated
-# SRAM clocks.
-readme-picture: $(SPARE_TILE)/6_final.png
+# The levels are those handed off: the tile with gated registers and the top
+# with gated SRAM clocks.
+readme-picture:
+	$(MAKE) VARIANT=lp2 $(LP2_SPARE)/6_final.png
 	$(MAKE) VARIANT=lp $(LP_SPARE)/6_final.png
 	cp $(LP_SPARE)/6_final.png runs/top_route.png
 	convert runs/top_route.png -resize 1000x runs/rxdsp_top_small.png
-	convert $(SPARE_TILE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
-	convert \( $(SPARE_TILE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
+	convert $(LP2_SPARE)/6_final.png -resize 400x runs/rxdsp_tile_small.png
+	convert \( $(LP2_SPARE)/6_final.png -resize x300 -background white -gravity east -splice 20x0 \) \
 	    \( $(LP_SPARE)/6_final.png -resize x300 \) +append +repage runs/rxdsp_levels_small.png
 
 # Small pictures of the 1.1 GHz grade's routed levels

@@ -57,6 +57,9 @@ $(LP2_SPARE)/rxdsp_tile.lef $(LP2_SPARE)/rxdsp_tile_slow.lib $(LP2_SPARE)/rxdsp_
 	    $(call run_layout,flow/views.tcl,$(LP2_SPARE)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
+$(LP2_SPARE)/%.png: $(LP2_SPARE)/%.odb flow/picture.tcl
+	DEF=$(LP2_SPARE)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
 $(LP2_SPARE)/spare_compare.txt: $(LP2_SPARE)/6_final.odb scripts/eco_compare.py
 	$(PYTHON) scripts/eco_compare.py --start $(TILE)/6_final.def --final $(LP2_SPARE)/6_final.def | tee $@.part
 	mv $@.part $@
