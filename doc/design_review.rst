@@ -528,3 +528,66 @@ proof. The sign-off runs named here are those of
        project's macro model, because the kit's Liberty read arc has no ``when``.
      - ``make check-lp-rtl`` (equivalent, 81 s) and ``make fault-lp-rtl-wrong-port``, which
        opens every read gate with the write enable and fails with 704 differing points.
+
+Release 1.6
+-----------
+
+Release 1.6 lays out a new 1.0 GHz tile, ``rxdsp_tile_lp``, whose port
+register, level tables and decision word are clocked only when they load, and
+signs it off under release 1.5's top (record Tile with gated registers). The
+cases below were found while the release was planned, and each one changed
+the RTL, the layout, a check or the budget. The sign-off runs named here are
+those of ``signoff/rxdsp_tile_lp.toml`` and ``signoff/rxdsp_top_lp2.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - With beats sixteen cycles apart, the input stage emits the previous beat's symbol 15 at
+       the edge at which a port register gated by the port's ``beat_valid`` already holds the
+       next beat, so dropping the input stage's copy breaks nearly every block.
+     - high
+     - The input stage keeps its gated copy, and the budget counts no saving from it.
+     - ``make check-lp2-rtl``, the sequential proof of the fourth copy's tile against release
+       1.0's at the tile's ports; the locked bench on the fourth copy and on the new tile's
+       netlist (``bench``, ``coverage``, ``mutants`` and ``gatesim`` of runs U35 and U36).
+   * - Q2
+     - The chain tracer passes only buffers and inverters, so a gated scan link reads as a
+       broken chain, and the floorplan check and the shift simulation fail at both levels.
+     - medium
+     - The tracer passes a two-input AND only when its other input follows ``scan_en``, and
+       names any other gate on a link. The new tile gates no link (the lever budget prices
+       the links' hold cells at 0.011 mW), so its chains are plain.
+     - ``make check-link-gate`` and ``make check-link-gate-shift`` on a gated copy of release
+       1.0's tile, ``make fault-link-gate-net`` and ``make fault-link-gate-shift-net`` with the
+       gate on ``test_mode``; the floorplan check and the shift simulation of the new tile and
+       the top in ``make own-checks-lp2``.
+   * - Q3
+     - The kept top's skew and flat hold were closed against release 1.0's tile insertion, and
+       a replanned tile tree can spend the 21 ps of skew margin or the 8 ps of hold unseen by
+       the sign-off, which times the tile by its Liberty.
+     - high
+     - The tile's earliest, mean and latest register arrival are held within 5 ps of release
+       1.0's at both corners, at the clock tree stage and on the routed tile. The port
+       register's gate is split in four so that no gated branch deepens the tree. The views'
+       port timing stays outside 5 ps for most port groups (pending ``tile-views``).
+     - ``make lp2-insertion`` (within 3.8 ps at the tree stage and 2.6 ps routed);
+       ``make check-tile-lp-views`` (fails, listed); the own skew and flat timing checks on
+       the new tile under the top in ``make own-checks-lp2``; sign-off of
+       ``rxdsp_top_lp2``, runs U36 and U37.
+   * - Q4
+     - Gating the port register alone saves about 0.4 mW, because the broadcast keeps its
+       inputs switching, and the listed levers give 0.6 to 0.8 mW against 0.871 mW.
+     - high
+     - A lever budget from run U30's instance table came first. It found that 1,162 of the
+       1,497 hold cells delay the beat and pass-through inputs, and priced HB1xp67 hold cells
+       and two register groups with enables in their RTL (the level tables and the decision
+       word) beside the port register: 1.320 mW. The levers kept save 1.307 mW.
+     - ``make lever-budget`` (``runs/tile_lp_levers.tsv``) and ``make lever-measure``
+       (``runs/tile_lp_lever_measure.tsv``); the power of runs U35 and U37.

@@ -145,6 +145,68 @@ next read (specification, section Gated memory clocks). Each pin's clock arrives
 of release 1.4's, measured against the top's own ``clk`` registers at both corners, so the
 SRAMs' input hold and read paths keep their margins.
 
+The two 1.0 GHz tiles
+=====================
+
+From release 1.6 the 1.0 GHz hand-off holds the tile ``rxdsp_tile_lp`` under release 1.5's
+top with gated SRAM clocks, in place of release 1.4's spare tile. The two tiles have the same
+LEF view byte for byte, the same function at their ports, the same scan chains and the same
+slice sites, and the top's DEF is the same. Take the tile that your hand-off names, with its
+own timing views, SPEF and GDS, and the top's GDS that holds it, and never mix their files.
+
+=========================================  ===========================  ===========================
+Item                                       Release 1.4, spare tile      Release 1.6, gated tile
+=========================================  ===========================  ===========================
+Sign-off configuration                     ``rxdsp_tile_spare``         ``rxdsp_tile_lp``
+Top's sign-off configuration               ``rxdsp_top_lp``             ``rxdsp_top_lp2``
+Layout in the build, DEF md5               ``spare/tile``, c83fadb4...  ``lp2/spare``, f0b20f22...
+Hand-off manifest's tile layout            ``spare/tile``               ``lp2/spare``
+Top's GDS in the build                     ``lp/spare/rxdsp_top.gds``   ``lp2/top/rxdsp_top.gds``
+Clock gates                                40                           47
+Clock buffers                              103                          193
+Hold cells                                 1,497                        1,406 (1,104 ``HB1xp67``)
+Workload power of one tile                 8.571 mW (U30)               7.264 mW (U35)
+Setup at SS / hold at FF                   +27.3 / +8.0 ps              +24.6 / +9.4 ps
+Register arrival at SS, earliest / mean /  132.3 / 151.4 / 164.7 ps     134.9 / 149.9 / 162.6 ps
+latest (routed)
+Register arrival at FF                     77.4 / 87.4 / 95.2 ps        79.3 / 87.2 / 95.2 ps
+=========================================  ===========================  ===========================
+
+The register arrivals are those of the routed tiles without derates (``make lp2-insertion``),
+and the spare tile's are release 1.0's, whose tree it keeps. The clock pin's capacitance in the
+views falls from 2.48 to 1.66 fF at the slow corner.
+
+The views' port arcs differ, because each port group's registers sit at another place in the
+new tile's tree and ``beat_valid`` now also enables the port register's four gates. The table
+gives the change of each group's worst arc over every point of the views' tables, in ps. A
+positive setup or hold change asks more of your side of the path, and a positive clock to
+output change is later.
+
+==============================  =============  =============  =============  =============
+Port group                      Setup, slow    Hold, slow     Setup, fast    Hold, fast
+==============================  =============  =============  =============  =============
+``beat_data``                   +22.8          -2.4           +10.5          -2.3
+``beat_valid``, ``beat_first``  -14.8          -3.2           +10.6          -2.1
+``coef_*``                      +33.9          +9.0           +19.4          +1.5
+``rst_n``                       +28.4          -7.0           +16.6          -3.8
+``dac_in_*``                    +26.7          +9.3           +11.5          +6.2
+``scan_in``, ``scan_en``,       -21.1          +5.8           -12.8          -0.7
+``test_mode``
+==============================  =============  =============  =============  =============
+
+==============================  =============  =============  =============  =============
+Port group                      Latest, slow   Earliest,      Latest, fast   Earliest,
+                                               slow                          fast
+==============================  =============  =============  =============  =============
+``dec_*``                       +7.1           +19.1          +8.8           +5.7
+``dac_out_*``                   +17.0          +12.1          +9.8           +7.9
+``scan_out``                    +34.7          -2.7           +11.7          -4.3
+==============================  =============  =============  =============  =============
+
+Release 1.5's top meets every port budget with either tile, and its sign-off with the new
+tile's views and the project's flat timing and skew checks through both levels pass (section
+Timing with the gated tile below).
+
 Placement
 =========
 

@@ -213,6 +213,35 @@ for the spare tile and the new top with the release bars (29 and 30 checks, ``re
 and every own check passed on the grade and on the spare tile under the new top
 (``clean_signoff.rst``).
 
+U33 to U37 are the sign-off runs of release 1.6, the tile with gated registers
+(``signoff/rxdsp_tile_lp.toml``) and release 1.5's top with it (``signoff/rxdsp_top_lp2.toml``),
+record ``tile_lp.rst`` with the layout runs N1 to N5. U33 signed off layout N2 and failed
+``coverage`` and ``mutants``: the tile bench's scan load test opened the new gates of the
+decision word and the coefficient port for one edge in mission traffic, and ``dec_data``
+changed. U34, on layout N5, was stopped at its mutant step when the machine ran out of memory
+under a proof script that called itself. U35 wrote the new tile's rows of ``signoff.csv``:
+SIGNOFF PASS, 27 checks, 7.264 mW. U36 wrote the top's rows: SIGNOFF PASS, 29 checks, 184.97 mW with the new tiles and the
+SRAM addition, setup +79.3 ps and hold +9.1 ps. U37 is release 1.6's run: CLEAN_RESULT
+
+Release 1.6 layout runs of the tile with gated registers (record ``tile_lp.rst``). Arrivals
+are the change of the earliest, mean and latest register arrival at the slow corner against
+release 1.0's tile at the clock tree stage, setup and hold the sign-off's or the flow's final
+timing, and hold cells the routed tile's with spares.
+
+===  ==============================  =====================  =============  =====  =======
+Run  Change                          Arrivals (ps)          Setup / hold   Hold   Power
+                                                            (ps)           cells  (mW)
+===  ==============================  =====================  =============  =====  =======
+N1   five gates, hold cells and      +6.0 / +3.8 / +7.3     +18.5 / +9.7
+     port buffers as HB1xp67
+N2   leaf clusters of 30             +0.1 / -4.4 / -2.4     +20.9 / +9.5   1,518  7.149
+N3   port buffers left BUFx2         +0.1 / -4.4 / -2.7     +16.3 / +8.2   1,289
+N4   enables kept behind the gates,  +18.5 / +14.3 / +15.7  +21.3
+     coefficient port ungated
+N5   port gate in four quarters,     +3.8 / +2.0 / -1.2     +24.6 / +9.4   1,406  7.264
+     leaf clusters of 20
+===  ==============================  =====================  =============  =====  =======
+
 Release 1.5 layout runs of the top with gated SRAM clocks (record ``top_lp.rst``). Setup and
 hold are the flow's final timing in the functional mode on extracted wires, cells the top's own
 placed cells with the spares and ties, and the SRAM lead change the largest change of any SRAM
@@ -222,13 +251,17 @@ clock pin's lead against release 1.4's metal top at the slow and fast corners.
 Run  Change                          Setup    Hold   Cells    Hold   SRAM lead    Spares, worst
                                      (ps)     (ps)            cells  change (ps)  register
 ===  ==============================  =======  =====  =======  =====  ===========  ==============
-L1   first layout, ``VARIANT=lp``    stopped in the clock tree stage (a variable's name)
+L1   first layout, ``VARIANT=lp``,
+     stopped in the clock tree
+     stage (a variable's name)
 L2   gate loop mended                +90.1    +11.4  19,419   2,217  9.4 / 9.4    224, 53.17 um
 L3   ``spare_cover`` 40 um           +90.1    +11.4  19,509   2,217  9.4 / 9.4    304, 40.75 um
-L4   released spare and metal tops   as released (md5)
-     rebuilt alone
-L5   L3 rebuilt after a document     netlist and DEFs equal to L3's (md5)
-     change
+L4   released spare and metal tops
+     rebuilt alone, as released
+     (md5)
+L5   L3 rebuilt after a document
+     change, netlist and DEFs equal
+     to L3's (md5)
 ===  ==============================  =======  =====  =======  =====  ===========  ==============
 
 Release 1.1 runs of the top, all on release 1.0's RTL and tile. Cells are the top's own cells

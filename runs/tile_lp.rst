@@ -85,3 +85,116 @@ The input stage keeps its gated copy of the beat, and no saving is counted
 from it. The pass-through register is not a lever, because the interface
 description delays ``dac_in_data`` by exactly eight cycles whatever
 ``dac_in_valid`` is.
+
+Layout runs
+-----------
+
+Every run is a whole tile layout with ``make VARIANT=lp2`` on the working build
+(a scratch folder for each), each flow step at 8 threads. Arrivals are the
+change of the earliest, mean and latest register arrival at the slow corner
+against release 1.0's tile at the same stage (``make lp2-insertion``, limit
+5 ps); the fast corner moved less in every run. Setup and hold are the
+sign-off's where it ran, else the flow's final report.
+
+====  ==============================  =====================  ==============  =====  ======  =========
+Run   Change                          Arrivals at the        Setup / hold    Hold   Power   Views out
+                                      tree stage (ps)        (ps)            cells  (mW)    of 5 ps
+====  ==============================  =====================  ==============  =====  ======  =========
+N1    five gates (with the            +6.0 / +3.8 / +7.3     +18.5 / +9.7
+      coefficient port), hold cells
+      and data port buffers as
+      HB1xp67, release 1.0's tree
+N2    N1 with leaf clusters of 30     +0.1 / -4.4 / -2.4     +20.9 / +9.5    1,518  7.149   22 of 36
+N3    N2, port buffers left BUFx2     +0.1 / -4.4 / -2.7     +16.3 / +8.2    1,289          22 of 36
+N4    enables kept in the level       +18.5 / +14.3 / +15.7  +21.3
+      tables and the decision word,
+      coefficient port ungated, N3's
+      settings
+N5    the port register's gate in     +3.8 / +2.0 / -1.2     +24.6 / +9.4    1,406  7.264   27 of 36
+      four quarters, leaf clusters
+      of 20
+====  ==============================  =====================  ==============  =====  ======  =========
+
+N5 is the layout handed off (DEF md5 ``f0b20f22...``). Its routed tile with
+spares has its arrivals within +2.6, -1.5 and -2.1 ps of release 1.0's routed
+tile at the slow corner and +1.9, -0.2 and 0.0 ps at the fast one.
+
+**The tree.** With release 1.0's settings, N1 put the registers 4 to 7 ps later
+at the slow corner than release 1.0's tile did. The tree builder balances every
+branch to its deepest one, and the deepest now lay under the new gates. Leaf
+clusters of at most 30 sinks shortened the leaves (N2). On N1's placement,
+clusters of 40 and 50 missed by 5.1 and 6.9 ps, a tree without ``BUFx4``
+missed by 5.2 ps, and ``-balance_levels`` gave the same tree as N1.
+
+**The function in test (N2, sign-off U33).** N2 gated the level tables, the
+decision word and the coefficient port registers with the gate alone, which
+is equal at the ports with ``scan_en`` and ``test_mode`` low. The tile's own
+testbench raises ``scan_en`` for one edge in mission traffic (its scan load
+test), which opens every gate: the decision word then loaded outside a word
+and ``dec_data`` changed twice between pulses, and the coefficient bank took
+the port register's old value. Coverage and mutants failed on that test. N4
+keeps the enables in the registers behind their gates and leaves the
+coefficient port ungated (0.018 mW in the budget), so an open gate changes
+nothing. The port register loaded in every cycle before, so its gate is
+equal under ``scan_en`` too.
+
+**The port register's gate (N4).** In N4 the tree builder put the single
+gate of the 288-bit port register at the middle of the pin edge with a branch
+of about 108 ps below it, and balanced every register to it: 14 to 19 ps late.
+N5 gives each quarter of the register its own gate on the same enable, so each
+branch spans 25 um of the edge (about 70 ps, as under the input stage's gate).
+On N5's placement, release 1.0's tree settings missed by 6.3 ps, clusters of
+40 by 7.8 ps and clusters of 30 by 0.3 ps. Clusters of 20 are kept, with 193
+clock buffers against release 1.0's 103; the clock network still draws less
+than release 1.0's.
+
+**Hold cells.** After the swap to HB1xp67 the second repair adds 150 to 250
+cells, because a chain of HB1xp67 is slightly faster than one of BUFx2. In N2
+the routed repair then added 263 more, and the tile had 1,518 hold cells
+against release 1.0's 1,497; N3 and N5 stay below. On N2's placement, hold
+repair allowed to choose the HB cells itself inserted 963 cells (HB2xp67
+alone), 1,329 (HB1xp67 alone) or 194 while resizing 412 other cells to HB
+cells (all of them), each moving the input arcs further; the swap was kept.
+
+**Port timing of the views.** No run kept every port group's arcs within
+5 ps of release 1.0's views (``make check-tile-lp-views``, 36 figures per
+tile over both corners). The data port buffers as HB1xp67 moved the beat
+inputs' setup by 45 ps at the slow corner, so N3 and N5 keep them BUFx2. The
+other groups move with their registers' place in the tree, which the tree
+builder sets within its 20 to 25 ps of skew, and with the new enables:
+``beat_valid`` now also reaches the four port gates, whose clock is about
+70 ps earlier than a register's. The figures of N5 and what they mean for the
+top are in the section Release 1.6 top below.
+
+Power by lever, budgeted and measured
+-------------------------------------
+
+The new tile's sign-off run U35 (N5) gives 7.264 mW, against 8.571 mW in
+U30. ``make lever-measure`` (``scripts/lever_measure.py``) sums each lever's
+cells in the two runs' instance tables (``runs/tile_lp_lever_measure.tsv``).
+Two budgeted levers were dropped on the way: the coefficient port's gate
+(0.018 mW, run N2) and the data port buffers as HB1xp67 (0.068 mW, run N3).
+The levers kept were budgeted at 1.233 mW, to 7.338 mW.
+
+=============================  =============  ==========  =============================
+Part                           Budget (mW)    U30 to U35  Note
+                                              (mW)
+=============================  =============  ==========  =============================
+Port register and the input    0.448          0.507       the copy's D pins were in the
+stage's copy                                              budget's cells
+Detectors' level tables        0.309          0.309
+Decision word                  0.067          0.067
+Clock buffers                  0.177 (shares  0.059       193 buffers in N5's tree
+                               of the old                 against 103
+                               tree)
+New clock gates                -0.008 (five)  -0.005      seven gates
+Hold cells                     0.239          0.257       1,406 cells, 1,104 of them
+                                                          HB1xp67
+Port buffers                   not taken      -0.007
+Other cells                                   0.120       the rest of the new layout
+Tile                           1.233          1.307       8.571 to 7.264 mW
+=============================  =============  ==========  =============================
+
+The clock network saved less than its budget because N5's tree has leaf
+clusters of 20 for the arrivals, and the other cells saved 0.12 mW that no
+lever named.
