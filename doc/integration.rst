@@ -203,9 +203,13 @@ Port group                      Latest, slow   Earliest,      Latest, fast   Ear
 ``scan_out``                    +34.7          -2.7           +11.7          -4.3
 ==============================  =============  =============  =============  =============
 
-Release 1.5's top meets every port budget with either tile, and its sign-off with the new
-tile's views and the project's flat timing and skew checks through both levels pass (section
-Timing with the gated tile below).
+Release 1.5's top meets every port budget with either tile. With the new tile's views its
+sign-off gives +79.3 ps of setup at SS and +9.1 ps of hold at FF (run U36, against +101.3 and
++9.1 ps with the spare tile in run U31), because the inputs' setup arcs grew. Timed flat through
+both levels, with each tile's netlist and parasitics, the functional mode has +16.2 ps of setup
+and +9.6 ps of hold (+20.0 and +8.5 ps with the spare tile), the shift mode +962.0 and +9.6 ps,
+and the core skew over every register of both levels is 77.4 ps at SS and 57.7 ps at FF (78.8
+and 57.7 ps), from the project's own checks on the working build of run U36.
 
 Placement
 =========
@@ -714,10 +718,12 @@ Hand-off views
 
 ``make handoff`` copies and writes the views into ``build/handoff/rxdsp_top`` and
 ``build/handoff/rxdsp_tile``, with a manifest that records the commit and the state of the tree.
-From release 1.5 the 1.0 GHz set holds release 1.4's spare tile and the top with gated SRAM
-clocks (``build/lp/spare``), whose manifest names that layout folder, and ``make handoff``
-checks both LEF views against release 1.0's tile and release 1.2's top byte for byte. The
-1.1 GHz set in ``build/handoff_1100`` is as released.
+From release 1.6 the 1.0 GHz set holds the tile with gated registers (``build/lp2/spare``)
+under the top with gated SRAM clocks (``build/lp/spare``), whose GDS in ``build/lp2/top`` holds
+the new tile's. The manifest names both layout folders, and ``make handoff`` checks both LEF
+views against release 1.0's tile and release 1.2's top byte for byte. ``make handoff-lp``
+writes release 1.5's set, with the spare tile, into ``build/handoff_lp``. The 1.1 GHz set in
+``build/handoff_1100`` is as released.
 This guide describes the set that it writes from the release 1.1 layout (run V21) at commit
 776cb75. The set of release 1.0, written in the clean build of commit 7961cbe, and its manifest
 are described in the hand-off build record. A set written from another layout needs the figures
