@@ -184,14 +184,14 @@ lever-measure:
 # The new tile's checks on bad inputs, one after the other, going on past a
 # failure, and the gated scan link's two good copies. The toggle fault runs
 # the sign-off's power step (about 5 minutes).
-LP2_FAULTS := fault-lp2-rtl-wrong-enable fault-lp2-rtl-level-gate fault-tile-gate-toggle fault-tile-lp-views fault-link-gate-net \
+LP2_FAULT_TARGETS := fault-lp2-rtl-wrong-enable fault-lp2-rtl-level-gate fault-tile-gate-toggle fault-tile-lp-views fault-link-gate-net \
     fault-link-gate-shift-net
 
 .PHONY: check-lp2-faults
 
 check-lp2-faults:
 	@passed=0; failed=0; \
-	for fault in $(LP2_FAULTS); do \
+	for fault in $(LP2_FAULT_TARGETS); do \
 	    if $(MAKE) --no-print-directory $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	good=0; \
