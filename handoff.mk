@@ -76,7 +76,8 @@ check-release-lef: $(HANDOFF)/manifest.csv
 # Manifest of every hand-off file, with the commit and the state of the tree
 $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --tile-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TILE)) \
-	    --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) --out $@$(if $(GRADE), --grade $(GRADE))
+	    --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) --top-gds $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP_GDS)) \
+	    --out $@$(if $(GRADE), --grade $(GRADE))
 
 # Tile files as the flow wrote them
 $(HANDOFF_TILE)/rxdsp_tile.gds: $(LAYOUT_TILE)/rxdsp_tile.gds
