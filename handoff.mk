@@ -11,6 +11,7 @@ LAYOUT_TILE ?= $(if $(GRADE),$(TILE),$(LP2_SPARE))
 LAYOUT_TOP ?= $(if $(GRADE),$(TOP),$(LP_SPARE))
 LAYOUT_TILE_VIEWS ?= $(if $(GRADE),$(TILE_COPY),$(LAYOUT_TILE))
 LAYOUT_TOP_GDS ?= $(if $(GRADE),$(TOP),$(LP2_TOP))/rxdsp_top.gds
+LAYOUT_TOP_VIEWS ?= $(if $(GRADE),$(TOP),$(LP2_TOP))
 
 HANDOFF ?= $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_WORK ?= $(BUILD)/handoff_work$(GRADE_SUFFIX)
@@ -49,7 +50,8 @@ handoff-1100:
 handoff-lp:
 	$(MAKE) --no-print-directory lp-layout
 	$(MAKE) --no-print-directory $(BUILD)/handoff_lp/manifest.csv check-release-lef HANDOFF=$(BUILD)/handoff_lp \
-	    HANDOFF_WORK=$(BUILD)/handoff_work_lp LAYOUT_TILE=$(SPARE_TILE) LAYOUT_TOP_GDS=$(LP_SPARE)/rxdsp_top.gds
+	    HANDOFF_WORK=$(BUILD)/handoff_work_lp LAYOUT_TILE=$(SPARE_TILE) LAYOUT_TOP_GDS=$(LP_SPARE)/rxdsp_top.gds \
+	    LAYOUT_TOP_VIEWS=$(LP_SPARE)
 
 # The grade's LEF views against the 1.0 GHz ones: size, pins and pin shapes
 # must be equal, and the differences are printed
@@ -77,6 +79,7 @@ check-release-lef: $(HANDOFF)/manifest.csv
 $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --tile-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TILE)) \
 	    --top-layout $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP)) --top-gds $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP_GDS)) \
+	    --top-views $(patsubst $(BUILD)/%,%,$(LAYOUT_TOP_VIEWS)) \
 	    --out $@$(if $(GRADE), --grade $(GRADE))
 
 # Tile files as the flow wrote them
@@ -114,9 +117,9 @@ $(HANDOFF_TOP)/rxdsp_top.gds: $(LAYOUT_TOP_GDS)
 	cp $< $@
 
 $(HANDOFF_TOP)/rxdsp_top.lef $(HANDOFF_TOP)/rxdsp_top_slow.lib $(HANDOFF_TOP)/rxdsp_top_fast.lib: \
-        $(LAYOUT_TOP)/rxdsp_top.lef $(LAYOUT_TOP)/rxdsp_top_slow.lib $(LAYOUT_TOP)/rxdsp_top_fast.lib
+        $(LAYOUT_TOP_VIEWS)/rxdsp_top.lef $(LAYOUT_TOP_VIEWS)/rxdsp_top_slow.lib $(LAYOUT_TOP_VIEWS)/rxdsp_top_fast.lib
 	mkdir -p $(@D)
-	cp $(LAYOUT_TOP)/$(@F) $@
+	cp $(LAYOUT_TOP_VIEWS)/$(@F) $@
 
 $(HANDOFF_TOP)/rxdsp_top_%.spef: $(LAYOUT_TOP)/6_final.odb
 	mkdir -p $(@D)

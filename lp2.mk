@@ -114,10 +114,29 @@ LP2_TOP := $(LP2)/top
 
 gds-lp2-top: $(LP2_TOP)/rxdsp_top.gds
 
-# The hand-off reads the new tile and the top's GDS through this
+# The hand-off reads the new tile and the top's GDS and views through this
 lp2-layout: lp2-source
 	$(MAKE) VARIANT=lp2 lp2-tile gds-lp2 views-lp2
-	$(MAKE) gds-lp2-top
+	$(MAKE) gds-lp2-top views-lp2-top
+
+# The kept top's views with the new tile's, one session a corner, since paths
+# through the tiles' ports reach the top's ports
+.PHONY: views-lp2-top
+
+views-lp2-top: $(LP2_TOP)/rxdsp_top.lef $(LP2_TOP)/rxdsp_top_slow.lib $(LP2_TOP)/rxdsp_top_fast.lib
+
+$(LP2_TOP)/rxdsp_top.lef $(LP2_TOP)/rxdsp_top_slow.lib $(LP2_TOP)/rxdsp_top_fast.lib &: $(LP_SPARE)/6_final.def \
+        $(LP2_SPARE)/rxdsp_tile_slow.lib $(LP2_SPARE)/rxdsp_tile_fast.lib \
+        $(call stamp,$(LP2)/stamps/top_views,flow/top_views.tcl constraints/rxdsp_top_views.sdc constraints/rxdsp_top.sdc)
+	mkdir -p $(LP2_TOP)/logs
+	for corner in slow fast; do \
+	    TILE_LEF=$(LP2_SPARE)/rxdsp_tile.lef TILE_LIB_SLOW=$(LP2_SPARE)/rxdsp_tile_slow.lib \
+	    TILE_LIB_FAST=$(LP2_SPARE)/rxdsp_tile_fast.lib FLOW_LEVEL=top FLOW_SETTINGS=flow/top_lp.cfg \
+	    TOP_FLOW_SDC=constraints/rxdsp_top_flow.sdc PIN_REFERENCE_DEF=$(ECO)/top/6_final.def RESULTS_DIR=$(LP_SPARE) \
+	    VIEWS_DIR=$(LP2_TOP) VIEW_CORNER=$$corner \
+	    VIEWS_SDC=constraints/rxdsp_top_views.sdc \
+	    $(call run_layout,flow/top_views.tcl,$(LP2_TOP)/logs/7_views_$$corner.log) || exit 1; \
+	done
 
 $(LP2_TOP)/rxdsp_top.gds: $(LP_SPARE)/6_final.def $(LP2_SPARE)/rxdsp_tile.gds $(LP2_SPARE)/rxdsp_tile.lef \
         $(call stamp,$(LP2)/stamps/top_gds,flow/top_gds.py)

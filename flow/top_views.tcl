@@ -33,7 +33,9 @@ set ::clock_tree_built 1
 read_sdc $env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
+# Views of a kept layout with other tiles go to a folder of their own
+set views_dir [expr {[info exists env(VIEWS_DIR)] ? $env(VIEWS_DIR) : $results_dir}]
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }

@@ -18,10 +18,10 @@ KINDS = [
     (r"{level}\.gds", "GDS", {"rxdsp_tile": ("gds-tile (flow/gds.py)", "{tile}/rxdsp_tile.gds"),
                               "rxdsp_top": ("gds (flow/top_gds.py, tiles merged)", "{top_gds}")}),
     (r"{level}\.lef", "LEF", {"rxdsp_tile": ("views-tile (flow/views.tcl)", "{tile}/rxdsp_tile.lef"),
-                              "rxdsp_top": ("views (flow/top_views.tcl)", "{top}/rxdsp_top.lef")}),
+                              "rxdsp_top": ("views (flow/top_views.tcl)", "{top_views}/rxdsp_top.lef")}),
     (r"{level}_(?P<corner>slow|typical|fast)\.lib", "Liberty",
      {"rxdsp_tile": ("views-tile (flow/views.tcl)", "{tile}/rxdsp_tile_{corner}.lib"),
-      "rxdsp_top": ("views (flow/top_views.tcl)", "{top}/rxdsp_top_{corner}.lib")}),
+      "rxdsp_top": ("views (flow/top_views.tcl)", "{top_views}/rxdsp_top_{corner}.lib")}),
     (r"{level}_(?P<corner>slow|typical|fast)\.spef", "SPEF",
      {"rxdsp_tile": ("final (flow/final.tcl)", "{tile}/6_final_{corner}.spef"),
       "rxdsp_top": ("final ({final})", "{top}/6_final_{corner}.spef")}),
@@ -39,7 +39,7 @@ KINDS = [
 ]
 
 
-def describe(level, name, tile, top, top_gds=None):
+def describe(level, name, tile, top, top_gds=None, top_views=None):
     final = "flow/eco.tcl" if Path(top).parts[0] == "eco" else "flow/top_final.tcl"
     for pattern, view, stages in KINDS:
         match = re.fullmatch(pattern.format(level=level), name)
@@ -48,7 +48,8 @@ def describe(level, name, tile, top, top_gds=None):
             stage, source = stages[level]
             stage = stage.format(final=final)
             if source is not None:
-                source = source.format(tile=tile, top=top, top_gds=top_gds or f"{top}/rxdsp_top.gds", **groups)
+                source = source.format(tile=tile, top=top, top_gds=top_gds or f"{top}/rxdsp_top.gds",
+                                       top_views=top_views or top, **groups)
             return view, groups.get("corner") or "", groups.get("mode") or "", stage, source
     return None
 
@@ -73,6 +74,7 @@ def main():
     parser.add_argument("--tile-layout", default="tile", help="the tile's layout folder in the build")
     parser.add_argument("--top-layout", default="top", help="the top's layout folder in the build")
     parser.add_argument("--top-gds", help="the top's GDS in the build, when another folder merged it with its tiles")
+    parser.add_argument("--top-views", help="the folder of the top's LEF and Liberty views, when another folder wrote them")
     parser.add_argument("--grade", help="the speed grade of a hand-off beside the 1.0 GHz one")
     args = parser.parse_args()
 
@@ -90,7 +92,7 @@ def main():
         if not folder.is_dir():
             sys.exit(f"handoff_manifest: no folder {folder}")
         for path in sorted(folder.iterdir()):
-            kind = describe(level, path.name, args.tile_layout, args.top_layout, args.top_gds)
+            kind = describe(level, path.name, args.tile_layout, args.top_layout, args.top_gds, args.top_views)
             if kind is None:
                 unknown.append(str(path))
                 continue
