@@ -950,6 +950,8 @@ Target                        Result
 ``check-lp2-lef``             the LEF view against release 1.0's, byte for byte
 ``gds-lp2-top``               release 1.5's top with the new tile's GDS,
                               ``build/lp2/top/rxdsp_top.gds``
+``views-lp2-top``             the kept top's timing views and LEF with the new
+                              tile's views, in ``build/lp2/top``
 ``check-lp2-rtl``             the fourth copy's tile against release 1.0's, a
                               sequential proof at the tile's ports
 ``own-checks-lp2``            the project's own checks on the new tile under the

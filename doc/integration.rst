@@ -719,8 +719,9 @@ Hand-off views
 ``make handoff`` copies and writes the views into ``build/handoff/rxdsp_top`` and
 ``build/handoff/rxdsp_tile``, with a manifest that records the commit and the state of the tree.
 From release 1.6 the 1.0 GHz set holds the tile with gated registers (``build/lp2/spare``)
-under the top with gated SRAM clocks (``build/lp/spare``), whose GDS in ``build/lp2/top`` holds
-the new tile's. The manifest names both layout folders, and ``make handoff`` checks both LEF
+under the top with gated SRAM clocks (``build/lp/spare``), whose GDS and timing views in
+``build/lp2/top`` are written again with the new tile's, because paths from the top's ports run
+through the tiles' ports. The manifest names both layout folders, and ``make handoff`` checks both LEF
 views against release 1.0's tile and release 1.2's top byte for byte. ``make handoff-lp``
 writes release 1.5's set, with the spare tile, into ``build/handoff_lp``. The 1.1 GHz set in
 ``build/handoff_1100`` is as released.

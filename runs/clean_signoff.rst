@@ -431,3 +431,70 @@ gate whose enable is tied high through the sign-off's power step, and the third 
 read gates opened by the write enable. ``make check-spare-faults`` passed 2 of 2 as in release
 1.4, and ``make sram-power power-breakdown`` gave the tables of ``top_lp_sram_power.rst`` and
 ``power_breakdown.rst`` again, every class sum equal to the run's figure.
+
+Release 1.6
+-----------
+
+Commit fb4b78c was cloned afresh into an empty folder and built the same way
+(``make signoff THREADS=8``, an empty ``HOME``, ``build/`` a link to an empty folder). The
+target builds every released layout, now with release 1.5's gated top among them, and checks
+all ten DEFs against their releases. It then builds the tile with gated registers from the
+fourth copy of the sources with its spares and the gated top's GDS with it, signs off the new
+tile (with the release bars) beside the grade's own checks, then release 1.5's top with the new
+tile (with the release bars) beside the own checks of the new tile under that top, and checks
+the new gates' toggles, the views' port timing and the SRAM power in the sign-off workloads.
+It began at 18:26 and ended at 19:28 (1 h 02 min, at most 14.6 GB in one process), and every
+step passed, with the views' comparison reported as the listed miss::
+
+   released: build/tile/6_final.def is as released (md5 3527a90872e24e5111663a35e9b72762)
+   released: build/top/6_final.def is as released (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/eco/top/6_final.def is as released (md5 408f7ee6fc57147aa2d46873ab363fde)
+   released: build/tile_1100/6_final.def is as released (md5 a7ae009a7bb547581eb505e18fc6e836)
+   released: build/top_1100/6_final.def is as released (md5 3005648a0909aefb1a3751a99bf16533)
+   released: build/spare/tile/6_final.def is as released (md5 c83fadb4baaae4a41273484612451e56)
+   released: build/spare/top/6_final.def is as released (md5 4855af74dae6eba97f7dac127932382c)
+   released: build/metal/top/6_final.def is as released (md5 4f9ecf92e28259d2132ab158ff680d4e)
+   released: build/lp/top/6_final.def is as released (md5 e18a46f671f42e2b8a5acde37bfd0df7)
+   released: build/lp/spare/6_final.def is as released (md5 8913d9d565d851139516a237585918ac)
+   signoff: not signed off again, each layout equal to its signed-off release: rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_tile_spare rxdsp_top_spare rxdsp_top_metal rxdsp_top_lp
+   lp2 lef: build/lp2/spare/rxdsp_tile.lef equals build/tile/rxdsp_tile.lef
+   signoff: rxdsp_tile_lp: SIGNOFF PASS rxdsp_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   own-checks: 15 passed, 0 failed
+   own-checks: 15 passed, 0 failed
+   signoff: rxdsp_top_lp2: SIGNOFF PASS rxdsp_top_lp2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   tile_gate_toggle_check: PASS, 7 clock gates each clock their own registers alone from clk, follow their enable within 1% or one edge and open on scan_en | test_mode, 2 with a note
+   signoff: check-tile-lp-views failed, a miss listed in tb/pending
+   sram_power: PASS, every SRAM counts at least 3.5 mW
+   signoff: every step passed
+
+The new tile's DEF equals that of the working build's layout N5 byte for byte
+(``lp2/spare`` f0b20f22...), both ``record`` checks passed against the figures of runs U35 and
+U36, and the own checks of the new tile under the gated top also passed the insertion report
+(arrivals within 2.6 ps at the slow corner and 1.9 ps at the fast one, routed), the LEF check
+and the fourth copy's proof. The verdict sections are in ``signoff/*_clean_1_6.txt`` and the own
+checks' result lines in ``signoff/own_checks_lp2_clean_1_6.txt`` and
+``signoff/own_checks_1100_clean_1_6.txt``. This is run U37 of the run table.
+
+``make handoff`` in the same clone then stopped on its manifest: the top's GDS in the hand-off
+comes from ``lp2/top``, where the new tile's GDS is merged in, while the manifest looked for it
+in the top's layout folder ``lp/spare``. ``make handoff-views`` ran on the files written before
+the stop and passed, but it showed the kept top's Liberty views, which release 1.5 wrote with
+the spare tile's views, up to 10.7 ps off the layout with the new tile on the paths from the
+top's ports through the tiles' ports (``dac_in_valid`` to ``u_tile_0``); the tile's views agreed
+with its layout within 0.21 ps. ``make GRADE=1100 handoff-views`` and ``make handoff-lp``
+(release 1.5's set) passed. ``make check-lp2-faults`` stopped, because the list of its fault
+targets had taken over the name of the faults' folder. With the clone pulled to a6a3350 (the
+manifest told where the top's GDS comes from, and the list renamed), ``make handoff`` passed,
+``make check-lp2-faults`` showed all six faults failing as expected and both gated link copies
+passing, and ``make power-breakdown`` and ``make lever-measure`` gave the working build's
+tables. Commit 47870a9 writes the kept top's views again with the new tile's views into
+``lp2/top`` for the hand-off (``make views-lp2-top``); the top's LEF stays equal to release
+1.2's byte for byte. With the clone pulled to it, ``make handoff`` passed (manifest at 47870a9,
+clean tree) and ``make handoff-views`` found every port to register path of the top's new views
+within 0.004 ps of the layout and every register to port path up to 0.52 ps pessimistic, as in
+release 1.5; the tile's within 0.21 ps. The clean build of that commit is run U38 below.
+
+Each ``make`` of a ``VARIANT=lp2`` target writes the spare tile's stamp with the variant's
+settings files, so a plain ``make`` after it builds release 1.4's spare tile again, and the
+gated top behind it. ``make handoff`` after ``make signoff`` did that in both clones; the DEFs
+came out equal to their releases (listed below), but the hand-off took about 20 minutes longer.

@@ -198,3 +198,29 @@ Tile                           1.233          1.307       8.571 to 7.264 mW
 The clock network saved less than its budget because N5's tree has leaf
 clusters of 20 for the arrivals, and the other cells saved 0.12 mW that no
 lever named.
+
+Release 1.6 top
+---------------
+
+Release 1.5's top is signed off with N5's views as ``rxdsp_top_lp2``, its DEF
+equal to release 1.5's (``8913d9d5...``, ``make check-released-layouts``) and
+its GDS holding the new tile's. Run U36 gave SIGNOFF PASS with 184.97 mW in
+the workload, +79.3 ps of setup at SS and +9.1 ps of hold at FF (U31 with the
+spare tile: 205.9 mW, +101.3 and +9.1 ps). The project's own checks on the
+new tile under that top (``make own-checks-lp2``, 15 of 15 and the proof)
+gave, timed flat through both levels:
+
+======================  ==================  ==================
+Figure                  Release 1.5         New tile (U36)
+======================  ==================  ==================
+Func setup / hold       +20.0 / +8.5 ps     +16.2 / +9.6 ps
+Shift setup / hold      +962.0 / +8.5 ps    +962.0 / +9.6 ps
+Core skew, SS / FF      78.8 / 57.7 ps      77.4 / 57.7 ps
+======================  ==================  ==================
+
+The views' port arcs of N5 against release 1.0's, the largest change of each
+group over every table point (``make check-tile-lp-views``), are in the
+integration guide, section The two 1.0 GHz tiles. The inputs' setup arcs grew
+by up to 34 ps at SS, which the top's setup margin absorbs, and the hold arcs
+moved by -7 to +9 ps, which the flat hold above includes. The check fails and
+stays in ``make signoff`` as a listed miss.
