@@ -221,7 +221,12 @@ decision word and the coefficient port for one edge in mission traffic, and ``de
 changed. U34, on layout N5, was stopped at its mutant step when the machine ran out of memory
 under a proof script that called itself. U35 wrote the new tile's rows of ``signoff.csv``:
 SIGNOFF PASS, 27 checks, 7.264 mW. U36 wrote the top's rows: SIGNOFF PASS, 29 checks, 184.97 mW with the new tiles and the
-SRAM addition, setup +79.3 ps and hold +9.1 ps. U37 is release 1.6's run: CLEAN_RESULT
+SRAM addition, setup +79.3 ps and hold +9.1 ps. U37 is a clean build of fb4b78c:
+one ``make signoff`` of a fresh clone found the ten released DEFs as released, built the new
+tile equal to N5 byte for byte and gave SIGNOFF PASS for the new tile and the gated top with it
+with the release bars (28 and 30 checks), and every own check passed; its hand-off showed two
+faults of the hand-off alone, mended in a6a3350 and 47870a9 (``clean_signoff.rst``). U38 is
+release 1.6's run, the clean build of 47870a9: U38_RESULT
 
 Release 1.6 layout runs of the tile with gated registers (record ``tile_lp.rst``). Arrivals
 are the change of the earliest, mean and latest register arrival at the slow corner against
