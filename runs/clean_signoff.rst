@@ -471,9 +471,8 @@ The new tile's DEF equals that of the working build's layout N5 byte for byte
 (``lp2/spare`` f0b20f22...), both ``record`` checks passed against the figures of runs U35 and
 U36, and the own checks of the new tile under the gated top also passed the insertion report
 (arrivals within 2.6 ps at the slow corner and 1.9 ps at the fast one, routed), the LEF check
-and the fourth copy's proof. The verdict sections are in ``signoff/*_clean_1_6.txt`` and the own
-checks' result lines in ``signoff/own_checks_lp2_clean_1_6.txt`` and
-``signoff/own_checks_1100_clean_1_6.txt``. This is run U37 of the run table.
+and the fourth copy's proof. This is run U37 of the run table; the excerpts in ``signoff/``
+are those of run U38 below.
 
 ``make handoff`` in the same clone then stopped on its manifest: the top's GDS in the hand-off
 comes from ``lp2/top``, where the new tile's GDS is merged in, while the manifest looked for it
@@ -498,3 +497,44 @@ Each ``make`` of a ``VARIANT=lp2`` target writes the spare tile's stamp with the
 settings files, so a plain ``make`` after it builds release 1.4's spare tile again, and the
 gated top behind it. ``make handoff`` after ``make signoff`` did that in both clones; the DEFs
 came out equal to their releases (listed below), but the hand-off took about 20 minutes longer.
+
+Commit 47870a9, release 1.6, was then cloned afresh and built the same way. It began at
+19:48 and ended at 20:50 (1 h 01 min, at most 14.6 GB in one process), and every step passed,
+with the views' comparison reported as the listed miss::
+
+   released: build/tile/6_final.def is as released (md5 3527a90872e24e5111663a35e9b72762)
+   released: build/top/6_final.def is as released (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/eco/top/6_final.def is as released (md5 408f7ee6fc57147aa2d46873ab363fde)
+   released: build/tile_1100/6_final.def is as released (md5 a7ae009a7bb547581eb505e18fc6e836)
+   released: build/top_1100/6_final.def is as released (md5 3005648a0909aefb1a3751a99bf16533)
+   released: build/spare/tile/6_final.def is as released (md5 c83fadb4baaae4a41273484612451e56)
+   released: build/spare/top/6_final.def is as released (md5 4855af74dae6eba97f7dac127932382c)
+   released: build/metal/top/6_final.def is as released (md5 4f9ecf92e28259d2132ab158ff680d4e)
+   released: build/lp/top/6_final.def is as released (md5 e18a46f671f42e2b8a5acde37bfd0df7)
+   released: build/lp/spare/6_final.def is as released (md5 8913d9d565d851139516a237585918ac)
+   signoff: not signed off again, each layout equal to its signed-off release: rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_tile_spare rxdsp_top_spare rxdsp_top_metal rxdsp_top_lp
+   lp2 lef: build/lp2/spare/rxdsp_tile.lef equals build/tile/rxdsp_tile.lef
+   signoff: rxdsp_tile_lp: SIGNOFF PASS rxdsp_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   own-checks: 15 passed, 0 failed
+   own-checks: 15 passed, 0 failed
+   signoff: rxdsp_top_lp2: SIGNOFF PASS rxdsp_top_lp2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   tile_gate_toggle_check: PASS, 7 clock gates each clock their own registers alone from clk, follow their enable within 1% or one edge and open on scan_en | test_mode, 2 with a note
+   signoff: check-tile-lp-views failed, a miss listed in tb/pending
+   sram_power: PASS, every SRAM counts at least 3.5 mW
+   signoff: every step passed
+The new tile's DEF was again equal to N5's (``lp2/spare`` f0b20f22...), both ``record`` checks
+passed, and the own checks of the new tile under the gated top passed the insertion report, the
+LEF check and the fourth copy's proof. The verdict sections are in ``signoff/*_clean_1_6.txt``
+and the own checks' result lines in ``signoff/own_checks_lp2_clean_1_6.txt`` and
+``signoff/own_checks_1100_clean_1_6.txt``, all from this run. This is run U38 of the run table.
+
+``make handoff`` in the same clone then wrote 31 files and a manifest for each grade in 4 min
+27 s (``build/handoff`` from the new tile and the gated top, whose GDS and timing views come from
+``lp2/top``, ``build/handoff_1100`` from the grade's layouts, both manifests at commit 47870a9
+with a clean tree), found both 1.0 GHz LEF views equal to release 1.0's tile and release 1.2's
+top, and the grade's equal to them. As after U37, it built release 1.4's spare tile and the
+gated top again because of the variant's stamp, and both DEFs came out as released
+(``c83fadb4...``, ``8913d9d5...``). ``make handoff-views`` passed: through the top's views every
+port to register path agrees with the layout within 0.004 ps and every register to port path
+reads up to 0.52 ps less slack, and the tile's views within 0.21 ps. The new tile's faults ran in
+U37's clone at a6a3350 (above), not in this one.

@@ -226,7 +226,10 @@ one ``make signoff`` of a fresh clone found the ten released DEFs as released, b
 tile equal to N5 byte for byte and gave SIGNOFF PASS for the new tile and the gated top with it
 with the release bars (28 and 30 checks), and every own check passed; its hand-off showed two
 faults of the hand-off alone, mended in a6a3350 and 47870a9 (``clean_signoff.rst``). U38 is
-release 1.6's run, the clean build of 47870a9: U38_RESULT
+release 1.6's run, the clean build of 47870a9: the same ten DEFs as released, the new tile equal
+to N5, SIGNOFF PASS for the new tile and the gated top with it with the release bars (28 and 30
+checks, ``record`` passed), every own check passed, and ``make handoff`` wrote the 1.0 GHz set
+with the top's views written again with the new tile's (``clean_signoff.rst``).
 
 Release 1.6 layout runs of the tile with gated registers (record ``tile_lp.rst``). Arrivals
 are the change of the earliest, mean and latest register arrival at the slow corner against
