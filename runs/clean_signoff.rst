@@ -522,6 +522,7 @@ with the views' comparison reported as the listed miss::
    signoff: check-tile-lp-views failed, a miss listed in tb/pending
    sram_power: PASS, every SRAM counts at least 3.5 mW
    signoff: every step passed
+
 The new tile's DEF was again equal to N5's (``lp2/spare`` f0b20f22...), both ``record`` checks
 passed, and the own checks of the new tile under the gated top passed the insertion report, the
 LEF check and the fourth copy's proof. The verdict sections are in ``signoff/*_clean_1_6.txt``
