@@ -2,6 +2,97 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 hands off a new 1.0 GHz tile, ``rxdsp_tile_lp``, in place of release 1.4's spare
+tile, under release 1.5's top with gated SRAM clocks, whose routed layout is kept byte for
+byte. The tile clocks its 288-bit port register only with ``beat_valid``, and its detectors'
+level tables and its decision word only when they load, and its hold cells are ``HB1xp67``, so
+it draws 7.264 mW in the workload instead of 8.571 mW. The function at its ports, its outline,
+pins, LEF view, scan chains and slice sites are release 1.0's. The grade, the spare bases, the
+metal top and release 1.5's gated top are as released and rebuild byte for byte. The layout
+figures come from the working build (runs N1 to N5, record Tile with gated registers), and the
+sign-off figures from one ``make signoff`` of a fresh clone of the release commit 47870a9 (run
+U38). A first clean build of fb4b78c (U37) gave the same sign-off, and its hand-off showed two
+faults of the hand-off alone that 47870a9 mends: the manifest's source of the top's GDS, and the
+kept top's timing views, which release 1.5 wrote with the spare tile's and which are now
+written again with the new tile's.
+
+What changed
+------------
+
+- ``eco/tile_port_gate.patch``, applied after the three released patches to a fourth copy of
+  the sources (``make lp2-source``), clocks each quarter of ``beat_data_q`` through its own gate
+  on ``beat_valid``, and the level tables and the decision word through gates on their existing
+  enables, which stay in the registers. Every gate's test enable is ``scan_en | test_mode``.
+  ``rtl/`` and every released module are unchanged.
+- ``make check-lp2-rtl`` proves the fourth copy's tile equal to release 1.0's at the tile's
+  ports from reset, with ``scan_en`` and ``test_mode`` low and the gates taken as enables, and
+  the changed detector and packer against their released modules. Two faults show it failing.
+- ``make lever-budget`` priced each power lever on the spare tile's sign-off run before the RTL
+  changed, and ``make lever-measure`` measures the levers kept.
+- The tile is laid out anew with ``VARIANT=lp2``: release 1.0's core, hold cells swapped to
+  ``HB1xp67`` after hold repair, leaf clusters of 20 in the clock tree, spares. Its register
+  arrivals stay within 2.6 ps of release 1.0's (``make lp2-insertion``).
+- The chain tracer passes a scan link gated by ``scan_en``, and fails on a link gate on any
+  other net. The new tile gates no link.
+- New own checks: ``make check-tile-gate-toggles`` (each gate's clock against its enable in the
+  sign-off workload), ``make check-tile-lp-views`` (the views' arcs against release 1.0's, a
+  listed miss), ``make lp2-insertion`` and ``make check-lp2-lef``. Their faults run in
+  ``make check-lp2-faults``.
+- ``make signoff`` checks ten released DEFs by md5 (release 1.5's gated top among them), signs
+  off the new tile and then release 1.5's top with it, both with the release bars, and runs the
+  own checks on the new tile under that top. ``make handoff`` delivers the new tile with the
+  top, whose GDS and timing views are written again with the new tile's (``build/lp2/top``),
+  and ``make handoff-lp`` writes release 1.5's set.
+- CI adds the top's lock, design and bench with coverage and mutants on the fourth copy, and
+  the new tile's lock, design and bench.
+
+Targets
+-------
+
+=============================================  ========================  ==========================
+Figure                                         Release 1.5               Release 1.6 (U38)
+=============================================  ========================  ==========================
+Sign-off                                       SIGNOFF PASS spare tile   SIGNOFF PASS, release
+                                               and gated top (U32)       bars, ``equiv`` and
+                                                                         ``rtl``: tile 28 checks,
+                                                                         top 30 checks
+Tile workload power                            8.571 mW                  7.264 mW (at most 7.70)
+Block workload power, tiles and SRAM addition  205.9 mW                  184.97 mW (at most 192)
+Port register clock                            every cycle               only with ``beat_valid``
+                                                                         (ratio 1.000)
+Tile setup at SS / hold at FF                  +27.3 / +8.0 ps           +24.6 / +9.4 ps
+Flat timing, func                              +20.0 / +8.5 ps           +16.2 / +9.6 ps
+Flat timing, shift                             +962.0 / +8.5 ps          +962.0 / +9.6 ps
+Register arrivals against release 1.0          the same tree             within 2.6 ps (limit 5)
+Views' port timing against release 1.0         the same views            27 of 36 figures beyond
+                                                                         5 ps (missed)
+Core skew, slow / fast                         78.8 / 57.7 ps            77.4 / 57.7 ps
+Tile hold cells                                1,497                     1,406 (at most 1,497)
+Tile LEF                                       release 1.0's             equal byte for byte
+Spares                                         208, 1.10 %, 24.8 um      208, 1.10 %, 26.0 um
+Static IR drop, tile                           0.19 / 0.20 %             0.17 / 0.20 %
+SLVT share, tile / with the top                6.7 / 6.2 %               6.7 / 6.3 %
+CI                                             809 s                     955 s (2ffcdf9)
+=============================================  ========================  ==========================
+
+Known limits
+------------
+
+- The views' port arcs of the new tile differ from release 1.0's by more than 5 ps in 27 of the
+  36 port group figures, up to +34.7 ps, while the register arrivals stay within 2.6 ps. The
+  top's setup with the new views is +79.3 ps, against +101.3 ps with the spare tile. Pending
+  (item tile-views).
+- The proof takes the clock gates as enables, and its unit proofs of the detector and the
+  packer start from any power-up with their test enable low. A whole-tile proof without black
+  boxes gave no answer.
+- The workload never writes coefficients nor applies a set after reset, so the level gates open
+  only in reset there. The simulator's four-state mode misses a level gate without its reset
+  term in two of the tile bench's three tests.
+- No scan link is gated. The new tile's faults run after ``make signoff``, not inside it.
+
 Release 1.5
 ===========
 

@@ -10,10 +10,89 @@ stream in ten SRAMs, broadcasts it to the tiles, gathers the decisions in two mo
 sends them to the FEC decoder in block order. Coefficients are written over AXI4-Lite. The
 block is hardened on ASAP7 at 1.0 GHz as two levels, the tile `rxdsp_tile` and the top
 `rxdsp_top`, and in a 1.1 GHz grade of both levels with the same function, outline and pins.
-The 1.0 GHz levels carry spare cells, and the 1.0 GHz top handed off since release 1.5 clocks
-each SRAM port only in the cycles that use it.
+The 1.0 GHz levels carry spare cells, the 1.0 GHz top handed off since release 1.5 clocks each
+SRAM port only in the cycles that use it, and the 1.0 GHz tile handed off since release 1.6
+clocks its port register, level tables and decision word only when they load.
 
 ## Targets and results
+
+Release 1.6 hands off a new 1.0 GHz tile, `rxdsp_tile_lp`, in place of release 1.4's spare tile,
+under release 1.5's top with gated SRAM clocks, whose routed layout is kept byte for byte. The
+tile clocks its 288-bit port register only with `beat_valid`, through four gates that each take a
+quarter of the pin edge, and its detectors' level tables and its decision word only when they
+load; its hold cells are `HB1xp67`, which has the delay of `BUFx2` for 57 % of its power
+(`doc/specification.rst`, section Gated tile registers). Each lever was priced on release 1.5's
+sign-off run before the RTL changed (`make lever-budget`, `runs/tile_lp_levers.tsv`) and measured
+after (`make lever-measure`, record `runs/tile_lp.rst`). The change is a fourth patch,
+`eco/tile_port_gate.patch`, applied after the three released ones to a fourth copy of the
+sources (`make lp2-source`); `rtl/` and every released module are unchanged, and a sequential
+proof shows the copy's tile equal to release 1.0's at its ports (`make check-lp2-rtl`). The tile
+was laid out anew by the released stage scripts (`make VARIANT=lp2`) with release 1.0's core, so
+its LEF equals release 1.0's byte for byte, and its register arrivals stay within 2.6 ps of
+release 1.0's at both corners (`make lp2-insertion`, `doc/flow.rst`, section Tile with gated
+registers). `doc/integration.rst` tells the two 1.0 GHz tiles apart.
+
+One `make signoff` of a fresh clone of the release commit 47870a9 built every released layout
+and found each of the ten DEFs equal to its release (tile 1.0, top 1.1, ECO'd top 1.2, the
+grade's two of 1.3, the spare tile, spare top and metal top of 1.4, and now release 1.5's gated
+top before and after its spares), and for that reason did not sign those off again; it built
+the new tile with its spares, equal byte for byte to the working build's layout N5, gave
+SIGNOFF PASS with the release bars for `rxdsp_tile_lp` (28 checks) and `rxdsp_top_lp2` (30
+checks, the gated top's DEF with the new tile's views), `equiv`, `rtl` and `record` among them,
+passed every own check on the grade and on the new tile under the gated top, and found every new
+gate's clock at its enable's rate in the sign-off workload (run U38, `runs/clean_signoff.rst`,
+excerpts in `runs/signoff/*_1_6.txt`). The views' port comparison failed there, as the listed
+miss below. A first clean build of fb4b78c (run U37) gave the same sign-off; its hand-off
+stopped on the manifest of the top's GDS, and its hand-off views read the kept top's release 1.5
+views up to 10.7 ps off the layout through the tiles' ports, which 47870a9 mends by writing the
+top's views again with the new tile's.
+
+![The tile with gated registers (left) beside the top with gated SRAM clocks, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
+
+The targets of release 1.6, from the sign-off of the clean build (run U37) unless the figure
+names one of the project's own checks or reports, which ran in the same clone:
+
+| Figure | Start (1.5: spare tile U30, gated top U32) | 1.6 target | 1.6 (U37) | Result |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS `rxdsp_tile_spare`, `rxdsp_top_lp` | SIGNOFF PASS for `rxdsp_tile_lp` and `rxdsp_top_lp2`, `equiv` and `rtl` passed; `--release` PASS on both; every own check passes; released DEFs equal by md5 | SIGNOFF PASS for `rxdsp_tile_lp` (28 checks) and `rxdsp_top_lp2` (30), both with the release bars, `equiv`, `rtl` and `record` passed; own checks 15 of 15 on the new tile under the gated top and 15 of 15 on the grade, and the insertion report, LEF check, gate toggle check and the fourth copy's proof; the ten released DEFs as released; the views' port check fails (below) | met, but for the views' port timing |
+| Tile workload power (TT, sign-off) | 8.571 mW | at most 7.70 mW | 7.264 mW | met |
+| Block workload power (TT, tiles and SRAM addition) | 205.9 mW | at most 192 mW | 184.97 mW (168.2 mW without the addition) | met |
+| Each lever | - | budgeted beforehand, measured after, side by side | budgeted 1.320 mW for six levers, four kept for 1.233 mW; measured 1.307 mW (port register and copy 0.507, level tables 0.309, decision word 0.067, hold cells 0.257, clock buffers 0.059; `runs/tile_lp.rst`) | met |
+| Port register clock | every cycle | only with `beat_valid` (own check, seen failing) | each of the four gates at `beat_valid`'s rate, ratio 1.000 (`make check-tile-gate-toggles`); fails with one gate's enable tied high (`make fault-tile-gate-toggle`) | met |
+| Tile setup at SS, hold at FF, both modes | +27.3 / +8.0 ps | at least 0 | +24.6 / +9.4 ps | met |
+| Flat timing with the new tile, both modes | func +20.0 / +8.5 ps, shift +962.0 / +8.5 ps | at least 0 | func +16.2 / +9.6 ps, shift +962.0 / +9.6 ps (own flat timing) | met |
+| Tile clock insertion and port timing | release 1.0's | within 5 ps at both corners | register arrivals within 2.6 ps at SS and 1.9 ps at FF, routed (`make lp2-insertion`); views' port arcs: 27 of 36 group figures beyond 5 ps, up to +34.7 ps (`make check-tile-lp-views`) | insertion met; port timing missed |
+| Core skew, slow / fast | 78.8 / 57.7 ps | within 100 ps, reported against the start | 77.4 / 57.7 ps (own skew check) | met |
+| Tile hold cells | 1,497 | at most 1,497 | 1,406, 1,104 of them `HB1xp67` | met |
+| Tile LEF, outline | release 1.0's, 99.90 x 51.03 um | LEF equal byte for byte; utilization reported | equal (`make check-lp2-lef`); 57.8 % of the core (2,763 um2 of 4,776.6 um2) | met |
+| Slices | every slice register within 2 um | the same | 1,093 registers at 0.00 um of release 1.0's sites (own slice check) | met |
+| Scan | 4 chains per tile, 16 top chains | the same, shift simulation of every chain passes at both levels | 4 and 16 chains, shift simulation passes at both levels (own scan check) | met |
+| Proof | - | sequential proof exit 0, seen failing on a wrong enable | exit 0 in 23 s; fails with the port gates on `beat_valid_q` and with the level gate without its reset term | met |
+| Bench | 100 % lines and branches, mutants as released | the same on the fourth copy | lines and branches 100 % on the tile and the top; mutants: tile 28 of 30 (2 proved equivalent), top 29 of 30, survivors as released | met |
+| Spares | 208, 1.10 %, worst 24.8 um | at least 1 % of placed cells; control registers within 30 um | 208 in 13 clusters, 1.10 %, worst control register 26.0 um (own spare check) | met |
+| Static IR drop, tile | 0.19 / 0.20 % | within 0.8 % | 0.17 / 0.20 % | met |
+| SLVT share | 6.7 % tile, 6.2 % with the top | at most 32 % | 6.7 % tile, 6.3 % with the top (own Vt check) | met |
+| CI | 809 s | within 20 minutes | 22 of 22 steps in 955 s on a fresh clone of 2ffcdf9 with an empty `HOME`, run beside the clean build's hand-off steps; the later commits change only the hand-off, which CI does not run | met |
+
+What stays open: the new tile's views keep 27 of their 36 port group figures beyond 5 ps of
+release 1.0's, up to +34.7 ps (`scan_out`'s latest clock to output at SS), because each port
+group's registers sit elsewhere in the rebuilt tree and `beat_valid` now also enables the port
+register's gates; the register arrivals stay within 2.6 ps, and the top's sign-off, flat timing
+and skew pass with the new views, but the top's setup falls from +101.3 to +79.3 ps. That target
+stays pending after three layouts (`tb/pending`, item tile-views). The proof takes the clock gates
+as enables, and the unit proofs of the detector and the packer run from any power-up with their
+test enable low, both named among the checker's assumptions; a proof of the whole tile without
+black boxes gave no answer in 600 s. The workload never writes coefficients nor applies a set
+after reset, so the level gates open only in reset there; the simulator's four-state mode misses
+a level gate without its reset term in two of the tile bench's three tests, which Verilator and
+the proof catch. No scan link is gated (at most 0.011 mW to gain), though the chain tracer now
+passes such a gate. The new tile's faults (`make check-lp2-faults`) run after `make signoff`, not
+inside it, and ran in U37's clone. Any `make` of a `VARIANT=lp2` target writes release 1.4's
+spare tile's stamp with the variant's settings files, so a plain `make handoff` after
+`make signoff` builds the spare tile and the gated top again (both DEFs came out as released,
+about 5 minutes more). The open items of releases 1.0 to 1.5 stand in `tb/pending` and the release notes.
+
+### Release 1.5
 
 Release 1.5 hands off a new 1.0 GHz top, `rxdsp_top_lp`, in place of release 1.4's metal-ECO'd
 top. A clock gate (`ICGx4`) stands in front of each of the 24 SRAM clock pins, enabled by its
@@ -235,7 +314,8 @@ reference as a pin rather than a number, and the top's size is over its plan.
 | `make eco-source` | the copy of the sources with the ECO's patch in `build/eco/source`, whose `tb/run_all.sh` runs the patched testbench (12 runs) |
 | `make metal-source` | the second copy, with the ECO's patch and the layout revision's (`eco/layout_revision.patch`), in `build/metal/source` |
 | `make lp-source` | the third copy, with both patches and the gated SRAM clocks' (`eco/clock_gated_memories.patch`), in `build/lp/source` |
-| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the three patched copies, the lock, design and bench of the spare configurations, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
+| `make lp2-source` | the fourth copy, with the three patches and the tile's gated registers' (`eco/tile_port_gate.patch`), in `build/lp2/source` |
+| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the four patched copies, the lock, design and bench of the spare configurations and of the new tile, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | release 1.1's top from synthesis to GDS, LEF and Liberty |
 | `make gds-eco views-eco eco-report` | the ECO on release 1.1's routed top, in `build/eco/top`, and its changes against the start |
@@ -243,8 +323,12 @@ reference as a pin rather than a number, and the top's size is over its plan.
 | `make views-spare-tile gds-spare-tile views-spare-top gds-spare-top check-spare-lefs` | the spare bases in `build/spare/tile` and `build/spare/top`, from release 1.0's tile and release 1.2's top, and their LEF views against the starts' |
 | `make gds-metal views-metal metal-report` | the metal-only ECO on the spare top, in `build/metal/top`, and its changes against the spare top |
 | `make VARIANT=lp lp-top gds-lp views-lp lp-report check-lp-lef` | the top with gated SRAM clocks from the third copy, in `build/lp/top`, with its spares in `build/lp/spare`, its GDS and views, the SRAM pins' arrivals and transitions against release 1.4's metal top, and its LEF view against release 1.2's |
-| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top, grade, spare bases and metal-ECO'd top, each checked against its release's DEF and not signed off again, then the top with gated SRAM clocks; the spare tile and then that top with the sign-off command and the release bars, the project's own checks on the grade and on the spare tile under the new top, and the SRAM pins' toggles and power in the new top's sign-off workload |
-| `make handoff` | the hand-off views of the spare tile and the top with gated SRAM clocks in `build/handoff`, and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest and a comparison of its LEF views |
+| `make VARIANT=lp2 lp2-tile gds-lp2 views-lp2 lp2-report lp2-insertion check-lp2-lef` | the tile with gated registers from the fourth copy, in `build/lp2/tile`, with its spares in `build/lp2/spare`, its GDS and views, its register arrivals and port slacks against release 1.0's tile, and its LEF view against release 1.0's; `make gds-lp2-top` writes the gated top's GDS with it |
+| `make lever-budget`, `make lever-measure` | each power lever of the tile priced on the spare tile's sign-off run, and measured in the new tile's |
+| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top, grade, spare bases, metal-ECO'd top and gated top, each checked against its release's DEF and not signed off again, then the tile with gated registers; that tile and then the gated top with it with the sign-off command and the release bars, the project's own checks on the grade and on the new tile under the gated top, and the new gates' toggles and the SRAM power in the sign-off workloads |
+| `make handoff` | the hand-off views of the tile with gated registers and the top with gated SRAM clocks in `build/handoff` (release 1.5's set with `make handoff-lp`), and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest and a comparison of its LEF views |
+| `make own-checks-lp2` | the project's own checks on the new tile under the gated top, the spare checks, the insertion report, the LEF check and the fourth copy's proof among them, in `build/checks` |
+| `make check-tile-gate-toggles`, `make check-tile-lp-views`, `make check-lp2-faults` | each new gate's clock against its enable in the tile's sign-off workload, the views' port arcs against release 1.0's, and the new tile's checks on bad inputs |
 | `make own-checks-lp` | the project's own checks on the spare tile under the top with gated SRAM clocks, the spare checks, the pin arrival report, the LEF check and the third copy's proof among them, in `build/checks` |
 | `make check-sram-toggles`, `make sram-power`, `make power-breakdown` | each SRAM pin's edges against its enable, each SRAM's own power with its rates, and the workload power by unit and class, from the sign-off runs |
 | `make check-lp-faults` | the new top's checks on bad inputs: pin arrival and transition, a gate closed in shift, a gate enabled high (through the sign-off's power step) and the proof on a gate enabled by the wrong port |
@@ -272,10 +356,10 @@ committed.
   that covers each finding.
 - [doc/integration.rst](doc/integration.rst): placing the block in a chip, its clocks, port
   budgets, resets, scan, power and hand-off views, the spare map and the layout revision.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5 to 1.0, what is signed off and
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.6 to 1.0, what is signed off and
   the known limits.
 - [doc/flow.rst](doc/flow.rst) and [doc/top_floorplan.rst](doc/top_floorplan.rst): the
   physical plans of the tile and the top, the ECO stage with how to make the next ECO, the spare
-  stage, the metal-only ECO and the top with gated SRAM clocks.
+  stage, the metal-only ECO, the top with gated SRAM clocks and the tile with gated registers.
 - [runs/runs.rst](runs/runs.rst): the table of runs and the records of the runs that decided
   something.
