@@ -49,10 +49,10 @@ top's views again with the new tile's.
 
 ![The tile with gated registers (left) beside the top with gated SRAM clocks, with two rows of eight tiles on either side of the spine](runs/rxdsp_levels_small.png)
 
-The targets of release 1.6, from the sign-off of the clean build (run U37) unless the figure
+The targets of release 1.6, from the sign-off of the clean build (run U38) unless the figure
 names one of the project's own checks or reports, which ran in the same clone:
 
-| Figure | Start (1.5: spare tile U30, gated top U32) | 1.6 target | 1.6 (U37) | Result |
+| Figure | Start (1.5: spare tile U30, gated top U32) | 1.6 target | 1.6 (U38) | Result |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS `rxdsp_tile_spare`, `rxdsp_top_lp` | SIGNOFF PASS for `rxdsp_tile_lp` and `rxdsp_top_lp2`, `equiv` and `rtl` passed; `--release` PASS on both; every own check passes; released DEFs equal by md5 | SIGNOFF PASS for `rxdsp_tile_lp` (28 checks) and `rxdsp_top_lp2` (30), both with the release bars, `equiv`, `rtl` and `record` passed; own checks 15 of 15 on the new tile under the gated top and 15 of 15 on the grade, and the insertion report, LEF check, gate toggle check and the fourth copy's proof; the ten released DEFs as released; the views' port check fails (below) | met, but for the views' port timing |
 | Tile workload power (TT, sign-off) | 8.571 mW | at most 7.70 mW | 7.264 mW | met |
