@@ -537,5 +537,8 @@ top, and the grade's equal to them. As after U37, it built release 1.4's spare t
 gated top again because of the variant's stamp, and both DEFs came out as released
 (``c83fadb4...``, ``8913d9d5...``). ``make handoff-views`` passed: through the top's views every
 port to register path agrees with the layout within 0.004 ps and every register to port path
-reads up to 0.52 ps less slack, and the tile's views within 0.21 ps. The new tile's faults ran in
-U37's clone at a6a3350 (above), not in this one.
+reads up to 0.52 ps less slack, and the tile's views within 0.21 ps. ``make GRADE=1100
+handoff-views`` and ``make handoff-lp`` (release 1.5's set) passed, and ``make check-lp2-faults``
+showed all six of the new tile's faults failing as expected (the two proofs, the gate toggle
+check through the sign-off's power step, the views' comparison and the tracer on the netlist and
+the DEF) and both gated link copies passing.
