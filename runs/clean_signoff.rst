@@ -541,4 +541,8 @@ reads up to 0.52 ps less slack, and the tile's views within 0.21 ps. ``make GRAD
 handoff-views`` and ``make handoff-lp`` (release 1.5's set) passed, and ``make check-lp2-faults``
 showed all six of the new tile's faults failing as expected (the two proofs, the gate toggle
 check through the sign-off's power step, the views' comparison and the tracer on the netlist and
-the DEF) and both gated link copies passing.
+the DEF) and both gated link copies passing. ``make power-breakdown`` gave the tables of
+``power_breakdown.rst`` for the new tile and top again, every class sum equal to the run's
+figure. ``make lever-measure`` failed there, as it must: it reads release 1.5's spare tile run
+(U30), which a clean build does not make, because it finds that layout as released and does not
+sign it off again; ``make lever-budget`` reads the same run. Both ran on the working build.
