@@ -87,7 +87,9 @@ after reset, so the level gates open only in reset there; the simulator's four-s
 a level gate without its reset term in two of the tile bench's three tests, which Verilator and
 the proof catch. No scan link is gated (at most 0.011 mW to gain), though the chain tracer now
 passes such a gate. The new tile's faults (`make check-lp2-faults`) run after `make signoff`, not
-inside it; in U38's clone all six failed as expected. Any `make` of a `VARIANT=lp2` target writes release 1.4's
+inside it; in U38's clone all six failed as expected. `make lever-budget` and `make lever-measure`
+read release 1.5's spare tile run, which a clean build does not make (run `signoff run
+signoff/rxdsp_tile_spare.toml` first). Any `make` of a `VARIANT=lp2` target writes release 1.4's
 spare tile's stamp with the variant's settings files, so a plain `make handoff` after
 `make signoff` builds the spare tile and the gated top again (both DEFs came out as released,
 about 5 minutes more). The open items of releases 1.0 to 1.5 stand in `tb/pending` and the release notes.
