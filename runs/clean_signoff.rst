@@ -496,7 +496,7 @@ release 1.5; the tile's within 0.21 ps. The clean build of that commit is run U3
 Each ``make`` of a ``VARIANT=lp2`` target writes the spare tile's stamp with the variant's
 settings files, so a plain ``make`` after it builds release 1.4's spare tile again, and the
 gated top behind it. ``make handoff`` after ``make signoff`` did that in both clones; the DEFs
-came out equal to their releases (listed below), but the hand-off took about 20 minutes longer.
+came out equal to their releases (listed below), and the hand-off took a few minutes longer.
 
 Commit 47870a9, release 1.6, was then cloned afresh and built the same way. It began at
 19:48 and ended at 20:50 (1 h 01 min, at most 14.6 GB in one process), and every step passed,
