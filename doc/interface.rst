@@ -90,7 +90,10 @@ parameter, and the top does not override it.
 Port                  Width  Dir    Meaning
 ====================  =====  =====  ==========================================================
 ``clk``               1      in     core clock
-``rst_n``             1      in     synchronous reset from the top's spine copy
+``rst_n``             1      in     synchronous reset from the top's spine copy, registered
+                                    once in the tile, so the tile ignores ``beat_valid``,
+                                    ``coef_write`` and ``coef_apply`` in the first cycle with
+                                    ``rst_n`` high
 ``beat_data``         288    in     one beat, same layout as ``adc_data``
 ``beat_valid``        1      in     one-cycle pulse, ``beat_data`` holds a beat
 ``beat_first``        1      in     with ``beat_valid``, the beat is a block's lead beat
@@ -220,12 +223,17 @@ or on an apply, since the bus never waits for the core.
 ==============================  ================================================================
 Step                            Timing
 ==============================  ================================================================
-Write address and data          ``awready`` and ``wready`` are high in the ``axi_clk`` cycle
-                                after the one in which the slave first sees both valids
-Read address                    ``arready`` is high in the ``axi_clk`` cycle after the one in
-                                which the slave first sees ``arvalid``
-Write or read response          ``bvalid`` or ``rvalid`` is high from the ``axi_clk`` cycle
-                                after the handshake, 2 ``clk`` cycles after it
+Write address and data          ``awready`` and ``wready`` rise at the first ``axi_clk`` edge
+                                that samples both valids high after the edge at which the
+                                master took the previous write response, and the handshake
+                                completes at the next ``axi_clk`` edge
+Read address                    ``arready`` rises at the first ``axi_clk`` edge that samples
+                                ``arvalid`` high after the edge at which the master took the
+                                previous read response, and the handshake completes at the
+                                next ``axi_clk`` edge
+Write or read response          ``bvalid`` or ``rvalid`` rises at the handshake edge, so the
+                                master can take the response at the next ``axi_clk`` edge, 2
+                                ``clk`` cycles after the handshake
 ==============================  ================================================================
 
 While the AXI domain is in reset, every ready and valid output is low, from the third
@@ -233,7 +241,9 @@ While the AXI domain is in reset, every ready and valid output is low, from the 
 handshake has not completed when the reset takes effect is not performed, and a response still
 owed is dropped. A write whose handshake completed before that is performed, and an APPLY write
 among them completes its apply. A master that keeps its valid high through the reset has the
-request taken after the reset ends.
+request taken after the reset ends. After the reset the slave first samples the valids at the
+third ``axi_clk`` edge that sees both reset inputs high, so a request held through the reset
+completes its handshake at the fourth.
 
 Concurrent requests
 ===================
@@ -255,11 +265,16 @@ COEF write during an apply                Written and answered OKAY. The apply i
                                           its snapshot, and the new value takes effect at the
                                           next apply.
 APPLY write during an apply               SLVERR, nothing changes.
-APPLY write right after an OKAY APPLY     SLVERR, because busy is set in time for every
-                                          request accepted after the first response.
-STATUS read in the cycle an APPLY write   Returns the busy value from before the write. A
-is accepted                               STATUS read accepted after the APPLY response reads
-                                          busy as 1 until the apply completes.
+APPLY write right after an OKAY APPLY,    SLVERR, because busy is set in time for every
+in functional mode                        request accepted after the first response.
+STATUS read in the cycle an APPLY write   Returns the busy value from before the write. In
+is accepted                               functional mode, a STATUS read accepted after the
+                                          APPLY response reads busy as 1 until the apply
+                                          completes.
+STATUS read or APPLY write in test mode   Can still see busy clear, because the STATUS copies
+at the first, second or third ``clk``     load only in the first half of the divided clock's
+edge after an APPLY's handshake           cycle. Such an APPLY is answered OKAY or SLVERR and
+                                          starts no apply.
 ``axi_rst_n`` during an apply             The shadow set returns to the defaults. The apply in
                                           flight completes with its snapshot, and busy stays
                                           set until it does.

@@ -194,8 +194,9 @@ Rules during an apply
 * The snapshot, the loader, the block count and busy live in the core domain and are reset
   only by ``rst_n``. An apply whose APPLY write was accepted completes even if ``axi_rst_n``
   is asserted before it ends, although the reset may drop the OKAY response.
-* STATUS bit 0 is set in time for every STATUS read and every APPLY write accepted after the
-  OKAY response, so a second APPLY sent straight after the first gets SLVERR.
+* In functional mode, STATUS bit 0 is set in time for every STATUS read and every APPLY write
+  accepted after the OKAY response, so a second APPLY sent straight after the first gets
+  SLVERR.
 * The pending registers in the tiles never change while a marker with the apply bit is on its
   way through a tile, because the next stream can only start after busy has cleared.
 
@@ -248,23 +249,46 @@ bank is five SRAMs side by side (320 bits), of which a beat uses bits 0 to 287.
 
 The sustained rate of 13.4 symbols per cycle is 13.4 / 16 = 0.8375 beats per cycle. At that
 rate a tile's blocks arrive 256 / 0.8375 = 305.7 cycles apart, and the tile needs 304, so it is
-free when its next lead beat arrives. The beat that stays longest in the ring is a block's
-second trail beat, 16n+17, which arrives 18 / 0.8375 = 21.5 cycles after the lead beat. The
-block starts within 15 cycles plus the ring's write-to-read latency d of its lead beat, and it
-reads the trail beat 288 cycles after its start. In the RTL d is 3 cycles: a beat written into
-the ring at one edge is read at the third edge after it at the earliest. The trail beat is
-therefore read for the last time at most 288 + 15 + 3 - 21.5 = 284.5 cycles after it is
-written, and the ring holds at most 0.8375 x 284.5 + 1 = 239 beats. The other 17 words are
-left for bursts.
+free when its next lead beat arrives. A burst brings lead beats sooner, and their blocks then
+wait for their tiles.
 
 The ADC stream must meet this burst bound:
 
   In every window of W consecutive cycles, ``adc_valid`` is high in at most
   0.8375 W + 16 cycles.
 
-Under the bound, beats b-255 to b (256 beats) span at least (256 - 16) / 0.8375 = 286.6
-cycles. Beat b-256, whose word beat b reuses, has therefore had its last read at least
-286.6 - 284.5 = 2.1 cycles before beat b is written.
+Beat x+256 reuses the word of beat x, so it must be written after the last read of beat x. In
+the RTL the ring's write-to-read latency d is 3 cycles: a beat written into the ring at one edge
+is read at the third edge after it at the earliest. A tile reads in its slot, at the first slot
+that the schedule above allows, so every read waits for one of these:
+
+* its own beat, and comes at most d + 15 = 18 cycles after that beat is written;
+* the tile's read of the previous beat of the same block, 16 cycles earlier;
+* for a lead beat, the tile's last read of its previous block, 16 cycles earlier;
+* for a lead beat, the start of the previous block, 1 cycle earlier.
+
+Follow the last read of beat x back through these causes to a read that waited for its own beat
+y. Up to the start of x's block the chain advances by at least 16 x 16 / 304 = 0.8421 beats a
+cycle: a tile's whole block and its next start take 256 beats in 304 cycles (a part of a block,
+from its read i, 256 - i beats in 304 - 16i cycles), and a start 1 cycle after the previous
+block's start 16 beats. What remains are at most 18 reads after the lead in x's own block, of 16
+cycles and one beat each. With j such reads and C cycles of block steps, the last read of x
+comes at most 18 + 16j + C cycles after beat y is written, and x - y is at least j + 0.8421 C.
+Under the bound, the x - y + 257 beats from y to x+256 span at least (x - y + 241) / 0.8375
+cycles, which is at least (j + 241) / 0.8375 + C. Beat x+256 is therefore written at least
+(j + 241) / 0.8375 - 19 - 16j >= 2.25 cycles after the last read of beat x, that is at least 3
+edges after it. Block 0, whose lead is a zero beat, reads one beat fewer after its start, which
+costs 1 / 0.8375 = 1.2 cycles: there the margin is at least 1.06 cycles, and beat 273 is written
+at least 2 edges after the last read of beat 17.
+
+This is the margin that the bound leaves, and the greedy stream of the bound uses it up. With
+``adc_valid`` high in every cycle that the bound allows from the end of the reset (98 beats on
+consecutive cycles, then 0.8375 beats per cycle), worked through the schedule above at the
+worst of the frame's 16 phases, beat 17 is read for the last time 2 cycles before beat 273 is
+written, and the ring then holds 255 beats that unfinished blocks still need, one word short of
+full. Its blocks wait for their tiles, so block 16's second trail beat is read 302 cycles after
+it is written. The same stream under a bound of 0.8375 W + 17 to 19 overflows, depending on
+the phase.
 
 The sixteen tiles take at most 16 x 16 / 304 = 0.8421 beats per cycle (13.47 symbols per
 tributary per cycle), and a stream at any long-term rate up to that figure is decoded as fast
@@ -301,7 +325,8 @@ cycles for its phase.
 The top writes the merged stream into two decision SRAMs that hold 256 words, one region of
 16 words for each tile. Word i of a block from tile k goes to address 16k + i. Block n is read
 out as a burst of 16 ``fec_valid`` cycles, word 0 first, once all its words are written and
-the burst of block n-1 has been sent. For every tile column the broadcast and the merge
+the burst of block n-1 has been sent. A burst that waits for the previous one follows it with
+no idle cycle. For every tile column the broadcast and the merge
 together take 9 cycles, so tile k's words reach the buffer when the frame count is k + 9
 (mod 16), and two tiles never write in the same cycle.
 
@@ -402,8 +427,9 @@ Every functional flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cell
 wrapper. The top's gates take ``scan_en`` as their scan enable, and the tiles' gates take
 ``scan_en`` or ``test_mode``. While ``scan_en`` is high every clock gate is open, so a register
 behind a gate loads at every ``clk`` edge even when its gate enable is low. With ``test_mode``
-high and ``scan_en`` low, every tile's gates are open too, while the top's follow their enables. Each
-tile has four scan chains. Top chain c runs from ``scan_in[c]`` through the four chains of tile c
+high and ``scan_en`` low, every tile's gates are open too, while the top's follow their
+enables, so in that state the decisions and the FEC words are not valid. Each tile has four
+scan chains. Top chain c runs from ``scan_in[c]`` through the four chains of tile c
 in order and then through a share of the top's own flops to ``scan_out[c]``. The chain lengths
 are listed with the latencies below.
 Every stage of a chain inverts, because the kit's scan flop (SDFH) has only a QN output, so a
@@ -708,7 +734,8 @@ Decision phase (phase counter of ``dec_valid``)         11 (the word register lo
                                                         11 of the frame before, and the
                                                         pulse is armed at phase 10)
 Lead beat to word 0, without stalls                     ``dec_valid`` in the cycle after
-                                                        E0 + 91, then one word every 16
+                                                        E0 + 91 (E0 + 75 for ``FFE_TAPS`` of
+                                                        7 or 9), then one word every 16
                                                         cycles
 Scan chains                                             four, of 813, 814, 814 and 814 flops
 ======================================================  ======================================
@@ -719,7 +746,8 @@ Top
 A beat is taken from the ADC at edge A, the edge at which the capture register sees
 ``adc_valid`` high. "Stage 0" is the output of the ring, where a beat leaves the dispatcher
 with its ``beat_first`` and where ``coef_apply`` enters the broadcast. The frame count is the
-dispatcher's 16-cycle count, 0 after the core reset. Tile column c holds tiles c and c + 8.
+dispatcher's 16-cycle count, 0 in the cycle after edge R + 1, with R as in the table's reset
+row. Tile column c holds tiles c and c + 8.
 
 ======================================================  ======================================
 Item                                                    Value
@@ -738,7 +766,11 @@ Merge end to burst                                      word 0 read 3 cycles aft
                                                         ``fec_valid`` 2 cycles after the read
 APPLY accepted to ``coef_apply`` at stage 0             34 ``clk`` edges after the ``axi_clk``
                                                         edge that completes the APPLY write
-Apply drain after the sixteenth flagged block start     8 + (14 + M) + 2 = 29 cycles
+Apply drain after the sixteenth flagged block start     if the sixteenth flagged lead beat is
+                                                        at stage 0 in the cycle after edge t,
+                                                        busy clears at edge t + 30, a drain of
+                                                        8 + (14 + M) + 2 = 29 cycles after
+                                                        edge t + 1
 AXI4-Lite address and data handshake                    one ``axi_clk`` cycle after the slave
                                                         sees the valid
 AXI4-Lite response                                      ``bvalid`` or ``rvalid`` 2 ``clk``
