@@ -138,6 +138,33 @@ $(LP2_TOP)/rxdsp_top.lef $(LP2_TOP)/rxdsp_top_slow.lib $(LP2_TOP)/rxdsp_top_fast
 	    $(call run_layout,flow/top_views.tcl,$(LP2_TOP)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
+# Setup slack at the kept top's SRAM input pins with the new tile's views, at
+# the slow corner in the functional mode's constraints
+.PHONY: sram-setup-lp2
+
+sram-setup-lp2: $(LP2_TOP)/sram_setup.tsv
+
+$(LP2_TOP)/sram_setup.tsv: $(LP_SPARE)/6_final.def $(LP2_SPARE)/rxdsp_tile_slow.lib flow/sram_setup.tcl \
+        $(call stamp,$(LP2)/stamps/sram_setup,constraints/rxdsp_top.sdc constraints/rxdsp_top_func.sdc)
+	mkdir -p $(LP2_TOP)/logs
+	TILE_LEF=$(LP2_SPARE)/rxdsp_tile.lef TILE_LIB_SLOW=$(LP2_SPARE)/rxdsp_tile_slow.lib \
+	TILE_LIB_FAST=$(LP2_SPARE)/rxdsp_tile_fast.lib FLOW_LEVEL=top FLOW_SETTINGS=flow/top_lp.cfg \
+	TOP_FLOW_SDC=constraints/rxdsp_top_flow.sdc PIN_REFERENCE_DEF=$(ECO)/top/6_final.def RESULTS_DIR=$(LP_SPARE) \
+	TIMING_SDC=constraints/rxdsp_top_func.sdc SRAM_SETUP_REPORT=$@.part \
+	$(call run_layout,flow/sram_setup.tcl,$(LP2_TOP)/logs/sram_setup.log)
+	mv $@.part $@
+
+# The same report in constraints that time nothing, which must stop it
+.PHONY: fault-sram-setup
+
+fault-sram-setup:
+	@$(call expect_failure,$@,mkdir -p $(FAULTS)/sram_setup && : > $(FAULTS)/sram_setup/empty.sdc && \
+	    TILE_LEF=$(LP2_SPARE)/rxdsp_tile.lef TILE_LIB_SLOW=$(LP2_SPARE)/rxdsp_tile_slow.lib \
+	    TILE_LIB_FAST=$(LP2_SPARE)/rxdsp_tile_fast.lib FLOW_LEVEL=top FLOW_SETTINGS=flow/top_lp.cfg \
+	    TOP_FLOW_SDC=constraints/rxdsp_top_flow.sdc PIN_REFERENCE_DEF=$(ECO)/top/6_final.def RESULTS_DIR=$(LP_SPARE) \
+	    TIMING_SDC=$(FAULTS)/sram_setup/empty.sdc SRAM_SETUP_REPORT=$(FAULTS)/sram_setup/report.tsv \
+	    $(call run_layout,flow/sram_setup.tcl,$(FAULTS)/sram_setup/sram_setup.log),no setup path to the SRAMs)
+
 $(LP2_TOP)/rxdsp_top.gds: $(LP_SPARE)/6_final.def $(LP2_SPARE)/rxdsp_tile.gds $(LP2_SPARE)/rxdsp_tile.lef \
         $(call stamp,$(LP2)/stamps/top_gds,flow/top_gds.py)
 	mkdir -p $(LP2_TOP)/logs
@@ -204,7 +231,7 @@ lever-measure:
 # failure, and the gated scan link's two good copies. The toggle fault runs
 # the sign-off's power step (about 5 minutes).
 LP2_FAULT_TARGETS := fault-lp2-rtl-wrong-enable fault-lp2-rtl-level-gate fault-tile-gate-toggle fault-tile-lp-views fault-link-gate-net \
-    fault-link-gate-shift-net
+    fault-link-gate-shift-net fault-sram-setup
 
 .PHONY: check-lp2-faults
 

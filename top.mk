@@ -131,6 +131,17 @@ $(TOP)/rxdsp_top.lef $(TOP)/rxdsp_top_slow.lib $(TOP)/rxdsp_top_fast.lib &: \
 	    $(call run_layout,flow/top_views.tcl,$(TOP)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
+# Setup slack at the SRAMs' input pins, at the slow corner in the functional
+# mode's constraints
+.PHONY: sram-setup
+
+sram-setup: $(TOP)/sram_setup.tsv
+
+$(TOP)/sram_setup.tsv: $(TOP)/6_final.odb flow/sram_setup.tcl $(call stamp,$(TOP)/stamps/sram_setup,$(TOP_SDC))
+	FLOW_LEVEL=top FLOW_SETTINGS=$(TOP_SETTINGS) RESULTS_DIR=$(TOP) TOP_FLOW_SDC=$(TOP_FLOW_SDC) TIMING_SDC=$(TOP_FUNC_SDC) \
+	SRAM_SETUP_REPORT=$@.part $(call run_layout,flow/sram_setup.tcl,$(TOP)/logs/sram_setup.log)
+	mv $@.part $@
+
 # GDS: the kit's cells, the tile's own GDS and the empty SRAM cell
 $(TOP)/rxdsp_top.gds: $(TOP)/6_final.odb $(TOP_TILE_GDS) $(TILE_COPY)/rxdsp_tile.lef flow/top_gds.py
 	klayout -zz -r flow/top_gds.py -rd def_file=$(TOP)/6_final.def -rd gds_file=$@ \

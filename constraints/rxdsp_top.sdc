@@ -26,6 +26,14 @@ set sram_cells [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# The SRAMs' setup checks 10 % harder in the timed modes. No early check
+# derate, which would make their hold checks easier. The layout mode leaves
+# it out, because the released tops were placed without it and it moves the
+# timing-driven placement.
+if {$sdc_mode ne "flow"} {
+    set_timing_derate -late 1.10 -cell_check $sram_cells
+}
+
 # Test controls
 if {$sdc_mode eq "func"} {
     # Mission mode: the test controller holds scan_en low, so the scan inputs
