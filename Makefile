@@ -174,28 +174,28 @@ check-released-layouts:
 
 # Sign-off from a clean build. Build every released layout from the frozen
 # sources: release 1.0's tile, release 1.1's top, the 1.2 ECO on it, the 1.1
-# GHz grade's two levels, release 1.4's spare bases and its metal-ECO'd top.
-# Check each of their DEFs against its release: a layout equal to a
-# signed-off release byte for byte is not signed off again. Then build the
-# top with gated SRAM clocks and its spares, sign it off beside the spare
-# tile that it reads, run the project's own checks on both handed-off sets
-# (the spare tile under the new top, and the grade), and check the SRAM
-# clock pins' toggles in the new top's sign-off workload. Every step runs
-# even when an earlier one fails, and the target fails at the end if any did.
+# GHz grade's two levels, release 1.4's spare bases and its metal-ECO'd top,
+# and release 1.5's gated top. Check each of their DEFs against its release.
+# A released layout that is no longer handed off is not signed off again.
+# Then build the tile with gated registers, and sign off the four levels that
+# are handed off, each grade's tile first, because its top's sign-off reads
+# the tile's run for the tile's power and the levels check: the new tile
+# under release 1.5's gated top at 1.0 GHz, and the grade's tile and top at
+# 1.1 GHz. Report both tops' setup slack at the SRAMs' input pins. Beside
+# the sign-off runs run the project's own checks on both handed-off sets,
+# and check the gates' toggles in the 1.0 GHz top's sign-off workload. Every
+# step runs even when an earlier one fails, and the target fails at the end
+# if any did.
 #
-# The top's sign-off reads the tile's run for the tile's power and the
-# levels check, so the tile is signed off first, beside the grade's own
-# checks, and the top after it, beside the new top's own checks. The two
-# sets of own checks run one after the other, because both prove the RTL
-# freeze in the same work folders.
+# The two sets of own checks run one after the other, because both prove the
+# RTL freeze in the same work folders.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_1100 rxdsp_top_1100 rxdsp_tile_spare rxdsp_top_spare rxdsp_top_metal \
-    rxdsp_top_lp
+SIGNOFF_RELEASED := rxdsp_tile rxdsp_top_eco rxdsp_tile_spare rxdsp_top_spare rxdsp_top_metal rxdsp_top_lp
 GRADE_MAKE := $(MAKE) GRADE=1100
 
 # The levels handed off are signed off with the release bars, which hold
 # every check of a plain run and leave nothing open
-SIGNOFF_RELEASE := rxdsp_tile_lp rxdsp_top_lp2
+SIGNOFF_RELEASE := rxdsp_tile_lp rxdsp_top_lp2 rxdsp_tile_1100 rxdsp_top_1100
 
 # Start a sign-off run in the background, its process number in pid_LEVEL
 start_signoff = signoff run signoff/$(1).toml -j $(THREADS) $(if $(filter $(1),$(SIGNOFF_RELEASE)),--release) \
@@ -218,17 +218,22 @@ signoff:
 	$(MAKE) metal-source synth-metal views-metal gds-metal metal-report || failed="$$failed metal-build"; \
 	$(MAKE) lp-source lp-top gds-lp views-lp lp-report check-lp-lef || failed="$$failed lp-build"; \
 	if $(MAKE) check-released-layouts; then \
-	    echo "signoff: not signed off again, each layout equal to its signed-off release: $(SIGNOFF_RELEASED)"; \
+	    echo "signoff: not signed off again, each layout equal to its signed-off release and not handed off: $(SIGNOFF_RELEASED)"; \
 	else failed="$$failed released-layouts"; fi; \
 	$(MAKE) lp2-source lp2-tile gds-lp2 views-lp2 lp2-report check-lp2-lef gds-lp2-top || failed="$$failed lp2-build"; \
+	$(MAKE) sram-setup-lp2 && $(GRADE_MAKE) sram-setup || failed="$$failed sram-setup"; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(call start_signoff,rxdsp_tile_lp); \
+	$(call start_signoff,rxdsp_tile_1100); \
 	$(GRADE_MAKE) own-checks-1100 > $(SIGNOFF_OUT)/own_checks_1100.log 2>&1 || failed="$$failed own-checks-1100"; \
 	$(call wait_signoff,rxdsp_tile_lp); \
+	$(call wait_signoff,rxdsp_tile_1100); \
 	$(call start_signoff,rxdsp_top_lp2); \
+	$(call start_signoff,rxdsp_top_1100); \
 	$(MAKE) own-checks-lp2 > $(SIGNOFF_OUT)/own_checks_lp2.log 2>&1 || failed="$$failed own-checks-lp2"; \
 	grep -h '^own-checks:\|^== .* failed' $(SIGNOFF_OUT)/own_checks_1100.log $(SIGNOFF_OUT)/own_checks_lp2.log; \
 	$(call wait_signoff,rxdsp_top_lp2); \
+	$(call wait_signoff,rxdsp_top_1100); \
 	$(MAKE) check-tile-gate-toggles || failed="$$failed lp2-gate-toggles"; \
 	$(MAKE) check-tile-lp-views || echo "signoff: check-tile-lp-views failed, a miss listed in tb/pending"; \
 	$(MAKE) sram-power POWER_TOP_RUN=$(SIGNOFF_OUT)/rxdsp_top_lp2 || failed="$$failed lp2-sram-power"; \
