@@ -1,22 +1,25 @@
 #!/bin/bash
 # Equivalence of a netlist with its RTL
 
-# Usage: tools/equivalence.sh NETLIST TOP LOG
-# The RTL is the level's own file list, the scan outputs are compared on
-# neither side and scan_en is held low. The checker refuses paths through a
-# link and inputs in its working folder, so it runs in the real build folder
-# with its inputs one folder below.
+# Usage: tools/equivalence.sh NETLIST TOP LOG [SOURCE [STAGES [WORK]]]
+# The RTL is the level's own file list in SOURCE (the repository, or a patched
+# copy with rtl/ in it), the scan outputs are compared on neither side and
+# scan_en is held low. STAGES is the synthesis stages folder of the netlist's
+# own build. The checker refuses paths through a link and inputs in its
+# working folder, so it runs in the real build folder with its inputs one
+# folder below. WORK is emptied first, so that no other proof shares it.
 set -euo pipefail
 netlist=$1
 top=$2
 log=$3
+source=${4:-.}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 threads=${THREADS:-8}
 
 case $top in
     rxdsp_tile)
-        rtl="rtl/common/clock_gate.v $(ls rtl/tile/*.v | sort | tr '\n' ' ')"
-        stages=build/tile/stages
+        rtl="$source/rtl/common/clock_gate.v $(ls "$source"/rtl/tile/*.v | sort | tr '\n' ' ')"
+        stages=${5:-build/tile/stages}
         ;;
     *)
         echo "equivalence: no RTL list for $top"
@@ -24,7 +27,13 @@ case $top in
         ;;
 esac
 
-work=$(realpath -m build/equivalence/$top)
+for input in "$netlist" $rtl "$stages"; do
+    if [ ! -e "$input" ]; then
+        echo "equivalence: FAIL, $input is missing"
+        exit 1
+    fi
+done
+work=$(realpath -m "${6:-build/equivalence/$top}")
 rm -rf "$work"
 mkdir -p "$work/inputs"
 libs=""
@@ -37,7 +46,7 @@ for flavor in L R SL; do
 done
 
 # Write the reference without the scan outputs
-echo "equivalence: reference of $top"
+echo "equivalence: reference of $top from $source"
 gatesyn ref --top "$top" $(for lib in $libs; do echo --lib $lib; done) --remove-port scan_out \
     --threads "$threads" -o "$work/inputs/ref.v" --findings "$work/inputs/ref.findings" $rtl
 
@@ -82,8 +91,12 @@ eqcheck --config job.yaml > "$log" 2>&1
 code=$?
 set -e
 tail -n 5 "$log"
-if [ $code -ne 0 ]; then
-    echo "equivalence: FAIL, exit $code (log $log)"
-    exit 1
-fi
-echo "equivalence: PASS"
+case $code in
+    0) echo "equivalence: PASS, $netlist equals the RTL of $top in $source" ;;
+    1) echo "equivalence: FAIL, the netlist differs from the RTL (exit 1, log $log)"
+       exit 1 ;;
+    2) echo "equivalence: FAIL, no answer (exit 2, log $log)"
+       exit 1 ;;
+    *) echo "equivalence: FAIL, the check did not run (exit $code, log $log)"
+       exit 1 ;;
+esac

@@ -26,8 +26,13 @@ SIMULATE_NETLIST = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE -nospecify
 SIMULATE_RANDOM_START = $(SIMULATOR) sim -f FILE_LIST --top TOP_MODULE --two-state=random:SEED \
     --two-state-module DESIGN_MODULE
 
-# Equivalence of a netlist with the RTL: netlist, top module, log
-run_equivalence = tools/equivalence.sh $(1) $(2) $(3)
+# The same with more words after it: source files by absolute path and plusargs
+simulate_random_start_with = $(SIMULATE_RANDOM_START) $(1)
+
+# Equivalence of a netlist with the RTL: netlist, top module, log, and for a
+# patched copy of the sources its folder, the stages of its synthesis and a
+# work folder of its own
+run_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 # Equivalence of a module with its RTL at a commit: commit, module, log
 run_rtl_equivalence = tools/rtl_equivalence.sh $(1) $(2) $(3)
