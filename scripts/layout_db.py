@@ -1108,13 +1108,16 @@ def scan_enable_problems(graph, library, modules=None, port="scan_en", exempt=()
 
 def _through_or(graph, library, modules, net, from_port, result):
     # A clock gate may take scan_en through an OR with test_mode: it is open whenever scan_en is high.
+    # Placement's repair can put a pair of inverters between the OR and the gates.
+    inverted = False
     while True:
         instance, _ = graph.driver[net]
         kind = role(graph.cells[instance], library, modules)
-        if kind != "buffer":
+        if kind not in ("buffer", "inverter"):
             break
+        inverted ^= kind == "inverter"
         net = graph.pin_net.get((instance, "A"))
-    if not re.match(r"^OR\d", graph.cells[instance]):
+    if inverted or not re.match(r"^OR\d", graph.cells[instance]):
         return result
     for (owner, pin), input_net in graph.pin_net.items():
         if owner == instance and pin != "Y" and from_port(input_net) is False:

@@ -259,9 +259,33 @@ def spare_clock(text):
     return text[:nets.start(1)] + body + text[nets.end(1):]
 
 
+def inverted_gate_enable(text):
+    # Make the inverter that drives the SE pins of clock gates a buffer, so that the gates take scan_en inverted.
+    components = section(text, "COMPONENTS")
+    cells = dict(re.findall(r"^\s*- (\S+) (\S+) ", components.group(1), re.M))
+    for net in re.finditer(r"^\s*- \S+ (.*?);", section(text, "NETS").group(1), re.M | re.S):
+        pins = re.findall(r"\( (\S+) (\S+) \)", net.group(1))
+        gates = [name for name, pin in pins if pin == "SE" and cells.get(name, "").startswith("ICG")]
+        drivers = [name for name, pin in pins if pin == "Y" and re.match(r"^INVx\d+_", cells.get(name, ""))]
+        if gates and drivers:
+            break
+    else:
+        sys.exit("damage: no clock gate SE driven by an inverter")
+    driver = drivers[0]
+    cell = cells[driver]
+    buffer = re.sub(r"^INVx\d+", "BUFx2", cell)
+    body, count = re.subn(rf"^(\s*- {re.escape(driver)} ){re.escape(cell)} ", rf"\g<1>{buffer} ", components.group(1),
+                          count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"damage: no component {driver}")
+    print(f"damage: {driver} {cell} made {buffer}, before the SE pins of {len(gates)} clock gates", flush=True)
+    return text[:components.start(1)] + body + text[components.end(1):]
+
+
 DEF_FAULTS = {"dense_setting": dense_setting, "wide_channel": wide_channel, "tile_orientation": tile_orientation, "fast_cells": fast_cells, "moved_site": moved_site, "pin_north": pin_to_north, "pin_layer": pin_layer, "broken_chain": broken_chain,
               "plain_flop": plain_flop, "overlap": overlap, "supply": supply, "drop_cluster": drop_cluster,
-              "drop_cluster_list": drop_cluster_list, "spare_clock": spare_clock}
+              "drop_cluster_list": drop_cluster_list, "spare_clock": spare_clock,
+              "inverted_gate_enable": inverted_gate_enable}
 SDC_FAULTS = {"bad_query": bad_query, "open_output": open_output, "slow_clock_tree": slow_clock_tree,
               "setup_margin": setup_margin}
 
