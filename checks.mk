@@ -34,10 +34,13 @@ ifndef SIMULATE_NETLIST
 SIMULATE_NETLIST = echo "SIMULATE_NETLIST (the simulator command for a netlist with the kit's cell models, with FILE_LIST and TOP_MODULE) is not defined in tools/tools.mk"; false
 endif
 ifndef run_equivalence
-run_equivalence = echo "run_equivalence (netlist, top module, log: the equivalence check of a netlist against the RTL) is not defined in tools/tools.mk"; false
+run_equivalence = echo "run_equivalence (netlist, top module, log, and optionally a source copy, its synthesis stages and a work folder: the equivalence check of a netlist against the RTL) is not defined in tools/tools.mk"; false
 endif
 ifndef run_rtl_equivalence
 run_rtl_equivalence = echo "run_rtl_equivalence (commit, module, log: the equivalence check of a module against its RTL at a commit) is not defined in tools/tools.mk"; false
+endif
+ifndef simulate_random_start_with
+simulate_random_start_with = echo "simulate_random_start_with (SIMULATE_RANDOM_START with more source files and plusargs) is not defined in tools/tools.mk"; false
 endif
 ifndef run_layout
 run_layout = echo "run_layout (script, log) is not defined in tools/tools.mk"; false
@@ -73,6 +76,7 @@ TOP_SYNTH_NETLIST ?= $(TOP)/synth.v
 TOP_SPEF_SLOW ?= $(TOP)/6_final_slow.spef
 TOP_SPEF_FAST ?= $(TOP)/6_final_fast.spef
 FLOORPLAN_TILE_DEF ?= $(TILE_FINAL_DEF)
+FLOORPLAN_TILE_SETTINGS ?= $(TILE_SETTINGS)
 FLOORPLAN_TOP_DEF ?= $(TOP_FINAL_DEF)
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 FLAT_SDC_DIR ?= $(HANDOFF)/rxdsp_top
@@ -131,7 +135,7 @@ check-floorplan: check-floorplan-tile check-floorplan-top
 
 check-floorplan-tile:
 	mkdir -p $(CHECKS)
-	$(PYTHON) scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) --settings $(TILE_SETTINGS) \
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(FLOORPLAN_TILE_DEF) --settings $(FLOORPLAN_TILE_SETTINGS) \
 	    --lef $(KIT_LEFS) --chains-out $(CHECKS)/tile_chains.txt $(if $(SPARE_LIST_TILE),--spares $(SPARE_LIST_TILE))
 
 check-floorplan-top:
@@ -296,20 +300,25 @@ CI_GRADE_CHECKS ?= lock,design
 CI_SPARE_CHECKS ?= lock,design,bench
 CI_PLACE_TARGET ?= place-tile
 CI_TOP_SYNTH_TARGET ?= synth-top
-CI_STEPS := ci-bench-top ci-bench-eco ci-bench-metal ci-bench-lp ci-bench-lp2 ci-bench-tile ci-sources ci-place-tile ci-synth-top ci-random-start \
-            ci-placed-tile ci-equivalence-tile ci-early-tile ci-early-top ci-floorplan-tile ci-design-tile-1100 ci-design-top-1100 \
-            ci-early-tile-1100 ci-early-top-1100 ci-budgets-1100 ci-design-spare ci-design-tile-lp
+CI_STEPS := ci-bench-top ci-bench-eco ci-bench-metal ci-bench-lp ci-bench-lp2 ci-bench-tile ci-sources ci-place-tile-lp \
+            ci-synth-top-lp ci-place-tile ci-synth-top ci-random-start ci-random-start-lp2 ci-placed-tile-lp \
+            ci-equivalence-tile-lp ci-early-tile-lp ci-early-top-lp2 ci-floorplan-tile-lp ci-design-tile-1100 \
+            ci-design-top-1100 ci-early-tile-1100 ci-early-top-1100 ci-budgets-1100 ci-design-spare ci-design-tile-lp
 
 # Steps run side by side, the six benches first, because a top's bench is
-# the longest step. A bench's mutant check runs one proof process for each
-# core it is given, of up to 0.8 GB each, so each bench gets CI_BENCH_CORES
-# cores to keep six benches within the machine's memory.
+# the longest step. The new tile's placement and the gated top's synthesis
+# come next, so that their checks finish long before the benches. A bench's
+# mutant check runs one proof process for each core it is given, of up to
+# 0.8 GB each, so each bench gets CI_BENCH_CORES cores to keep six benches
+# within the machine's memory.
 CI_JOBS ?= 8
 CI_BENCH_CORES ?= 6
 
-ci_step = mkdir -p $(CI_OUT)/steps; \
-    if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/steps/$(1); echo "$(1): pass"; \
-    else echo fail > $(CI_OUT)/steps/$(1); tail -n 40 $(CI_OUT)/$(1).log; echo "$(1): FAIL (log $(CI_OUT)/$(1).log)"; exit 1; fi
+ci_step = mkdir -p $(CI_OUT)/steps; started=$$(date +%s); \
+    if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/steps/$(1); \
+    echo "$(1): pass in $$(( $$(date +%s) - started )) s"; \
+    else echo fail > $(CI_OUT)/steps/$(1); tail -n 40 $(CI_OUT)/$(1).log; \
+    echo "$(1): FAIL in $$(( $$(date +%s) - started )) s (log $(CI_OUT)/$(1).log)"; exit 1; fi
 
 ci:
 	@rm -rf $(CI_OUT)
@@ -350,26 +359,62 @@ ci-bench-lp: ci-sources
 ci-random-start:
 	@$(call ci_step,$@,SIMULATE_RANDOM_START='$(SIMULATE_RANDOM_START)' BENCH_BUILD=$(CI_OUT)/bench tb/run_random_start.sh)
 
+# Release 1.0's placed tile and release 1.1's synthesized top, which the
+# 1.1 GHz grade's early steps read
 ci-place-tile:
 	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_PLACE_TARGET) && { test -s $(TILE_PLACED_DEF) || { echo "no $(TILE_PLACED_DEF)"; false; }; })
-
-ci-placed-tile: ci-place-tile
-	@$(call ci_step,$@,$(CHECKS_MAKE) check-placed PLACED_DEF=$(TILE_PLACED_DEF))
-
-ci-equivalence-tile: ci-place-tile
-	@$(call ci_step,$@,$(call run_equivalence,$(TILE_PLACED_NETLIST),rxdsp_tile,$(CI_OUT)/equivalence_tile.log))
-
-ci-early-tile: ci-place-tile
-	@$(call ci_step,$@,signoff run signoff/rxdsp_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/early_tile)
 
 ci-synth-top:
 	@$(call ci_step,$@,$(CHECKS_MAKE) $(CI_TOP_SYNTH_TARGET) && { test -s $(TOP_SYNTH_NETLIST) || { echo "no $(TOP_SYNTH_NETLIST)"; false; }; })
 
-ci-early-top: ci-synth-top
-	@$(call ci_step,$@,signoff run signoff/rxdsp_top.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/early_top)
+# The 1.0 GHz levels handed off: the new tile placed from the fourth copy with
+# its own settings, and the gated top synthesized from the third copy
+.PHONY: ci-place-tile-lp ci-placed-tile-lp ci-equivalence-tile-lp ci-early-tile-lp ci-floorplan-tile-lp \
+        ci-synth-top-lp ci-early-top-lp2 ci-random-start-lp2
 
-ci-floorplan-tile: ci-place-tile
-	@$(call ci_step,$@,$(CHECKS_MAKE) check-floorplan-tile FLOORPLAN_TILE_DEF=$(TILE_PLACED_DEF))
+CI_TILE_LP := $(LP2)/tile
+CI_TOP_LP := $(LP)/top
+
+ci-place-tile-lp: ci-sources
+	@$(call ci_step,$@,$(CHECKS_MAKE) VARIANT=lp2 place-tile && \
+	    { test -s $(CI_TILE_LP)/3_place.def || { echo "no $(CI_TILE_LP)/3_place.def"; false; }; })
+
+ci-placed-tile-lp: ci-place-tile-lp
+	@$(call ci_step,$@,$(CHECKS_MAKE) check-placed PLACED_DEF=$(CI_TILE_LP)/3_place.def CHECKS=$(CI_OUT)/checks_tile_lp)
+
+# The placed netlist against the fourth copy's RTL, in a work folder apart
+# from the proof of that RTL against the release's
+ci-equivalence-tile-lp: ci-place-tile-lp
+	@$(call ci_step,$@,$(call run_equivalence,$(CI_TILE_LP)/3_place.v,rxdsp_tile,$(CI_OUT)/equivalence_tile_lp.log, \
+	    $(LP2_SOURCE),$(CI_TILE_LP)/stages,$(BUILD)/equivalence/placed_lp2_rxdsp_tile))
+
+ci-early-tile-lp: ci-place-tile-lp
+	@$(call ci_step,$@,signoff run signoff/rxdsp_tile_lp.toml --early $(CI_TILE_LP)/3_place.def --out $(CI_OUT)/early_tile_lp)
+
+ci-floorplan-tile-lp: ci-place-tile-lp
+	@$(call ci_step,$@,$(CHECKS_MAKE) VARIANT=lp2 check-floorplan-tile FLOORPLAN_TILE_DEF=$(CI_TILE_LP)/3_place.def \
+	    CHECKS=$(CI_OUT)/checks_tile_lp)
+
+ci-synth-top-lp: ci-sources
+	@$(call ci_step,$@,$(CHECKS_MAKE) VARIANT=lp synth-top && \
+	    { test -s $(CI_TOP_LP)/synth.v || { echo "no $(CI_TOP_LP)/synth.v"; false; }; })
+
+ci-early-top-lp2: ci-synth-top-lp
+	@$(call ci_step,$@,signoff run signoff/rxdsp_top_lp2.toml --early $(CI_TOP_LP)/synth.v --out $(CI_OUT)/early_top_lp2)
+
+# Random starts of the fourth copy's tile under the gated top, with the
+# copy's own bench scripts, which run the copy's RTL and bench from the copy's
+# folder. The copy must differ from the third only in rtl/tile. The SRAM
+# wrapper's clock gate needs its cell model beside the bench's, and the bench
+# its cases, which the copy does not hold.
+random_start_lp2 = diff -r -x tile $(LP_SOURCE)/rtl $(1)/rtl && \
+    echo "random start: $(1)/rtl is $(LP_SOURCE)/rtl outside rtl/tile" && \
+    { BENCH_BUILD=$(abspath $(2)) SIMULATE_RANDOM_START='$(call simulate_random_start_with, \
+      $(abspath scripts/models/gated_sram_cells.v) +cases=$(abspath tests/cases))' \
+      $(1)/tb/run_random_start.sh || { grep -h -m 1 ERROR $(2)/start_*/random_start_*/*.log | head -n 5; false; }; }
+
+ci-random-start-lp2: ci-sources
+	@$(call ci_step,$@,$(call random_start_lp2,$(LP2_SOURCE),$(CI_OUT)/random_start_lp2))
 
 # The 1.1 GHz grade's configurations: lock and design, and its constraints
 # judged early on the 1.0 GHz placed tile and synthesized top, which have the
