@@ -219,7 +219,9 @@ and the record of the top's sign-off).
        alone.
      - ``ci-random-start``, passes: seeds 11, 23 and 37, each with the three first resets, 27
        runs (record Resets from a random start). A copy that loses the reset of the AXI slave's
-       apply request fails it.
+       apply request fails it. ``ci-random-start-lp2`` runs the same starts on the fourth copy's
+       tile under the gated top, and fails on a copy whose level gate loses its reset term
+       (record Sign-off guards).
    * - S11
      - The sign-off command's DRC reads a sample of the layout's windows in each draw (285 of
        the top's 1,424 and 36 of the tile's 60), so most of each die had never been checked.

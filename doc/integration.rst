@@ -333,10 +333,10 @@ Clocks
 
 ``clk`` is the core clock, 1.0 GHz in mission mode and 100 MHz while shifting. The constraints
 take it, like every input, from a ``BUFx2_ASAP7_75t_R``, and every path carries 30 ps of setup
-and 10 ps of hold uncertainty, with derates of 5 % early and late (10 % on the SRAMs). The
-uncertainty is all that the block's timing allows for the jitter of your clock. The Liberty
-views of the top of the release 1.1 layout (run V21) give these limits at the clock pin, with
-those of release 1.0 beside them:
+and 10 ps of hold uncertainty, with derates of 5 % early and late (10 % on the SRAMs, whose
+setup checks are 10 % harder too). The uncertainty is all that the block's timing allows for the
+jitter of your clock. The Liberty views of the top of the release 1.1 layout (run V21) give
+these limits at the clock pin, with those of release 1.0 beside them:
 
 =================================  ===============  ===============  ===============  ===============
 Figure, at the sharpest edge       Slow             Fast             Slow, 1.0        Fast, 1.0

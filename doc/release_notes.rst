@@ -2,6 +2,73 @@
 Release notes
 =============
 
+Release 1.7
+===========
+
+Release 1.7 keeps release 1.6's layouts, function, pins and views, and changes two sign-off
+guards. The SRAMs' setup checks are derated by 10 % again, so that their typical-only view is
+timed with the margin that the specification's section Memories asks for, and CI now places,
+proves and judges early the 1.0 GHz levels that are handed off. The sign-off figures come from
+one ``make signoff`` of a fresh clone of 8bb4201 (run U40), which signed off both grades.
+
+What changed
+------------
+
+- ``constraints/rxdsp_top.sdc`` derates the SRAMs' check times late by 1.10 in the functional,
+  shift and views modes, which makes every SRAM input's setup check 10 % harder. There is no
+  early check derate, which would ease their hold checks. The layout mode leaves the derate
+  out, because it moves the timing-driven placement and no released top would rebuild as
+  released.
+- ``make sram-setup`` and ``make sram-setup-lp2`` report the worst setup slack at each group
+  of SRAM input pins at the slow corner. Both grades' tops lost 5.0 ps at every group, and none
+  fails.
+- ``make signoff`` signs off the 1.1 GHz grade's tile and top again, with the release bars,
+  beside the 1.0 GHz tile with gated registers and release 1.5's gated top.
+- CI places the fourth copy's tile with its own settings and runs the placed-design,
+  floorplan and scan checks, the proof of that netlist against the fourth copy's RTL and the
+  early sign-off of ``rxdsp_tile_lp`` on it, the early sign-off of ``rxdsp_top_lp2`` on the
+  gated top synthesized from the third copy, and the random-start resets on the fourth copy.
+  ``make check-ci-lp-faults`` shows each of those own checks failing on a bad input. The scan
+  check follows an even number of inverters between the gates' test-enable OR and their SE
+  pins, which placement's repair puts into the new tile.
+- The specification and the interface description: the rule that busy is set in time for a
+  second APPLY or a STATUS read holds in functional mode, and in test mode a request at the
+  first three ``clk`` edges after an APPLY's handshake can still see busy clear; the derivation
+  of the burst bound covers blocks that wait for their tiles and gives the margin that the bound
+  leaves; the AXI4-Lite handshake and response edges, the first handshake after a reset, the
+  tile's first cycle after ``rst_n``, the latency of word 0 for 7 or 9 taps, the apply drain's
+  edge, the frame count after reset, back-to-back decision bursts and the decisions in test mode
+  with ``scan_en`` low are pinned down.
+
+Targets
+-------
+
+=============================================  ========================  ==========================
+Figure                                         Release 1.6               Release 1.7 (U40)
+=============================================  ========================  ==========================
+Sign-off                                       SIGNOFF PASS, release     SIGNOFF PASS, release
+                                               bars: new tile and gated  bars: new tile, gated top,
+                                               top (U38); grade at 1.3   grade's tile and top
+                                               (U21)
+SRAM pins' setup at SS, 1.0 GHz gated top      +287.7 ps, no check       +282.7 ps
+                                               derate
+SRAM pins' setup at SS, 1.1 GHz top            +244.3 ps, no check       +239.3 ps
+                                               derate
+Top setup at SS / hold at FF, 1.0 GHz          +79.3 / +9.1 ps           +79.3 / +9.1 ps
+Top setup at SS / hold at FF, 1.1 GHz          +27.9 / +8.4 ps           +27.9 / +8.4 ps
+CI                                             955 s, 22 steps           1,000 s, 25 steps (8bb4201)
+=============================================  ========================  ==========================
+
+Known limits
+------------
+
+- The layout mode does not see the SRAMs' check derate; the timed modes hold it.
+- The released tops that are no longer handed off were signed off without the check derate
+  and are not signed off again.
+- CI does not run the hold-cell swap, which comes after placement, nor judge the paths through
+  the tiles' ports in the gated top's early run, which has no view of the new tile.
+- Release 1.6's known limits stand.
+
 Release 1.6
 ===========
 

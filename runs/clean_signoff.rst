@@ -546,3 +546,59 @@ the DEF) and both gated link copies passing. ``make power-breakdown`` gave the t
 figure. ``make lever-measure`` failed there, as it must: it reads release 1.5's spare tile run
 (U30), which a clean build does not make, because it finds that layout as released and does not
 sign it off again; ``make lever-budget`` reads the same run. Both ran on the working build.
+
+Commit 8bb4201, release 1.7, was then cloned afresh and built the same way twice. Its
+``make signoff`` signs off the 1.1 GHz grade's tile and top again, whose constraints now derate
+the SRAMs' setup checks, beside the 1.0 GHz tile with gated registers and the gated top, each
+grade's tile first and the two tiles, then the two tops, side by side. The first build (U39)
+began at 05:43 and ended at 07:21 (1 h 38 min, at least 7.1 GB of the machine's 47 GB free
+throughout), and every step passed. Its clone had no lock folder beside it, so each run's
+``lock`` check had nothing to compare and was not applicable (27, 28, 29 and 30 checks passed);
+``signoff run --only lock`` for the four configurations in the same clone then passed. The
+second build (U40), with the lock in reach, began at 07:57 and ended at 09:28 (1 h 31 min, at
+least 14.1 GB free), and every step passed, with the views' comparison reported as the listed
+miss::
+
+   released: build/tile/6_final.def is as released (md5 3527a90872e24e5111663a35e9b72762)
+   released: build/top/6_final.def is as released (md5 44cee4670c03e20c03e52b8da12ebcf4)
+   released: build/eco/top/6_final.def is as released (md5 408f7ee6fc57147aa2d46873ab363fde)
+   released: build/tile_1100/6_final.def is as released (md5 a7ae009a7bb547581eb505e18fc6e836)
+   released: build/top_1100/6_final.def is as released (md5 3005648a0909aefb1a3751a99bf16533)
+   released: build/spare/tile/6_final.def is as released (md5 c83fadb4baaae4a41273484612451e56)
+   released: build/spare/top/6_final.def is as released (md5 4855af74dae6eba97f7dac127932382c)
+   released: build/metal/top/6_final.def is as released (md5 4f9ecf92e28259d2132ab158ff680d4e)
+   released: build/lp/top/6_final.def is as released (md5 e18a46f671f42e2b8a5acde37bfd0df7)
+   released: build/lp/spare/6_final.def is as released (md5 8913d9d565d851139516a237585918ac)
+   signoff: not signed off again, each layout equal to its signed-off release and not handed off: rxdsp_tile rxdsp_top_eco rxdsp_tile_spare rxdsp_top_spare rxdsp_top_metal rxdsp_top_lp
+   lp2 lef: build/lp2/spare/rxdsp_tile.lef equals build/tile/rxdsp_tile.lef
+   sram setup: 896 of 1728 input pins of 12 SRAMs have a setup path, worst 282.7 ps at u_beat_ring.bank[0].u_odd.u_macro/wen_in
+   sram setup: 896 of 1728 input pins of 12 SRAMs have a setup path, worst 239.3 ps at u_beat_ring.bank[0].u_even.u_macro/raddr_in[0]
+   signoff: rxdsp_tile_lp: SIGNOFF PASS rxdsp_tile_lp: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff: rxdsp_tile_1100: SIGNOFF PASS rxdsp_tile_1100: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   own-checks: 15 passed, 0 failed
+   own-checks: 15 passed, 0 failed
+   signoff: rxdsp_top_lp2: SIGNOFF PASS rxdsp_top_lp2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: rxdsp_top_1100: SIGNOFF PASS rxdsp_top_1100: 31 passed; not applicable: antenna, rebuilt, faults
+   tile_gate_toggle_check: PASS, 7 clock gates each clock their own registers alone from clk, follow their enable within 1% or one edge and open on scan_en | test_mode, 2 with a note
+   signoff: check-tile-lp-views failed, a miss listed in tb/pending
+   sram_power: PASS, every SRAM counts at least 3.5 mW
+   signoff: every step passed
+
+All four runs had the release bars, and each ``record`` check passed against ``signoff.csv``:
+the tops' setup and hold at +79.3 / +9.1 ps (1.0 GHz) and +27.9 / +8.4 ps (1.1 GHz) and the
+tiles' at +24.6 / +9.4 ps and +20.9 / +9.7 ps are those of releases 1.6 and 1.3, since the
+SRAMs' check derate moves no worst path. Each top's timing report holds the derate as read
+(``set_timing_derate -cell_check -late 1.100000`` on ``fakeregfile_128x64``). The new tile's
+DEF equals N5's (``lp2/spare`` f0b20f22...). The verdict sections are in
+``signoff/*_clean_1_7.txt`` and the own checks' result lines in
+``signoff/own_checks_lp2_clean_1_7.txt`` and ``signoff/own_checks_1100_clean_1_7.txt``, all from
+U40. This is run U40 of the run table.
+
+In both clones ``make handoff`` then wrote 31 files and a manifest for each grade (manifests at
+8bb4201 with a clean tree) and found the LEF views equal to the released ones; as before it built
+release 1.4's spare tile and the gated top again because of the variant's stamp, and both DEFs
+came out as released. ``make handoff-views`` passed (in U40 the top's port to register paths
+within 0.005 ps of the layout, register to port paths up to 0.52 ps pessimistic, the tile's
+within 0.21 ps), and so did ``make GRADE=1100 handoff-views`` (the grade's top up to 0.57 ps
+pessimistic). In U39's clone ``make check-lp2-faults`` showed all seven faults of
+the new tile and the SRAM setup report failing as expected and both gated link copies passing.

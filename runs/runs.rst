@@ -231,6 +231,28 @@ to N5, SIGNOFF PASS for the new tile and the gated top with it with the release 
 checks, ``record`` passed), every own check passed, and ``make handoff`` wrote the 1.0 GHz set
 with the top's views written again with the new tile's (``clean_signoff.rst``).
 
+U39 and U40 are the sign-off runs of release 1.7, the SRAMs' setup-check derate and CI on the
+handed-off levels (record ``signoff_guards.rst`` with the constraint trials G1 and G2). Both are
+one ``make signoff`` of a fresh clone of 8bb4201, which signs off the grade's tile and top again
+beside the 1.0 GHz tile with gated registers and the gated top. U39 found the ten released DEFs
+as released and gave SIGNOFF PASS with the release bars for all four levels, but ``lock`` had
+nothing to compare in that clone and was not applicable; ``signoff run --only lock`` in the same
+clone then passed for all four configurations. U40, a second clean build of the same commit,
+with the lock in reach, is release 1.7's run (``clean_signoff.rst``).
+
+Release 1.7 trials of the SRAMs' setup-check derate in the top's constraints (record
+``signoff_guards.rst``).
+
+===  ==============================  ========  =================================================
+Run  Change                          Reached   Outcome
+===  ==============================  ========  =================================================
+G1   the derate in every mode, the   route     release 1.1's top: synthesis, floorplan and grid
+     layout mode too                           as before, placement moved, routed DEF not as
+                                               released; stopped
+G2   the derate in the timed modes   route     the grade's top rebuilt from synthesis, DEF equal
+     alone                                     to release 1.3's; the SRAM pins 5.0 ps less slack
+===  ==============================  ========  =================================================
+
 Release 1.6 layout runs of the tile with gated registers (record ``tile_lp.rst``). Arrivals
 are the change of the earliest, mean and latest register arrival at the slow corner against
 release 1.0's tile at the clock tree stage, setup and hold the sign-off's or the flow's final

@@ -16,6 +16,58 @@ clocks its port register, level tables and decision word only when they load.
 
 ## Targets and results
 
+Release 1.7 keeps the layouts, function and pins of release 1.6 and changes two sign-off guards.
+The SRAMs' setup checks are 10 % harder again, as their typical-only view asks
+(`doc/specification.rst`, section Memories): `constraints/rxdsp_top.sdc`, which both grades'
+tops read, derates the SRAMs' check times late by 1.10 in the timed modes, and still has no
+early check derate, which would ease their hold checks. The layout mode leaves that derate out:
+with it the timing-driven placement of release 1.1's top moved, on which every later released
+top builds, so none would be rebuilt as released (record `runs/signoff_guards.rst`). At the slow corner every SRAM pin group lost
+5.0 ps of setup slack and none fails, so no ECO was needed. The grade's constraints changed
+with it, so `make signoff` now signs off all four levels that are handed off: the tile with
+gated registers and release 1.5's gated top at 1.0 GHz, and the grade's tile and top at 1.1 GHz.
+CI now places, checks, proves and judges early the 1.0 GHz tile that is handed off, judges the
+gated top early, and runs the random-start resets on the fourth copy of the sources; each new
+own step is seen failing on a bad input (`make check-ci-lp-faults`). The specification and the
+interface description were corrected where they stated something false (busy in test mode, the
+derivation of the burst bound) or left a figure open (`doc/release_notes.rst`, release 1.7).
+
+One `make signoff` of a fresh clone of 8bb4201 (1 h 31 min) found the ten released DEFs as
+released, built the new tile with its spares equal to release 1.6's, and gave SIGNOFF PASS with
+the release bars for `rxdsp_tile_lp`, `rxdsp_tile_1100`, `rxdsp_top_lp2` and `rxdsp_top_1100`,
+`lock` and `record` among them; every own check passed on both handed-off sets, and `make
+handoff` and both grades' `make handoff-views` passed in the same clone (run U40,
+`runs/clean_signoff.rst`, excerpts in `runs/signoff/*_1_7.txt`). An earlier clean build of the
+same commit (U39) gave the same verdicts with `lock` not applicable, since its clone had no lock
+to compare with; `signoff run --only lock` passed there for all four.
+
+The targets of release 1.7, from the sign-off of the clean build (run U40) unless the figure
+names one of the project's own checks or reports, which ran in the same clone:
+
+| Figure | Start (1.6: U38; grade: U21) | 1.7 target | 1.7 (U40) | Result |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with the release bars for `rxdsp_tile_lp` and `rxdsp_top_lp2`; the grade signed off at release 1.3 without the check derate | SIGNOFF PASS with the release bars for both grades' tiles and tops under the restored derate; every own check passes; released DEFs equal by md5 | SIGNOFF PASS with the release bars for `rxdsp_tile_lp` (28 checks), `rxdsp_tile_1100` (29), `rxdsp_top_lp2` (30) and `rxdsp_top_1100` (31), `record` passed on each; own checks 15 of 15 on the new tile under the gated top and 15 of 15 on the grade; the ten released DEFs as released; the views' port check fails as in release 1.6 | met |
+| SRAM pins' worst setup slack at SS, 1.0 GHz gated top with the new tile | +287.7 ps without the check derate (`wen_in` of ring bank 0 odd) | reported before and after; at least 0 | +282.7 ps, same pin (`make sram-setup-lp2`, flow's extracted parasitics) | met |
+| SRAM pins' worst setup slack at SS, 1.1 GHz grade's top | +244.3 ps without the check derate (`raddr_in[0]` of ring bank 0 even) | reported before and after; at least 0 | +239.3 ps, same pin (`make GRADE=1100 sram-setup`) | met |
+| Top setup at SS / hold at FF | 1.0 GHz +79.3 / +9.1 ps; 1.1 GHz +27.9 / +8.4 ps | at least 0 | 1.0 GHz +79.3 / +9.1 ps; 1.1 GHz +27.9 / +8.4 ps | met |
+| Tile setup at SS / hold at FF | 1.0 GHz +24.6 / +9.4 ps; 1.1 GHz +20.9 / +9.7 ps | at least 0 | the same | met |
+| Released layouts | ten DEFs as released | the same | ten DEFs as released, the grade's among them (`make check-released-layouts`) | met |
+| CI on the 1.0 GHz levels handed off | placement, placed, floorplan, proof and early steps on release 1.0's tile, early on release 1.1's top | those steps on `rxdsp_tile_lp`, early on `rxdsp_top_lp2`, random starts on the fourth copy; each own step seen failing | all eight steps pass; the eight faults fail as expected in 77 s (`make check-ci-lp-faults`) | met |
+| CI | 22 of 22 steps in 955 s | within 20 minutes | 25 of 25 steps in 1,000 s on a fresh clone of 8bb4201 with an empty `HOME`, alone on the machine (`.ci/run`) | met |
+
+What stays open: the layout mode does not see the SRAMs' check derate, so the flow repairs the
+SRAM inputs against the view's bare setup and only the timed modes hold the 10 %; the worst pin
+keeps over 239 ps. The released tops that are no longer handed off (release 1.1's top, the ECO'd
+top, the spare and metal tops and release 1.5's gated top with the spare tile) were signed off
+before the derate came back and are not signed off again. CI leaves out the hold-cell swap, which
+runs after placement in the tree stage, so a change to it still lands with CI green; the gated
+top's early run has no Liberty view of the new tile, so paths through the tiles' ports are not
+judged there; and the released configurations' placed-check faults write their logs into
+`build/checks` beside the real ones. The open items of release 1.6 below stand, and those of
+releases 1.0 to 1.5 stand in `tb/pending` and the release notes.
+
+### Release 1.6
+
 Release 1.6 hands off a new 1.0 GHz tile, `rxdsp_tile_lp`, in place of release 1.4's spare tile,
 under release 1.5's top with gated SRAM clocks, whose routed layout is kept byte for byte. The
 tile clocks its 288-bit port register only with `beat_valid`, through four gates that each take a
@@ -317,7 +369,7 @@ reference as a pin rather than a number, and the top's size is over its plan.
 | `make metal-source` | the second copy, with the ECO's patch and the layout revision's (`eco/layout_revision.patch`), in `build/metal/source` |
 | `make lp-source` | the third copy, with both patches and the gated SRAM clocks' (`eco/clock_gated_memories.patch`), in `build/lp/source` |
 | `make lp2-source` | the fourth copy, with the three patches and the tile's gated registers' (`eco/tile_port_gate.patch`), in `build/lp2/source` |
-| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the four patched copies, the lock, design and bench of the spare configurations and of the new tile, the tile's flow through placement with its checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan check and the random-start reset runs, and for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels |
+| `make ci` | what CI runs, its steps side by side: the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the four patched copies, the lock, design and bench of the spare configurations and of the new tile; the 1.0 GHz tile that is handed off (the fourth copy with its own settings) through placement with its placed-design and floorplan checks, the proof of that netlist against the fourth copy's RTL and its early sign-off, the early sign-off of the gated top synthesized from the third copy, and the random-start reset runs on `rtl/` and on the fourth copy; for the 1.1 GHz grade the lock and design checks, the tile budgets against the configuration and the early sign-off of both levels on release 1.0's placed tile and release 1.1's synthesized top |
 | `make views-tile gds-tile` | the tile from synthesis to GDS, LEF and Liberty at the slow, typical and fast corners |
 | `make gds-top views-top` | release 1.1's top from synthesis to GDS, LEF and Liberty |
 | `make gds-eco views-eco eco-report` | the ECO on release 1.1's routed top, in `build/eco/top`, and its changes against the start |
@@ -327,15 +379,17 @@ reference as a pin rather than a number, and the top's size is over its plan.
 | `make VARIANT=lp lp-top gds-lp views-lp lp-report check-lp-lef` | the top with gated SRAM clocks from the third copy, in `build/lp/top`, with its spares in `build/lp/spare`, its GDS and views, the SRAM pins' arrivals and transitions against release 1.4's metal top, and its LEF view against release 1.2's |
 | `make VARIANT=lp2 lp2-tile gds-lp2 views-lp2 lp2-report lp2-insertion check-lp2-lef` | the tile with gated registers from the fourth copy, in `build/lp2/tile`, with its spares in `build/lp2/spare`, its GDS and views, its register arrivals and port slacks against release 1.0's tile, and its LEF view against release 1.0's; `make gds-lp2-top` writes the gated top's GDS with it |
 | `make lever-budget`, `make lever-measure` | each power lever of the tile priced on the spare tile's sign-off run, and measured in the new tile's |
-| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top, grade, spare bases, metal-ECO'd top and gated top, each checked against its release's DEF and not signed off again, then the tile with gated registers; that tile and then the gated top with it with the sign-off command and the release bars, the project's own checks on the grade and on the new tile under the gated top, and the new gates' toggles and the SRAM power in the sign-off workloads |
+| `make signoff` | every layout from a clean build: the released tile, top, ECO'd top, grade, spare bases, metal-ECO'd top and gated top, each checked against its release's DEF, then the tile with gated registers; the four levels handed off with the sign-off command and the release bars (the new tile and the 1.1 GHz grade's tile, then the gated top with the new tile and the grade's top), the released layouts that are no longer handed off not again; the SRAM pins' setup slack of both tops, the project's own checks on the grade and on the new tile under the gated top, and the new gates' toggles and the SRAM power in the sign-off workloads |
 | `make handoff` | the hand-off views of the tile with gated registers and the top with gated SRAM clocks in `build/handoff` (release 1.5's set with `make handoff-lp`), and of the 1.1 GHz grade's tile and top in `build/handoff_1100`, each with a manifest and a comparison of its LEF views |
 | `make own-checks-lp2` | the project's own checks on the new tile under the gated top, the spare checks, the insertion report, the LEF check and the fourth copy's proof among them, in `build/checks` |
-| `make check-tile-gate-toggles`, `make check-tile-lp-views`, `make check-lp2-faults` | each new gate's clock against its enable in the tile's sign-off workload, the views' port arcs against release 1.0's, and the new tile's checks on bad inputs |
+| `make check-tile-gate-toggles`, `make check-tile-lp-views`, `make check-lp2-faults` | each new gate's clock against its enable in the tile's sign-off workload, the views' port arcs against release 1.0's, and the new tile's checks and the SRAM setup report on bad inputs |
 | `make own-checks-lp` | the project's own checks on the spare tile under the top with gated SRAM clocks, the spare checks, the pin arrival report, the LEF check and the third copy's proof among them, in `build/checks` |
 | `make check-sram-toggles`, `make sram-power`, `make power-breakdown` | each SRAM pin's edges against its enable, each SRAM's own power with its rates, and the workload power by unit and class, from the sign-off runs |
 | `make check-lp-faults` | the new top's checks on bad inputs: pin arrival and transition, a gate closed in shift, a gate enabled high (through the sign-off's power step) and the proof on a gate enabled by the wrong port |
 | `make own-checks-metal` | the project's own checks on the spare tile under the metal-ECO'd top, the spare checks among them, in `build/checks` |
 | `make check-spare-faults`, `make check-revision-mutants` | the spare checks on bad inputs, and the metal copy's testbench against mutants of the layout revision's RTL lines |
+| `make sram-setup-lp2`, `make GRADE=1100 sram-setup` | the worst setup slack at each group of SRAM input pins at the slow corner, of the 1.0 GHz gated top with the new tile and of the grade's top, in `build/lp2/top/sram_setup.tsv` and `build/top_1100/sram_setup.tsv` |
+| `make check-ci-lp-faults` | CI's own checks of the handed-off 1.0 GHz tile on bad inputs: placed design, floorplan and scan, proof and random start |
 | `make own-checks-1100` | the project's own checks on the 1.1 GHz grade's tile and top, its constraints and its hand-off, with their logs in `build/checks_1100` |
 | `make readme-picture`, `make readme-picture-1100` | the small pictures of the routed levels handed off at each grade in `runs/` |
 
@@ -358,7 +412,7 @@ committed.
   that covers each finding.
 - [doc/integration.rst](doc/integration.rst): placing the block in a chip, its clocks, port
   budgets, resets, scan, power and hand-off views, the spare map and the layout revision.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.6 to 1.0, what is signed off and
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.7 to 1.0, what is signed off and
   the known limits.
 - [doc/flow.rst](doc/flow.rst) and [doc/top_floorplan.rst](doc/top_floorplan.rst): the
   physical plans of the tile and the top, the ECO stage with how to make the next ECO, the spare
