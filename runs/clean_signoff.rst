@@ -595,10 +595,12 @@ DEF equals N5's (``lp2/spare`` f0b20f22...). The verdict sections are in
 U40. This is run U40 of the run table.
 
 In both clones ``make handoff`` then wrote 31 files and a manifest for each grade (manifests at
-8bb4201 with a clean tree) and found the LEF views equal to the released ones; as before it built
-release 1.4's spare tile and the gated top again because of the variant's stamp, and both DEFs
-came out as released. ``make handoff-views`` passed (in U40 the top's port to register paths
-within 0.005 ps of the layout, register to port paths up to 0.52 ps pessimistic, the tile's
-within 0.21 ps), and so did ``make GRADE=1100 handoff-views`` (the grade's top up to 0.57 ps
-pessimistic). In U39's clone ``make check-lp2-faults`` showed all seven faults of
-the new tile and the SRAM setup report failing as expected and both gated link copies passing.
+8bb4201 with a clean tree) and found the LEF views equal to the released ones; as before it
+built release 1.4's spare tile and the gated top again because of the variant's stamp, and both
+DEFs came out as released. ``make handoff-views`` passed (in U40 the top's port to register
+paths within 0.005 ps of the layout, register to port paths up to 0.52 ps pessimistic, the
+tile's within 0.21 ps), and so did ``make GRADE=1100 handoff-views`` (the grade's top up to 0.57
+ps pessimistic). In both clones ``make check-lp2-faults`` showed all seven faults, the new
+tile's six and the SRAM setup report's, failing as expected and both gated link copies passing, and in
+U40's ``make check-ci-lp-faults`` showed all eight faults of CI's new own steps failing as
+expected in 57 s.
